@@ -1,0 +1,59 @@
+// ============================================================================
+// fakeram7_64x21.sv
+// Simulation model of the 64x21 single-port RAM
+// ============================================================================
+
+module fakeram7_64x21 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [5:0]  addr_in,
+  input  logic [20:0] wd_in,
+  output logic [20:0] rd_out
+);
+
+  logic [20:0] memory [64];
+  logic [20:0] stuck_mask;
+
+  // --------------------------------------------------------------------------
+  // Planted fault
+  // --------------------------------------------------------------------------
+  function automatic logic path_contains(input string path, input string text);
+    if (text.len() == 0 || text.len() > path.len()) begin
+      return 1'b0;
+    end
+    for (int start = 0; start + text.len() <= path.len(); start++) begin
+      if (path.substr(start, start + text.len() - 1) == text) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  initial begin
+    string stuck_macro;
+    int    stuck_bit;
+    stuck_mask = '0;
+    if ($value$plusargs("stuck_macro=%s", stuck_macro) && $value$plusargs("stuck_bit=%d", stuck_bit)) begin
+      if (path_contains($sformatf("%m"), stuck_macro) && stuck_bit >= 0 && stuck_bit < 21) begin
+        stuck_mask[stuck_bit] = 1'b1;
+        $display("%m: data bit %0d stuck at 1", stuck_bit);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Access
+  // --------------------------------------------------------------------------
+  // The output holds its word through a write.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end else begin
+        rd_out <= memory[addr_in] | stuck_mask;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,72 @@
+// ============================================================================
+// fakeregfile_64x64.sv
+// Simulation model of the 64x64 two-port register file
+// ============================================================================
+
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] memory [64];
+  logic [63:0] stuck_mask;
+
+  // --------------------------------------------------------------------------
+  // Planted fault
+  // --------------------------------------------------------------------------
+  function automatic logic path_contains(input string path, input string text);
+    if (text.len() == 0 || text.len() > path.len()) begin
+      return 1'b0;
+    end
+    for (int start = 0; start + text.len() <= path.len(); start++) begin
+      if (path.substr(start, start + text.len() - 1) == text) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  initial begin
+    string stuck_macro;
+    int    stuck_bit;
+    stuck_mask = '0;
+    if ($value$plusargs("stuck_macro=%s", stuck_macro) && $value$plusargs("stuck_bit=%d", stuck_bit)) begin
+      if (path_contains($sformatf("%m"), stuck_macro) && stuck_bit >= 0 && stuck_bit < 64) begin
+        stuck_mask[stuck_bit] = 1'b1;
+        $display("%m: data bit %0d stuck at 1", stuck_bit);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Write port
+  // --------------------------------------------------------------------------
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read port
+  // --------------------------------------------------------------------------
+  // Both clocks are taken to be one net, so a write enabled at the read
+  // address on the read edge marks the word read as unknown.
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && waddr_in == raddr_in) begin
+        rdata_out <= 'x;
+      end else begin
+        rdata_out <= memory[raddr_in] | stuck_mask;
+      end
+    end
+  end
+
+endmodule
