@@ -97,6 +97,8 @@ module ctr_spill_final
   // --------------------------------------------------------------------------
   // Output FIFO, head drives the stream
   // --------------------------------------------------------------------------
+  logic beat_counted;
+
   assign beat_taken = fifo_head_valid & spill_tready;
 
   always_ff @(posedge clk) begin
@@ -142,11 +144,22 @@ module ctr_spill_final
   // --------------------------------------------------------------------------
   // Beat count and path empty flag
   // --------------------------------------------------------------------------
+  // The count runs one cycle behind the stream, so that spill_tready only
+  // reaches the output FIFO within the port's input budget.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_counted <= 1'b0;
+    end
+    else begin
+      beat_counted <= beat_taken;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spill_beats <= '0;
     end
-    else if (beat_taken) begin
+    else if (beat_counted) begin
       spill_beats <= spill_beats + 1'b1;
     end
   end

@@ -149,7 +149,8 @@ module ctr_top
   logic [PARTITIONS-1:0] update_valid;
   logic [51:0]           update_data [PARTITIONS];
 
-  assign update_valid_pin = {upd7_valid, upd6_valid, upd5_valid, upd4_valid, upd3_valid, upd2_valid, upd1_valid, upd0_valid};
+  assign update_valid_pin = {upd7_valid, upd6_valid, upd5_valid, upd4_valid,
+                             upd3_valid, upd2_valid, upd1_valid, upd0_valid};
   assign update_data_pin[0] = upd0_data;
   assign update_data_pin[1] = upd1_data;
   assign update_data_pin[2] = upd2_data;
@@ -310,8 +311,16 @@ module ctr_top
   logic [COLUMNS-1:0]    all_done_source;
   logic [COLUMNS-1:0]    any_done_source;
 
-  assign column_all_done = {part_bist_done[7], part_bist_done[6], &part_bist_done[5:4], &part_bist_done[3:2], &part_bist_done[1:0]};
-  assign column_any_done = {part_bist_done[7], part_bist_done[6], |part_bist_done[5:4], |part_bist_done[3:2], |part_bist_done[1:0]};
+  assign column_all_done = {part_bist_done[7],
+                            part_bist_done[6],
+                            &part_bist_done[5:4],
+                            &part_bist_done[3:2],
+                            &part_bist_done[1:0]};
+  assign column_any_done = {part_bist_done[7],
+                            part_bist_done[6],
+                            |part_bist_done[5:4],
+                            |part_bist_done[3:2],
+                            |part_bist_done[1:0]};
 
   // Controls run west from the scheduler and results gather east towards
   // it, one column per cycle.
@@ -627,12 +636,12 @@ module ctr_top
   logic [BEAT_WIDTH-1:0] link_west_data;
   logic                  link_west_empty;
   logic                  link_west_credit;
-  logic [4:0]            final_valid;
+  logic [4:0]              final_valid;
   logic [5*BEAT_WIDTH-1:0] final_data;
-  logic [4:0]            final_empty;
-  logic [4:0]            final_credit;
-  logic                  spill_path_empty;
-  logic [31:0]           spill_beats;
+  logic [4:0]              final_empty;
+  logic [4:0]              final_credit;
+  logic                    spill_path_empty;
+  logic [31:0]             spill_beats;
 
   // First stage in the channel beside each partition's spill pins
   for (genvar pipe = 0; pipe < PARTITIONS; pipe++) begin : g_spill_first
@@ -722,18 +731,18 @@ module ctr_top
     .out_credit (final_credit[1])
   );
 
-  assign final_valid[2]                    = column_valid[2];
+  assign final_valid[2]                         = column_valid[2];
   assign final_data[2*BEAT_WIDTH +: BEAT_WIDTH] = column_data[2];
-  assign final_empty[2]                    = column_empty[2];
-  assign column_credit[2]                  = final_credit[2];
+  assign final_empty[2]                         = column_empty[2];
+  assign column_credit[2]                       = final_credit[2];
 
-  assign final_valid[4:3]                  = first_valid[7:6];
+  assign final_valid[4:3]                       = first_valid[7:6];
   assign final_data[3*BEAT_WIDTH +: BEAT_WIDTH] = first_data[6];
   assign final_data[4*BEAT_WIDTH +: BEAT_WIDTH] = first_data[7];
-  assign final_empty[4:3]                  = first_empty[7:6];
-  assign first_credit[7:6]                 = final_credit[4:3];
+  assign final_empty[4:3]                       = first_empty[7:6];
+  assign first_credit[7:6]                      = final_credit[4:3];
 
-  // Input buffers hold one full credit loop: 4 + 2 cycles per repeater
+  // Each input buffer holds one credit loop, four cycles plus two per repeater
   ctr_spill_final #(
     .INPUTS (5),
     .DEPTHS ({4'd4, 4'd4, 4'd4, 4'd6, 4'd8})
