@@ -1,0 +1,117 @@
+# ============================================================================
+# ctr_top_bist.sdc
+# Top-level timing in memory test mode
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+set core_period 690.0
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 20.0 [get_clocks core_clk]
+set_clock_uncertainty -hold   8.0 [get_clocks core_clk]
+
+set apb_period 10000.0
+create_clock -name apb_clk -period $apb_period [get_ports pclk]
+set_clock_uncertainty -setup 20.0 [get_clocks apb_clk]
+set_clock_uncertainty -hold   8.0 [get_clocks apb_clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Test clock selection and scan enable are off, so the clock multiplexers
+# pass the core and APB clocks and the scan clock stays idle
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# The scan clock is held low outside scan test, and its only load is the
+# deselected input of the clock multiplexers
+set_case_analysis 0 [get_ports scan_clk]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The macros have a typical view only, so they carry twice the derate
+set macro_cells [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64 */fakeram7_64x21}]
+set_timing_derate -cell_delay -early 0.90 $macro_cells
+set_timing_derate -cell_delay -late  1.10 $macro_cells
+
+# ----------------------------------------------------------------------------
+# Port electrical
+# ----------------------------------------------------------------------------
+
+if {![info exists ::skip_port_drivers] || !$::skip_port_drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10.0 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Core clock ports
+# ----------------------------------------------------------------------------
+
+set core_outside [at_mean_arrival core_clk]
+
+# Updates and colors
+set_input_delay  {*}$core_outside -max 280.0 [get_ports {upd*}]
+set_input_delay  {*}$core_outside -min 0.0   [get_ports {upd*}]
+set_output_delay {*}$core_outside -max 276.0 [get_ports {color*}]
+set_output_delay {*}$core_outside -min 0.0   [get_ports {color*}]
+
+# Spill stream
+set_input_delay  {*}$core_outside -max 280.0 [get_ports {spill_tready}]
+set_input_delay  {*}$core_outside -min 0.0   [get_ports {spill_tready}]
+set_output_delay {*}$core_outside -max 250.0 [get_ports {spill_tvalid spill_tdata[*]}]
+set_output_delay {*}$core_outside -min 0.0   [get_ports {spill_tvalid spill_tdata[*]}]
+
+# Scan chains, idle in this mode
+set_input_delay  {*}$core_outside -max 280.0 [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_outside -min 0.0   [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 276.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0.0   [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# APB clock ports
+# ----------------------------------------------------------------------------
+
+set apb_outside [at_mean_arrival apb_clk]
+
+set_input_delay  {*}$apb_outside -max 4000.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay  {*}$apb_outside -min 0.0    [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay {*}$apb_outside -max 4000.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$apb_outside -min 0.0    [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+
+# ----------------------------------------------------------------------------
+# Asynchronous ports
+# ----------------------------------------------------------------------------
+
+# Both resets assert asynchronously into reset synchronizers and the BIST
+# request enters a two-flop synchronizer, so these inputs are bounded to
+# one core cycle of wire and logic and have no hold check.
+set_max_delay 690.0 -ignore_clock_latency -from [get_ports {core_rst_n presetn bist_req}]
+set_false_path -hold -from [get_ports {core_rst_n presetn bist_req}]
+
+# The chip test controller synchronizes the BIST acknowledge, so the output
+# is bounded like the request and has no hold check.
+set_max_delay 690.0 -ignore_clock_latency -to [get_ports {bist_ack}]
+set_false_path -hold -to [get_ports {bist_ack}]
+
+# ----------------------------------------------------------------------------
+# APB to core crossing
+# ----------------------------------------------------------------------------
+
+# The bridge hands over by a request and acknowledge through two-flop
+# synchronizers, with address, data and response held stable while they
+# are read, so every path between the two clocks is bounded to one core
+# cycle and has no hold check.
+set_max_delay 690.0 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay 690.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
