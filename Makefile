@@ -1,0 +1,91 @@
+# ============================================================================
+# Makefile
+# Partition and top builds, stage by stage
+# ============================================================================
+
+BUILD         ?= build
+BENCH_ROOT    := .
+CPUS          ?= 0-7
+THREADS       ?= 8
+
+PART_DIR := $(BUILD)/ctr_part
+TOP_DIR  := $(BUILD)/ctr_top
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+PART_RTL := $(call design_files,ctr_part)
+TOP_RTL  := $(call design_files,ctr_top)
+
+PART_SDC_FUNC := constraints/ctr_part_func.sdc
+TOP_SDC_FUNC  := constraints/ctr_top_func.sdc
+
+PART_NETLIST := $(PART_DIR)/synth/ctr_part.v
+TOP_NETLIST  := $(TOP_DIR)/synth/ctr_top.v
+
+PART_VIEW_LEF  := $(PART_DIR)/views/ctr_part.lef
+PART_VIEW_SLOW := $(PART_DIR)/views/ctr_part_SS.lib
+
+POWER_VIEWS := $(BUILD)/power/fakeregfile_128x64.lib
+
+.PHONY: all synth-part synth-top floorplan-part place-part floorplan-top place-top \
+        views-part power-views early early-part early-top lock clean \
+        scan cts route finish gds signoff release
+
+all: place-part
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+synth-part: $(PART_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+floorplan-part: $(PART_DIR)/floorplan.odb
+place-part: $(PART_DIR)/place.odb
+views-part: $(PART_VIEW_LEF)
+
+floorplan-top: $(TOP_DIR)/floorplan.odb
+place-top: $(TOP_DIR)/place.odb
+
+# ----------------------------------------------------------------------------
+# Macro power views
+# ----------------------------------------------------------------------------
+
+power-views: $(POWER_VIEWS)
+
+$(POWER_VIEWS): flow/macro_power_views.tcl
+	tclsh flow/macro_power_views.tcl $(BUILD)/power
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+lock:
+	signoff lock
+
+early: early-part early-top
+
+early-part: $(PART_DIR)/place.def $(POWER_VIEWS)
+	signoff run signoff/ctr_part.toml --early $<
+
+# The top is judged on its placed layout once it has one, and on its
+# synthesized netlist before.
+early-top: $(POWER_VIEWS)
+	if [ -f $(TOP_DIR)/place.def ]; then \
+	    signoff run signoff/ctr_top.toml --early $(TOP_DIR)/place.def; \
+	else \
+	    $(MAKE) synth-top && signoff run signoff/ctr_top.toml --early $(TOP_NETLIST); \
+	fi
+
+# ----------------------------------------------------------------------------
+# Stages not written yet
+# ----------------------------------------------------------------------------
+
+scan cts route finish gds signoff release:
+	@echo "error: the $@ stage is not written yet" >&2
+	@exit 1
+
+clean:
+	rm -rf $(PART_DIR) $(TOP_DIR) $(BUILD)/power
+
+include tools/tools.mk

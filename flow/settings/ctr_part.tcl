@@ -1,0 +1,58 @@
+# ============================================================================
+# ctr_part.tcl
+# Partition layout settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Cells, taps and macros over the core once scan flops, the clock tree and
+# hold buffers are in; the netlist's cells are grown by cell_growth for that.
+set utilization     0.62
+set cell_growth     0.20
+set core_aspect     1.40
+set core_margin     1.08
+set site_name       asap7sc7p5t
+
+# Counter lane columns: one column of four macros a lane, half of the lanes
+# on each edge, with the outer lane's logic in a channel between the two.
+set lane_channel    14.04
+set macro_stack_gap 0.54
+set meter_gap       6.48
+set center_least    40.0
+
+# Instance names that give a macro's lane and place in its column
+set counter_macro_regex {g_counter\D*(\d+)\D.*g_macro\D*(\d+)\D}
+set region_macro_regex  {g_counter\D*(\d+)\D.*u_relocate}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# East and west signals cross the macro columns, which block M1 to M4, so
+# side pins sit on M6; south pins on M5.
+set pin_layer_side  M6
+set pin_layer_south M5
+set south_ports     {upd_valid upd_data* color_valid color_value* clk rst_n}
+set east_ports      {spill_valid* spill_data* spill_credit* ring_in_* ring_out_*}
+set west_ports      {scan_in* scan_out* scan_en test_mode bist_mode bist_start bist_done}
+
+# ----------------------------------------------------------------------------
+# Taps and power grid
+# ----------------------------------------------------------------------------
+
+set tap_cell        TAPCELL_ASAP7_75t_R
+set tap_distance    25
+set macro_row_halo  2.16
+set rail_width      0.018
+set rail_pitch      0.54
+set strap_m5        {0.12 0.072 5.4 0.300}
+set strap_m6        {0.288 0.096 5.4 0.513}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density   0.68
+set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DHLx* DLLx*}
