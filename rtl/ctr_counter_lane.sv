@@ -611,9 +611,10 @@ module ctr_counter_lane #(
     end
   end
 
-  // Drain lap: 512 advances of sweep ops that were tested while draining
+  // Drain lap: 512 advances of sweep ops that were tested while draining.
+  // BIST entry ends a lap, since the memories are cleared behind it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || clear_flush) begin
       drain_busy   <= 1'b0;
       drain_visits <= '0;
     end else if (!drain_busy) begin

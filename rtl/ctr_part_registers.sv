@@ -426,7 +426,7 @@ module ctr_part_registers #(
     if (!rst_n) begin
       posted_dropped <= 1'b0;
     end
-    else if (clear_flush && (clear_waiting != '0)) begin
+    else if (clear_flush && ((clear_waiting != '0) || (clear_push != '0))) begin
       posted_dropped <= 1'b1;
     end
     else if (clear_status) begin
@@ -449,7 +449,9 @@ module ctr_part_registers #(
   logic refuse_memory;
   logic host_aborted;
 
-  assign refuse_memory = memory_access && !maint_enable;
+  // maint_enable is registered and lags bist_mode by a cycle; a memory access
+  // in that cycle would be accepted and then flushed unseen.
+  assign refuse_memory = memory_access && (!maint_enable || bist_mode || init_busy);
   assign host_aborted  = functional_quiet && !maint_enable;
 
   assign clear_status  = (state == STATE_EXECUTE) && !access_error && (operation == OP_STATUS_CLEAR);

@@ -26,7 +26,6 @@ module ctr_sram_1p_64x21 (
   logic [5:0]  macro_address;
   logic [20:0] macro_write_data;
   logic [20:0] macro_read_data;
-  logic        read_pending;
 
   // --------------------------------------------------------------------------
   // Collar
@@ -51,14 +50,11 @@ module ctr_sram_1p_64x21 (
   // --------------------------------------------------------------------------
   // Read capture
   // --------------------------------------------------------------------------
+  // Loaded every cycle with no enable, so that nothing stands between the
+  // macro pins and the flops; the macro holds its output between reads and
+  // every reader takes the word in the cycle after its read.
   always_ff @(posedge clk) begin
-    read_pending <= macro_enable && !macro_write_enable;
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      read_data <= macro_read_data;
-    end
+    read_data <= macro_read_data;
   end
 
   // --------------------------------------------------------------------------
