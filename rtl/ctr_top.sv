@@ -67,9 +67,9 @@ module ctr_top
   input  logic         scan_en,
   input  logic         test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [103:0] scan_in,
+  input  logic [109:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [103:0] scan_out,
+  output logic [109:0] scan_out,
   input  logic         bist_req,
   output logic         bist_ack
 );
@@ -385,7 +385,7 @@ module ctr_top
     .bist_done      (part_bist_done[0]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[19:8]),
+    .scan_in        (scan_in[25:14]),
     .scan_out       (part_scan_out[0])
   );
 
@@ -418,7 +418,7 @@ module ctr_top
     .bist_done      (part_bist_done[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[31:20]),
+    .scan_in        (scan_in[37:26]),
     .scan_out       (part_scan_out[1])
   );
 
@@ -451,7 +451,7 @@ module ctr_top
     .bist_done      (part_bist_done[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[43:32]),
+    .scan_in        (scan_in[49:38]),
     .scan_out       (part_scan_out[2])
   );
 
@@ -484,7 +484,7 @@ module ctr_top
     .bist_done      (part_bist_done[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[55:44]),
+    .scan_in        (scan_in[61:50]),
     .scan_out       (part_scan_out[3])
   );
 
@@ -517,7 +517,7 @@ module ctr_top
     .bist_done      (part_bist_done[4]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[67:56]),
+    .scan_in        (scan_in[73:62]),
     .scan_out       (part_scan_out[4])
   );
 
@@ -550,7 +550,7 @@ module ctr_top
     .bist_done      (part_bist_done[5]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[79:68]),
+    .scan_in        (scan_in[85:74]),
     .scan_out       (part_scan_out[5])
   );
 
@@ -583,7 +583,7 @@ module ctr_top
     .bist_done      (part_bist_done[6]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[91:80]),
+    .scan_in        (scan_in[97:86]),
     .scan_out       (part_scan_out[6])
   );
 
@@ -616,7 +616,7 @@ module ctr_top
     .bist_done      (part_bist_done[7]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[103:92]),
+    .scan_in        (scan_in[109:98]),
     .scan_out       (part_scan_out[7])
   );
 
@@ -859,6 +859,9 @@ module ctr_top
   // --------------------------------------------------------------------------
   // Scan
   // --------------------------------------------------------------------------
-  assign scan_out = '0;
+  // The top's own chains, bits 13 to 0, are tied low until they are stitched
+  assign scan_out = {part_scan_out[7], part_scan_out[6], part_scan_out[5], part_scan_out[4],
+                     part_scan_out[3], part_scan_out[2], part_scan_out[1], part_scan_out[0],
+                     14'd0};
 
 endmodule

@@ -1,0 +1,1988 @@
+// ============================================================================
+// ctr_tb.sv
+// Self-checking top-level testbench of the counter bank
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module ctr_tb;
+
+  import ctr_model_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Run settings
+  // --------------------------------------------------------------------------
+  localparam int  APB_RESET_CYCLES  = 4;
+  localparam int  CORE_RESET_CYCLES = 64;
+  localparam int  HISTORY           = 64;
+  localparam real APB_PERIOD_NS     = 10.0;
+
+  // Instance names that +stuck_macro texts are matched against
+  localparam string STUCK_PIPE_TEXT     = "u_part";
+  localparam string COUNTER_MACRO_TEXT  = "g_counter[#].u_lane.g_macro[#]";
+  localparam string COUNTER_REGION_TEXT = "g_counter[#].u_lane.u_relocate";
+  localparam string BUCKET_MACRO_TEXT   = "u_meter.g_bucket[#]";
+  localparam string PROFILE_MACRO_TEXT  = "u_meter.u_profile";
+  localparam string METER_REGION_TEXT   = "u_meter.u_relocate";
+
+  string   test_name;
+  int      seed;
+  real     core_period_ns;
+  longint  watchdog_cycles;
+  ctr_random random;
+  ctr_model  model;
+  int      lanes;
+  int      bench_errors;
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+  logic core_clk;
+  logic pclk;
+  logic scan_clk;
+
+  initial begin
+    core_period_ns = 0.69;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    core_clk = 1'b0;
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // pclk starts at a seed-dependent phase so the domains drift
+  initial begin
+    int phase_seed;
+    phase_seed = 1;
+    void'($value$plusargs("seed=%d", phase_seed));
+    pclk = 1'b0;
+    #(1.0 + 0.137 * (phase_seed % 50));
+    forever begin
+      #(APB_PERIOD_NS / 2.0);
+      pclk = ~pclk;
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+  end
+
+  // --------------------------------------------------------------------------
+  // Design
+  // --------------------------------------------------------------------------
+  logic          core_rst_n;
+  logic          presetn;
+  logic [7:0]    upd_valid;
+  logic [51:0]   upd_data [PIPES];
+  logic [7:0]    color_valid;
+  logic [1:0]    color_value [PIPES];
+  logic          spill_tvalid;
+  logic          spill_tready;
+  logic [127:0]  spill_tdata;
+  logic          apb_psel;
+  logic          apb_penable;
+  logic          apb_pwrite;
+  logic [19:0]   apb_paddr;
+  logic [31:0]   apb_pwdata;
+  logic [31:0]   apb_prdata;
+  logic          apb_pready;
+  logic          apb_pslverr;
+  logic          scan_en;
+  logic          test_mode;
+  logic [109:0]  scan_in;
+  logic [109:0]  scan_out;
+  logic          bist_req;
+  logic          bist_ack;
+
+  ctr_top dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .upd0_valid   (upd_valid[0]),
+    .upd1_valid   (upd_valid[1]),
+    .upd2_valid   (upd_valid[2]),
+    .upd3_valid   (upd_valid[3]),
+    .upd4_valid   (upd_valid[4]),
+    .upd5_valid   (upd_valid[5]),
+    .upd6_valid   (upd_valid[6]),
+    .upd7_valid   (upd_valid[7]),
+    .upd0_data    (upd_data[0]),
+    .upd1_data    (upd_data[1]),
+    .upd2_data    (upd_data[2]),
+    .upd3_data    (upd_data[3]),
+    .upd4_data    (upd_data[4]),
+    .upd5_data    (upd_data[5]),
+    .upd6_data    (upd_data[6]),
+    .upd7_data    (upd_data[7]),
+    .color0_valid (color_valid[0]),
+    .color1_valid (color_valid[1]),
+    .color2_valid (color_valid[2]),
+    .color3_valid (color_valid[3]),
+    .color4_valid (color_valid[4]),
+    .color5_valid (color_valid[5]),
+    .color6_valid (color_valid[6]),
+    .color7_valid (color_valid[7]),
+    .color0_value (color_value[0]),
+    .color1_value (color_value[1]),
+    .color2_value (color_value[2]),
+    .color3_value (color_value[3]),
+    .color4_value (color_value[4]),
+    .color5_value (color_value[5]),
+    .color6_value (color_value[6]),
+    .color7_value (color_value[7]),
+    .spill_tvalid (spill_tvalid),
+    .spill_tready (spill_tready),
+    .spill_tdata  (spill_tdata),
+    .pclk         (pclk),
+    .presetn      (presetn),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .scan_clk     (scan_clk),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .bist_req     (bist_req),
+    .bist_ack     (bist_ack)
+  );
+
+  // --------------------------------------------------------------------------
+  // Cycle count and reset state
+  // --------------------------------------------------------------------------
+  longint cycle;
+  bit     core_in_reset;
+  bit     checking;
+  longint reset_assert_cycle;
+  realtime reset_assert_time;
+  longint reset_release_cycle;
+  longint init_end_min;
+  longint init_end_max;
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Errors
+  // --------------------------------------------------------------------------
+  function automatic void fail(string text);
+    bench_errors++;
+    if (bench_errors <= 60) begin
+      $display("ERROR at cycle %0d: %s", cycle, text);
+    end
+  endfunction
+
+  function automatic int total_errors();
+    return bench_errors + ((model == null) ? 0 : model.error_count);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Update drivers
+  // --------------------------------------------------------------------------
+  typedef struct {
+    bit          valid;
+    logic [51:0] data;
+  } slot_t;
+
+  typedef enum int {GEN_IDLE, GEN_RANDOM} generator_t;
+
+  slot_t       plan [PIPES][$];
+  generator_t  generator [PIPES];
+  int          idle_phase [PIPES];
+  int          run_length [PIPES];
+  int          tenant_pool [PIPES][$];
+  int          bucket_pool [PIPES][$];
+  int          out_percent [PIPES];
+  int          repeat_percent [PIPES];
+  int          length_low [PIPES];
+  int          length_high [PIPES];
+  logic [51:0] recent [PIPES][8];
+  longint      offered [PIPES];
+  bit          counting_offered;
+
+  // One update to a configured tenant, mostly inside its regions
+  function automatic logic [51:0] random_update(int pipe);
+    int tenant;
+    int flow;
+    int port;
+    int traffic_class;
+    int meter;
+    int length;
+    logic [20:0] entry;
+    if (tenant_pool[pipe].size() == 0 || random.chance(out_percent[pipe])) begin
+      tenant = 63;
+    end else begin
+      tenant = tenant_pool[pipe][random.below(tenant_pool[pipe].size())];
+    end
+
+    if (random.chance(repeat_percent[pipe])) begin
+      logic [51:0] copy;
+      copy = recent[pipe][random.below(8)];
+      length = random.range(length_low[pipe], length_high[pipe]);
+      return {copy[51:16], 16'(length)};
+    end
+
+    entry = model.region_now(pipe, 0, tenant);
+    flow  = random.range(0, int'(entry[17:9]) - int'(entry[8:0]) + 2);
+    if (random.chance(3)) begin
+      flow = random.below(8192);
+    end
+    port          = random.below(64);
+    traffic_class = random.below(8);
+    if (bucket_pool[pipe].size() > 0 && tenant != 63) begin
+      entry = model.region_now(pipe, METER_LANE, tenant);
+      meter = bucket_pool[pipe][random.below(bucket_pool[pipe].size())] - int'(entry[8:0]);
+      if (meter < 0 || meter > 255) begin
+        meter = 0;
+      end
+    end else begin
+      entry = model.region_now(pipe, METER_LANE, tenant);
+      meter = random.range(0, int'(entry[17:9]) - int'(entry[8:0]) + 1);
+      if (meter > 255) begin
+        meter = 255;
+      end
+    end
+    length = random.range(length_low[pipe], length_high[pipe]);
+    return make_update(tenant, port, traffic_class, flow, meter, length);
+  endfunction
+
+  always @(posedge core_clk) begin
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      slot_t slot;
+      slot.valid = 1'b0;
+      slot.data  = '0;
+      if (plan[pipe].size() > 0) begin
+        slot = plan[pipe].pop_front();
+      end else if (generator[pipe] == GEN_RANDOM) begin
+        if ((cycle + idle_phase[pipe]) % 16 != 0) begin
+          slot.valid = 1'b1;
+          slot.data  = random_update(pipe);
+        end
+      end
+
+      // A pipe idles at least one cycle in 16
+      if (slot.valid && run_length[pipe] >= 15) begin
+        plan[pipe].push_front(slot);
+        slot.valid = 1'b0;
+      end
+      run_length[pipe] = slot.valid ? run_length[pipe] + 1 : 0;
+
+      if (slot.valid) begin
+        for (int position = 7; position > 0; position--) begin
+          recent[pipe][position] = recent[pipe][position - 1];
+        end
+        recent[pipe][0] = slot.data;
+      end
+      upd_valid[pipe] <= slot.valid;
+      upd_data[pipe]  <= (slot.valid || random == null) ? slot.data : 52'(random.next());
+    end
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic void plan_update(int pipe, logic [51:0] data);
+    slot_t slot;
+    slot.valid = 1'b1;
+    slot.data  = data;
+    plan[pipe].push_back(slot);
+  endfunction
+
+  function automatic void plan_idle(int pipe, int count);
+    slot_t slot;
+    slot.valid = 1'b0;
+    slot.data  = '0;
+    repeat (count) plan[pipe].push_back(slot);
+  endfunction
+
+  function automatic void all_idle();
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      generator[pipe] = GEN_IDLE;
+    end
+  endfunction
+
+  // Plans done and their colors out
+  task automatic wait_plans();
+    bit busy;
+    do begin
+      @(posedge core_clk);
+      busy = 1'b0;
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        if (plan[pipe].size() > 0) begin
+          busy = 1'b1;
+        end
+      end
+    end while (busy);
+    wait_cycles(COLOR_LATENCY + 4);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Color monitor
+  // --------------------------------------------------------------------------
+  // An update sampled at edge e has its color sampled at edge e + 12.
+  typedef struct {
+    bit          valid;
+    logic [51:0] data;
+    bit          optional;
+    bit          ignore;
+    bit          forbidden;
+    bit          measured;
+  } sample_t;
+
+  sample_t history [PIPES][HISTORY];
+  longint  latency_queue [PIPES][$];
+  int      latency_min;
+  int      latency_max;
+  longint  colored [PIPES];
+  longint  delivered [PIPES];
+  int      reset_window;
+
+  always @(posedge core_clk) begin
+    longint now;
+    now = cycle + 1;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      sample_t sample;
+      sample_t old;
+      sample.valid       = upd_valid[pipe] === 1'b1;
+      sample.data        = upd_data[pipe];
+      sample.optional    = core_in_reset || (reset_window > 0);
+      sample.ignore      = 1'b0;
+      sample.forbidden   = sample.valid && core_in_reset && (now > reset_assert_cycle + 6);
+      sample.measured    = sample.valid && counting_offered;
+      if (sample.measured) begin
+        offered[pipe]++;
+      end
+      history[pipe][now % HISTORY] = sample;
+      if (sample.valid && !sample.optional && checking) begin
+        latency_queue[pipe].push_back(now);
+      end
+
+      old = history[pipe][(now - COLOR_LATENCY) % HISTORY];
+      if (checking && !old.valid) begin
+        model.note_idle(pipe, now - COLOR_LATENCY);
+      end
+      if (checking) begin
+        if (color_valid[pipe] === 1'b1) begin
+          if (latency_queue[pipe].size() > 0 && !old.optional) begin
+            int latency;
+            latency = int'(now - latency_queue[pipe].pop_front());
+            if (latency < latency_min) latency_min = latency;
+            if (latency > latency_max) latency_max = latency;
+          end
+          if (!old.valid) begin
+            fail($sformatf("pipe %0d: color %0d with no update sampled %0d edges before",
+                           pipe, color_value[pipe], COLOR_LATENCY));
+          end else if (old.forbidden) begin
+            fail($sformatf("pipe %0d: color for an update sampled in reset", pipe));
+          end else if (!old.ignore) begin
+            update_status_t status;
+            colored[pipe]++;
+            status = model.process_update(pipe, old.data, int'(color_value[pipe]), now - COLOR_LATENCY);
+            if (old.measured && (status == UPDATE_COUNTED || status == UPDATE_AMBIGUOUS)) begin
+              delivered[pipe]++;
+            end
+          end
+        end else if (color_valid[pipe] !== 1'b0) begin
+          fail($sformatf("pipe %0d: color_valid is %b", pipe, color_valid[pipe]));
+        end else if (old.valid && !old.optional) begin
+          fail($sformatf("pipe %0d: no color for update %013h sampled at edge %0d",
+                         pipe, old.data, now - COLOR_LATENCY));
+          void'(latency_queue[pipe].pop_front());
+        end
+      end
+    end
+    if (reset_window > 0 && !core_in_reset) begin
+      reset_window--;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Spill sink
+  // --------------------------------------------------------------------------
+  int           tready_percent;
+  longint       beats;
+  longint       last_beat_cycle;
+  bit           held_valid;
+  logic [127:0] held_data;
+  int           spill_ignore;
+
+  always @(posedge core_clk) begin
+    longint now;
+    now = cycle + 1;
+    if (checking && !core_in_reset && spill_ignore == 0) begin
+      if (held_valid && spill_tvalid !== 1'b1) begin
+        fail("spill_tvalid fell before its beat was taken");
+      end
+      if (held_valid && spill_tvalid === 1'b1 && spill_tdata !== held_data) begin
+        fail("spill_tdata changed while waiting for spill_tready");
+      end
+      if (spill_tvalid === 1'b1 && spill_tready) begin
+        beats++;
+        last_beat_cycle = now;
+        model.spill_record(spill_tdata, now);
+      end else if (spill_tvalid !== 1'b0 && spill_tvalid !== 1'b1) begin
+        fail($sformatf("spill_tvalid is %b", spill_tvalid));
+      end
+      held_valid = (spill_tvalid === 1'b1) && !spill_tready;
+      held_data  = spill_tdata;
+    end else begin
+      held_valid = 1'b0;
+      if (spill_ignore > 0) begin
+        spill_ignore--;
+      end
+    end
+    spill_tready <= (random == null) ? 1'b1 : random.chance(tready_percent);
+  end
+
+  // Spill stream idle for a while with spill_tready high
+  task automatic wait_spill_quiet(int quiet_cycles);
+    int saved;
+    int quiet;
+    saved          = tready_percent;
+    tready_percent = 100;
+    quiet          = 0;
+    while (quiet < quiet_cycles) begin
+      @(posedge core_clk);
+      quiet = (spill_tvalid === 1'b1) ? 0 : quiet + 1;
+    end
+    tready_percent = saved;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // APB master
+  // --------------------------------------------------------------------------
+  bit     apb_busy;
+  longint apb_start_cycle;
+  longint apb_end_cycle;
+  longint apb_transfers;
+
+  initial begin
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = '0;
+    apb_pwdata  = '0;
+  end
+
+  task automatic apb_access(input logic [19:0] address, input bit write, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output bit slave_error);
+    int waited;
+    while (apb_busy) @(posedge pclk);
+    apb_busy = 1'b1;
+    @(posedge pclk);
+    apb_start_cycle = cycle;
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= write;
+    apb_paddr   <= address;
+    apb_pwdata  <= write_data;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge pclk);
+      if (apb_pready === 1'b1 || !presetn) begin
+        break;
+      end
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("APB access to %05h never completed", address));
+        break;
+      end
+    end
+    read_data   = apb_prdata;
+    slave_error = apb_pslverr === 1'b1;
+    apb_psel    <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_end_cycle = cycle;
+    apb_transfers++;
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic reg_read(input logic [19:0] address, output logic [31:0] data, output bit slave_error);
+    apb_access(address, 1'b0, '0, data, slave_error);
+  endtask
+
+  task automatic reg_write(input logic [19:0] address, input logic [31:0] data, output bit slave_error);
+    logic [31:0] unused;
+    apb_access(address, 1'b1, data, unused, slave_error);
+  endtask
+
+  // Read that must succeed
+  task automatic read_ok(input logic [19:0] address, output logic [31:0] data);
+    bit slave_error;
+    reg_read(address, data, slave_error);
+    if (slave_error) begin
+      fail($sformatf("read of %05h: unexpected PSLVERR", address));
+    end
+  endtask
+
+  task automatic write_ok(input logic [19:0] address, input logic [31:0] data);
+    bit slave_error;
+    reg_write(address, data, slave_error);
+    if (slave_error) begin
+      fail($sformatf("write of %05h: unexpected PSLVERR", address));
+    end
+  endtask
+
+  task automatic expect_read(input logic [19:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    read_ok(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s (%05h): read %08h, expected %08h", what, address, data, expected));
+    end
+  endtask
+
+  task automatic expect_error(input logic [19:0] address, input bit write, input string what);
+    logic [31:0] data;
+    bit slave_error;
+    apb_access(address, write, 32'h5A5A_0000 ^ 32'(address), data, slave_error);
+    if (!slave_error) begin
+      fail($sformatf("%s (%05h %s): no PSLVERR", what, address, write ? "write" : "read"));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Host operations
+  // --------------------------------------------------------------------------
+  task automatic set_region(int pipe, int lane, int tenant, logic [20:0] entry);
+    write_ok(region_address(pipe, lane, tenant), 32'(entry));
+    model.write_region(pipe, lane, tenant, entry, apb_end_cycle);
+  endtask
+
+  // Every lane of one tenant
+  task automatic set_tenant(int pipe, int tenant, int base0, int limit0, int base1, int limit1,
+                            int base2, int limit2, int base3, int limit3, int base4, int limit4);
+    set_region(pipe, 0, tenant, region_entry(base0, limit0, 1'b1));
+    set_region(pipe, 1, tenant, region_entry(base1, limit1, 1'b1));
+    set_region(pipe, 2, tenant, region_entry(base2, limit2, 1'b1));
+    set_region(pipe, 3, tenant, region_entry(base3, limit3, 1'b1));
+    set_region(pipe, METER_LANE, tenant, region_entry(base4, limit4, 1'b1));
+  endtask
+
+  // The narrow value must be known to the model (no traffic, below threshold)
+  task automatic raw_write_counter(int pipe, int lane, int index, logic [63:0] word);
+    write_ok(partition_address(pipe, 'h0C), word[63:32]);
+    write_ok(counter_address(pipe, lane, index), word[31:0]);
+    model.raw_write_counter(pipe, lane, index, word, model.narrow_packets(pipe, lane, index),
+                            model.narrow_bytes(pipe, lane, index));
+  endtask
+
+  task automatic write_bucket(int pipe, int bucket, logic [63:0] word);
+    longint start_cycle;
+    write_ok(partition_address(pipe, 'h0C), word[63:32]);
+    start_cycle = cycle;
+    model.write_bucket(pipe, bucket, word, start_cycle, start_cycle + 100000);
+    write_ok(bucket_address(pipe, bucket), word[31:0]);
+    model.bucket_writes[pipe][model.bucket_writes[pipe].size() - 1].end_cycle = apb_end_cycle;
+  endtask
+
+  task automatic write_profile(int pipe, int profile, logic [63:0] value);
+    longint start_cycle;
+    write_ok(partition_address(pipe, 'h0C), value[63:32]);
+    start_cycle = cycle;
+    model.write_profile(pipe, profile, value, start_cycle, start_cycle + 100000);
+    write_ok(profile_address(pipe, profile), value[31:0]);
+    model.profile_history[pipe][profile][model.profile_history[pipe][profile].size() - 1].end_cycle = apb_end_cycle;
+  endtask
+
+  task automatic peek_word(input logic [19:0] address, output logic [63:0] word, output bit slave_error);
+    logic [31:0] low;
+    logic [31:0] high;
+    bit high_error;
+    reg_read(address, low, slave_error);
+    reg_read(address + 20'h4, high, high_error);
+    if (high_error) begin
+      fail($sformatf("high word of %05h: unexpected PSLVERR", address));
+    end
+    word = {high, low};
+  endtask
+
+  task automatic peek_counter(int pipe, int lane, int index, output logic [63:0] word);
+    bit slave_error;
+    peek_word(counter_address(pipe, lane, index), word, slave_error);
+    if (slave_error) begin
+      fail($sformatf("peek of pipe %0d lane %0d counter %0d: unexpected PSLVERR", pipe, lane, index));
+    end
+  endtask
+
+  task automatic check_counter(int pipe, int lane, int index);
+    logic [63:0] word;
+    peek_counter(pipe, lane, index, word);
+    void'(model.check_peek(pipe, lane, index, word));
+  endtask
+
+  task automatic check_bucket(int pipe, int bucket, bit enforce_floor);
+    logic [63:0] word;
+    bit slave_error;
+    peek_word(bucket_address(pipe, bucket), word, slave_error);
+    if (slave_error) begin
+      fail($sformatf("peek of pipe %0d bucket %0d: unexpected PSLVERR", pipe, bucket));
+    end else begin
+      void'(model.check_bucket_peek(pipe, bucket, word, apb_start_cycle, enforce_floor));
+    end
+  endtask
+
+  // The record may leave before the APB transfer completes
+  task automatic post_clear(int pipe, int lane, int index, output bit slave_error);
+    model.expect_clear(pipe, lane, index, 1'b0);
+    reg_write(clear_address(pipe, lane, index), 32'h0, slave_error);
+    if (slave_error) begin
+      model.withdraw_clear(pipe, lane, index);
+    end
+  endtask
+
+  // Poll DRAIN until no lane of the pipes drains
+  task automatic wait_drains(bit pipes [PIPES]);
+    logic [31:0] data;
+    bit busy;
+    int rounds;
+    rounds = 0;
+    do begin
+      busy = 1'b0;
+      wait_cycles(400);
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        if (pipes[pipe] && !busy) begin
+          read_ok(partition_address(pipe, 'h14), data);
+          if (data[3:0] != 4'h0) begin
+            busy = 1'b1;
+          end
+        end
+      end
+      rounds++;
+    end while (busy && rounds < 200);
+    if (busy) begin
+      fail("drain did not finish");
+    end
+  endtask
+
+  // Drain lanes of some pipes and wait until every record is out.  A drain
+  // already running would ignore the write, so it finishes first.
+  task automatic drain_and_check(bit pipes [PIPES]);
+    wait_drains(pipes);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (pipes[pipe]) begin
+        for (int lane = 0; lane < lanes; lane++) begin
+          model.drain_open[pipe][lane] = 1'b1;
+        end
+        write_ok(partition_address(pipe, 'h14), 32'((1 << lanes) - 1));
+      end
+    end
+    wait_drains(pipes);
+    wait_spill_quiet(64);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (pipes[pipe]) begin
+        for (int lane = 0; lane < lanes; lane++) begin
+          void'(model.check_host_copies(pipe, lane));
+          model.drain_open[pipe][lane] = 1'b0;
+        end
+      end
+    end
+  endtask
+
+  // REFUSED and every lane's OOR against the model
+  task automatic check_events(int pipe, bit with_errors);
+    logic [31:0] data;
+    longint unsigned refused_seen;
+    longint unsigned oor_seen [REGION_LANES];
+    bit oor_read [REGION_LANES];
+    read_ok(partition_address(pipe, 'h08), data);
+    refused_seen = longint'(data);
+    for (int lane = 0; lane < REGION_LANES; lane++) begin
+      oor_read[lane] = 1'b0;
+      oor_seen[lane] = 0;
+      if (lane < lanes || lane == METER_LANE) begin
+        read_ok(partition_address(pipe, 'h20 + 'h10 * lane), data);
+        oor_seen[lane] = longint'(data);
+        oor_read[lane] = 1'b1;
+        if (with_errors) begin
+          expect_read(partition_address(pipe, 'h24 + 'h10 * lane), 32'(model.corrected_expected[pipe][lane]),
+                      $sformatf("pipe %0d lane %0d CORRECTED", pipe, lane));
+          expect_read(partition_address(pipe, 'h28 + 'h10 * lane), 32'(model.uncorrectable_expected[pipe][lane]),
+                      $sformatf("pipe %0d lane %0d UNCORRECTABLE", pipe, lane));
+        end
+      end
+    end
+    model.check_events(pipe, refused_seen, oor_seen, oor_read);
+  endtask
+
+  task automatic check_spill_beats();
+    logic [31:0] data;
+    wait_spill_quiet(32);
+    read_ok(top_address('h10), data);
+    if (data != 32'(beats)) begin
+      fail($sformatf("SPILL_BEATS %0d, bench counted %0d beats", data, beats));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+  // Starts with the core reset asserted at a random point of a cycle
+  task automatic core_reset_begin();
+    #(core_period_ns * 0.01 * random.range(5, 95));
+    core_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    reset_assert_cycle = cycle;
+    reset_assert_time = $realtime;
+    $display("core reset asserted at cycle %0d (%0t)", cycle, $realtime);
+    spill_ignore = 8;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      model.core_reset(pipe, cycle, cycle + 100000, cycle + 200000);
+    end
+    // Updates in flight may or may not return a color; the model restarts
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int back = 0; back < 20; back++) begin
+        history[pipe][(cycle + 1 - back + HISTORY) % HISTORY].optional = 1'b1;
+        history[pipe][(cycle + 1 - back + HISTORY) % HISTORY].ignore   = 1'b1;
+      end
+      latency_queue[pipe].delete();
+    end
+  endtask
+
+  task automatic core_reset_end();
+    $display("core reset released at cycle %0d (%0t)", cycle, $realtime);
+    core_rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    reset_release_cycle = cycle;
+    reset_window = 8;
+    init_end_min = cycle + 128;
+    beats = 0;
+  endtask
+
+  // Minimum-length core reset
+  task automatic core_reset_pulse();
+    core_reset_begin();
+    #(core_period_ns * CORE_RESET_CYCLES + 0.01);
+    core_reset_end();
+  endtask
+
+  task automatic apb_reset_pulse();
+    #(0.1 * random.range(1, 99));
+    presetn = 1'b0;
+    #(APB_PERIOD_NS * APB_RESET_CYCLES + 0.01);
+    presetn = 1'b1;
+  endtask
+
+  // Poll partition 0 until init has ended
+  task automatic wait_init(int pipe);
+    logic [31:0] data;
+    bit slave_error;
+    longint last_busy;
+    int polls;
+    last_busy = reset_release_cycle;
+    polls = 0;
+    do begin
+      reg_read(partition_address(pipe, 'h00), data, slave_error);
+      if (slave_error || data[0]) begin
+        last_busy = apb_start_cycle;
+      end
+      polls++;
+    end while ((slave_error || data[0]) && polls < 200);
+    if (polls >= 200) begin
+      fail("init never ended");
+    end
+    init_end_max = apb_end_cycle;
+    if (last_busy > init_end_min) begin
+      init_end_min = last_busy;
+    end
+    for (int other = 0; other < PIPES; other++) begin
+      model.epoch_start_min[other] = init_end_min;
+      model.epoch_start_max[other] = init_end_max + 8;
+    end
+  endtask
+
+  // Both resets at their minimum, then init
+  task automatic start_up();
+    checking = 1'b0;
+    core_rst_n = 1'b0;
+    presetn = 1'b0;
+    core_in_reset = 1'b1;
+    #(APB_PERIOD_NS * APB_RESET_CYCLES + 0.3);
+    presetn = 1'b1;
+    #(core_period_ns * CORE_RESET_CYCLES - APB_PERIOD_NS * APB_RESET_CYCLES + 0.2);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    reset_release_cycle = cycle;
+    init_end_min = cycle + 128;
+    reset_window = 8;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      model.core_reset(pipe, cycle, init_end_min, init_end_min + 100000);
+    end
+    beats = 0;
+    wait_cycles(2);
+    checking = 1'b1;
+    wait_init(0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Common configurations
+  // --------------------------------------------------------------------------
+  // A profile whose refill changes nothing for tokens below 65,280
+  localparam logic [63:0] PROFILE_HOLD = {16'd255, 16'd255, 16'd0, 16'd0};
+
+  function automatic logic [63:0] bucket_word(int tc, int tp, int profile);
+    return encode(bucket_data(tc, tp, profile));
+  endfunction
+
+  function automatic logic [63:0] counter_word(longint unsigned packets, longint unsigned bytes);
+    return encode(counter_data(packets, bytes));
+  endfunction
+
+  // Random tenant covering every lane with in-region room
+  task automatic random_tenant(int pipe, int tenant);
+    int base0;
+    int base1;
+    int base2;
+    int base3;
+    int base4;
+    int size0;
+    int size4;
+    size0 = random.range(8, 64);
+    size4 = random.range(4, 16);
+    base0 = random.below(COUNTERS - size0);
+    base1 = random.below(2) * 0;
+    base2 = random.below(COUNTERS - 64);
+    base3 = random.below(COUNTERS - 8);
+    base4 = random.below(BUCKETS - size4);
+    set_tenant(pipe, tenant, base0, base0 + size0 - 1, base1, 511, base2, base2 + 63, base3, base3 + 7,
+               base4, base4 + size4 - 1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: workload
+  // --------------------------------------------------------------------------
+  task automatic test_workload();
+    bit pipes [PIPES];
+    int tenants_per_pipe;
+    int traffic_cycles;
+    longint processed_total;
+    longint offered_total;
+    tenants_per_pipe = 2;
+    traffic_cycles   = 4000;
+    void'($value$plusargs("cycles=%d", traffic_cycles));
+    tready_percent = 70;
+
+    // Out-of-region traffic while the tables load
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      generator[pipe]      = GEN_RANDOM;
+      idle_phase[pipe]     = random.below(16);
+      out_percent[pipe]    = 100;
+      repeat_percent[pipe] = 30;
+      length_low[pipe]     = 0;
+      length_high[pipe]    = 1500;
+    end
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      int tenant;
+      tenant = random.below(8);
+      for (int count = 0; count < tenants_per_pipe; count++) begin
+        random_tenant(pipe, tenant + 8 * count);
+        tenant_pool[pipe].push_back(tenant + 8 * count);
+      end
+    end
+
+    // Metered buckets in two pipes
+    for (int which = 0; which < 2; which++) begin
+      int pipe;
+      pipe = random.below(PIPES);
+      write_profile(pipe, 1, PROFILE_HOLD);
+      for (int tenant_position = 0; tenant_position < tenants_per_pipe; tenant_position++) begin
+        logic [20:0] entry;
+        int bucket;
+        entry  = model.region_now(pipe, METER_LANE, tenant_pool[pipe][tenant_position]);
+        bucket = int'(entry[8:0]);
+        write_bucket(pipe, bucket, bucket_word(random.range(2000, 40000), random.range(20000, 60000), 1));
+        bucket_pool[pipe].push_back(bucket);
+        bucket_pool[pipe].push_back(bucket + 1);
+      end
+    end
+    wait_cycles(32);
+
+    // Full rate, mostly in region
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      out_percent[pipe] = 10;
+      offered[pipe]     = 0;
+      delivered[pipe]   = 0;
+    end
+    counting_offered = 1'b1;
+    wait_cycles(traffic_cycles);
+    counting_offered = 1'b0;
+    all_idle();
+    wait_cycles(COLOR_LATENCY + 4);
+
+    processed_total = 0;
+    offered_total   = 0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      processed_total += delivered[pipe];
+      offered_total   += offered[pipe];
+    end
+    $display("FIGURE throughput_pct %0.2f", (offered_total == 0) ? 0.0 : 100.0 * processed_total / offered_total);
+    $display("FIGURE color_latency_cycles %0d", latency_max);
+    if (latency_min != latency_max || latency_max != COLOR_LATENCY) begin
+      fail($sformatf("color latency from %0d to %0d, expected %0d", latency_min, latency_max, COLOR_LATENCY));
+    end
+    if (processed_total != offered_total) begin
+      fail($sformatf("%0d of %0d offered updates counted and colored", processed_total, offered_total));
+    end
+
+    // Exact counts
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      pipes[pipe] = 1'b1;
+    end
+    drain_and_check(pipes);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      expect_read(partition_address(pipe, 'h08), 32'h0, $sformatf("pipe %0d REFUSED", pipe));
+      check_events(pipe, pipe < 2);
+    end
+    check_spill_beats();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: hazards
+  // --------------------------------------------------------------------------
+  // Pipe 0 counter lanes, pipe 1 meter and refill, pipe 2 host bucket writes
+  task automatic test_hazards();
+    bit pipes [PIPES];
+    int estimate;
+    tready_percent = 80;
+    for (int pipe = 0; pipe < 3; pipe++) begin
+      generator[pipe]      = GEN_RANDOM;
+      idle_phase[pipe]     = random.below(16);
+      out_percent[pipe]    = 100;
+      repeat_percent[pipe] = 0;
+      length_low[pipe]     = 1;
+      length_high[pipe]    = 100;
+    end
+
+    // Refill profile first: every zero bucket uses profile 0
+    write_profile(1, 0, {16'd100, 16'd40, 16'd3000, 16'd1000});
+    set_region(1, METER_LANE, 0, region_entry(0, 255, 1'b1));
+    set_region(1, 0, 0, region_entry(0, 511, 1'b1));
+    set_tenant(0, 0, 0, 511, 0, 511, 0, 511, 16, 511, 0, 255);
+    set_region(2, METER_LANE, 0, region_entry(0, 255, 1'b1));
+    for (int pipe = 0; pipe < 3; pipe++) begin
+      generator[pipe] = GEN_IDLE;
+    end
+    wait_cycles(20);
+
+    // Counter lanes: one flow at distances 1 to 8, lane 3 hammered
+    for (int distance = 1; distance <= 8; distance++) begin
+      for (int repetition = 0; repetition < 4; repetition++) begin
+        plan_update(0, make_update(0, distance, repetition, 100 + distance, 3, 10 + distance));
+        for (int gap = 1; gap < distance; gap++) begin
+          plan_update(0, make_update(0, 40 + gap, gap, 300 + gap, 3, 1));
+        end
+      end
+      plan_idle(0, 1);
+    end
+
+    // Sweep against update: every lane 0 counter non-zero, then a drain whose
+    // last record shows where the sweep stands, and updates aimed just ahead
+    wait_plans();
+    for (int index = 0; index < COUNTERS; index++) begin
+      plan_update(0, make_update(0, index % 64, index % 8, index, 3, 1 + index % 50));
+    end
+    wait_plans();
+    model.drain_open[0][0] = 1'b1;
+    write_ok(partition_address(0, 'h14), 32'h1);
+    for (int round = 0; round < 200; round++) begin
+      int ahead;
+      ahead = model.last_index[0][0] + 2;
+      for (int position = 0; position < 15; position++) begin
+        plan_update(0, make_update(0, random.below(64), random.below(8), (ahead + random.below(3)) % COUNTERS,
+                                   3, random.range(1, 60)));
+      end
+      plan_idle(0, 1);
+      wait_cycles(16);
+    end
+    wait_plans();
+
+    // Near-threshold counters swept while they are updated
+    for (int traffic_class = 0; traffic_class < 4; traffic_class++) begin
+      raw_write_counter(0, 3, 16 + traffic_class, counter_word(PACKET_THRESHOLD - 20, 64'h1000));
+    end
+    raw_write_counter(0, 0, 200, counter_word(20, BYTE_THRESHOLD - 500));
+    for (int round = 0; round < 150; round++) begin
+      for (int position = 0; position < 15; position++) begin
+        plan_update(0, make_update(0, random.below(64), random.below(8), (position % 3 == 0) ? 200 : random.below(512),
+                                   random.below(256), random.range(1, 60)));
+      end
+      plan_idle(0, 1);
+    end
+
+    // Meter at distances 1 to 8 on bucket 250, refilled late
+    write_profile(1, 2, PROFILE_HOLD);
+    write_bucket(1, 250, bucket_word(3000, 9000, 2));
+    for (int distance = 1; distance <= 8; distance++) begin
+      for (int repetition = 0; repetition < 3; repetition++) begin
+        plan_update(1, make_update(0, 0, 0, 0, 250, 90 + distance));
+        for (int gap = 1; gap < distance; gap++) begin
+          plan_update(1, make_update(0, 0, 0, 0, 249, 1));
+        end
+      end
+      plan_idle(1, 1);
+    end
+    wait_plans();
+
+    // Refill against updates: hammer the buckets near the refill pointer
+    for (int round = 0; round < 120; round++) begin
+      estimate = int'((cycle - init_end_min) / REFILL_PERIOD) % BUCKETS;
+      for (int position = 0; position < 15; position++) begin
+        plan_update(1, make_update(0, 0, 0, position, (estimate + random.range(-2, 3) + BUCKETS) % BUCKETS,
+                                   random.range(50, 400)));
+      end
+      plan_idle(1, 1);
+      wait_cycles(16);
+    end
+    wait_plans();
+
+    // Host bucket write, then updates at distances 1 to 15 after each idle
+    write_profile(2, 1, PROFILE_HOLD);
+    write_profile(2, 2, {16'd200, 16'd200, 16'd777, 16'd555});
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      int bucket;
+      bucket = 20 + attempt;
+      fork
+        write_bucket(2, bucket, bucket_word(5000 + 100 * attempt, 9000, 1 + attempt % 2));
+      join_none
+      for (int round = 0; round < 16; round++) begin
+        plan_idle(2, 1);
+        for (int position = 1; position < 16; position++) begin
+          plan_update(2, make_update(0, 0, 0, 0, bucket, (position == attempt % 8 + 1) ? 700 : 30));
+        end
+      end
+      wait_plans();
+      while (apb_busy) @(posedge core_clk);
+    end
+
+    // Host bucket write just ahead of the refill pointer, profile 2 behind it
+    for (int attempt = 0; attempt < 10; attempt++) begin
+      int bucket;
+      estimate = int'((cycle - init_end_min) / REFILL_PERIOD) % BUCKETS;
+      bucket   = (estimate + 5) % BUCKETS;
+      fork
+        write_bucket(2, bucket, bucket_word(1000, 2000, 2));
+      join_none
+      // Idle pairs at distance 1 to 7: host slot, then background slot
+      for (int round = 0; round < 16; round++) begin
+        plan_idle(2, 1);
+        for (int position = 1; position < 16; position++) begin
+          if (position == 1 + attempt % 7) begin
+            plan_idle(2, 1);
+          end else begin
+            plan_update(2, make_update(0, 0, 0, 0, (bucket + 128) % BUCKETS, 0));
+          end
+        end
+      end
+      wait_plans();
+      while (apb_busy) @(posedge core_clk);
+    end
+
+    // Results
+    all_idle();
+    wait_cycles(40);
+    for (int index = 100; index <= 108; index++) begin
+      check_counter(0, 0, index);
+    end
+    for (int index = 16; index < 24; index++) begin
+      check_counter(0, 3, index);
+    end
+    check_counter(0, 0, 200);
+    pipes = '{default: 1'b0};
+    pipes[0] = 1'b1;
+    drain_and_check(pipes);
+    check_bucket(1, 250, 1'b0);
+    for (int bucket = 0; bucket < 6; bucket++) begin
+      int pick;
+      pick = random.below(BUCKETS);
+      check_bucket(1, pick, 1'b1);
+    end
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      check_bucket(2, 20 + attempt, 1'b0);
+    end
+    check_events(0, 1'b1);
+    check_events(1, 1'b1);
+    check_events(2, 1'b0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: relocation and the register map
+  // --------------------------------------------------------------------------
+  task automatic test_relocation();
+    int pipe;
+    logic [31:0] data;
+    logic [20:0] entry;
+    pipe = 3;
+    tready_percent = 100;
+
+    // Region entries
+    set_tenant(pipe, 1, 0, 511, 0, 511, 0, 63, 0, 7, 0, 255);
+    set_tenant(pipe, 2, 500, 511, 100, 200, 448, 511, 504, 511, 200, 300);
+    set_tenant(pipe, 3, 1, 511, 1, 511, 500, 511, 505, 511, 1, 511);
+    entry = region_entry(10, 20, 1'b1);
+    entry[19] = ~entry[19];
+    set_region(pipe, 0, 4, entry);
+    set_region(pipe, METER_LANE, 4, entry);
+    entry = region_entry(10, 20, 1'b1);
+    entry[20] = ~entry[20];
+    set_region(pipe, 1, 4, entry);
+    set_region(pipe, 2, 4, region_entry(10, 20, 1'b0));
+    set_region(pipe, 3, 4, region_entry(30, 20, 1'b1));
+    expect_read(region_address(pipe, 0, 4), 32'(model.region_now(pipe, 0, 4)), "region readback with bad parity");
+    expect_read(region_address(pipe, 1, 2), 32'(model.region_now(pipe, 1, 2)), "region readback");
+    write_ok(partition_address(pipe, 'h0C), 32'h0000_0000);
+
+    // Lane 1 at port 63 class 7, relocated 256 and 512, full-width sums
+    plan_update(pipe, make_update(1, 63, 7, 511, 255, 64));
+    plan_update(pipe, make_update(1, 63, 7, 512, 255, 64));
+    plan_update(pipe, make_update(3, 63, 7, 8191, 255, 64));
+    plan_update(pipe, make_update(3, 10, 7, 510, 254, 64));
+    plan_update(pipe, make_update(2, 11, 7, 11, 55, 64));
+    plan_update(pipe, make_update(2, 12, 0, 12, 56, 64));
+    plan_update(pipe, make_update(2, 63, 7, 11, 100, 64));
+    plan_update(pipe, make_update(2, 0, 0, 0, 0, 64));
+    plan_update(pipe, make_update(4, 5, 5, 5, 5, 64));
+    plan_update(pipe, make_update(1, 0, 0, 0, 0, 0));
+    plan_update(pipe, make_update(63, 1, 1, 1, 1, 1));
+    plan_idle(pipe, 1);
+    for (int count = 0; count < 60; count++) begin
+      plan_update(pipe, make_update(1 + random.below(4), random.below(64), random.below(8), random.below(1024),
+                                    random.below(256), random.below(200)));
+      if (count % 10 == 9) begin
+        plan_idle(pipe, 1);
+      end
+    end
+    wait_plans();
+    wait_cycles(20);
+
+    for (int lane = 0; lane < lanes; lane++) begin
+      for (int index = 0; index < COUNTERS; index++) begin
+        if (model.touched[pipe][lane][index] && random.chance(lane == 0 ? 30 : 15)) begin
+          check_counter(pipe, lane, index);
+        end
+      end
+    end
+    check_counter(pipe, 1, 511);
+    check_counter(pipe, 0, 511);
+    check_counter(pipe, 0, 0);
+    check_events(pipe, 1'b1);
+
+    // Register map
+    expect_read(top_address('h00), ID_VALUE, "ID");
+    expect_read(top_address('h04), {24'h0, 4'd8, 1'b0, 3'(lanes)}, "CONFIG");
+    expect_read(top_address('h08), 32'h0, "BIST_STATUS");
+    expect_error(top_address('h00), 1'b1, "write of ID");
+    expect_error(top_address('h14), 1'b0, "unlisted top register");
+    expect_error(20'h90000, 1'b0, "top with paddr[18:16] set");
+    expect_error(partition_address(pipe, 'h02), 1'b0, "unaligned");
+    expect_error(partition_address(pipe, 'h1C), 1'b0, "unlisted partition register");
+    expect_error(partition_address(pipe, 'h00), 1'b1, "write of STATUS");
+    expect_error(partition_address(pipe, 'h04), 1'b0, "read of STATUS_CLEAR");
+    expect_error(partition_address(pipe, 'h08), 1'b1, "write of REFUSED");
+    expect_error(partition_address(pipe, 'h10), 1'b1, "write of PEEK_HI");
+    expect_error(partition_address(pipe, 'h18), 1'b1, "write of POSTED");
+    expect_error(partition_address(pipe, 'h20), 1'b1, "write of OOR");
+    expect_error(partition_address(pipe, 'h70), 1'b0, "event lane 5");
+    expect_error(partition_address(pipe, 'h100), 1'b1, "write of BIST_RESULT");
+    expect_error(partition_address(pipe, 'h160), 1'b0, "BIST_RESULT 24");
+    expect_error(partition_address(pipe, 'h900), 1'b0, "region lane 5");
+    expect_error(partition_address(pipe, 'h4004), 1'b1, "write of COUNTER_HI");
+    expect_error(partition_address(pipe, 'h8000), 1'b0, "read of CLEAR");
+    expect_error(partition_address(pipe, 'hA004), 1'b1, "write of BUCKET_HI");
+    expect_error(partition_address(pipe, 'hA804), 1'b1, "write of PROFILE_HI");
+    expect_error(partition_address(pipe, 'hAA00), 1'b0, "beyond PROFILE");
+    expect_error(partition_address(pipe, 'hC000), 1'b1, "beyond PROFILE");
+    expect_error(partition_address(pipe, 'h3FFC), 1'b0, "below COUNTER");
+    write_ok(partition_address(pipe, 'h0C), 32'hDEAD_BEEF);
+    expect_read(partition_address(pipe, 'h0C), 32'hDEAD_BEEF, "WDATA_HI");
+    write_ok(partition_address(pipe, 'h04), 32'h0);
+    expect_read(partition_address(pipe, 'h00), 32'h0, "STATUS");
+    expect_read(partition_address(pipe, 'h18), 32'h0, "POSTED");
+    expect_read(partition_address(pipe, 'h14), 32'h0, "DRAIN");
+    expect_read(partition_address(pipe, 'h2C), 32'h0, "UNCORR_FIRST");
+    for (int sample = 0; sample < 24; sample++) begin
+      logic [19:0] address;
+      register_decode_t decoded;
+      bit write;
+      bit slave_error;
+      address = {1'b0, 3'(pipe), 16'(random.below(65536) & 'hFFFC)};
+      if (random.chance(20)) begin
+        address = {1'b1, 3'b000, 16'(random.below(64) & 'hFFFC)};
+      end
+      write   = random.chance(20);
+      decoded = decode_register(address, write, lanes);
+      // Writes only where they change nothing the model tracks
+      if (write && !decoded.error && decoded.kind != REG_WDATA_HI && decoded.kind != REG_STATUS_CLEAR) begin
+        write = 1'b0;
+        decoded = decode_register(address, write, lanes);
+      end
+      if (decoded.kind == REG_CLEAR || decoded.kind == REG_DRAIN) begin
+        continue;
+      end
+      if (decoded.kind == REG_COUNTER || decoded.kind == REG_BUCKET) begin
+        continue;
+      end
+      apb_access(address, write, 32'h0, data, slave_error);
+      if (slave_error != decoded.error) begin
+        fail($sformatf("%05h %s: PSLVERR %0d, expected %0d", address, write ? "write" : "read", slave_error, decoded.error));
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: spill
+  // --------------------------------------------------------------------------
+  task automatic test_spill();
+    bit pipes [PIPES];
+    bit slave_error;
+    logic [31:0] data;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] word;
+    int posted;
+    tready_percent = 40;
+
+    // Pipe 4: threshold counters spread over lane 3 so the sweep meets one soon
+    for (int tenant = 0; tenant < 4; tenant++) begin
+      set_tenant(4, tenant, 128 * tenant, 128 * tenant + 63, 0, 511, 64 * tenant, 64 * tenant + 63,
+                 128 * tenant, 128 * tenant + 7, 0, 255);
+    end
+    for (int tenant = 0; tenant < 4; tenant++) begin
+      raw_write_counter(4, 3, 128 * tenant, counter_word(PACKET_THRESHOLD - 40, 64'h100));
+      raw_write_counter(4, 3, 128 * tenant + 1, counter_word(300, BYTE_THRESHOLD - 3000));
+    end
+
+    // Parked one below each threshold, never updated: spilled by the drain only
+    raw_write_counter(4, 3, 64, counter_word(PACKET_THRESHOLD - 1, 64'h5));
+    raw_write_counter(4, 3, 320, counter_word(5, BYTE_THRESHOLD - 1));
+    generator[4]      = GEN_RANDOM;
+    idle_phase[4]     = 0;
+    out_percent[4]    = 5;
+    repeat_percent[4] = 20;
+    length_low[4]     = 0;
+    length_high[4]    = 200;
+    tenant_pool[4]    = {0, 1, 2, 3};
+    for (int round = 0; round < 20; round++) begin
+      for (int tenant = 0; tenant < 4; tenant++) begin
+        plan_update(4, make_update(tenant, 1, 0, 5, 0, 100));
+        plan_update(4, make_update(tenant, 2, 1, 6, 0, 200));
+      end
+    end
+
+    // Pipe 5: torn peek of a counter whose bytes carry past bit 31
+    set_tenant(5, 0, 0, 511, 0, 511, 0, 511, 0, 511, 0, 255);
+    raw_write_counter(5, 0, 7, counter_word(5, 36'hFF0));
+    wait_cycles(20);
+    reg_read(counter_address(5, 0, 7), low, slave_error);
+    plan_update(5, make_update(0, 0, 0, 7, 0, 'h40));
+    wait_plans();
+    reg_read(counter_address(5, 0, 7) + 4, high, slave_error);
+    word = {high, low};
+    if (word !== counter_word(5, 36'hFF0)) begin
+      fail($sformatf("torn peek: %016h, expected %016h latched at the first read", word, counter_word(5, 36'hFF0)));
+    end
+    check_counter(5, 0, 7);
+
+    // Pipe 5: posted clears into lane 1 with spill_tready low until one is refused
+    tready_percent = 0;
+    for (int port = 0; port < 32; port++) begin
+      plan_update(5, make_update(0, port, 1, 0, 0, 9));
+    end
+    wait_plans();
+    posted = 0;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      read_ok(partition_address(5, 'h18), data);
+      if (data[5:3] == 3'd4) begin
+        break;
+      end
+      post_clear(5, 1, 8 * attempt + 1, slave_error);
+      if (slave_error) begin
+        fail($sformatf("clear %0d refused with %0d waiting", attempt, data[5:3]));
+      end
+      posted++;
+    end
+    wait_cycles(50);
+    expect_read(partition_address(5, 'h18), 32'(4) << 3, "POSTED with four waiting");
+    post_clear(5, 1, 300, slave_error);
+    if (!slave_error) begin
+      fail("fifth waiting clear accepted");
+    end
+    // Waiting clears never block other host accesses
+    check_counter(5, 0, 0);
+
+    // Pipe 5: clears racing a drain of lane 2 while spill_tready is low
+    write_ok(partition_address(5, 'h14), 32'h4);
+    model.drain_open[5][2] = 1'b1;
+    wait_cycles(200);
+    tready_percent = 30;
+    for (int index = 10; index < 14; index++) begin
+      post_clear(5, 2, index, slave_error);
+    end
+    wait_cycles(3000);
+    tready_percent = 50;
+
+    // Sweep records and exact counts
+    all_idle();
+    wait_cycles(40);
+    pipes = '{default: 1'b0};
+    pipes[4] = 1'b1;
+    pipes[5] = 1'b1;
+    drain_and_check(pipes);
+    if (model.clears_pending(5, 1, 1'b1) != 0 || model.clears_pending(5, 2, 1'b1) != 0) begin
+      fail("posted clears without their records");
+    end
+    if (model.records[4][3][REASON_THRESHOLD] == 0) begin
+      fail("no threshold record from pipe 4 lane 3");
+    end
+    check_events(4, 1'b1);
+    check_events(5, 1'b1);
+    check_spill_beats();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: ecc
+  // --------------------------------------------------------------------------
+  task automatic test_ecc();
+    int pipe;
+    logic [63:0] word;
+    logic [31:0] data;
+    bit slave_error;
+    pipe = 6;
+    tready_percent = 0;
+    set_tenant(pipe, 0, 0, 511, 0, 511, 0, 511, 0, 511, 0, 255);
+    write_profile(pipe, 1, PROFILE_HOLD);
+
+    // Counter lane 0: single errors in data and check bits, two double errors
+    word = counter_word(1000, 64000);
+    raw_write_counter(pipe, 0, 10, word ^ (64'h1 << 17));
+    model.corrected_expected[pipe][0]++;
+    raw_write_counter(pipe, 0, 11, word ^ (64'h1 << 60));
+    model.corrected_expected[pipe][0]++;
+    raw_write_counter(pipe, 0, 14, word ^ (64'h1 << 40));
+    model.corrected_expected[pipe][0]++;
+    plan_update(pipe, make_update(0, 0, 0, 10, 0, 50));
+    plan_idle(pipe, 8);
+    wait_plans();
+    check_counter(pipe, 0, 11);
+    check_counter(pipe, 0, 14);
+
+    raw_write_counter(pipe, 0, 12, word ^ (64'h3 << 5));
+    model.allow_uncorrectable(pipe, 0, 12);
+    plan_update(pipe, make_update(0, 0, 0, 12, 0, 70));
+    plan_idle(pipe, 8);
+    wait_plans();
+    model.uncorrectable_expected[pipe][0]++;
+    expect_read(partition_address(pipe, 'h2C), 32'h8000_0000 | 32'd12, "UNCORR_FIRST after one error");
+
+    raw_write_counter(pipe, 0, 13, word ^ (64'h1 << 3) ^ (64'h1 << 58));
+    model.allow_uncorrectable(pipe, 0, 13);
+    peek_counter(pipe, 0, 13, word);
+    model.uncorrectable_expected[pipe][0]++;
+    if (word !== 64'h0) begin
+      fail($sformatf("peek of an uncorrectable counter returned %016h", word));
+    end
+    expect_read(partition_address(pipe, 'h2C), 32'hC000_0000 | 32'd12, "UNCORR_FIRST after two errors");
+    write_ok(partition_address(pipe, 'h2C), 32'h0);
+    read_ok(partition_address(pipe, 'h2C), data);
+    if (data[31:30] != 2'b00) begin
+      fail($sformatf("UNCORR_FIRST %08h after a write", data));
+    end
+
+    // Lane 3 double error while the queue is stalled
+    raw_write_counter(pipe, 3, 5, counter_word(7, 7) ^ (64'h3 << 30));
+    model.allow_uncorrectable(pipe, 3, 5);
+    plan_update(pipe, make_update(0, 0, 5, 1, 0, 1));
+    plan_idle(pipe, 8);
+    wait_plans();
+    model.uncorrectable_expected[pipe][3]++;
+    expect_read(partition_address(pipe, 'h5C), 32'h8000_0000 | 32'd5, "lane 3 UNCORR_FIRST");
+
+    // Buckets: single error corrected, double error restarts at zero
+    write_bucket(pipe, 30, bucket_word(5000, 8000, 1) ^ (64'h1 << 33));
+    model.corrected_expected[pipe][METER_LANE]++;
+    write_bucket(pipe, 31, bucket_word(5000, 8000, 1) ^ (64'h5 << 2));
+    model.uncorrectable_expected[pipe][METER_LANE]++;
+    plan_idle(pipe, 4);
+    plan_update(pipe, make_update(0, 0, 0, 0, 30, 100));
+    plan_update(pipe, make_update(0, 0, 0, 0, 31, 100));
+    plan_idle(pipe, 8);
+    wait_plans();
+    expect_read(partition_address(pipe, 'h6C), 32'h8000_0000 | 32'd31, "meter UNCORR_FIRST");
+    check_bucket(pipe, 30, 1'b0);
+    check_bucket(pipe, 31, 1'b0);
+
+    // Release the stream; every record arrives
+    tready_percent = 60;
+    wait_spill_quiet(64);
+    check_counter(pipe, 0, 10);
+    check_counter(pipe, 0, 12);
+    check_counter(pipe, 0, 13);
+    check_counter(pipe, 3, 5);
+    check_events(pipe, 1'b1);
+    check_spill_beats();
+    if (model.records[pipe][0][REASON_UNCORRECTABLE] < 1) begin
+      fail("no uncorrectable record from lane 0");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: resets
+  // --------------------------------------------------------------------------
+  task automatic traffic_everywhere(int rate_percent);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      generator[pipe]      = GEN_RANDOM;
+      idle_phase[pipe]     = random.below(16);
+      out_percent[pipe]    = 20;
+      repeat_percent[pipe] = 10;
+      length_low[pipe]     = 0;
+      length_high[pipe]    = 300;
+    end
+  endtask
+
+  // Fresh state after init: tables, counters, buckets and events at zero
+  task automatic check_clean(int pipe);
+    logic [63:0] word;
+    bit slave_error;
+    expect_read(region_address(pipe, random.below(lanes), random.below(TENANTS)), 32'h0, "region after reset");
+    expect_read(region_address(pipe, METER_LANE, random.below(TENANTS)), 32'h0, "meter region after reset");
+    peek_counter(pipe, random.below(lanes), random.below(COUNTERS), word);
+    if (word !== 64'h0) begin
+      fail($sformatf("pipe %0d: counter after reset reads %016h", pipe, word));
+    end
+    peek_word(bucket_address(pipe, random.below(BUCKETS)), word, slave_error);
+    if (word !== 64'h0 || slave_error) begin
+      fail($sformatf("pipe %0d: bucket after reset reads %016h", pipe, word));
+    end
+    peek_word(profile_address(pipe, random.below(PROFILES)), word, slave_error);
+    if (word !== 64'h0 || slave_error) begin
+      fail($sformatf("pipe %0d: profile after reset reads %016h", pipe, word));
+    end
+    expect_read(partition_address(pipe, 'h24), 32'h0, "CORRECTED after reset");
+    expect_read(partition_address(pipe, 'h28), 32'h0, "UNCORRECTABLE after reset");
+    expect_read(partition_address(pipe, 'h2C), 32'h0, "UNCORR_FIRST after reset");
+  endtask
+
+  task automatic test_resets();
+    realtime reset_time;
+    logic [31:0] data;
+    bit slave_error;
+    bit pipes [PIPES];
+
+    // Random start state (memories and registers) was reset at start-up;
+    // updates during init are refused or out of region
+    traffic_everywhere(94);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      out_percent[pipe] = 100;
+    end
+    check_clean(0);
+    check_clean(7);
+    set_tenant(1, 0, 0, 511, 0, 511, 0, 511, 0, 511, 0, 255);
+    tenant_pool[1] = {0};
+    out_percent[1] = 10;
+    tready_percent = 50;
+    wait_cycles(300);
+
+    // Core reset alone in mid-traffic with an APB access outstanding
+    fork
+      begin
+        reg_read(counter_address(1, 0, 3), data, slave_error);
+      end
+      begin
+        wait_cycles(random.range(1, 20));
+        core_reset_begin();
+      end
+    join
+    reset_time = reset_assert_time;
+    if (spill_tvalid !== 1'b0) begin
+      fail("spill_tvalid high during core reset");
+    end
+    if ($realtime < reset_time + core_period_ns * 20) begin
+      reg_read(top_address('h00), data, slave_error);
+      if (!slave_error) begin
+        fail("access during core reset without PSLVERR");
+      end
+    end
+    if ($realtime < reset_time + core_period_ns * CORE_RESET_CYCLES) begin
+      #(reset_time + core_period_ns * CORE_RESET_CYCLES + 0.01 - $realtime);
+    end
+
+    // APB access starting in the first APB cycle after the reset ends
+    fork
+      core_reset_end();
+      begin
+        reg_read(top_address('h00), data, slave_error);
+        if (!slave_error && data !== ID_VALUE) begin
+          fail($sformatf("first access after core reset read %08h", data));
+        end
+      end
+    join
+    tenant_pool[1].delete();
+    out_percent[1] = 100;
+    wait_init(0);
+    check_clean(1);
+
+    // APB reset alone in mid-traffic: core state untouched
+    set_tenant(2, 5, 0, 511, 0, 511, 0, 511, 0, 511, 0, 255);
+    tenant_pool[2] = {5};
+    out_percent[2] = 0;
+    wait_cycles(100);
+    apb_reset_pulse();
+    @(posedge pclk);
+    expect_read(top_address('h00), ID_VALUE, "first access after APB reset");
+    wait_cycles(500);
+
+    // Both resets together, each at its minimum, in mid-traffic
+    fork
+      core_reset_pulse();
+      apb_reset_pulse();
+    join
+    tenant_pool[2].delete();
+    out_percent[2] = 100;
+    wait_init(3);
+    set_tenant(2, 5, 0, 511, 0, 511, 0, 511, 0, 511, 0, 255);
+    tenant_pool[2] = {5};
+    out_percent[2] = 0;
+    wait_cycles(600);
+
+    all_idle();
+    wait_cycles(40);
+    pipes = '{default: 1'b0};
+    pipes[2] = 1'b1;
+    drain_and_check(pipes);
+    check_events(1, 1'b0);
+    check_events(2, 1'b1);
+    check_events(5, 1'b0);
+    check_spill_beats();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: APB reset at every cycle of a transfer
+  // --------------------------------------------------------------------------
+  task automatic test_apb_reset();
+    logic [31:0] data;
+    bit slave_error;
+    bit pipes [PIPES];
+    int length;
+    logic [31:0] previous;
+    traffic_everywhere(94);
+    set_tenant(0, 0, 0, 511, 0, 511, 0, 511, 0, 511, 0, 255);
+    tenant_pool[0] = {0};
+    out_percent[0] = 0;
+    write_ok(partition_address(0, 'h0C), 32'h1111_0000);
+    previous = 32'h1111_0000;
+
+    // Length of a slow read in APB cycles
+    @(posedge pclk);
+    length = 0;
+    fork
+      reg_read(counter_address(0, 0, 1), data, slave_error);
+      begin
+        wait (apb_psel === 1'b1);
+        while (apb_psel === 1'b1) begin
+          @(posedge pclk);
+          length++;
+        end
+      end
+    join
+    $display("APB peek takes %0d APB cycles", length);
+
+    for (int offset = 0; offset <= length + 2; offset++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        logic [19:0] address;
+        logic [31:0] value;
+        bit write;
+        value = 32'h2222_0000 + 32'(offset * 4 + kind);
+        case (kind)
+          0: begin address = counter_address(0, 0, 1); write = 1'b0; end
+          1: begin address = partition_address(0, 'h0C); write = 1'b1; end
+          default: begin address = clear_address(0, 2, offset); write = 1'b1; end
+        endcase
+
+        // The transfer, cut by presetn after a number of APB cycles
+        if (kind == 2) begin
+          model.expect_clear(0, 2, offset, 1'b1);
+        end
+        @(posedge pclk);
+        apb_busy    = 1'b1;
+        apb_psel    <= 1'b1;
+        apb_penable <= 1'b0;
+        apb_pwrite  <= write;
+        apb_paddr   <= address;
+        apb_pwdata  <= value;
+        for (int step = 0; step < offset; step++) begin
+          @(posedge pclk);
+          if (apb_pready === 1'b1 && apb_penable) begin
+            apb_psel    <= 1'b0;
+            apb_penable <= 1'b0;
+          end else begin
+            apb_penable <= apb_psel;
+          end
+        end
+        #1;
+        presetn = 1'b0;
+        apb_psel    <= 1'b0;
+        apb_penable <= 1'b0;
+        #(APB_PERIOD_NS * APB_RESET_CYCLES);
+        @(negedge pclk);
+        presetn = 1'b1;
+        apb_busy = 1'b0;
+
+        // First cycle after the reset: read WDATA_HI
+        apb_access(partition_address(0, 'h0C), 1'b0, '0, data, slave_error);
+        if (slave_error) begin
+          fail($sformatf("access after APB reset at cycle %0d: PSLVERR", offset));
+        end else if (data !== previous && !(kind == 1 && data === value)) begin
+          fail($sformatf("access after APB reset at cycle %0d of a %s: WDATA_HI %08h, expected %08h%s",
+                         offset, (kind == 0) ? "peek" : (kind == 1) ? "write" : "clear", data, previous,
+                         (kind == 1) ? $sformatf(" or %08h", value) : ""));
+        end
+        previous = data;
+      end
+    end
+
+    all_idle();
+    wait_cycles(40);
+    pipes = '{default: 1'b0};
+    pipes[0] = 1'b1;
+    drain_and_check(pipes);
+    check_events(0, 1'b1);
+    check_spill_beats();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: BIST
+  // --------------------------------------------------------------------------
+  // Each # of a name pattern takes the next number
+  function automatic string instance_name(string pattern, int first, int second);
+    string result;
+    int used;
+    result = "";
+    used   = 0;
+    for (int position = 0; position < pattern.len(); position++) begin
+      if (pattern.getc(position) == "#") begin
+        result = {result, $sformatf("%0d", (used == 0) ? first : second)};
+        used++;
+      end else begin
+        result = {result, pattern.substr(position, position)};
+      end
+    end
+    return result;
+  endfunction
+
+  // Macro number of a +stuck_macro text, from the instance names of the design
+  function automatic int stuck_macro_number(string text);
+    string names [MACROS];
+    for (int macro = 0; macro < 16; macro++) begin
+      names[macro] = instance_name(COUNTER_MACRO_TEXT, macro / 4, macro % 4);
+    end
+    names[16] = instance_name(BUCKET_MACRO_TEXT, 0, 0);
+    names[17] = instance_name(BUCKET_MACRO_TEXT, 1, 0);
+    names[18] = PROFILE_MACRO_TEXT;
+    for (int lane = 0; lane < 4; lane++) begin
+      names[19 + lane] = instance_name(COUNTER_REGION_TEXT, lane, 0);
+    end
+    names[23] = METER_REGION_TEXT;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      for (int start = 0; start + names[macro].len() <= text.len(); start++) begin
+        if (text.substr(start, start + names[macro].len() - 1) == names[macro]) begin
+          return macro;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic test_bist();
+    string stuck_text;
+    int stuck_pipe;
+    int stuck_macro;
+    longint request_cycle;
+    longint ack_cycle;
+    longint bist_cycles;
+    logic [31:0] data;
+    bit slave_error;
+    bit pipes [PIPES];
+
+    stuck_pipe  = -1;
+    stuck_macro = -1;
+    if ($value$plusargs("stuck_macro=%s", stuck_text)) begin
+      for (int start = 0; start + 7 <= stuck_text.len(); start++) begin
+        if (stuck_text.substr(start, start + 5) == STUCK_PIPE_TEXT) begin
+          stuck_pipe = stuck_text.getc(start + 6) - "0";
+        end
+      end
+      stuck_macro = stuck_macro_number(stuck_text);
+      $display("stuck bit planted in pipe %0d macro %0d (%s)", stuck_pipe, stuck_macro, stuck_text);
+      if (stuck_pipe < 0 || stuck_macro < 0) begin
+        fail($sformatf("+stuck_macro=%s names no macro the bench knows", stuck_text));
+      end
+    end
+
+    // Metered traffic on pipes 0 and 7, the rest out of region
+    traffic_everywhere(94);
+    for (int pipe = 0; pipe < PIPES; pipe += 7) begin
+      set_tenant(pipe, 0, 0, 511, 0, 511, 0, 511, 0, 511, 0, 255);
+      tenant_pool[pipe] = {0};
+      out_percent[pipe] = 0;
+    end
+    tready_percent = 0;
+    for (int port = 0; port < 64; port++) begin
+      plan_update(0, make_update(0, port, 0, port, 0, 1));
+    end
+    wait_cycles(100);
+
+    // Stalled drain, then clears left waiting at BIST entry
+    if (!$test$plusargs("bist_plain")) begin
+      write_ok(partition_address(0, 'h14), 32'h4);
+      model.drain_open[0][2] = 1'b1;
+      wait_cycles(300);
+      for (int index = 0; index < 3; index++) begin
+        bit clear_error;
+        post_clear(0, 2, 64 + index, clear_error);
+      end
+      read_ok(partition_address(0, 'h18), data);
+      model.clears_optional(0);
+    end
+
+    // Request in mid-traffic
+    #(core_period_ns * 0.37);
+    bist_req = 1'b1;
+    @(posedge core_clk);
+    request_cycle = cycle;
+    tready_percent = 50;
+    wait_cycles(300);
+    expect_error(counter_address(0, 0, 1), 1'b0, "counter peek during BIST");
+    expect_error(region_address(1, 0, 1), 1'b1, "region write during BIST");
+    expect_error(partition_address(2, 'h14), 1'b1, "drain write during BIST");
+    read_ok(partition_address(0, 'h00), data);
+    if (!data[1]) begin
+      fail($sformatf("STATUS %08h during BIST: bist_mode not seen", data));
+    end
+    expect_read(top_address('h08), 32'h1, "BIST_STATUS during BIST");
+
+    while (bist_ack !== 1'b1 && cycle < request_cycle + 60000) begin
+      @(posedge core_clk);
+    end
+    ack_cycle = cycle;
+    if (bist_ack !== 1'b1) begin
+      fail("bist_ack never rose");
+    end
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      model.bist_wipe(pipe, ack_cycle - 40);
+      tenant_pool[pipe].delete();
+      out_percent[pipe] = 100;
+    end
+    // The acknowledge is seen one edge after the edge that raised it
+    bist_cycles = ack_cycle - 1 - request_cycle;
+    $display("FIGURE bist_cycles %0d", bist_cycles);
+    read_ok(top_address('h0C), data);
+    if (longint'(data) > bist_cycles || longint'(data) + 8 < bist_cycles) begin
+      fail($sformatf("BIST_CYCLES %0d against %0d seen at the ports", data, bist_cycles));
+    end
+    expect_read(top_address('h08), 32'h6, "BIST_STATUS with bist_ack");
+    bist_req = 1'b0;
+    while (bist_ack !== 1'b0) begin
+      @(posedge core_clk);
+    end
+    expect_read(top_address('h08), 32'h4, "BIST_STATUS after BIST");
+
+    // Results of all 192 macros
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int macro = 0; macro < MACROS; macro++) begin
+        bit present;
+        present = (macro < 4 * lanes) || (macro >= 16 && macro <= 18) || (macro >= 19 && macro < 19 + lanes) || macro == 23;
+        read_ok(partition_address(pipe, 'h100 + 4 * macro), data);
+        if (!present) begin
+          if (data !== 32'h0) begin
+            fail($sformatf("pipe %0d macro %0d absent but BIST_RESULT %08h", pipe, macro, data));
+          end
+        end else if (pipe == stuck_pipe && macro == stuck_macro) begin
+          if (data !== 32'hC000_0000) begin
+            fail($sformatf("pipe %0d macro %0d with bit 5 stuck: BIST_RESULT %08h, expected c0000000", pipe, macro, data));
+          end
+        end else if (data !== 32'h8000_0000) begin
+          fail($sformatf("pipe %0d macro %0d: BIST_RESULT %08h, expected 80000000", pipe, macro, data));
+        end
+      end
+    end
+
+    // Status after BIST, dropped clears, fresh tables
+    read_ok(partition_address(0, 'h00), data);
+    if (data[3] !== (model.clears_pending(0, 2, 1'b0) > 0)) begin
+      fail($sformatf("STATUS[3] %0d with %0d clears without a record", data[3], model.clears_pending(0, 2, 1'b0)));
+    end
+    write_ok(partition_address(0, 'h04), 32'h0);
+    expect_read(partition_address(0, 'h00), 32'h0, "STATUS after STATUS_CLEAR");
+    for (int lane = 0; lane < lanes; lane++) begin
+      model.clear_expected[0][lane].delete();
+      model.drain_open[0][lane] = 1'b0;
+    end
+    if (stuck_pipe < 0) begin
+      check_clean(0);
+      check_clean(7);
+    end
+
+    // Tables again, counted traffic after BIST
+    set_tenant(7, 0, 0, 511, 0, 511, 0, 511, 0, 511, 0, 255);
+    tenant_pool[7] = {0};
+    out_percent[7] = 0;
+    wait_cycles(500);
+    all_idle();
+    wait_cycles(40);
+    pipes = '{default: 1'b0};
+    pipes[7] = 1'b1;
+    if (stuck_pipe < 0) begin
+      drain_and_check(pipes);
+      check_events(0, 1'b0);
+      check_events(7, 1'b1);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: profile rewrite under traffic
+  // --------------------------------------------------------------------------
+  task automatic test_profile();
+    int estimate;
+    int pipe;
+    pipe = 2;
+    tready_percent = 100;
+    write_profile(pipe, 0, {16'd80, 16'd40, 16'd900, 16'd500});
+    set_region(pipe, METER_LANE, 0, region_entry(0, 255, 1'b1));
+    generator[pipe] = GEN_IDLE;
+
+    for (int round = 0; round < 200; round++) begin
+      estimate = int'((cycle - init_end_min) / REFILL_PERIOD) % BUCKETS;
+      for (int position = 0; position < 15; position++) begin
+        plan_update(pipe, make_update(0, 0, 0, 0, (estimate + random.range(-2, 2) + BUCKETS) % BUCKETS,
+                                      random.range(20, 300)));
+      end
+      plan_idle(pipe, 1);
+      if (round == 60) begin
+        fork
+          write_profile(pipe, 0, {16'd60, 16'd30, 16'd2100, 16'd1300});
+        join_none
+      end
+      if (round == 130) begin
+        fork
+          write_profile(pipe, 0, {16'd100, 16'd50, 16'd300, 16'd200});
+        join_none
+      end
+      wait_cycles(16);
+    end
+    wait_plans();
+    wait_cycles(40);
+    for (int sample = 0; sample < 8; sample++) begin
+      estimate = int'((cycle - init_end_min) / REFILL_PERIOD) % BUCKETS;
+      check_bucket(pipe, (estimate + BUCKETS - 20 - 5 * sample) % BUCKETS, 1'b1);
+    end
+    check_events(pipe, 1'b1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Watchdog
+  // --------------------------------------------------------------------------
+  initial begin
+    watchdog_cycles = 400000;
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    wait (cycle > watchdog_cycles);
+    $display("ERROR: watchdog after %0d core cycles", cycle);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // --------------------------------------------------------------------------
+  // Main
+  // --------------------------------------------------------------------------
+  initial begin
+    logic [31:0] data;
+    test_name = "workload";
+    seed      = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random = new(longint'(seed) * 1000 + longint'(test_name.len()));
+    lanes  = COUNTER_LANES;
+    model  = new(lanes);
+
+    cycle            = 0;
+    bench_errors     = 0;
+    checking         = 1'b0;
+    core_in_reset    = 1'b1;
+    reset_window     = 0;
+    tready_percent   = 100;
+    beats            = 0;
+    spill_ignore     = 0;
+    apb_busy         = 1'b0;
+    apb_transfers    = 0;
+    latency_min      = 1000;
+    latency_max      = 0;
+    counting_offered = 1'b0;
+    held_valid       = 1'b0;
+    bist_req         = 1'b0;
+    scan_en          = 1'b0;
+    test_mode        = 1'b0;
+    scan_in          = '0;
+    core_rst_n       = 1'b0;
+    presetn          = 1'b0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      generator[pipe]      = GEN_IDLE;
+      idle_phase[pipe]     = 0;
+      run_length[pipe]     = 0;
+      out_percent[pipe]    = 100;
+      repeat_percent[pipe] = 0;
+      length_low[pipe]     = 0;
+      length_high[pipe]    = 100;
+      offered[pipe]        = 0;
+      colored[pipe]        = 0;
+      delivered[pipe]      = 0;
+      upd_valid[pipe]      = 1'b0;
+      upd_data[pipe]       = '0;
+      for (int position = 0; position < 8; position++) begin
+        recent[pipe][position] = '0;
+      end
+      for (int position = 0; position < HISTORY; position++) begin
+        history[pipe][position] = '{default: '0};
+      end
+    end
+
+    start_up();
+    read_ok(top_address('h04), data);
+    if (data[2:0] < 2 || data[2:0] > 4 || data[7:4] != 4'd8) begin
+      fail($sformatf("CONFIG %08h", data));
+    end else begin
+      lanes = int'(data[2:0]);
+      model.lanes = lanes;
+    end
+
+    case (test_name)
+      "workload":   test_workload();
+      "hazards":    test_hazards();
+      "relocation": test_relocation();
+      "spill":      test_spill();
+      "ecc":        test_ecc();
+      "resets":     test_resets();
+      "apb_reset":  test_apb_reset();
+      "bist":       test_bist();
+      "profile":    test_profile();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_cycles(COLOR_LATENCY + 4);
+    $display("test %s seed %0d: %0d core cycles, %0d APB transfers, %0d spill beats, %0d errors",
+             test_name, seed, cycle, apb_transfers, beats, total_errors());
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s", test_name);
+    end
+    $finish;
+  end
+
+endmodule
