@@ -78,10 +78,12 @@ early-top: $(POWER_VIEWS)
 	fi
 
 # ----------------------------------------------------------------------------
-# Stages not written yet
+# Scan flush and stages not written yet
 # ----------------------------------------------------------------------------
 
-scan cts route finish gds signoff release:
+scan: scan-flush
+
+cts route finish gds signoff release:
 	@echo "error: the $@ stage is not written yet" >&2
 	@exit 1
 

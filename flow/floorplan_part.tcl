@@ -106,6 +106,7 @@ initialize_floorplan \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
     -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal [join $signal_layers -]
 
 puts [format "Floorplan: core %.2f x %.2f um (%.0f um2), planned utilization %.0f %%" \
     $core_width $core_height [expr {$core_width * $core_height}] [expr {100 * $utilization}]]
@@ -203,6 +204,12 @@ tapcell \
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/grid_part.tcl
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/scan_insert.tcl
 
 # ----------------------------------------------------------------------------
 # Results

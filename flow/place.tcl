@@ -24,6 +24,12 @@ set_dont_use $dont_use_cells
 global_placement -timing_driven -density $place_density
 
 # ----------------------------------------------------------------------------
+# Scan chains by location
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
@@ -62,3 +68,4 @@ puts "Placement: $cells standard cells without taps"
 
 write_db  $out_dir/place.odb
 write_def $out_dir/place.def
+write_verilog $out_dir/place.v

@@ -29,18 +29,19 @@ set scan_unswapped {DFFASRHQNx1}
 # Scan enable and a constant scan input
 # ----------------------------------------------------------------------------
 
-set scan_enable_net [[$scan_block findBTerm scan_en] getNet]
+set scan_enable_port [$scan_block findBTerm scan_en]
+if {$scan_enable_port eq "NULL"} {
+    error "scan: the level has no scan_en port"
+}
+set scan_enable_net [$scan_enable_port getNet]
 if {$scan_enable_net eq "NULL"} {
     set scan_enable_net [odb::dbNet_create $scan_block scan_en]
-    [$scan_block findBTerm scan_en] connect $scan_enable_net
+    $scan_enable_port connect $scan_enable_net
 }
 
-# Every scan input waits on one tie cell, which the stitching removes. Its
-# net is marked as a tie so that global placement does not pull the flops
-# towards it.
+# Every scan input waits on one tie cell, which the stitching removes
 set scan_tie     [odb::dbInst_create $scan_block [$scan_db findMaster TIELOx1_ASAP7_75t_R] scan_tie]
 set scan_tie_net [odb::dbNet_create $scan_block scan_tie_low]
-$scan_tie_net setSigType TIEOFF
 [$scan_tie findITerm L] connect $scan_tie_net
 
 # ----------------------------------------------------------------------------

@@ -7,13 +7,6 @@ set scan_db    [ord::get_db]
 set scan_block [ord::get_db_block]
 set scan_dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
-set scan_chain_limit 1000
-set scan_chain_spare 0.10
-
-# First stages of the two-flop synchronizers may sit inside a chain but never
-# at its end, where the scan output would become a second load.
-set scan_sync_first {*sync.capture*}
-
 # ----------------------------------------------------------------------------
 # Procedures
 # ----------------------------------------------------------------------------
@@ -82,6 +75,31 @@ proc scan_remove_dead {net} {
     }
 }
 
+# Buffers and inverters under a net that drive nothing, such as the enable
+# and tie trees that timing-driven placement builds before the stitching;
+# gives the loads that remain.
+proc scan_prune {net} {
+    set live 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && ![string match scan_enable_* [$inst getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL" || ([$output getBTermCount] == 0 && [scan_prune $output] == 0)} {
+                odb::dbInst_destroy $inst
+                if {$output ne "NULL"} {
+                    odb::dbNet_destroy $output
+                }
+                continue
+            }
+        }
+        incr live
+    }
+    return $live
+}
+
 # ----------------------------------------------------------------------------
 # Scan flops by clock root
 # ----------------------------------------------------------------------------
@@ -127,31 +145,45 @@ if {[dict exists $scan_groups unclocked]} {
 # Chain ports
 # ----------------------------------------------------------------------------
 
-# A level's own chains take the scan ports that no partition pin uses, and
-# chain i runs from scan_in[i] to scan_out[i].
+# A level's own chains take the scan ports that reach no partition pin,
+# through the buffers that placement may have added, and chain i runs from
+# scan_in[i] to scan_out[i].
+proc scan_reaches_block {net} {
+    set nets [list $net]
+    set seen [dict create]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL" || [dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst isBlock]} {
+                return 1
+            }
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                foreach other [$inst getITerms] {
+                    if {([$other isInputSignal] || [$other isOutputSignal]) && $other ne $iterm} {
+                        lappend nets [$other getNet]
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+
 set scan_ports {}
 foreach bterm [$scan_block getBTerms] {
     if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
         continue
     }
-    set in_net [$bterm getNet]
     set out_bterm [$scan_block findBTerm "scan_out\[$index\]"]
     if {$out_bterm eq "NULL"} {
         continue
     }
-    set out_net [$out_bterm getNet]
-    set taken 0
-    foreach net [list $in_net $out_net] {
-        if {$net eq "NULL"} {
-            continue
-        }
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getInst] isBlock]} {
-                set taken 1
-            }
-        }
-    }
-    if {!$taken} {
+    if {![scan_reaches_block [$bterm getNet]] && ![scan_reaches_block [$out_bterm getNet]]} {
         lappend scan_ports [list $index $bterm $out_bterm [lindex [scan_port_center $bterm $scan_dbu] 1]]
     }
 }
@@ -163,6 +195,9 @@ if {$scan_chains == 0} {
 # ----------------------------------------------------------------------------
 # Chain count per clock root
 # ----------------------------------------------------------------------------
+
+set scan_chain_limit 1000
+set scan_chain_spare 0.10
 
 if {[dict size $scan_groups] > $scan_chains} {
     error "scan: [dict size $scan_groups] clock roots and only $scan_chains chains"
@@ -193,7 +228,10 @@ dict for {key group} $scan_groups {
     set scan_longest [expr {max($scan_longest, $length)}]
 }
 if {$scan_longest > $scan_chain_limit} {
-    set needed [expr {int(ceil($scan_flops / ((1.0 - $scan_chain_spare) * $scan_chain_limit)))}]
+    set needed 0
+    dict for {key group} $scan_groups {
+        incr needed [expr {int(ceil([llength $group] / ((1.0 - $scan_chain_spare) * $scan_chain_limit)))}]
+    }
     error "scan: $scan_flops flops in $scan_chains chains make chains of $scan_longest, over\
            $scan_chain_limit; the level needs $needed scan port pairs for [expr {int(100 * $scan_chain_spare)}] % spare"
 }
@@ -214,6 +252,10 @@ foreach port $scan_ports {
 set port_x [expr {$port_x / $scan_chains}]
 set core [$scan_block getCoreArea]
 set outward [expr {$port_x < [$core xCenter] / double($scan_dbu)}]
+
+# First stages of the two-flop synchronizers may sit inside a chain but never
+# at its end, where the scan output would become a second load.
+set scan_sync_first {*sync.capture*}
 
 set scan_orders {}
 dict for {key group} $scan_groups {
@@ -300,8 +342,8 @@ foreach port $scan_ports entry $scan_orders {
         incr position
     }
 
-    # The RTL ties the scan output low; its tie and buffer go, and a buffer
-    # next to the last flop drives the port.
+    # The tie and buffer that hold the RTL's scan output low are removed, and
+    # a buffer next to the last flop drives the port.
     set out_net [$out_bterm getNet]
     if {$out_net ne "NULL"} {
         $out_bterm disconnect
@@ -326,8 +368,9 @@ close $chain_file
 
 set scan_tie_net [$scan_block findNet scan_tie_low]
 if {$scan_tie_net ne "NULL"} {
-    if {[$scan_tie_net getITermCount] > 1} {
-        error "scan: [expr {[$scan_tie_net getITermCount] - 1}] scan inputs are still tied"
+    set tied [scan_prune $scan_tie_net]
+    if {$tied > 0} {
+        error "scan: $tied scan inputs are still tied"
     }
     scan_remove_dead $scan_tie_net
 }
@@ -377,6 +420,10 @@ for {set first 0} {$first < [llength $leaves]} {incr first $scan_branch_size} {
     $input connect $scan_enable_net
     incr branches
 }
+
+set scan_insts [llength [$scan_block getInsts]]
+scan_prune $scan_enable_net
+puts "Scan: [expr {$scan_insts - [llength [$scan_block getInsts]]}] buffers and inverters of the former enable net removed"
 
 puts [format "Scan: %d flops in %d chains, longest %d of %d, %.0f um of chain wire" \
     $scan_flops $scan_chains \

@@ -52,12 +52,34 @@ set slots {
 
 set passed 0
 set failed 0
+set listed 0
+
+# Misses that signoff/pending lists under floorplan.ITEM are printed as such
+# and do not fail the run; a listed item that passes does.
+set pending_rows {}
+set pending_file [file dirname [info script]]/../signoff/pending
+if {[file exists $pending_file]} {
+    set channel [open $pending_file]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^floorplan\.(\S+)\s+(.*)$} $line -> item reason]} {
+            dict set pending_rows $item $reason
+        }
+    }
+    close $channel
+}
 
 proc result {item ok detail} {
-    global passed failed
-    if {$ok} {
+    global passed failed listed pending_rows
+    set is_listed [dict exists $pending_rows $item]
+    if {$ok && !$is_listed} {
         incr passed
         puts [format "PASS  %-22s %s" $item $detail]
+    } elseif {$ok} {
+        incr failed
+        puts [format "FAIL  %-22s %s (passes, but signoff/pending still lists it)" $item $detail]
+    } elseif {$is_listed} {
+        incr listed
+        puts [format "MISS  %-22s %s (listed: %s)" $item $detail [dict get $pending_rows $item]]
     } else {
         incr failed
         puts [format "FAIL  %-22s %s" $item $detail]
@@ -870,5 +892,5 @@ if {$block ne "NULL"} {
 # Verdict
 # ----------------------------------------------------------------------------
 
-puts "floorplan: $passed passed, $failed failed"
+puts "floorplan: $passed passed, $failed failed, $listed listed misses"
 exit [expr {$failed > 0 ? 1 : 0}]

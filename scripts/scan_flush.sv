@@ -129,10 +129,14 @@ module scan_flush;
     flops = 0;
     for (int chain = 0; chain < WIDTH; chain++) begin
       flops += lengths[chain];
-      $display("scan_flush: chain %3d  %5d flops  %5d inversions (%s), seen %s  first known after %5d edges  %0d errors",
-               chain, lengths[chain], lengths[chain], lengths[chain][0] ? "odd" : "even",
-               final_value[chain] === 1'b0 ? "odd" : final_value[chain] === 1'b1 ? "even" : "unknown",
-               first_known[chain], errors[chain]);
+      if (lengths[chain] == 0) begin
+        $display("scan_flush: chain %3d  no flops, held low  %0d errors", chain, errors[chain]);
+      end else begin
+        $display("scan_flush: chain %3d  %5d flops  %5d inversions (%s), seen %s  first known after %5d edges  %0d errors",
+                 chain, lengths[chain], lengths[chain], lengths[chain][0] ? "odd" : "even",
+                 final_value[chain] === 1'b0 ? "odd" : final_value[chain] === 1'b1 ? "even" : "unknown",
+                 first_known[chain], errors[chain]);
+      end
       if (errors[chain] != 0) begin
         failed++;
       end

@@ -14,6 +14,7 @@ set cell_growth     0.20
 set core_aspect     1.40
 set core_margin     1.08
 set site_name       asap7sc7p5t
+set signal_layers   {M1 M6}
 
 # Counter lane columns: one column of four macros a lane, half of the lanes
 # on each edge, with the outer lane's logic in a channel between the two.
@@ -55,4 +56,4 @@ set strap_m6        {0.288 0.096 5.4 0.513}
 # ----------------------------------------------------------------------------
 
 set place_density   0.68
-set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DHLx* DLLx*}
+set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DHLx* DLLx*}

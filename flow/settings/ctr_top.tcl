@@ -101,4 +101,4 @@ set bump_pad            16.0
 # ----------------------------------------------------------------------------
 
 set place_density       0.60
-set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DHLx* DLLx*}
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DHLx* DLLx*}
