@@ -10,7 +10,7 @@ LAYOUT  = FLOW_HOME=$(FLOW_HOME) taskset -c $(CPUS) $(LAYPNR) -threads $(THREADS
 # Partition
 # ----------------------------------------------------------------------------
 
-$(PART_DIR)/floorplan.odb: $(PART_NETLIST) $(PART_SDC_FUNC) flow/floorplan_part.tcl flow/grid_part.tcl \
+$(PART_DIR)/floorplan.odb: $(PART_NETLIST) $(PART_SDC_FUNC) flow/floorplan_part.tcl flow/grid_part.tcl flow/scan_insert.tcl \
                            flow/platform.tcl flow/settings/ctr_part.tcl
 	mkdir -p $(@D)
 	FLOW_NETLIST=$(PART_NETLIST) FLOW_SDC=$(PART_SDC_FUNC) FLOW_OUT=$(@D) \
@@ -18,7 +18,7 @@ $(PART_DIR)/floorplan.odb: $(PART_NETLIST) $(PART_SDC_FUNC) flow/floorplan_part.
 	    || { tail -20 $(@D)/floorplan.log; exit 1; }
 	grep -h "^Floorplan:" $(@D)/floorplan.log
 
-$(PART_DIR)/place.odb: $(PART_DIR)/floorplan.odb flow/place.tcl
+$(PART_DIR)/place.odb: $(PART_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl
 	FLOW_DESIGN=ctr_part FLOW_SDC=$(PART_SDC_FUNC) FLOW_OUT=$(@D) \
 	    $(LAYOUT) flow/place.tcl > $(@D)/place.log 2>&1 \
 	    || { tail -20 $(@D)/place.log; exit 1; }
@@ -39,7 +39,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC_FUNC) flow/floorplan_top.tcl 
 	    || { tail -20 $(@D)/floorplan.log; exit 1; }
 	grep -h "^Floorplan:" $(@D)/floorplan.log
 
-$(TOP_DIR)/place.odb: $(TOP_DIR)/floorplan.odb flow/place.tcl
+$(TOP_DIR)/place.odb: $(TOP_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl
 	FLOW_DESIGN=ctr_top FLOW_SDC=$(TOP_SDC_FUNC) FLOW_OUT=$(@D) \
 	    FLOW_EXTRA_LEFS=$(PART_VIEW_LEF) FLOW_EXTRA_LIBS=$(PART_VIEW_SLOW) \
 	    $(LAYOUT) flow/place.tcl > $(@D)/place.log 2>&1 \

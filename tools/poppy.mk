@@ -26,6 +26,7 @@ $(addprefix poppy-,$(BENCH_RUNS)): poppy-%: $(POPPY_FILELIST)
 	$(POPPY) sim -f $(POPPY_FILELIST) --top $(BENCH_TOP) --timescale 1ns/1ps $(POPPY_ARGS_$*) \
 	  $(BENCH_ARGS_$*) +period_ns=$(BENCH_PERIOD) > $(POPPY_BUILD)/$*.log 2>&1; \
 	  status=$$?; tail -n 4 $(POPPY_BUILD)/$*.log; \
-	  test $$status -eq 0 && grep -v '^- ' $(POPPY_BUILD)/$*.log | tail -n 1 | grep -qx 'BENCH PASS'
+	  test $$status -eq 0 && ! grep -q 'BENCH FAIL' $(POPPY_BUILD)/$*.log && \
+	  grep -E '^BENCH (PASS|FAIL)' $(POPPY_BUILD)/$*.log | tail -n 1 | grep -qx 'BENCH PASS'
 
 poppy-bench: $(addprefix poppy-,$(BENCH_RUNS))

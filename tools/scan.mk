@@ -15,8 +15,8 @@ TOP_SCAN_NETLIST  ?= $(TOP_DIR)/place.v
 TOP_SCAN_CHAINS   ?= $(TOP_DIR)/scan_chains.txt
 SCAN_FLUSH_DIR    ?= $(BUILD)/scan_flush
 
-# Partition p's chains enter the top at scan_in[8 + 12 p]
-PART_SCAN_OFFSETS := 8 20 32 44 56 68 80 92
+# Partition p's chains enter the top at scan_in[14 + 12 p]
+PART_SCAN_OFFSETS := 14 26 38 50 62 74 86 98
 
 # ----------------------------------------------------------------------------
 # Flush runs

@@ -7,3 +7,4 @@ include tools/gatesyn.mk
 include tools/laypnr.mk
 -include tools/poppy.mk
 -include tools/eqcheck.mk
+-include tools/scan.mk
