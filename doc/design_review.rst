@@ -2,11 +2,12 @@
 Design Review
 =============
 
-The plan was reviewed against the requirements before design work began. Each
-finding below was shown by a concrete case worked through the plan, and the plan
-was fixed before the RTL was written. Findings R1 to R16 are those of
-Suriname-CTR Plan Review, and cases S1 to S5 are those of the second review of
-the plan. No requirement was eased.
+The plan was reviewed against the requirements before design work began.
+Findings R1 to R16 are those of Suriname-CTR Plan Review, and cases S1 to S5 are
+those of the second review of the plan. Each was shown by a concrete case worked
+through the plan, and the plan was fixed before the RTL was written. Faults P1
+to P5 were found in the design during implementation and were fixed in the RTL
+and the flow. No requirement was eased.
 
 
 1 Findings
@@ -14,8 +15,9 @@ the plan. No requirement was eased.
 
 The table gives each failing case, its severity, the fix, and the test or run
 that covers it. Section numbers in the fix column refer to the Suriname-CTR
-Specification. Bench runs are named by their ``+test=`` argument. None of the
-tests or runs exists yet, so every row is marked planned.
+Specification. Bench runs are named as in the testbench make file, where
+``bist_stuck`` is the ``bist`` test with a stuck bit planted in one macro
+model. A test or run that does not exist yet is marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +35,8 @@ tests or runs exists yet, so every row is marked planned.
      - High
      - Credit-based partition spill heads, credits or skid buffers at every
        merge stage (7.1, 7.3).
-     - ``+test=spill`` with random ``spill_tready`` back-pressure and exact
-       host copies (planned)
+     - Bench run ``spill``, random ``spill_tready`` back-pressure and exact
+       host copies
    * - R2
      - Two updates to one bucket six cycles apart. The younger reads while the
        older sits in W2, outside the forwarding window, and one deduction is
@@ -42,16 +44,16 @@ tests or runs exists yet, so every row is marked planned.
      - Medium
      - Forwarding covers every older operation until its write lands, five
        distances in a counter lane and seven in the meter lane (3.4, 4.3).
-     - ``+test=hazards``, same-index updates at distances 1 to 8 in both lane
-       kinds, refill then update (planned)
+     - Bench run ``hazards``, same-index updates at distances 1 to 8 in both
+       lane kinds, refill then update
    * - R3
      - With a 4-bit class, lane 1's {port, class} reached 1,023 in a
        512-counter lane, so ports 32 to 63 were always out of region.
      - Medium
      - Class is 3 bits and the flow index 13, so lane 1's index is 9 bits
        (2.1, 2.2).
-     - ``+test=relocation``, lane 1 at port 63 and class 7 with a full-lane
-       region (planned)
+     - Bench run ``relocation``, lane 1 at port 63 and class 7 with a
+       full-lane region
    * - R4
      - The pipelined two-port March read word a while writing word a-1, which
        hides a coupling fault, and read word 127 on the edge it was written, a
@@ -59,8 +61,8 @@ tests or runs exists yet, so every row is marked planned.
      - Medium
      - One operation per cycle on every macro, March C- in order, 10N cycles
        (10.1).
-     - ``+test=bist``, all 192 macros pass, and a stuck bit planted in one
-       macro model is reported for that macro only (planned)
+     - Bench runs ``bist``, all 192 macros pass, and ``bist_stuck``, the
+       planted stuck bit is reported for that macro only
    * - R5
      - A host read 30 cycles after the sweep cleared a counter returned 3 while
        the record was still queued, and the bytes field could carry between
@@ -69,9 +71,9 @@ tests or runs exists yet, so every row is marked planned.
      - Accounting reads are posted read-and-clears whose records follow the
        lane's earlier records. A peek latches the whole word on its first read
        (7.5).
-     - ``+test=spill``, read-and-clear racing the sweep with exact totals, and
-       a peek of a counter that carries past bit 31 between the reads
-       (planned)
+     - Bench run ``spill``, read-and-clear racing the sweep with exact
+       totals, and a peek of a counter that carries past bit 31 between the
+       reads
    * - R6
      - After power-up, random macro words decode as counts, uncorrectable
        errors and live region entries. A core reset dropped queued records of
@@ -79,17 +81,17 @@ tests or runs exists yet, so every row is marked planned.
      - High
      - A core reset clears all counts, and the initialization pass writes the
        zero codeword everywhere while updates are refused (11.2, 11.4).
-     - ``+test=resets`` from randomized memories and a random start state,
-       exact counts, and an update in the first cycle after initialization
-       (planned)
+     - Bench run ``resets`` from randomized memories and a random start
+       state, exact counts, and an update in the first cycle after
+       initialization
    * - R7
      - An uncorrectable error found with a full spill queue had nowhere to go,
        because the update cannot stall and a counter is cleared only with room.
      - Medium
      - The operand is taken as zero and the update proceeds. The error is
        counted and latched, and its record waits in a pending slot (9.2).
-     - ``+test=ecc``, double-bit error planted by a raw write while
-       ``spill_tready`` is low (planned)
+     - Bench run ``ecc``, double-bit error planted by a raw write while
+       ``spill_tready`` is low
    * - R8
      - Updates up to seven cycles old read buckets and profiles through
        collars already at test select and returned wrong colors. The select
@@ -98,31 +100,30 @@ tests or runs exists yet, so every row is marked planned.
      - ``bist_mode`` first makes the partitions refuse updates, and the collars
        switch after the drain and back before the initialization pass, under
        an asserted guard (10.2, 10.4).
-     - ``+test=bist``, ``bist_req`` raised in mid-traffic and dropped, colors
-       and counts checked across both changes (planned)
+     - Bench run ``bist``, ``bist_req`` raised in mid-traffic and dropped,
+       colors and counts checked across both changes
    * - R9
      - After an APB reset alone, a new read completed with the acknowledge of
        an older operation still waiting on spill room.
      - Medium
      - The APB half waits for the acknowledge to be low after reset, and the
        core half discards the response to a withdrawn request (8.1).
-     - ``+test=resets``, APB reset at each cycle of an outstanding transfer,
-       then an access in the first cycle after it (planned)
+     - Bench run ``apb_reset``, APB reset at each cycle of an outstanding
+       transfer, then an access in the first cycle after it
    * - R10
      - A profile written in the cycle that P1 read it returned undefined data,
        and the bucket kept wrong tokens until the next refill.
      - Medium
      - Profile writes go through a host slot and land at the end of the slot's
        C cycle (4.5).
-     - ``+test=profile``, profile rewrite under traffic to its buckets
-       (planned)
+     - Bench run ``profile``, profile rewrite under traffic to its buckets
    * - R11
      - Base 200 and limit 300 let meter index 80 relocate to 280, which the
        8-bit bucket address wrapped to another tenant's bucket 24.
      - Low
      - A relocated index at or above the lane size is out of region (2.3).
-     - ``+test=relocation``, relocated index 256 in the meter lane and 512 in
-       a counter lane (planned)
+     - Bench run ``relocation``, relocated index 256 in the meter lane and
+       512 in a counter lane
    * - R12
      - The platform macro Liberty adds 7.8 mW of clock power and 0.129 mW of
        leakage to each two-port macro's specified figure, so IR drop would be
@@ -138,7 +139,7 @@ tests or runs exists yet, so every row is marked planned.
      - High
      - Every gap between partitions is at most 12 um, and top logic stands in
        the notch strip, the margins and the channels (13.2).
-     - Floorplan check measuring every channel (planned)
+     - Floorplan and scan check, every channel measured
    * - R14
      - The west arm had about 50 um of horizontal routing for 16 spill queues,
        and 1,104 spill wires with ring and test nets filled about 89% of it.
@@ -152,7 +153,8 @@ tests or runs exists yet, so every row is marked planned.
      - Medium
      - The core is planned at 17,500 um2 and the box at about 700 by 350 um,
        both fixed from the first placed partition (13.1).
-     - Trial placement utilization report (planned)
+     - Trial placement of the partition, 58% before scan, clock tree and
+       hold buffers (14.2)
    * - R16
      - With 45% and 55% budgets at both ends, a ring hop between partitions
        left 20 ps for 134 um or more of wire.
@@ -168,16 +170,16 @@ tests or runs exists yet, so every row is marked planned.
      - The sweep waits at a due counter until its queue has room. The host's
        duty is stated as stall cycles per window and read-and-clears per lane
        and window (6.2, 7.6).
-     - ``+test=spill``, stall at the duty bound with counters driven past
-       threshold (planned)
+     - Bench run ``spill``, counters driven past threshold under
+       back-pressure. A stall at the duty bound is planned.
    * - S2
      - A refill just after a host bucket write used the old bucket's profile
        index.
      - Medium
      - The profile index is forwarded into stage C from the nearest older
        operation on the bucket (4.3).
-     - ``+test=profile``, bucket write followed by refill and update at
-       distances 1 to 8 (planned)
+     - Bench run ``hazards``, bucket write followed by refill and updates
+       at distances 1 to 15
    * - S3
      - No timing mode checked the collar select, and the assertion did not
        cover its settling time.
@@ -185,19 +187,50 @@ tests or runs exists yet, so every row is marked planned.
      - A guard of 4 cycles with no macro enabled before and after each change,
        asserted in the wrappers, and a timing run without the select's case
        analysis (10.4).
-     - Collar select timing run, and ``+test=bist`` for the assertion
-       (planned)
+     - Collar select timing run (planned), and bench run ``bist`` for the
+       assertion
    * - S4
      - Host writes during initialization or BIST were lost but reported as
        successful.
      - Medium
      - Memory accesses then end with PSLVERR (8.3).
-     - ``+test=resets`` for initialization and ``+test=bist`` for a run
-       (planned)
+     - Bench run ``bist`` for a run. A check during initialization is
+       planned.
    * - S5
      - Posted read-and-clears had no defined outcome when the queue was full.
      - Medium
      - Four wait per lane, a fifth ends with PSLVERR, and the POSTED register
        shows the count (7.5).
-     - ``+test=spill``, five read-and-clears to one lane under back-pressure
-       (planned)
+     - Bench run ``spill``, five read-and-clears to one lane under
+       back-pressure
+   * - P1
+     - A CLEAR or DRAIN write that met the first cycle of ``bist_mode`` was
+       answered OKAY and then dropped without a trace.
+     - Medium
+     - The partition refuses memory accesses while ``bist_mode`` or
+       initialization is seen, and sets STATUS[3] when a push meets the flush
+       (8.3, 10.2).
+     - Bench run ``bist``. A check aimed at the race is planned.
+   * - P2
+     - A drain in progress survived a BIST run.
+     - Low
+     - BIST entry ends the drain lap (10.2).
+     - Bench run ``bist`` (planned)
+   * - P3
+     - A hold multiplexer stood between each macro output and its capture
+       flop.
+     - Medium
+     - The capture flops load in every cycle (1.2).
+     - Synthesized netlist with no cell between ``rdata_out`` and the capture
+       flop, and the BIST unit run
+   * - P4
+     - The spill beat counter took its enable from ``spill_tready`` and missed
+       placed timing at the top by 75 ps.
+     - High
+     - The counter counts one cycle behind the stream.
+     - Top placement
+   * - P5
+     - The top had 8 scan chains for 11,119 flops, over the 1,000-flop limit.
+     - Medium
+     - The top has 14 chains of its own, and N = 110 (12.4).
+     - Floorplan and scan check, and the scan flush

@@ -42,14 +42,14 @@ Port                            Dir    Width  Clock         Description
 ``scan_clk``                    in     1      scan_clk      Scan clock, 100 MHz
 ``scan_en``                     in     1      scan_clk      Scan shift enable
 ``test_mode``                   in     1      static        Selects ``scan_clk`` for every register
-``scan_in``                     in     104    scan_clk      Chain inputs
-``scan_out``                    out    104    scan_clk      Chain outputs
+``scan_in``                     in     110    scan_clk      Chain inputs
+``scan_out``                    out    110    scan_clk      Chain outputs
 ``bist_req``                    in     1      async         BIST request
 ``bist_ack``                    out    1      core_clk      BIST acknowledge, from a register
 ==============================  =====  =====  ============  =========================================
 
-``scan_in[7:0]`` and ``scan_out[7:0]`` serve the top's chains, and bits
-[8+12p+11:8+12p] serve partition p. ``scan_out`` is tied to 0 until the chains
+``scan_in[13:0]`` and ``scan_out[13:0]`` serve the top's own chains, and bits
+[14+12p+11:14+12p] serve partition p. ``scan_out`` is tied to 0 until the chains
 are stitched. In the functional and BIST modes ``test_mode`` and ``scan_en`` are
 0. The pin edges are given in the specification, section 13.3, and the port
 timing budgets in section 14.4.
@@ -177,13 +177,16 @@ A transfer ends with ``apb_pslverr`` and has no effect in the cases below.
 * The address is not listed below, including a top address with
   ``apb_paddr[18:16]`` other than 0.
 * A write to a read-only register, or a read of a write-only register.
-* A counter lane at or above ``COUNTER_LANES``, in an address or as a set bit of
-  a DRAIN write.
+* A counter lane at or above ``COUNTER_LANES`` in an address.
+* A DRAIN write with a set bit at or above bit ``COUNTER_LANES``, bits [31:4]
+  included.
 * A memory access (REGION, COUNTER, CLEAR, BUCKET, PROFILE, or a DRAIN write)
-  while the partition's initialization runs or ``bist_mode`` is high.
+  while the partition's initialization runs or ``bist_mode`` is high, by the
+  rule of the specification, section 8.3.
 * A CLEAR while four read-and-clears already wait in that lane.
-* Any transfer while the core domain is in reset. The bridge then completes it at
-  once.
+* Any transfer while the APB half sees the core domain in reset, a window that
+  ends two ``pclk`` edges after the core half of the bridge leaves reset
+  (specification, section 8.1). The bridge then completes it at once.
 
 Unused register bits read as 0 and are ignored on writes. A 64-bit word is
 written by writing WDATA_HI first and then the word's low address, which performs
@@ -202,8 +205,8 @@ partition's window, and lane l runs from 0 to 4, where 4 is the meter lane.
 Offset                 Name                 Access  Reset       Content
 =====================  ===================  ======  ==========  ===========================================================
 0x0000                 STATUS               RO      0x00000001  [0] initialization runs, [1] ``bist_mode`` as registered
-                                                                by the partition, [2] ``bist_done``, [3] waiting
-                                                                read-and-clears were dropped by BIST entry (sticky)
+                                                                by the partition, [2] ``bist_done``, [3] a posted
+                                                                read-and-clear was dropped by BIST entry (sticky)
 0x0004                 STATUS_CLEAR         WO      None        Any write clears STATUS[3]
 0x0008                 REFUSED              RO      0           Updates refused during initialization and BIST, 32-bit,
                                                                 wraps
@@ -279,8 +282,8 @@ Offset     Name            Access  Reset       Content
 0x0000     ID              RO      0x43545201  Design identifier
 0x0004     CONFIG          RO      0x00000084  [2:0] counter lanes per partition, [7:4] partitions (8)
 0x0008     BIST_STATUS     RO      0           [0] ``bist_mode``, [1] ``bist_ack``, [2] BIST ran since reset
-0x000C     BIST_CYCLES     RO      0           Core cycles of the last BIST run, from ``bist_mode`` rising to
-                                               ``bist_ack`` rising
+0x000C     BIST_CYCLES     RO      0           Core cycles of the last BIST run, counted as in the
+                                               specification, section 10.3
 0x0010     SPILL_BEATS     RO      0           Beats taken on the spill stream, 32-bit, wraps
 =========  ==============  ======  ==========  ==============================================================
 
@@ -333,25 +336,29 @@ are given in the specification, section 11.3.
      - APB reset
    * - Updates and colors
      - Updates are ignored and return no color. Colors of updates sampled
-       before ``core_rst_n`` fell may still appear in its first four cycles.
-     - An update sampled in the first cycle after the release is refused
-       (color 3 at the normal latency, REFUSED plus 1), as is every update
-       until initialization ends, about 137 cycles later.
+       before ``core_rst_n`` fell may still appear until the reset reaches
+       the top's registers (specification, section 11.1).
+     - Updates are dropped without a color until the top's port registers
+       leave reset (specification, section 11.1). Every update taken after
+       that is refused (color 3 at the normal latency, REFUSED plus 1) until
+       initialization ends, about 137 cycles later.
      - No effect
    * - Spill stream
-     - ``spill_tvalid`` is 0 from the fourth cycle of the reset, and records
-       waiting in the design are lost with the counts.
+     - ``spill_tvalid`` is 0 once the reset reaches the top's registers, and
+       records waiting in the design are lost with the counts.
      - ``spill_tvalid`` stays 0 until a new record is pushed.
      - No effect
    * - APB
      - Every transfer completes at once with PSLVERR.
-     - Memory accesses end with PSLVERR until initialization ends. Status
-       registers and BIST results are readable.
+     - Every transfer ends with PSLVERR until the window of section 5.1 has
+       passed, and memory accesses until initialization ends. Status
+       registers and BIST results are readable from the end of the window.
      - ``apb_pready`` is held low. An access in the first ``pclk`` cycle
        after the release is served normally once the old acknowledge has
        dropped.
    * - BIST
-     - ``bist_req`` is ignored and ``bist_ack`` is 0.
+     - ``bist_req`` is ignored, and ``bist_ack`` is 0 once the reset reaches
+       the top's registers.
      - A high ``bist_req`` starts a run, whose sessions begin after
        initialization ends.
      - No effect
@@ -445,8 +452,10 @@ is free.
      - Refused. Color 3 returns at the normal latency and REFUSED adds 1. The
        update is not counted in any lane and not as out of region.
    * - Memory access during initialization or BIST
-     - Ends with PSLVERR and has no effect, including an access received but
-       not yet issued when ``bist_mode`` rose.
+     - Ends with PSLVERR and has no effect. This includes an access received
+       but not yet issued when ``bist_mode`` rose, and a CLEAR or DRAIN write
+       that meets the first cycle of ``bist_mode`` (specification, section
+       8.3).
    * - CLEAR with four read-and-clears waiting in the lane
      - Ends with PSLVERR and has no effect. POSTED shows 4 for the lane.
    * - Read-and-clears waiting at BIST entry
