@@ -71,11 +71,6 @@ set_input_delay  {*}$core_outside -min 0.0   [get_ports {spill_tready}]
 set_output_delay {*}$core_outside -max 250.0 [get_ports {spill_tvalid spill_tdata[*]}]
 set_output_delay {*}$core_outside -min 0.0   [get_ports {spill_tvalid spill_tdata[*]}]
 
-# Scan chains, idle in this mode
-set_input_delay  {*}$core_outside -max 280.0 [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_outside -min 0.0   [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 276.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0.0   [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
 # APB clock ports
@@ -102,6 +97,15 @@ set_false_path -hold -from [get_ports {core_rst_n presetn bist_req}]
 # is bounded like the request and has no hold check.
 set_max_delay 690.0 -ignore_clock_latency -to [get_ports {bist_ack}]
 set_false_path -hold -to [get_ports {bist_ack}]
+
+# Scan chains carry data only in shift mode, where scan_clk times them. In
+# this mode scan_in and scan_out cross the die to the far partitions and
+# change only under test, so they are bounded to one core cycle, like the
+# asynchronous ports, and have no hold check.
+set_max_delay 690.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_max_delay 690.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
 # APB to core crossing

@@ -31,14 +31,7 @@ sdc  = ["constraints/ctr_top_bist.sdc"]
 # Port budgets outside their own mode
 # ----------------------------------------------------------------------------
 
-# Scan ports keep the update and color budgets in the core clock modes, and
-# every other port takes the scan budget in shift.
-[[timing.port]]
-name      = ["scan_in", "scan_out"]
-modes     = ["func", "bist"]
-input_ns  = [0.0, 0.28]
-output_ns = [0.0, 0.276]
-
+# Every port but the scan ports takes the scan budget in shift.
 [[timing.port]]
 name      = ["upd*", "color*", "spill_*", "apb_*"]
 modes     = ["shift"]
