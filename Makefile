@@ -29,7 +29,8 @@ POWER_VIEWS := $(BUILD)/power/fakeregfile_128x64.lib
 
 .PHONY: all synth-part synth-top floorplan-part place-part floorplan-top place-top \
         views-part power-views early early-part early-top lock clean \
-        scan cts route finish gds signoff release
+        scan cts route finish gds signoff release check-floorplan check-stage \
+        check-tools ci
 
 all: place-part
 
@@ -86,6 +87,69 @@ scan: scan-flush
 cts route finish gds signoff release:
 	@echo "error: the $@ stage is not written yet" >&2
 	@exit 1
+
+# ----------------------------------------------------------------------------
+# Stage figures against zero slack and listed misses
+# ----------------------------------------------------------------------------
+
+check-stage: $(PART_DIR)/place.odb $(TOP_DIR)/place.odb
+	tclsh scripts/check_stage.tcl ctr_part $(PART_DIR)/place_figures.txt \
+	    ctr_top $(TOP_DIR)/place_figures.txt
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Every step runs, whatever the one before it gave, and the last line counts
+# them. The function checks add mutants once the bench passes.
+CI_OUT       := $(BUILD)/ci
+CI_FUNCTION  ?= lock,design,bench
+CI_STEPS     := tools function-part function-top flow stage early-part early-top \
+                floorplan scan eqcheck
+
+ci-tools:
+	$(MAKE) check-tools
+
+ci-function-part:
+	signoff run signoff/ctr_part.toml --only $(CI_FUNCTION) --out $(CI_OUT)/function_part
+
+ci-function-top:
+	signoff run signoff/ctr_top.toml --only $(CI_FUNCTION) --out $(CI_OUT)/function_top
+
+ci-flow:
+	$(MAKE) place-part views-part place-top
+
+ci-stage:
+	$(MAKE) check-stage
+
+ci-early-part: $(POWER_VIEWS)
+	signoff run signoff/ctr_part.toml --early $(PART_DIR)/place.def --out $(CI_OUT)/early_part
+
+ci-early-top: $(POWER_VIEWS)
+	signoff run signoff/ctr_top.toml --early $(TOP_DIR)/place.def --out $(CI_OUT)/early_top
+
+ci-floorplan:
+	$(MAKE) check-floorplan
+
+ci-scan:
+	$(MAKE) scan-flush
+
+ci-eqcheck:
+	$(MAKE) eqcheck-part eqcheck-top
+
+ci:
+	@mkdir -p $(CI_OUT); passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    echo "==== ci: $$step"; \
+	    if $(MAKE) --no-print-directory ci-$$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); failures="$$failures $$step"; \
+	    fi; \
+	done; \
+	if [ -n "$$failures" ]; then echo "ci: failed steps:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(PART_DIR) $(TOP_DIR) $(BUILD)/power

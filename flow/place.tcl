@@ -66,6 +66,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Placement: $cells standard cells without taps"
 
+# Figures for the stage check, in ns
+set figures [open $out_dir/place_figures.txt w]
+puts $figures [format "setup_slack_ns %.4f" [expr {[sta::worst_slack_cmd max] * 1e9}]]
+puts $figures [format "setup_tns_ns %.4f" [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+puts $figures [format "hold_slack_ns %.4f" [expr {[sta::worst_slack_cmd min] * 1e9}]]
+check_setup -verbose -unconstrained_endpoints -no_clock -loops > $out_dir/place_check_setup.txt
+set channel [open $out_dir/place_check_setup.txt]
+set warnings [llength [lsearch -all -regexp [split [read $channel] "\n"] {\S}]]
+close $channel
+puts $figures "check_setup_lines $warnings"
+puts $figures "standard_cells $cells"
+close $figures
+
 write_db  $out_dir/place.odb
 write_def $out_dir/place.def
 write_verilog $out_dir/place.v
