@@ -247,6 +247,12 @@ source [file dirname [info script]]/grid_top.tcl
 source [file dirname [info script]]/scan_insert.tcl
 
 # ----------------------------------------------------------------------------
+# Pipeline registers across the die
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/pipeline_top.tcl
+
+# ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
 
