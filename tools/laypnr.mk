@@ -24,13 +24,13 @@ $(PART_DIR)/place.odb: $(PART_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch
 	    || { tail -20 $(@D)/place.log; exit 1; }
 	grep -h "^wns\|^tns\|^worst slack\|^Design area\|^Placement:" $(@D)/place.log
 
-$(PART_DIR)/place.def: $(PART_DIR)/place.odb
+$(PART_DIR)/place.def $(PART_DIR)/place.v: $(PART_DIR)/place.odb
 
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
 
-$(TOP_DIR)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC_FUNC) flow/floorplan_top.tcl flow/grid_top.tcl \
+$(TOP_DIR)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC_FUNC) flow/floorplan_top.tcl flow/grid_top.tcl flow/pipeline_top.tcl \
                           flow/platform.tcl flow/settings/ctr_top.tcl $(PART_VIEW_LEF)
 	mkdir -p $(@D)
 	FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_SDC_FUNC) FLOW_OUT=$(@D) \
@@ -46,7 +46,7 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch.t
 	    || { tail -20 $(@D)/place.log; exit 1; }
 	grep -h "^wns\|^tns\|^worst slack\|^Design area\|^Placement:" $(@D)/place.log
 
-$(TOP_DIR)/place.def: $(TOP_DIR)/place.odb
+$(TOP_DIR)/place.def $(TOP_DIR)/place.v: $(TOP_DIR)/place.odb
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
@@ -62,3 +62,10 @@ $(PART_DIR)/views/ctr_part.lef: $(PART_DIR)/place.odb flow/views_part.tcl
 	        $(LAYOUT) flow/views_part.tcl > $(@D)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
 	done
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan check of the placed levels
+# ----------------------------------------------------------------------------
+
+check-floorplan: $(PART_DIR)/place.def $(TOP_DIR)/place.def
+	$(LAYOUT) scripts/check_floorplan.tcl

@@ -8,3 +8,15 @@ include tools/laypnr.mk
 -include tools/poppy.mk
 -include tools/eqcheck.mk
 -include tools/scan.mk
+
+# ----------------------------------------------------------------------------
+# Installed tools
+# ----------------------------------------------------------------------------
+
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck signoff verilator yosys openroad tclsh python3
+
+check-tools:
+	@for command in $(TOOL_COMMANDS); do \
+	    command -v $$command >/dev/null || { echo "missing tool: $$command" >&2; exit 1; }; \
+	done
+	@echo "tools: $(TOOL_COMMANDS) found"
