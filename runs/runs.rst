@@ -1,0 +1,39 @@
+.. ===========================================================================
+.. runs.rst
+.. Table of implementation runs
+.. ===========================================================================
+
+Runs
+====
+
+Every run that decided something is listed below, failed ones too, with a
+record of its own in this folder. Slack is at the slow corner (SS, 0.63 V,
+100 C) with 5 % derates, 10 % on the macros, 20 ps setup and 8 ps hold
+uncertainty, and ideal clocks before the clock tree. Hold before the clock
+tree is shown for information only. Overflow and DRC counts need global and
+detailed routing, which no run has reached yet.
+
+The table gives each run's stage, figures and commit.
+
+=====  ========  =========  =======  =========  =========  ========  ========  =====  ===========  ============
+Run    Level     Stage      Commit   WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Cells        Utilization
+=====  ========  =========  =======  =========  =========  ========  ========  =====  ===========  ============
+R01    ctr_part  synthesis  0cd183f  +3 (est.)  0          n/a       n/a       n/a    32,844       n/a
+R01    ctr_top   synthesis  0cd183f  +3 (est.)  0          n/a       n/a       n/a    33,875       n/a
+R02    ctr_part  placement  0cd183f  0 (+25.0)  0          -19.4     n/a       n/a    36,184       59 %
+R03    ctr_top   placement  0cd183f  -153.0     -4,130     -19.8     n/a       n/a    43,148       62 % [1]_
+R04    ctr_top   placement  1b9f305  0 (+42.2)  0          -19.8     n/a       n/a    40,062       62 % [1]_
+R05    ctr_part  placement  a1214ed  0 (+33.2)  0          -7.0      n/a       n/a    34,178       62 %
+R06    ctr_top   placement  a1214ed  -215.3     -8,488     -10.0     n/a       n/a    41,048       62 % [1]_
+R07    ctr_top   placement  f5691bb  -132.9     -1,617     -9.9      n/a       n/a    41,078       62 % [1]_
+R08    ctr_top   placement  e5a9e69  0 (+57.5)  0          -10.1     n/a       n/a    41,440       62 % [1]_
+R09    ctr_top   placement  21c6df9 0 (+57.5)  0          -10.1     n/a       n/a    41,440       62 % [1]_
+=====  ========  =========  =======  =========  =========  ========  ========  =====  ===========  ============
+
+.. [1] The top's figure counts the partitions as placed blocks; the share of
+   the area outside the partitions taken by the top's own cells is about
+   10 %.
+
+Where the worst slack is positive, WNS reads 0 and the worst slack follows
+in parentheses. Cell counts are standard cells without taps and end caps;
+the synthesis counts include buffers.
