@@ -27,7 +27,7 @@ R05    ctr_part  placement  a1214ed  0 (+33.2)  0          -7.0      n/a       n
 R06    ctr_top   placement  a1214ed  -215.3     -8,488     -10.0     n/a       n/a    41,048       62 % [1]_
 R07    ctr_top   placement  f5691bb  -132.9     -1,617     -9.9      n/a       n/a    41,078       62 % [1]_
 R08    ctr_top   placement  e5a9e69  0 (+57.5)  0          -10.1     n/a       n/a    41,440       62 % [1]_
-R09    ctr_top   placement  21c6df9 0 (+57.5)  0          -10.1     n/a       n/a    41,440       62 % [1]_
+R09    ctr_top   placement  21c6df9  0 (+57.5)  0          -10.1     n/a       n/a    41,440       62 % [1]_
 =====  ========  =========  =======  =========  =========  ========  ========  =====  ===========  ============
 
 .. [1] The top's figure counts the partitions as placed blocks; the share of
