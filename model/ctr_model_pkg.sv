@@ -425,8 +425,6 @@ package ctr_model_pkg;
     longint unsigned  oor_definite[PIPES][REGION_LANES];
     longint unsigned  refused_definite[PIPES];
     longint unsigned  ambiguous[PIPES];
-    longint unsigned  processed[PIPES];
-    longint unsigned  colors_seen[PIPES][4];
     longint unsigned  corrected_expected[PIPES][REGION_LANES];
     longint unsigned  uncorrectable_expected[PIPES][REGION_LANES];
 
@@ -524,10 +522,6 @@ package ctr_model_pkg;
       end
       refused_definite[pipe] = 0;
       ambiguous[pipe]        = 0;
-      processed[pipe]        = 0;
-      for (int color = 0; color < 4; color++) begin
-        colors_seen[pipe][color] = 0;
-      end
     endfunction
 
     // Core reset: tables, counts, queues and event counters start again
@@ -559,7 +553,7 @@ package ctr_model_pkg;
     function logic [20:0] region_at(int pipe, int lane, int tenant, longint cycle);
       logic [20:0] value;
       value = region_history[pipe][lane][tenant][0].value;
-      foreach (region_history[pipe][lane][tenant][position]) begin
+      for (int position = 0; position < region_history[pipe][lane][tenant].size(); position++) begin
         if (region_history[pipe][lane][tenant][position].cycle <= cycle) begin
           value = region_history[pipe][lane][tenant][position].value;
         end
@@ -593,18 +587,19 @@ package ctr_model_pkg;
       profile_history[pipe][profile].push_back(version);
     endfunction
 
-    function void profile_options(int pipe, int profile, longint cycle, ref logic [63:0] options[$]);
+    // Values a profile may hold at some cycle of [first, last]
+    function void profile_options(int pipe, int profile, longint first, longint last, ref logic [63:0] options[$]);
       int newest_certain;
       options.delete();
       newest_certain = 0;
-      foreach (profile_history[pipe][profile][position]) begin
-        if (profile_history[pipe][profile][position].end_cycle < cycle) begin
+      for (int position = 0; position < profile_history[pipe][profile].size(); position++) begin
+        if (profile_history[pipe][profile][position].end_cycle < first) begin
           newest_certain = position;
         end
       end
       options.push_back(profile_history[pipe][profile][newest_certain].value);
       for (int position = newest_certain + 1; position < profile_history[pipe][profile].size(); position++) begin
-        if (profile_history[pipe][profile][position].start_cycle <= cycle) begin
+        if (profile_history[pipe][profile][position].start_cycle <= last) begin
           options.push_back(profile_history[pipe][profile][position].value);
         end
       end
@@ -636,6 +631,19 @@ package ctr_model_pkg;
         end
       end
       return count;
+    endfunction
+
+    // Cycles in which refill number lap of a bucket may be served
+    function void refill_window(int pipe, int bucket, int lap, longint cycle, output longint first, output longint last);
+      first = 0;
+      last  = cycle;
+      if (refill_timing_known[pipe]) begin
+        first = epoch_start_min[pipe] + longint'(REFILL_PERIOD) * (lap * BUCKETS + bucket) - 2 * REFILL_PERIOD;
+        last  = epoch_start_max[pipe] + longint'(REFILL_PERIOD) * (lap * BUCKETS + bucket + 6);
+        if (last > cycle) begin
+          last = cycle;
+        end
+      end
     endfunction
 
     function int refill_floor(int pipe, int bucket, longint cycle);
@@ -701,7 +709,7 @@ package ctr_model_pkg;
       entry.end_cycle   = end_cycle;
       entry.slot        = next_write_slot[pipe];
       next_write_slot[pipe] = (next_write_slot[pipe] + 1) % 16;
-      foreach (bucket_writes[pipe][position]) begin
+      for (int position = 0; position < bucket_writes[pipe].size(); position++) begin
         if (bucket_writes[pipe][position].slot == entry.slot) begin
           error($sformatf("pipe %0d: more than 16 bucket writes open", pipe));
         end
@@ -724,13 +732,13 @@ package ctr_model_pkg;
     function void settle_writes(int pipe, longint cycle);
       bucket_write_t remaining[$];
       remaining.delete();
-      foreach (bucket_writes[pipe][position]) begin
+      for (int position = 0; position < bucket_writes[pipe].size(); position++) begin
         bucket_write_t entry;
         entry = bucket_writes[pipe][position];
         if (entry.end_cycle < cycle) begin
           bucket_candidate_t list[$];
           list.delete();
-          foreach (candidates[pipe][entry.bucket][which]) begin
+          for (int which = 0; which < candidates[pipe][entry.bucket].size(); which++) begin
             bucket_candidate_t state;
             state = candidates[pipe][entry.bucket][which];
             if (!state.applied[entry.slot]) begin
@@ -768,12 +776,12 @@ package ctr_model_pkg;
         return;
       end
 
-      foreach (bucket_writes[pipe][position]) begin
+      for (int position = 0; position < bucket_writes[pipe].size(); position++) begin
         bucket_write_t entry;
         entry = bucket_writes[pipe][position];
         if (entry.bucket == bucket && entry.start_cycle <= cycle && (at_slot || last_idle[pipe] >= entry.start_cycle)) begin
           list.delete();
-          foreach (candidates[pipe][bucket][which]) begin
+          for (int which = 0; which < candidates[pipe][bucket].size(); which++) begin
             bucket_candidate_t state;
             state = candidates[pipe][bucket][which];
             add_candidate(list, state);
@@ -791,12 +799,15 @@ package ctr_model_pkg;
       cap = refill_cap(pipe, bucket, cycle);
       for (int round = 0; round < cap; round++) begin
         refilled.delete();
-        foreach (candidates[pipe][bucket][which]) begin
+        for (int which = 0; which < candidates[pipe][bucket].size(); which++) begin
           bucket_candidate_t state;
           state = candidates[pipe][bucket][which];
           add_candidate(refilled, state);
           if (int'(state.refills) < cap) begin
-            profile_options(pipe, int'(state.profile), cycle, options);
+            longint first;
+            longint last;
+            refill_window(pipe, bucket, int'(state.refills), cycle, first, last);
+            profile_options(pipe, int'(state.profile), first, last, options);
             foreach (options[choice]) begin
               bucket_candidate_t after;
               after = apply_refill(state, options[choice]);
@@ -822,7 +833,7 @@ package ctr_model_pkg;
       branch_bucket(pipe, bucket, cycle, 1'b0);
       list.delete();
       seen = "";
-      foreach (candidates[pipe][bucket][which]) begin
+      for (int which = 0; which < candidates[pipe][bucket].size(); which++) begin
         int expected;
         expected = mark_color(candidates[pipe][bucket][which], length, next);
         seen = {seen, $sformatf(" %0d(tc %0d tp %0d)", expected,
@@ -849,7 +860,7 @@ package ctr_model_pkg;
       floor_count = enforce_floor ? refill_floor(pipe, bucket, cycle) : 0;
       list.delete();
       seen = "";
-      foreach (candidates[pipe][bucket][which]) begin
+      for (int which = 0; which < candidates[pipe][bucket].size(); which++) begin
         bucket_candidate_t state;
         state = candidates[pipe][bucket][which];
         seen = {seen, $sformatf(" (tc %0d tp %0d profile %0d refills %0d)", state.tc, state.tp, state.profile, state.refills)};
@@ -881,7 +892,6 @@ package ctr_model_pkg;
       bit  all_out;
       int  index[COUNTER_LANES];
       bit  in_region[COUNTER_LANES];
-      colors_seen[pipe][color]++;
       meter_in = lookup(pipe, METER_LANE, update, cycle, meter_index);
       all_out  = !meter_in;
       for (int lane = 0; lane < lanes; lane++) begin
@@ -909,7 +919,6 @@ package ctr_model_pkg;
         return UPDATE_MISMATCH;
       end
 
-      processed[pipe]++;
       for (int lane = 0; lane < lanes; lane++) begin
         if (in_region[lane]) begin
           count_packets[pipe][lane][index[lane]] += 1;
@@ -967,7 +976,7 @@ package ctr_model_pkg;
     // Clears still waiting may have been dropped (BIST entry)
     function void clears_optional(int pipe);
       for (int lane = 0; lane < COUNTER_LANES; lane++) begin
-        foreach (clear_expected[pipe][lane][position]) begin
+        for (int position = 0; position < clear_expected[pipe][lane].size(); position++) begin
           clear_expected[pipe][lane][position].optional = 1'b1;
         end
       end
@@ -976,7 +985,7 @@ package ctr_model_pkg;
     function int clears_pending(int pipe, int lane, bit mandatory_only);
       int count;
       count = 0;
-      foreach (clear_expected[pipe][lane][position]) begin
+      for (int position = 0; position < clear_expected[pipe][lane].size(); position++) begin
         if (!mandatory_only || !clear_expected[pipe][lane][position].optional) begin
           count++;
         end
@@ -1028,6 +1037,10 @@ package ctr_model_pkg;
           end
           if (packets == 0 && bytes == 0) begin
             error($sformatf("pipe %0d lane %0d index %0d: drain record of a zero counter", pipe, lane, index));
+          end
+          if (packets >= PACKET_THRESHOLD || bytes >= BYTE_THRESHOLD) begin
+            error($sformatf("pipe %0d lane %0d index %0d: drain record over threshold (packets %0h bytes %0h)",
+                            pipe, lane, index, packets, bytes));
           end
         end
         REASON_HOST_CLEAR: begin

@@ -203,6 +203,7 @@ module ctr_tb;
   int          length_low [PIPES];
   int          length_high [PIPES];
   logic [51:0] recent [PIPES][8];
+  bit          region_busy [PIPES][TENANTS];
   longint      offered [PIPES];
   bit          counting_offered;
 
@@ -220,12 +221,17 @@ module ctr_tb;
     end else begin
       tenant = tenant_pool[pipe][random.below(tenant_pool[pipe].size())];
     end
+    if (region_busy[pipe][tenant]) begin
+      tenant = 63;
+    end
 
     if (random.chance(repeat_percent[pipe])) begin
       logic [51:0] copy;
       copy = recent[pipe][random.below(8)];
       length = random.range(length_low[pipe], length_high[pipe]);
-      return {copy[51:16], 16'(length)};
+      if (!region_busy[pipe][int'(copy[51:46])]) begin
+        return {copy[51:16], 16'(length)};
+      end
     end
 
     entry = model.region_now(pipe, 0, tenant);
@@ -340,7 +346,6 @@ module ctr_tb;
   longint  latency_queue [PIPES][$];
   int      latency_min;
   int      latency_max;
-  longint  colored [PIPES];
   longint  delivered [PIPES];
   int      reset_window;
 
@@ -383,7 +388,6 @@ module ctr_tb;
             fail($sformatf("pipe %0d: color for an update sampled in reset", pipe));
           end else if (!old.ignore) begin
             update_status_t status;
-            colored[pipe]++;
             status = model.process_update(pipe, old.data, int'(color_value[pipe]), now - COLOR_LATENCY);
             if (old.measured && (status == UPDATE_COUNTED || status == UPDATE_AMBIGUOUS)) begin
               delivered[pipe]++;
@@ -552,9 +556,12 @@ module ctr_tb;
   // --------------------------------------------------------------------------
   // Host operations
   // --------------------------------------------------------------------------
+  // Random traffic keeps off a tenant while its entry changes
   task automatic set_region(int pipe, int lane, int tenant, logic [20:0] entry);
+    region_busy[pipe][tenant] = 1'b1;
     write_ok(region_address(pipe, lane, tenant), 32'(entry));
     model.write_region(pipe, lane, tenant, entry, apb_end_cycle);
+    region_busy[pipe][tenant] = 1'b0;
   endtask
 
   // Every lane of one tenant
@@ -663,9 +670,8 @@ module ctr_tb;
     end
   endtask
 
-  // Drain lanes of some pipes and wait until every record is out.  A drain
-  // already running would ignore the write, so it finishes first.
-  task automatic drain_and_check(bit pipes [PIPES]);
+  // A drain already running would ignore the write, so it finishes first
+  task automatic start_drains(bit pipes [PIPES]);
     wait_drains(pipes);
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       if (pipes[pipe]) begin
@@ -675,6 +681,15 @@ module ctr_tb;
         write_ok(partition_address(pipe, 'h14), 32'((1 << lanes) - 1));
       end
     end
+  endtask
+
+  // Drain lanes of some pipes and wait until every record is out
+  task automatic drain_and_check(bit pipes [PIPES]);
+    start_drains(pipes);
+    check_drained(pipes);
+  endtask
+
+  task automatic check_drained(bit pipes [PIPES]);
     wait_drains(pipes);
     wait_spill_quiet(64);
     for (int pipe = 0; pipe < PIPES; pipe++) begin
@@ -849,7 +864,7 @@ module ctr_tb;
     size0 = random.range(8, 64);
     size4 = random.range(4, 16);
     base0 = random.below(COUNTERS - size0);
-    base1 = random.below(2) * 0;
+    base1 = 0;
     base2 = random.below(COUNTERS - 64);
     base3 = random.below(COUNTERS - 8);
     base4 = random.below(BUCKETS - size4);
@@ -951,6 +966,7 @@ module ctr_tb;
   // Pipe 0 counter lanes, pipe 1 meter and refill, pipe 2 host bucket writes
   task automatic test_hazards();
     bit pipes [PIPES];
+    longint unsigned drained;
     int estimate;
     tready_percent = 80;
     for (int pipe = 0; pipe < 3; pipe++) begin
@@ -993,6 +1009,7 @@ module ctr_tb;
     wait_plans();
     model.drain_open[0][0] = 1'b1;
     write_ok(partition_address(0, 'h14), 32'h1);
+    drained = model.records[0][0][REASON_DRAIN];
     for (int round = 0; round < 200; round++) begin
       int ahead;
       ahead = model.last_index[0][0] + 2;
@@ -1004,6 +1021,11 @@ module ctr_tb;
       wait_cycles(16);
     end
     wait_plans();
+    drained = model.records[0][0][REASON_DRAIN] - drained;
+    $display("sweep against update: %0d drain records, last index %0d", drained, model.last_index[0][0]);
+    if (drained < 50) begin
+      fail($sformatf("only %0d drain records in 3,200 cycles of traffic", drained));
+    end
 
     // Near-threshold counters swept while they are updated
     for (int traffic_class = 0; traffic_class < 4; traffic_class++) begin
@@ -1242,6 +1264,7 @@ module ctr_tb;
   // --------------------------------------------------------------------------
   task automatic test_spill();
     bit pipes [PIPES];
+    int waited;
     bit slave_error;
     logic [31:0] data;
     logic [31:0] low;
@@ -1281,10 +1304,10 @@ module ctr_tb;
     set_tenant(5, 0, 0, 511, 0, 511, 0, 511, 0, 511, 0, 255);
     raw_write_counter(5, 0, 7, counter_word(5, 36'hFF0));
     wait_cycles(20);
-    reg_read(counter_address(5, 0, 7), low, slave_error);
+    read_ok(counter_address(5, 0, 7), low);
     plan_update(5, make_update(0, 0, 0, 7, 0, 'h40));
     wait_plans();
-    reg_read(counter_address(5, 0, 7) + 4, high, slave_error);
+    read_ok(counter_address(5, 0, 7) + 4, high);
     word = {high, low};
     if (word !== counter_word(5, 36'hFF0)) begin
       fail($sformatf("torn peek: %016h, expected %016h latched at the first read", word, counter_word(5, 36'hFF0)));
@@ -1318,24 +1341,27 @@ module ctr_tb;
     // Waiting clears never block other host accesses
     check_counter(5, 0, 0);
 
-    // Pipe 5: clears racing a drain of lane 2 while spill_tready is low
-    write_ok(partition_address(5, 'h14), 32'h4);
-    model.drain_open[5][2] = 1'b1;
-    wait_cycles(200);
-    tready_percent = 30;
-    for (int index = 10; index < 14; index++) begin
-      post_clear(5, 2, index, slave_error);
-    end
-    wait_cycles(3000);
-    tready_percent = 50;
-
-    // Sweep records and exact counts
+    // Sweep records and exact counts; clears race the drain of pipe 5 lane 2
+    // on the counters just ahead of its last record
+    tready_percent = 40;
     all_idle();
     wait_cycles(40);
     pipes = '{default: 1'b0};
     pipes[4] = 1'b1;
     pipes[5] = 1'b1;
-    drain_and_check(pipes);
+    start_drains(pipes);
+    waited = 0;
+    while (model.records[5][2][REASON_DRAIN] == 0 && waited < 12000) begin
+      wait_cycles(10);
+      waited += 10;
+    end
+    if (model.records[5][2][REASON_DRAIN] == 0) begin
+      fail("no drain record from pipe 5 lane 2");
+    end
+    for (int ahead = 1; ahead <= 4; ahead++) begin
+      post_clear(5, 2, (model.last_index[5][2] + ahead) % COUNTERS, slave_error);
+    end
+    check_drained(pipes);
     if (model.clears_pending(5, 1, 1'b1) != 0 || model.clears_pending(5, 2, 1'b1) != 0) begin
       fail("posted clears without their records");
     end
@@ -1436,7 +1462,7 @@ module ctr_tb;
   // --------------------------------------------------------------------------
   // Test: resets
   // --------------------------------------------------------------------------
-  task automatic traffic_everywhere(int rate_percent);
+  task automatic traffic_everywhere();
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       generator[pipe]      = GEN_RANDOM;
       idle_phase[pipe]     = random.below(16);
@@ -1478,7 +1504,7 @@ module ctr_tb;
 
     // Random start state (memories and registers) was reset at start-up;
     // updates during init are refused or out of region
-    traffic_everywhere(94);
+    traffic_everywhere();
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       out_percent[pipe] = 100;
     end
@@ -1572,7 +1598,7 @@ module ctr_tb;
     bit pipes [PIPES];
     int length;
     logic [31:0] previous;
-    traffic_everywhere(94);
+    traffic_everywhere();
     set_tenant(0, 0, 0, 511, 0, 511, 0, 511, 0, 511, 0, 255);
     tenant_pool[0] = {0};
     out_percent[0] = 0;
@@ -1648,12 +1674,42 @@ module ctr_tb;
       end
     end
 
+    // Core reset at every APB cycle of an outstanding peek, then an access
+    // in the first APB cycle after the reset ends
+    for (int offset = 0; offset <= length + 2; offset++) begin
+      bit first_error;
+      wait_init(0);
+      fork
+        begin
+          logic [31:0] cut_data;
+          bit cut_error;
+          reg_read(counter_address(0, 0, 1), cut_data, cut_error);
+        end
+        begin
+          @(posedge pclk);
+          repeat (offset) @(posedge pclk);
+          core_reset_pulse();
+          reg_read(top_address('h00), data, first_error);
+          if (!first_error && data !== ID_VALUE) begin
+            fail($sformatf("first access after a core reset at APB cycle %0d read %08h", offset, data));
+          end
+        end
+      join
+    end
+    wait_init(0);
+
+    // Counted traffic again
+    set_tenant(0, 0, 0, 511, 0, 511, 0, 511, 0, 511, 0, 255);
+    tenant_pool[0] = {0};
+    out_percent[0] = 0;
+    wait_cycles(600);
     all_idle();
     wait_cycles(40);
     pipes = '{default: 1'b0};
     pipes[0] = 1'b1;
     drain_and_check(pipes);
     check_events(0, 1'b1);
+    check_events(3, 1'b0);
     check_spill_beats();
   endtask
 
@@ -1727,7 +1783,7 @@ module ctr_tb;
     end
 
     // Metered traffic on pipes 0 and 7, the rest out of region
-    traffic_everywhere(94);
+    traffic_everywhere();
     for (int pipe = 0; pipe < PIPES; pipe += 7) begin
       set_tenant(pipe, 0, 0, 511, 0, 511, 0, 511, 0, 511, 0, 255);
       tenant_pool[pipe] = {0};
@@ -1940,12 +1996,14 @@ module ctr_tb;
       length_low[pipe]     = 0;
       length_high[pipe]    = 100;
       offered[pipe]        = 0;
-      colored[pipe]        = 0;
       delivered[pipe]      = 0;
       upd_valid[pipe]      = 1'b0;
       upd_data[pipe]       = '0;
       for (int position = 0; position < 8; position++) begin
         recent[pipe][position] = '0;
+      end
+      for (int tenant = 0; tenant < TENANTS; tenant++) begin
+        region_busy[pipe][tenant] = 1'b0;
       end
       for (int position = 0; position < HISTORY; position++) begin
         history[pipe][position] = '{default: '0};

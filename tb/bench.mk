@@ -1,0 +1,60 @@
+# ============================================================================
+# bench.mk
+# Testbench build and runs in Verilator
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+BENCH_ROOT     ?= .
+BENCH_BUILD    ?= $(BENCH_ROOT)/build/tb/verilator
+BENCH_TOP      := ctr_tb
+BENCH_PERIOD   ?= 0.69
+BENCH_JOBS     ?= 8
+
+BENCH_PACKAGE  := $(BENCH_ROOT)/rtl/ctr_pkg.sv
+BENCH_RTL      := $(BENCH_PACKAGE) $(filter-out $(BENCH_PACKAGE),$(sort $(wildcard $(BENCH_ROOT)/rtl/*.sv)))
+BENCH_MACROS   := $(sort $(wildcard $(BENCH_ROOT)/rtl/models/*.sv))
+BENCH_MODEL    := $(BENCH_ROOT)/model/ctr_model_pkg.sv
+BENCH_SOURCES  := $(BENCH_ROOT)/tb/ctr_tb.sv
+BENCH_FILES    := $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_MODEL) $(BENCH_SOURCES)
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+# The planted fault names one counter macro of partition 3 (macro 6)
+BENCH_STUCK    := u_part3.g_counter[1].u_lane.g_macro[2]
+
+BENCH_RUNS     := workload hazards relocation spill ecc resets apb_reset bist bist_stuck profile
+
+BENCH_ARGS_workload   := +test=workload +seed=1
+BENCH_ARGS_hazards    := +test=hazards +seed=2
+BENCH_ARGS_relocation := +test=relocation +seed=3
+BENCH_ARGS_spill      := +test=spill +seed=4
+BENCH_ARGS_ecc        := +test=ecc +seed=5
+BENCH_ARGS_resets     := +test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6
+BENCH_ARGS_apb_reset  := +test=apb_reset +seed=7
+BENCH_ARGS_bist       := +test=bist +seed=8
+BENCH_ARGS_bist_stuck := +test=bist +seed=9 '+stuck_macro=$(BENCH_STUCK)' +stuck_bit=5
+BENCH_ARGS_profile    := +test=profile +seed=10
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS))
+
+bench-build: $(BENCH_BUILD)/$(BENCH_TOP)
+
+$(BENCH_BUILD)/$(BENCH_TOP): $(BENCH_FILES)
+	mkdir -p $(BENCH_BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(BENCH_TOP) --Mdir $(BENCH_BUILD) -o $(BENCH_TOP) -j $(BENCH_JOBS) \
+	  $(BENCH_FILES)
+
+# Every run must end with the line BENCH PASS
+$(addprefix bench-,$(BENCH_RUNS)): bench-%: bench-build
+	$(BENCH_BUILD)/$(BENCH_TOP) $(BENCH_ARGS_$*) +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/$*.log 2>&1; \
+	  status=$$?; tail -n 4 $(BENCH_BUILD)/$*.log; \
+	  test $$status -eq 0 && grep -v '^- ' $(BENCH_BUILD)/$*.log | tail -n 1 | grep -qx 'BENCH PASS'
+
+bench: $(addprefix bench-,$(BENCH_RUNS))
