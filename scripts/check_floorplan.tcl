@@ -251,36 +251,43 @@ proc output_net {inst} {
 }
 
 # Next stop of a chain from a net: a scan flop's SI, an output port, or a
-# block's scan input, through repeaters
+# block's scan input, searched through every repeater that the net feeds,
+# since repair may have buffered the chain net and its functional loads
+# apart
 proc next_stop {net} {
-    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-        set repeater NULL
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
+    set frontier [list $net]
+    set visited [dict create]
+    for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            if {$net eq "NULL" || [dict exists $visited [$net getName]]} {
                 continue
             }
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            set pin [[$iterm getMTerm] getName]
-            if {[is_scan_flop $master] && $pin eq "SI"} {
-                return [list flop $inst]
+            dict set visited [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                set pin [[$iterm getMTerm] getName]
+                if {[is_scan_flop $master] && $pin eq "SI"} {
+                    return [list flop $inst]
+                }
+                if {[$master isBlock] && [string match scan_in* $pin]} {
+                    return [list block "[$inst getName]/$pin"]
+                }
+                if {[is_repeater $master]} {
+                    lappend next [output_net $inst]
+                }
             }
-            if {[$master isBlock] && [string match scan_in* $pin]} {
-                return [list block "[$inst getName]/$pin"]
-            }
-            if {[is_repeater $master]} {
-                set repeater $inst
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+                    return [list port [$bterm getName]]
+                }
             }
         }
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} {
-                return [list port [$bterm getName]]
-            }
-        }
-        if {$repeater eq "NULL"} {
-            return [list none ""]
-        }
-        set net [output_net $repeater]
+        set frontier $next
     }
     return [list none ""]
 }

@@ -10,7 +10,7 @@
 # Cells, taps and macros over the core once scan flops, the clock tree and
 # hold buffers are in; the netlist's cells are grown by cell_growth for that.
 set utilization     0.62
-set cell_growth     0.20
+set cell_growth     0.30
 set core_aspect     1.40
 set core_margin     1.08
 set site_name       asap7sc7p5t
