@@ -30,7 +30,7 @@ POWER_VIEWS := $(BUILD)/power/fakeregfile_128x64.lib
 .PHONY: all synth-part synth-top floorplan-part place-part floorplan-top place-top \
         views-part power-views early early-part early-top lock clean \
         scan cts route finish gds signoff release check-floorplan check-stage \
-        check-tools ci
+        check-tools ci collar-timing
 
 all: place-part
 
@@ -105,7 +105,7 @@ check-stage: $(PART_DIR)/place.odb $(TOP_DIR)/place.odb
 CI_OUT       := $(BUILD)/ci
 CI_FUNCTION  ?= lock,design,bench
 CI_STEPS     := tools function-part function-top flow stage early-part early-top \
-                floorplan scan eqcheck
+                floorplan scan collar eqcheck
 
 ci-tools:
 	$(MAKE) check-tools
@@ -133,6 +133,9 @@ ci-floorplan:
 
 ci-scan:
 	$(MAKE) scan-flush
+
+ci-collar:
+	$(MAKE) collar-timing
 
 ci-eqcheck:
 	$(MAKE) eqcheck-part eqcheck-top
