@@ -69,3 +69,10 @@ $(PART_DIR)/views/ctr_part.lef: $(PART_DIR)/place.odb flow/views_part.tcl
 
 check-floorplan: $(PART_DIR)/place.def $(TOP_DIR)/place.def
 	$(LAYOUT) scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Collar select settling over its guard interval
+# ----------------------------------------------------------------------------
+
+collar-timing: $(PART_DIR)/place.odb
+	$(LAYOUT) scripts/collar_timing.tcl
