@@ -30,7 +30,7 @@ POWER_VIEWS := $(BUILD)/power/fakeregfile_128x64.lib
 .PHONY: all synth-part synth-top floorplan-part place-part floorplan-top place-top \
         views-part power-views early early-part early-top lock clean \
         scan cts route finish gds signoff release check-floorplan check-stage \
-        check-tools ci collar-timing
+        check-tools ci collar-timing pictures
 
 all: place-part
 
@@ -87,6 +87,20 @@ scan: scan-flush
 cts route finish gds signoff release:
 	@echo "error: the $@ stage is not written yet" >&2
 	@exit 1
+
+# ----------------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------------
+
+MACRO_LEFS := $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x21, \
+                  $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+PICTURE     = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) taskset -c $(CPUS) openroad -no_init -exit flow/picture.tcl
+
+pictures: $(PART_DIR)/place.def $(TOP_DIR)/place.def
+	FLOW_DEF=$(PART_DIR)/place.def FLOW_EXTRA_LEFS="$(MACRO_LEFS)" FLOW_RESOLUTION=0.3 \
+	    FLOW_IMAGE=doc/pictures/ctr_part_place.png $(PICTURE) > $(PART_DIR)/picture.log 2>&1
+	FLOW_DEF=$(TOP_DIR)/place.def FLOW_EXTRA_LEFS="$(PART_VIEW_LEF)" FLOW_RESOLUTION=0.5 \
+	    FLOW_IMAGE=doc/pictures/ctr_top_place.png $(PICTURE) > $(TOP_DIR)/picture.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Stage figures against zero slack and listed misses

@@ -1,6 +1,6 @@
 # ============================================================================
-# picture_top.tcl
-# Layout picture of the top from its DEF
+# picture.tcl
+# Layout picture of a level from its DEF
 # ============================================================================
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
