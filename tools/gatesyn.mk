@@ -32,7 +32,7 @@ $(TOP_DIR)/synth/files.f: designs/ctr_top.json
 	mkdir -p $(@D)
 	printf '%s\n' $(abspath $(TOP_RTL)) > $@
 
-$(TOP_NETLIST): $(TOP_DIR)/synth/files.f $(TOP_RTL) $(TOP_SDC_FUNC) $(SYNTH_SCRIPT)
+$(TOP_NETLIST): $(TOP_DIR)/synth/files.f $(TOP_RTL) $(TOP_SDC_FUNC) $(SYNTH_SCRIPT) $(PART_VIEW_SLOW)
 	mkdir -p $(@D)
 	taskset -c $(CPUS) $(GATESYN) $(SYNTH_SCRIPT) ctr_top $(@D) $(TOP_SDC_FUNC) $< \
 	    BLACKBOX=ctr_part $(if $(wildcard $(PART_VIEW_SLOW)),MACRO_LIBS=$(PART_VIEW_SLOW)) \

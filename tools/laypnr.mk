@@ -63,6 +63,8 @@ $(PART_DIR)/views/ctr_part.lef: $(PART_DIR)/place.odb flow/views_part.tcl
 	        || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
 	done
 
+$(PART_VIEW_SLOW): $(PART_DIR)/views/ctr_part.lef
+
 # ----------------------------------------------------------------------------
 # Floorplan and scan check of the placed levels
 # ----------------------------------------------------------------------------
