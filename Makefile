@@ -84,7 +84,11 @@ early-top: $(POWER_VIEWS)
 
 scan: scan-flush
 
-cts route finish gds signoff release:
+cts: $(PART_DIR)/cts.odb
+route: $(PART_DIR)/route.odb
+finish gds: $(PART_DIR)/final.gds
+
+signoff release:
 	@echo "error: the $@ stage is not written yet" >&2
 	@exit 1
 
@@ -106,8 +110,9 @@ pictures: $(PART_DIR)/place.def $(TOP_DIR)/place.def
 # Stage figures against zero slack and listed misses
 # ----------------------------------------------------------------------------
 
-check-stage: $(PART_DIR)/place.odb $(TOP_DIR)/place.odb
+check-stage: $(PART_DIR)/final.odb $(TOP_DIR)/place.odb
 	tclsh scripts/check_stage.tcl ctr_part $(PART_DIR)/place_figures.txt \
+	    ctr_part $(PART_DIR)/route_figures.txt ctr_part $(PART_DIR)/final_figures.txt \
 	    ctr_top $(TOP_DIR)/place_figures.txt
 
 # ----------------------------------------------------------------------------

@@ -178,6 +178,41 @@ set meter_bottom [snap [expr {$core_bottom + $region_height + $meter_gap}] $row_
 place_column $meter_macros $meter_x R0 $meter_bottom $macro_height $macro_stack_gap
 
 # ----------------------------------------------------------------------------
+# Macros onto the pin layer's tracks
+# ----------------------------------------------------------------------------
+
+# Positions on the site grid can leave a macro's M4 pins between two tracks,
+# where the router finds no access to any of them. Each such macro moves by
+# under half a track pitch, before the power grid is built over it.
+set pin_layer [[ord::get_db_tech] findLayer M4]
+lassign [[$block findTrackGrid $pin_layer] getGridPatternY 0] track_origin track_count track_step
+set moved 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin_y ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+            set box [$iterm getBBox]
+            set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            break
+        }
+    }
+    set offset [expr {($pin_y - $track_origin) % $track_step}]
+    if {$offset == 0} {
+        continue
+    }
+    set shift [expr {$offset <= $track_step / 2 ? -$offset : $track_step - $offset}]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + $shift}]
+    $inst setPlacementStatus FIRM
+    incr moved
+}
+puts "Floorplan: $moved macros moved onto the M4 tracks"
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 

@@ -96,8 +96,18 @@ foreach {level path} $argv {
         "$lines lines of unconstrained endpoints, unclocked registers or loops"
 
     # Hold is repaired after the clock tree; before it, clocks are ideal
-    puts [format "NOTE  %-28s worst hold slack %.1f ps with ideal clocks, not judged before the clock tree" \
-        $level.$stage.hold [expr {[dict get $figures hold_slack_ns] * 1000}]]
+    set hold [dict get $figures hold_slack_ns]
+    if {$stage eq "place"} {
+        puts [format "NOTE  %-28s worst hold slack %.1f ps with ideal clocks, not judged before the clock tree" \
+            $level.$stage.hold [expr {$hold * 1000}]]
+    } else {
+        judge $level.$stage.hold [expr {$hold >= 0.0}] [format "worst hold slack %.1f ps" [expr {$hold * 1000}]]
+    }
+
+    if {[dict exists $figures router_violations]} {
+        set violations [dict get $figures router_violations]
+        judge $level.$stage.router [expr {$violations == 0}] "$violations router violations"
+    }
 }
 
 puts "stage: $passed passed, $failed failed, $listed listed misses"

@@ -19,7 +19,11 @@ set signal_layers   {M1 M6}
 # Counter lane columns: one column of four macros a lane, half of the lanes
 # on each edge, with the outer lane's logic in a channel between the two.
 set lane_channel    14.04
-set macro_stack_gap 0.54
+# The outer lane's logic reaches the core across the inner column, whose
+# macros block M1 to M4 and leave M6 between its straps; the first routed
+# partition overflowed there. Gaps of ten rows between stacked macros give
+# those nets M2 and M4 passages.
+set macro_stack_gap 2.70
 set meter_gap       6.48
 set center_least    40.0
 

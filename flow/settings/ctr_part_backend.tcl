@@ -1,0 +1,75 @@
+# ============================================================================
+# ctr_part_backend.tcl
+# Partition settings from clock tree to fill
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+
+# Setup counts at SS and hold at SS and FF, so repair loads both corners
+# for every mode.
+set repair_corners {SS FF}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The estimate's stock clock wire is three times as resistive as the M5
+# that the trunks are routed on.
+set clock_buffer    BUFx12_ASAP7_75t_L
+set clock_layer     M5
+set clock_max_skew  25.0
+set clock_max_slew  60.0
+
+# Macro clock pins are left out of the tree and then driven by a buffer of
+# their own from the nearest register leaf's branch. Taken from the leaf's
+# input net, the 50 fF of a macro's two pins put it 30 to 45 ps behind its
+# registers and doubled the hold buffers. One level further up it runs 15
+# to 70 ps ahead of them, which eases hold at its inputs, and its outputs
+# have time to spare.
+set macro_clock_pins  {rclk wclk clk}
+set macro_clock_level 2
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Hold margin covers the flat timing of the partition inside the top,
+# which read 4 to 6 ps worse than the partition alone.
+set setup_margin    10.0
+set hold_margin     10.0
+set backend_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DHLx* DLLx*}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Capacity held back per layer for the detailed router; M2 carries most pin
+# access beside the M1 rails.
+set route_adjust       {M2 0.50 M3 0.30 M4 0.20 M5 0.15 M6 0.15}
+set route_setup_margin 15.0
+
+# Depth (um) of the V4 keep-out along a macro's pin edge; its supply
+# stripes start 0.048 inside
+set macro_via_keepout  0.10
+
+# Detailed routing starts only from a global route without overflow and
+# within these slacks (ns), which it would not mend.
+set route_gate_setup   -0.030
+set route_gate_hold    -0.005
+
+# ----------------------------------------------------------------------------
+# Fill and stream
+# ----------------------------------------------------------------------------
+
+# Gaps take fill of their neighbours' flavour, so every flavour is listed
+set filler_cells {}
+foreach flavour {R L SL} {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${size}_ASAP7_75t_$flavour
+    }
+}
+
+# The memory views are placeholders without a layout
+set gds_allow_empty {fake.*}
