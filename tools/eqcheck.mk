@@ -49,7 +49,15 @@ EQ_ROOT = $(shell mkdir -p $(BUILD)/eqcheck && cd $(BUILD)/eqcheck && pwd -P)
 # Each level runs in a folder of its own, which a check of another netlist
 # can move elsewhere (PART_EQ_DIR, TOP_EQ_DIR).
 PART_EQ_DIR ?= $(EQ_ROOT)/ctr_part
+
+# A top netlist later than synthesis (place.v, route.v) is checked in two
+# steps, each in a folder below TOP_EQ_DIR.
+TOP_EQ_LATER := $(filter-out $(abspath $(TOP_NETLIST)),$(abspath $(TOP_EQ_NETLIST)))
+ifeq ($(TOP_EQ_LATER),)
 TOP_EQ_DIR  ?= $(EQ_ROOT)/ctr_top
+else
+TOP_EQ_DIR  ?= $(EQ_ROOT)/ctr_top_$(basename $(notdir $(TOP_EQ_NETLIST)))
+endif
 
 # Reference, netlist copy, hints and job for one level
 # (1 top, 2 run folder, 3 RTL files, 4 netlist, 5 stages, 6 reference options)
@@ -63,9 +71,23 @@ define eq_prepare
 	    || { tail -20 $(2)/ref.log; exit 1; }
 	tclsh tools/remove_ports.tcl $(4) $(2)/inputs/$(1).v $(1) $(EQ_SCAN_OUTPUTS)
 	$(if $(5),cp -r $(5) $(2)/inputs/stages)
-	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQCHECK_BUDGET)|" \
-	    tools/eqcheck_$(subst ctr_,,$(1)).yaml > $(2)/job.yaml
+	$(call eq_job,tools/eqcheck_$(subst ctr_,,$(1)).yaml,$(2))
 endef
+
+# Netlist copies and job of one netlist against another, both without the
+# scan outputs (1 top, 2 run folder, 3 golden netlist, 4 netlist, 5 boxes)
+define eq_prepare_netlist
+	rm -rf $(2)/inputs $(2)/report.json $(2)/eqcheck.log $(2)/run.log
+	mkdir -p $(2)/inputs
+	tclsh tools/remove_ports.tcl $(3) $(2)/inputs/golden.v $(1) $(EQ_SCAN_OUTPUTS)
+	tclsh tools/remove_ports.tcl $(4) $(2)/inputs/$(1).v $(1) $(EQ_SCAN_OUTPUTS)
+	cp $(5) $(2)/inputs/ref.v.boxes
+	$(call eq_job,tools/eqcheck_$(subst ctr_,,$(1))_netlist.yaml,$(2))
+endef
+
+# Job file from its template (1 template, 2 run folder)
+eq_job = sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQCHECK_BUDGET)|" \
+	    $(1) > $(2)/job.yaml
 
 # Only exit 0 is a proof; 1 is a difference, 2 no answer, 3 to 5 a refusal.
 define eq_run
@@ -91,6 +113,22 @@ eqcheck-part: $(PART_EQ_NETLIST) tools/eqcheck_part.yaml tools/remove_ports.tcl
 # reference boxes it too and both sides compare it at its pins. The top's
 # synthesis stages name the partition without defining it, which the
 # checker cannot read, so this job runs without hints.
+#
+# Against the RTL the search finds no relation for a top with scan flops.
+# It pairs them by name with the RTL registers, finds that they may hold the
+# complement, and runs out of time (the placed partition passes only with
+# its synthesis stages as hints). A later netlist is therefore compared
+# register by register with the synthesized one, which is proven against
+# the RTL first.
+ifeq ($(TOP_EQ_LATER),)
 eqcheck-top: $(TOP_EQ_NETLIST) tools/eqcheck_top.yaml tools/remove_ports.tcl
 	$(call eq_prepare,ctr_top,$(TOP_EQ_DIR),$(TOP_RTL),$(TOP_EQ_NETLIST),,--blackbox ctr_part)
 	$(call eq_run,ctr_top,$(TOP_EQ_DIR))
+else
+eqcheck-top: $(TOP_NETLIST) $(TOP_EQ_NETLIST) tools/eqcheck_top.yaml tools/eqcheck_top_netlist.yaml \
+             tools/remove_ports.tcl
+	$(call eq_prepare,ctr_top,$(TOP_EQ_DIR)/synthesis,$(TOP_RTL),$(TOP_NETLIST),,--blackbox ctr_part)
+	$(call eq_run,ctr_top synthesis,$(TOP_EQ_DIR)/synthesis)
+	$(call eq_prepare_netlist,ctr_top,$(TOP_EQ_DIR)/netlist,$(TOP_NETLIST),$(TOP_EQ_NETLIST),$(TOP_EQ_DIR)/synthesis/inputs/ref.v.boxes)
+	$(call eq_run,ctr_top $(notdir $(TOP_EQ_NETLIST)),$(TOP_EQ_DIR)/netlist)
+endif

@@ -49,13 +49,50 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch.t
 $(TOP_DIR)/place.def $(TOP_DIR)/place.v: $(TOP_DIR)/place.odb
 
 # ----------------------------------------------------------------------------
+# Partition clock tree, routing and finish
+# ----------------------------------------------------------------------------
+
+PART_SDC_MODES := constraints/ctr_part_bist.sdc constraints/ctr_part_shift.sdc
+PART_BACKEND   := flow/scenes.tcl flow/settings/ctr_part.tcl flow/settings/ctr_part_backend.tcl
+PART_STAGE_ENV  = FLOW_DESIGN=ctr_part FLOW_SDC=$(PART_SDC_FUNC) FLOW_SDC_MODES="$(PART_SDC_MODES)" FLOW_OUT=$(PART_DIR)
+
+# Skew and insertion delay, one corner per session
+define part_clock_report
+	for corner in SS TT FF; do \
+	    FLOW_CORNER=$$corner FLOW_STAGE=$(1) FLOW_SDC=$(PART_SDC_FUNC) FLOW_OUT=$(PART_DIR) \
+	        $(LAYOUT) scripts/clock_report.tcl > $(PART_DIR)/$(1)_clock_$$corner.log 2>&1 \
+	        || { tail -20 $(PART_DIR)/$(1)_clock_$$corner.log; exit 1; }; \
+	done
+endef
+
+$(PART_DIR)/cts.odb: $(PART_DIR)/place.odb flow/cts.tcl $(PART_BACKEND) $(PART_SDC_FUNC) $(PART_SDC_MODES) \
+                     scripts/clock_report.tcl
+	$(PART_STAGE_ENV) $(LAYOUT) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
+	grep -h "^Clock:\|^worst slack" $(@D)/cts.log
+	$(call part_clock_report,cts)
+
+$(PART_DIR)/route.odb: $(PART_DIR)/cts.odb flow/route.tcl $(PART_BACKEND)
+	$(PART_STAGE_ENV) $(LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
+	grep -h "^Route:\|^worst slack" $(@D)/route.log
+	$(call part_clock_report,groute)
+	$(call part_clock_report,route)
+
+$(PART_DIR)/final.odb: $(PART_DIR)/route.odb flow/finish.tcl flow/stream_gds.py $(PART_BACKEND)
+	$(PART_STAGE_ENV) $(LAYOUT) flow/finish.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
+	grep -h "^Finish:\|^stream:" $(@D)/finish.log
+	$(call part_clock_report,final)
+	FLOW_OUT=$(@D) FLOW_STAGE=final $(LAYOUT) scripts/vt_share.tcl
+
+$(PART_DIR)/final.def $(PART_DIR)/final.v $(PART_DIR)/final.gds: $(PART_DIR)/final.odb
+
+# ----------------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------------
 
 # One corner per session, from constraints without the port drivers, since
 # a view written with several corners loaded or with the clock port's
 # driver in every arc hides hold at the top.
-$(PART_DIR)/views/ctr_part.lef: $(PART_DIR)/place.odb flow/views_part.tcl
+$(PART_DIR)/views/ctr_part.lef: $(PART_DIR)/final.odb flow/views_part.tcl
 	mkdir -p $(@D)
 	for corner in SS TT FF; do \
 	    FLOW_CORNER=$$corner FLOW_DESIGN=ctr_part FLOW_SDC=$(PART_SDC_FUNC) FLOW_OUT=$(PART_DIR) \
