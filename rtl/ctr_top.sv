@@ -859,9 +859,14 @@ module ctr_top
   // --------------------------------------------------------------------------
   // Scan
   // --------------------------------------------------------------------------
-  // The top's own chains, bits 13 to 0, are tied low until they are stitched
-  assign scan_out = {part_scan_out[7], part_scan_out[6], part_scan_out[5], part_scan_out[4],
-                     part_scan_out[3], part_scan_out[2], part_scan_out[1], part_scan_out[0],
-                     14'd0};
+  // The partitions' chain ends pass to the pins only under test_mode, so the
+  // scan outputs stay quiet in functional use instead of toggling with
+  // functional data across the die. The top's own chains, bits 13 to 0, are
+  // tied low until they are stitched.
+  logic [8*12-1:0] part_scan_chains;
+
+  assign part_scan_chains = {part_scan_out[7], part_scan_out[6], part_scan_out[5], part_scan_out[4],
+                             part_scan_out[3], part_scan_out[2], part_scan_out[1], part_scan_out[0]};
+  assign scan_out         = {part_scan_chains & {8*12{test_mode}}, 14'd0};
 
 endmodule
