@@ -124,7 +124,7 @@ check-stage: $(PART_DIR)/final.odb $(TOP_DIR)/place.odb
 CI_OUT       := $(BUILD)/ci
 CI_FUNCTION  ?= lock,design,bench
 CI_STEPS     := tools function-part function-top flow stage early-part early-top \
-                floorplan scan collar eqcheck
+                floorplan scan collar equivalence
 
 ci-tools:
 	$(MAKE) check-tools
@@ -156,8 +156,8 @@ ci-scan:
 ci-collar:
 	$(MAKE) collar-timing
 
-ci-eqcheck:
-	$(MAKE) eqcheck-part eqcheck-top
+ci-equivalence:
+	$(MAKE) equivalence-part equivalence-top PART_EQ_NETLIST=$(PART_DIR)/final.v TOP_EQ_NETLIST=$(TOP_DIR)/place.v
 
 ci:
 	@mkdir -p $(CI_OUT); passed=0; failed=0; failures=""; \
