@@ -132,3 +132,12 @@ eqcheck-top: $(TOP_NETLIST) $(TOP_EQ_NETLIST) tools/eqcheck_top.yaml tools/eqche
 	$(call eq_prepare_netlist,ctr_top,$(TOP_EQ_DIR)/netlist,$(TOP_NETLIST),$(TOP_EQ_NETLIST),$(TOP_EQ_DIR)/synthesis/inputs/ref.v.boxes)
 	$(call eq_run,ctr_top $(notdir $(TOP_EQ_NETLIST)),$(TOP_EQ_DIR)/netlist)
 endif
+
+# ----------------------------------------------------------------------------
+# Names used by the Makefile
+# ----------------------------------------------------------------------------
+
+.PHONY: equivalence-part equivalence-top
+
+equivalence-part: eqcheck-part
+equivalence-top: eqcheck-top

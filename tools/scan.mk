@@ -9,7 +9,7 @@ POPPY ?= poppy
 # Netlists after stitching and their chain orders
 # ----------------------------------------------------------------------------
 
-PART_SCAN_NETLIST ?= $(PART_DIR)/place.v
+PART_SCAN_NETLIST ?= $(PART_DIR)/final.v
 PART_SCAN_CHAINS  ?= $(PART_DIR)/scan_chains.txt
 TOP_SCAN_NETLIST  ?= $(TOP_DIR)/place.v
 TOP_SCAN_CHAINS   ?= $(TOP_DIR)/scan_chains.txt
