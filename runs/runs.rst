@@ -10,8 +10,8 @@ Every run that decided something is listed below, failed ones too, with a
 record of its own in this folder. Slack is at the slow corner (SS, 0.63 V,
 100 C) with 5 % derates, 10 % on the macros, 20 ps setup and 8 ps hold
 uncertainty, and ideal clocks before the clock tree. Hold before the clock
-tree is shown for information only. Overflow and DRC counts need global and
-detailed routing, which no run has reached yet.
+tree is shown for information only. Overflow and DRC counts come with
+global and detailed routing, which the partition reached in R10.
 
 The table gives each run's stage, figures and commit.
 
@@ -28,6 +28,9 @@ R06    ctr_top   placement  a1214ed  -215.3     -8,488     -10.0     n/a       n
 R07    ctr_top   placement  f5691bb  -132.9     -1,617     -9.9      n/a       n/a    41,078       62 % [1]_
 R08    ctr_top   placement  e5a9e69  0 (+57.5)  0          -10.1     n/a       n/a    41,440       62 % [1]_
 R09    ctr_top   placement  21c6df9  0 (+57.5)  0          -10.1     n/a       n/a    41,440       62 % [1]_
+R10    ctr_part  final      20c91e5  0 (+48.3)  0          +5.5      0         0      34,993       60 %
+R11a   ctr_top   placement  20c91e5  -171.3     -3,858     -9.9      n/a       n/a    41,462       60 % [1]_
+R11b   ctr_top   placement  a28ac05  0 (+60.1)  0          -10.1     n/a       n/a    41,618       60 % [1]_
 =====  ========  =========  =======  =========  =========  ========  ========  =====  ===========  ============
 
 .. [1] The top's figure counts the partitions as placed blocks; the share of
