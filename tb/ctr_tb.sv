@@ -164,8 +164,11 @@ module ctr_tb;
   longint init_end_min;
   longint init_end_max;
 
+  realtime last_core_edge;
+
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
+    last_core_edge = $realtime;
   end
 
   // --------------------------------------------------------------------------
@@ -190,7 +193,7 @@ module ctr_tb;
     logic [51:0] data;
   } slot_t;
 
-  typedef enum int {GEN_IDLE, GEN_RANDOM} generator_t;
+  typedef enum int {GEN_IDLE, GEN_RANDOM, GEN_PATTERN} generator_t;
 
   slot_t       plan [PIPES][$];
   generator_t  generator [PIPES];
@@ -270,6 +273,9 @@ module ctr_tb;
           slot.valid = 1'b1;
           slot.data  = random_update(pipe);
         end
+      end else if (generator[pipe] == GEN_PATTERN) begin
+        // The top samples this slot at edge cycle + 2
+        slot = pattern_slot(pipe, cycle + 2);
       end
 
       // A pipe idles at least one cycle in 16
@@ -289,6 +295,49 @@ module ctr_tb;
       upd_data[pipe]  <= (slot.valid || random == null) ? slot.data : 52'(random.next());
     end
   end
+
+  // Bench-timed idle patterns of the meter checks
+  typedef enum int {PATTERN_REFILL, PATTERN_WRITE, PATTERN_ALTERNATE} pattern_t;
+
+  pattern_t pattern_kind [PIPES];
+  longint   pattern_origin [PIPES];
+  int       pattern_target [PIPES];
+  bit       pattern_probing [PIPES];
+
+  localparam int PROBE_LENGTH = 5000;
+  localparam int CHASE_LENGTH = 1500;
+
+  // Refill pattern, period 32 from the origin: idles at 0, 3, 6 and 19,
+  // probes of the target at 7 and 20, length-0 updates elsewhere.
+  // Write pattern, period 16: an idle, then the target at distances 1 to 7.
+  function automatic slot_t pattern_slot(int pipe, longint at);
+    slot_t  slot;
+    longint offset;
+    int     filler;
+    filler     = (pattern_target[pipe] + 128) % BUCKETS;
+    slot.valid = 1'b1;
+    slot.data  = make_update(0, 0, 0, 0, filler, 0);
+    if (pattern_kind[pipe] == PATTERN_REFILL) begin
+      offset = ((at - pattern_origin[pipe]) % 32 + 32) % 32;
+      if (offset == 0 || offset == 3 || offset == 6 || offset == 19) begin
+        slot.valid = 1'b0;
+      end else if (pattern_probing[pipe] && (offset == 7 || offset == 20)) begin
+        slot.data = make_update(0, 0, 0, 0, pattern_target[pipe], PROBE_LENGTH);
+      end
+    end else if (pattern_kind[pipe] == PATTERN_ALTERNATE) begin
+      // Idle on even offsets, an update of tenant target on odd ones
+      slot.valid = ((at - pattern_origin[pipe]) % 2 != 0);
+      slot.data  = make_update(pattern_target[pipe], 0, 0, 0, 0, 1);
+    end else begin
+      offset = ((at - pattern_origin[pipe]) % 16 + 16) % 16;
+      if (offset == 0) begin
+        slot.valid = 1'b0;
+      end else if (offset <= 7) begin
+        slot.data = make_update(0, 0, 0, 0, pattern_target[pipe], CHASE_LENGTH);
+      end
+    end
+    return slot;
+  endfunction
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge core_clk);
@@ -343,6 +392,18 @@ module ctr_tb;
   } sample_t;
 
   sample_t history [PIPES][HISTORY];
+
+  // Samples and colors of selected pipes, for directed timing checks
+  typedef struct {
+    longint      at;
+    bit          valid;
+    logic [51:0] data;
+    int          color;
+  } color_entry_t;
+
+  bit           color_logging [PIPES];
+  bit           ignoring [PIPES];
+  color_entry_t color_log [PIPES][$];
   longint  latency_queue [PIPES][$];
   int      latency_min;
   int      latency_max;
@@ -358,7 +419,7 @@ module ctr_tb;
       sample.valid       = upd_valid[pipe] === 1'b1;
       sample.data        = upd_data[pipe];
       sample.optional    = core_in_reset || (reset_window > 0);
-      sample.ignore      = 1'b0;
+      sample.ignore      = ignoring[pipe];
       sample.forbidden   = sample.valid && core_in_reset && (now > reset_assert_cycle + 6);
       sample.measured    = sample.valid && counting_offered;
       if (sample.measured) begin
@@ -370,6 +431,14 @@ module ctr_tb;
       end
 
       old = history[pipe][(now - COLOR_LATENCY) % HISTORY];
+      if (checking && color_logging[pipe]) begin
+        color_entry_t entry;
+        entry.at    = now - COLOR_LATENCY;
+        entry.valid = old.valid;
+        entry.data  = old.data;
+        entry.color = (color_valid[pipe] === 1'b1) ? int'(color_value[pipe]) : -1;
+        color_log[pipe].push_back(entry);
+      end
       if (checking && !old.valid) begin
         model.note_idle(pipe, now - COLOR_LATENCY);
       end
@@ -416,6 +485,8 @@ module ctr_tb;
   bit           held_valid;
   logic [127:0] held_data;
   int           spill_ignore;
+  int           index_records [PIPES][COUNTER_LANES][COUNTERS][4];
+  logic [55:0]  threshold_value [PIPES][COUNTER_LANES][COUNTERS];
 
   always @(posedge core_clk) begin
     longint now;
@@ -431,6 +502,12 @@ module ctr_tb;
         beats++;
         last_beat_cycle = now;
         model.spill_record(spill_tdata, now);
+        if (int'(spill_tdata[74:73]) < COUNTER_LANES) begin
+          index_records[spill_tdata[77:75]][spill_tdata[74:73]][spill_tdata[72:64]][spill_tdata[79:78]]++;
+          if (spill_tdata[79:78] == 2'(REASON_THRESHOLD)) begin
+            threshold_value[spill_tdata[77:75]][spill_tdata[74:73]][spill_tdata[72:64]] = spill_tdata[55:0];
+          end
+        end
       end else if (spill_tvalid !== 1'b0 && spill_tvalid !== 1'b1) begin
         fail($sformatf("spill_tvalid is %b", spill_tvalid));
       end
@@ -466,6 +543,9 @@ module ctr_tb;
   longint apb_start_cycle;
   longint apb_end_cycle;
   longint apb_transfers;
+  longint apb_start_count;
+  longint apb_enable_cycle;
+  longint apb_access_cycle;
 
   initial begin
     apb_psel    = 1'b0;
@@ -482,16 +562,21 @@ module ctr_tb;
     apb_busy = 1'b1;
     @(posedge pclk);
     apb_start_cycle = cycle;
+    apb_start_count++;
     apb_psel    <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite  <= write;
     apb_paddr   <= address;
     apb_pwdata  <= write_data;
     @(posedge pclk);
+    apb_enable_cycle = cycle;
     apb_penable <= 1'b1;
     waited = 0;
     forever begin
       @(posedge pclk);
+      if (waited == 0) begin
+        apb_access_cycle = cycle;
+      end
       if (apb_pready === 1'b1 || !presetn) begin
         break;
       end
@@ -1371,6 +1456,131 @@ module ctr_tb;
     check_events(4, 1'b1);
     check_events(5, 1'b1);
     check_spill_beats();
+
+    sweep_waits_at_due_counter();
+    check_spill_beats();
+  endtask
+
+  // Sixteen counters of pipe 7 lane 0 are raw-written past the packet
+  // threshold with spill_tready low. The lane queue and the merge buffers
+  // hold fewer records, so after one lap the sweep waits at the first due
+  // counter it could not clear. Peeks show which counter that is (pushed
+  // counters read zero), and it is then updated at 15 in 16 cycles while the
+  // sweep keeps visiting it, before and after the stream is released.
+  task automatic sweep_waits_at_due_counter();
+    localparam int PIPE  = 7;
+    localparam int LANE  = 0;
+    localparam int COUNT = 16;
+    bit          pipes [PIPES];
+    int          index [COUNT];
+    logic [63:0] word [COUNT];
+    logic [31:0] data;
+    logic [55:0] first;
+    bit          pushed [COUNT];
+    int          zeros;
+    int          runs;
+    int          waiting;
+    int          hammered;
+    int          found;
+    longint unsigned before_release;
+
+    tready_percent = 0;
+    set_tenant(PIPE, 0, 0, 511, 0, 511, 0, 511, 0, 511, 0, 255);
+    for (int position = 0; position < COUNTERS; position++) begin
+      index_records[PIPE][LANE][position] = '{default: 0};
+    end
+
+    // Due words that share one high word, so WDATA_HI is written once
+    first = counter_data(PACKET_THRESHOLD + 1, 'h123);
+    word[0] = encode(first);
+    found = 1;
+    for (longint unsigned packets = PACKET_THRESHOLD + 2; found < COUNT; packets++) begin
+      if (check_bits(counter_data(packets, 'h123)) == check_bits(first)) begin
+        word[found] = encode(counter_data(packets, 'h123));
+        found++;
+      end
+    end
+    write_ok(partition_address(PIPE, 'h0C), word[0][63:32]);
+    for (int position = 0; position < COUNT; position++) begin
+      index[position] = 7 + 31 * position;
+      write_ok(counter_address(PIPE, LANE, index[position]), word[position][31:0]);
+      model.raw_write_counter(PIPE, LANE, index[position], word[position],
+                              model.narrow_packets(PIPE, LANE, index[position]),
+                              model.narrow_bytes(PIPE, LANE, index[position]));
+    end
+
+    // One lap with the pipe idle takes 512 visits of 8 cycles
+    wait_cycles(4600);
+    zeros = 0;
+    for (int position = 0; position < COUNT; position++) begin
+      read_ok(counter_address(PIPE, LANE, index[position]), data);
+      pushed[position] = (data == 32'h0);
+      if (!pushed[position] && data !== word[position][31:0]) begin
+        fail($sformatf("pipe %0d lane %0d counter %0d reads %08h, written %08h", PIPE, LANE, index[position], data,
+                       word[position][31:0]));
+      end
+      zeros += pushed[position];
+    end
+
+    // Cleared counters form one run in sweep order; the next one waits
+    runs    = 0;
+    waiting = -1;
+    for (int position = 0; position < COUNT; position++) begin
+      if (pushed[position] && !pushed[(position + COUNT - 1) % COUNT]) begin
+        runs++;
+      end
+      if (!pushed[position] && pushed[(position + COUNT - 1) % COUNT]) begin
+        waiting = position;
+      end
+    end
+    $display("sweep of pipe %0d lane %0d: %0d of %0d due counters cleared, waiting at counter %0d", PIPE, LANE, zeros,
+             COUNT, (waiting < 0) ? -1 : index[waiting]);
+    if (zeros == 0 || zeros == COUNT || runs != 1 || waiting < 0) begin
+      fail($sformatf("sweep of pipe %0d lane %0d: %0d of %0d due counters cleared in %0d runs, no waiting point",
+                     PIPE, LANE, zeros, COUNT, runs));
+      tready_percent = 100;
+      return;
+    end
+    for (int position = 0; position < COUNT; position++) begin
+      if (index_records[PIPE][LANE][index[position]][REASON_THRESHOLD] != 0) begin
+        fail($sformatf("pipe %0d lane %0d counter %0d: record left with spill_tready low", PIPE, LANE,
+                       index[position]));
+      end
+    end
+
+    // Highest legal rate on the waiting counter, stream released midway
+    hammered = index[waiting];
+    for (int round = 0; round < 200; round++) begin
+      plan_idle(PIPE, 1);
+      for (int position = 0; position < 15; position++) begin
+        plan_update(PIPE, make_update(0, 0, 0, hammered, 0, 1));
+      end
+    end
+    wait_cycles(150 * 16);
+    before_release = model.count_packets[PIPE][LANE][hammered];
+    tready_percent = 100;
+    wait_plans();
+
+    // Exact counts after a drain lap, one threshold record per due counter,
+    // the waiting one taken after the release
+    pipes = '{default: 1'b0};
+    pipes[PIPE] = 1'b1;
+    drain_and_check(pipes);
+    for (int position = 0; position < COUNT; position++) begin
+      int records;
+      int drained;
+      records = index_records[PIPE][LANE][index[position]][REASON_THRESHOLD];
+      drained = index_records[PIPE][LANE][index[position]][REASON_DRAIN];
+      if (records != 1 || (drained != 0 && index[position] != hammered)) begin
+        fail($sformatf("pipe %0d lane %0d due counter %0d: %0d threshold and %0d drain records", PIPE, LANE,
+                       index[position], records, drained));
+      end
+    end
+    if (longint'(threshold_value[PIPE][LANE][hammered][19:0]) < before_release) begin
+      fail($sformatf("pipe %0d lane %0d counter %0d: record holds %0d packets, %0d counted before the release",
+                     PIPE, LANE, hammered, threshold_value[PIPE][LANE][hammered][19:0], before_release));
+    end
+    check_events(PIPE, 1'b1);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1496,6 +1706,56 @@ module ctr_tb;
     expect_read(partition_address(pipe, 'h2C), 32'h0, "UNCORR_FIRST after reset");
   endtask
 
+  // One access per core reset, started as soon as the APB half has left
+  // reset: the core half leaves it at the fourth core edge after core_rst_n
+  // rises and the APB half two pclk edges later. The access then reaches
+  // partition 0 well inside its 128-cycle initialization pass, which the
+  // STATUS read of the first reset confirms.
+  task automatic accesses_during_init();
+    logic [31:0] data;
+    bit          slave_error;
+    for (int kind = 0; kind < 4; kind++) begin
+      core_reset_pulse();
+      repeat (4) @(posedge core_clk);
+      repeat (2) @(posedge pclk);
+      case (kind)
+        0: begin
+          reg_read(partition_address(0, 'h00), data, slave_error);
+          if (slave_error || data[0] !== 1'b1) begin
+            fail($sformatf("STATUS read during init: PSLVERR %0d, data %08h", slave_error, data));
+          end
+        end
+        1: begin
+          reg_write(region_address(0, 1, 9), 32'(region_entry(3, 40, 1'b1)), slave_error);
+          if (!slave_error) begin
+            fail("REGION write during init: no PSLVERR");
+          end
+        end
+        2: begin
+          reg_read(counter_address(0, 2, 17), data, slave_error);
+          if (!slave_error || data !== 32'h0) begin
+            fail($sformatf("COUNTER read during init: PSLVERR %0d, data %08h", slave_error, data));
+          end
+        end
+        default: begin
+          reg_write(clear_address(0, 3, 5), 32'h0, slave_error);
+          if (!slave_error) begin
+            fail("CLEAR during init: no PSLVERR");
+          end
+        end
+      endcase
+      $display("init access %0d: %0d core cycles after the reset released, PSLVERR %0d", kind,
+               apb_end_cycle - reset_release_cycle, slave_error);
+      wait_init(0);
+      if (kind == 1) begin
+        expect_read(region_address(0, 1, 9), 32'h0, "REGION written during init");
+      end
+      if (kind == 3) begin
+        expect_read(partition_address(0, 'h18), 32'h0, "POSTED after a CLEAR during init");
+      end
+    end
+  endtask
+
   task automatic test_resets();
     realtime reset_time;
     logic [31:0] data;
@@ -1573,6 +1833,7 @@ module ctr_tb;
     tenant_pool[2].delete();
     out_percent[2] = 100;
     wait_init(3);
+    accesses_during_init();
     set_tenant(2, 5, 0, 511, 0, 511, 0, 511, 0, 511, 0, 255);
     tenant_pool[2] = {5};
     out_percent[2] = 0;
@@ -1756,7 +2017,242 @@ module ctr_tb;
     return -1;
   endfunction
 
+  // First edge whose update a partition refuses, from updates of one tenant
+  // with the meter in region: the edge is between the last colored update
+  // and the first refused one.
+  task automatic refusal_edges(int pipe, longint after, int tenant_only, output longint low, output longint high);
+    longint last_served;
+    wait_cycles(60);
+    last_served = after;
+    high        = -1;
+    foreach (color_log[pipe][position]) begin
+      color_entry_t entry;
+      entry = color_log[pipe][position];
+      if (entry.at > after && entry.valid && high < 0 && (tenant_only == 0 || int'(entry.data[51:46]) == tenant_only)) begin
+        if (entry.color == COLOR_NONE) begin
+          high = entry.at;
+        end else begin
+          last_served = entry.at;
+        end
+      end
+    end
+    low = last_served + 1;
+    if (high < 0) begin
+      fail($sformatf("pipe %0d: no refused update after edge %0d", pipe, after));
+      high = low;
+    end
+  endtask
+
+  // A CLEAR, then a DRAIN write, aimed at the first cycles in which partition
+  // 0 sees bist_mode. The request is raised at a chosen edge, using the delay
+  // to the first refused update measured in the first run, and the decision
+  // edge of a partition access found from the idle slots that two REGION
+  // writes take, with idles every other cycle on either parity (the entry is
+  // used from the next update on). The aim is checked afterwards against the
+  // refusal edge of the run itself.
+  task automatic bist_entry_races(longint mode_delay_low, longint mode_delay_high);
+    localparam int TENANT = 5;
+    logic [20:0] entry;
+    logic [31:0] data;
+    longint      landing;
+    longint      decide_low;
+    longint      decide_high;
+    longint      marker;
+    longint      raise_cycle;
+    longint      raise_at;
+    longint      enable_cycle;
+    longint      phase_gap;
+    longint      gap;
+    longint      first_landing;
+    longint      mode_low;
+    longint      mode_high;
+    longint      ack_cycle;
+    int          records;
+    bit          slave_error;
+
+    // Decision edge of partition 0 from the enable edge
+    generator[0] = GEN_IDLE;
+    wait_cycles(20);
+    ignoring[0] = 1'b1;
+    for (int step = 0; step < 160; step++) begin
+      plan_idle(0, 1);
+      plan_update(0, make_update(TENANT, 0, 0, 0, 0, 1));
+    end
+    color_log[0].delete();
+    color_logging[0] = 1'b1;
+    entry = region_entry(0, 255, 1'b1);
+    write_ok(region_address(0, METER_LANE, TENANT), 32'(entry));
+    wait_plans();
+    landing = -1;
+    foreach (color_log[0][position]) begin
+      if (color_log[0][position].at > apb_start_cycle && color_log[0][position].valid &&
+          color_log[0][position].color != COLOR_NONE && landing < 0) begin
+        landing = color_log[0][position].at - 1;
+      end
+    end
+    if (landing < 0) begin
+      fail("REGION write of pipe 0 never used");
+      return;
+    end
+    first_landing = landing - apb_enable_cycle;
+    phase_gap     = apb_access_cycle - apb_enable_cycle;
+
+    // Again with idles on the other parity: one of the two writes took the
+    // idle right after its decision edge
+    write_ok(region_address(0, METER_LANE, TENANT), 32'h0);
+    do begin
+      @(posedge pclk);
+      gap = longint'($floor(($realtime + 3.0 * APB_PERIOD_NS - last_core_edge) / core_period_ns))
+          - longint'($floor(($realtime + 2.0 * APB_PERIOD_NS - last_core_edge) / core_period_ns));
+    end while (gap != phase_gap);
+    enable_cycle          = cycle + longint'($floor(($realtime + 2.0 * APB_PERIOD_NS - last_core_edge) / core_period_ns));
+    pattern_kind[0]       = PATTERN_ALTERNATE;
+    pattern_target[0]     = TENANT;
+    pattern_origin[0]     = enable_cycle + first_landing + 1;
+    generator[0]          = GEN_PATTERN;
+    color_log[0].delete();
+    write_ok(region_address(0, METER_LANE, TENANT), 32'(entry));
+    wait_cycles(30);
+    generator[0] = GEN_IDLE;
+    wait_cycles(COLOR_LATENCY + 4);
+    ignoring[0] = 1'b0;
+    model.write_region(0, METER_LANE, TENANT, entry, cycle);
+    landing = -1;
+    foreach (color_log[0][position]) begin
+      if (color_log[0][position].at > apb_start_cycle && color_log[0][position].valid &&
+          color_log[0][position].color != COLOR_NONE && landing < 0) begin
+        landing = color_log[0][position].at - 1;
+      end
+    end
+    if (landing < 0 || enable_cycle != apb_enable_cycle || apb_access_cycle - apb_enable_cycle != phase_gap ||
+        (landing - apb_enable_cycle - first_landing != 1 && landing - apb_enable_cycle - first_landing != -1)) begin
+      fail($sformatf("REGION write of pipe 0: idles %0d and %0d edges after the enable edge", first_landing,
+                     landing - apb_enable_cycle));
+      return;
+    end
+    decide_low  = ((landing - apb_enable_cycle < first_landing) ? landing - apb_enable_cycle : first_landing) - 1;
+    decide_high = decide_low;
+    $display("BIST race: bist_mode %0d to %0d edges after the request, access decided %0d to %0d edges after its enable edge",
+             mode_delay_low, mode_delay_high, decide_low, decide_high);
+
+    for (int kind = 0; kind < 2; kind++) begin
+      // Updates every cycle but one in 16 show the refusal edge
+      for (int round = 0; round < 40; round++) begin
+        plan_idle(0, 1);
+        for (int step = 0; step < 15; step++) begin
+          plan_update(0, make_update(TENANT, 0, 0, 0, 0, 1));
+        end
+      end
+      color_log[0].delete();
+      color_logging[0] = 1'b1;
+      records = index_records[0][1][77][REASON_HOST_CLEAR];
+      if (kind == 0) begin
+        model.expect_clear(0, 1, 77, 1'b1);
+      end else begin
+        for (int lane = 0; lane < lanes; lane++) begin
+          model.drain_open[0][lane] = 1'b1;
+        end
+      end
+      // The bridge may act at the enable or the access-phase edge, so the
+      // race access starts where both lie as far apart as in the calibration
+      do begin
+        @(posedge pclk);
+        gap = longint'($floor(($realtime + 3.0 * APB_PERIOD_NS - last_core_edge) / core_period_ns))
+            - longint'($floor(($realtime + 2.0 * APB_PERIOD_NS - last_core_edge) / core_period_ns));
+      end while (gap != phase_gap);
+      marker = apb_start_count;
+      fork
+        begin
+          if (kind == 0) begin
+            reg_write(clear_address(0, 1, 77), 32'h0, slave_error);
+          end else begin
+            reg_write(partition_address(0, 'h14), 32'((1 << lanes) - 1), slave_error);
+          end
+        end
+        begin
+          // CLEAR decided at the refusal edge, DRAIN one edge before it; the
+          // enable edge is one pclk period after setup
+          wait (apb_start_count != marker);
+          enable_cycle = cycle + longint'($floor(($realtime + APB_PERIOD_NS - last_core_edge) / core_period_ns));
+          raise_at = enable_cycle + decide_low - mode_delay_low + ((kind == 0) ? 0 : 1);
+          if (raise_at <= cycle + 1) begin
+            fail($sformatf("BIST race %0d: request edge %0d already passed", kind, raise_at));
+          end
+
+          // No idle near the refusal edge, so that edge is seen exactly
+          plan[0].delete();
+          plan_idle(0, 1);
+          for (longint at = cycle + 3; at < raise_at + mode_delay_low - 5; at++) begin
+            plan_update(0, make_update(TENANT, 0, 0, 0, 0, 1));
+          end
+          for (int round = 0; round < 40; round++) begin
+            plan_idle(0, 1);
+            for (int step = 0; step < 15; step++) begin
+              plan_update(0, make_update(TENANT, 0, 0, 0, 0, 1));
+            end
+          end
+          do begin
+            @(posedge core_clk);
+            #(core_period_ns * 0.37);
+          end while (cycle < raise_at);
+          raise_cycle = cycle;
+          bist_req = 1'b1;
+        end
+      join
+      if (enable_cycle != apb_enable_cycle || apb_access_cycle - apb_enable_cycle != phase_gap) begin
+        fail($sformatf("BIST race %0d: enable edge predicted at %0d, seen at %0d, %0d edges to the access phase", kind,
+                       enable_cycle, apb_enable_cycle, apb_access_cycle - apb_enable_cycle));
+      end
+      refusal_edges(0, raise_cycle, TENANT, mode_low, mode_high);
+      color_logging[0] = 1'b0;
+      $display("BIST race %0s: decided %0d to %0d edges from the refusal edge, PSLVERR %0d",
+               (kind == 0) ? "CLEAR" : "DRAIN", apb_enable_cycle + decide_low - mode_high,
+               apb_enable_cycle + decide_high - mode_low, slave_error);
+      if (apb_enable_cycle + decide_low - mode_high < -2 || apb_enable_cycle + decide_high - mode_low > 1) begin
+        fail($sformatf("BIST race %0d: access decided %0d to %0d edges from the refusal edge, outside -2 to 1", kind,
+                       apb_enable_cycle + decide_low - mode_high, apb_enable_cycle + decide_high - mode_low));
+      end
+
+      while (bist_ack !== 1'b1 && cycle < raise_cycle + 60000) begin
+        @(posedge core_clk);
+      end
+      ack_cycle = cycle;
+      if (bist_ack !== 1'b1) begin
+        fail("bist_ack never rose");
+      end
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        model.bist_wipe(pipe, ack_cycle - 40);
+      end
+      bist_req = 1'b0;
+      while (bist_ack !== 1'b0) begin
+        @(posedge core_clk);
+      end
+
+      // Refused, or accepted and then either executed or reported dropped
+      read_ok(partition_address(0, 'h00), data);
+      if (kind == 0) begin
+        records = index_records[0][1][77][REASON_HOST_CLEAR] - records;
+        if (slave_error && (records != 0 || data[3])) begin
+          fail($sformatf("CLEAR refused at BIST entry: %0d records, STATUS %08h", records, data));
+        end
+        if (!slave_error && (records + int'(data[3]) != 1)) begin
+          fail($sformatf("CLEAR accepted at BIST entry: %0d records, STATUS %08h", records, data));
+        end
+        model.clear_expected[0][1].delete();
+      end
+      expect_read(partition_address(0, 'h14), 32'h0, "DRAIN after BIST");
+      write_ok(partition_address(0, 'h04), 32'h0);
+      for (int lane = 0; lane < lanes; lane++) begin
+        model.drain_open[0][lane] = 1'b0;
+      end
+      set_region(0, METER_LANE, TENANT, entry);
+    end
+  endtask
+
   task automatic test_bist();
+    longint raise_cycle;
+    longint mode_low;
+    longint mode_high;
     string stuck_text;
     int stuck_pipe;
     int stuck_macro;
@@ -1808,8 +2304,12 @@ module ctr_tb;
       model.clears_optional(0);
     end
 
-    // Request in mid-traffic
+    // Request in mid-traffic, 0.37 of a cycle after an edge
+    color_log[0].delete();
+    color_logging[0] = 1'b1;
+    @(posedge core_clk);
     #(core_period_ns * 0.37);
+    raise_cycle = cycle;
     bist_req = 1'b1;
     @(posedge core_clk);
     request_cycle = cycle;
@@ -1824,6 +2324,8 @@ module ctr_tb;
     end
     expect_read(top_address('h08), 32'h1, "BIST_STATUS during BIST");
 
+    refusal_edges(0, raise_cycle, 0, mode_low, mode_high);
+    color_logging[0] = 1'b0;
     while (bist_ack !== 1'b1 && cycle < request_cycle + 60000) begin
       @(posedge core_clk);
     end
@@ -1899,7 +2401,285 @@ module ctr_tb;
       drain_and_check(pipes);
       check_events(0, 1'b0);
       check_events(7, 1'b1);
+      bist_entry_races(mode_low - raise_cycle, mode_high - raise_cycle);
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Meter: refill and update right behind a host bucket write
+  // --------------------------------------------------------------------------
+  // WDATA_HI must already hold the high word
+  task automatic write_bucket_low(int pipe, int bucket, logic [63:0] word);
+    longint start_cycle;
+    start_cycle = cycle;
+    model.write_bucket(pipe, bucket, word, start_cycle, start_cycle + 100000);
+    write_ok(bucket_address(pipe, bucket), word[31:0]);
+    model.bucket_writes[pipe][model.bucket_writes[pipe].size() - 1].end_cycle = apb_end_cycle;
+  endtask
+
+  // Tokens after one update, as the marker takes them
+  function automatic int replay_color(ref int committed, ref int peak, input int length);
+    if (peak < length) begin
+      return COLOR_RED;
+    end
+    peak -= length;
+    if (committed < length) begin
+      return COLOR_YELLOW;
+    end
+    committed -= length;
+    return COLOR_GREEN;
+  endfunction
+
+  // Every bucket uses profile 0 (rates 1000, bursts 1,024 bytes) until it is
+  // written. Refill times are first located from probe colors with idles
+  // every 7 cycles, then each attempt writes bucket B with profile 1 (rates
+  // 20,000) and tokens Tc 0, Tp 10,000 just before the idle triple that
+  // carries B's refill. Whatever the host-slot parity, the write then takes
+  // the first or second idle and the refill the next one, 3 cycles later.
+  // A probe of 5,000 bytes is red on the old tokens, yellow on the written
+  // ones and green only after a refill with the new profile.
+  task automatic refill_behind_write(int pipe);
+    localparam logic [63:0] PROFILE_SMALL = {16'd4, 16'd4, 16'd1000, 16'd1000};
+    localparam logic [63:0] PROFILE_LARGE = {16'd256, 16'd256, 16'd20000, 16'd20000};
+    logic [63:0] written;
+    logic [63:0] word;
+    longint      estimate;
+    longint      reference;
+    longint      low;
+    longint      high;
+    longint      origin;
+    longint      last_idle;
+    longint      previous_idle;
+    longint      attempt_start;
+    longint      arrival;
+    longint      target;
+    longint      probe_at;
+    int          latency;
+    int          observed;
+    int          first_color;
+    int          committed;
+    int          peak;
+    bit          seen [BUCKETS];
+    bit          hit;
+    bit          slave_error;
+
+    set_region(pipe, METER_LANE, 0, region_entry(0, 255, 1'b1));
+    write_profile(pipe, 0, PROFILE_SMALL);
+    write_profile(pipe, 1, PROFILE_LARGE);
+
+    // Refill times of the next buckets
+    estimate = (cycle - init_end_min) / REFILL_PERIOD;
+    color_log[pipe].delete();
+    color_logging[pipe] = 1'b1;
+    for (int gap = 0; gap < 40; gap++) begin
+      plan_idle(pipe, 1);
+      for (int step = 1; step <= 6; step++) begin
+        plan_update(pipe, make_update(0, 0, 0, 0, int'((estimate + step) % BUCKETS), 1000));
+      end
+    end
+    wait_plans();
+
+    seen          = '{default: 1'b0};
+    observed      = 0;
+    low           = -(64'sd1 << 40);
+    high          = 64'sd1 << 40;
+    reference     = 0;
+    last_idle     = -1;
+    previous_idle = -1;
+    foreach (color_log[pipe][position]) begin
+      color_entry_t entry;
+      entry = color_log[pipe][position];
+      if (!entry.valid) begin
+        previous_idle = last_idle;
+        last_idle     = entry.at;
+      end else if (entry.data[15:0] == 16'd1000 && entry.color == COLOR_GREEN && previous_idle >= 0 &&
+                   last_idle - previous_idle == 7 && !seen[entry.data[23:16]]) begin
+        longint bucket;
+        bucket = estimate + ((int'(entry.data[23:16]) - estimate % BUCKETS + BUCKETS) % BUCKETS);
+        seen[entry.data[23:16]] = 1'b1;
+        if (observed == 0) begin
+          reference = bucket;
+        end
+        // The ticket of this bucket was not ready at the idle before
+        if (last_idle - 6 - REFILL_PERIOD * (bucket - reference) > low) begin
+          low = last_idle - 6 - REFILL_PERIOD * (bucket - reference);
+        end
+        if (last_idle - REFILL_PERIOD * (bucket - reference) < high) begin
+          high = last_idle - REFILL_PERIOD * (bucket - reference);
+        end
+        observed++;
+      end
+    end
+    $display("refill calibration: %0d refills seen, bucket %0d ready from edge %0d to %0d",
+             observed, reference % BUCKETS, low, high);
+    if (observed < 3 || low > high) begin
+      fail($sformatf("refill calibration on pipe %0d: %0d refills seen, window %0d to %0d", pipe, observed, low, high));
+      color_logging[pipe] = 1'b0;
+      return;
+    end
+
+    // Idle triples just ahead of every ticket
+    origin                = low - 1;
+    pattern_kind[pipe]    = PATTERN_REFILL;
+    pattern_origin[pipe]  = origin;
+    pattern_target[pipe]  = int'((reference + 128) % BUCKETS);
+    pattern_probing[pipe] = 1'b0;
+    generator[pipe]       = GEN_PATTERN;
+    written = bucket_word(0, 10000, 1);
+    write_ok(partition_address(pipe, 'h0C), written[63:32]);
+
+    hit     = 1'b0;
+    latency = 44;
+    for (int attempt = 0; attempt < 6 && !hit; attempt++) begin
+      // A start edge whose request arrives 4 to 10 cycles ahead of a triple
+      forever begin
+        @(posedge pclk);
+        arrival = cycle + 15 + latency;
+        target  = reference + (arrival + 4 - origin + REFILL_PERIOD - 1) / REFILL_PERIOD;
+        if (origin + REFILL_PERIOD * (target - reference) <= arrival + 10) begin
+          break;
+        end
+      end
+      attempt_start         = cycle;
+      pattern_target[pipe]  = int'(target % BUCKETS);
+      pattern_probing[pipe] = 1'b1;
+      write_bucket_low(pipe, int'(target % BUCKETS), written);
+      pattern_probing[pipe] = 1'b0;
+      wait_cycles(COLOR_LATENCY + 4);
+
+      // First probe of the target that is not red
+      first_color = -1;
+      probe_at    = 0;
+      foreach (color_log[pipe][position]) begin
+        color_entry_t entry;
+        entry = color_log[pipe][position];
+        if (entry.at > attempt_start && entry.valid && entry.data[15:0] == 16'(PROBE_LENGTH) &&
+            int'(entry.data[23:16]) == int'(target % BUCKETS) && entry.color != COLOR_RED && first_color < 0) begin
+          first_color = entry.color;
+          probe_at    = entry.at;
+        end
+      end
+      if (first_color < 0) begin
+        fail($sformatf("pipe %0d bucket %0d: written tokens never seen by a probe", pipe, target % BUCKETS));
+        break;
+      end
+      if (first_color == COLOR_GREEN && probe_at == origin + REFILL_PERIOD * (target - reference) + 7) begin
+        hit = 1'b1;
+      end else if (probe_at < origin + REFILL_PERIOD * (target - reference) + 7) begin
+        latency -= 8;
+      end else begin
+        latency += 8;
+      end
+      $display("refill behind write, attempt %0d: bucket %0d, first probe %0s at triple offset %0d",
+               attempt, target % BUCKETS, (first_color == COLOR_GREEN) ? "green" : "yellow",
+               probe_at - origin - REFILL_PERIOD * (target - reference));
+    end
+    generator[pipe] = GEN_IDLE;
+    wait_cycles(COLOR_LATENCY + 4);
+    if (!hit) begin
+      fail($sformatf("pipe %0d: no refill landed 3 cycles behind a bucket write", pipe));
+      color_logging[pipe] = 1'b0;
+      return;
+    end
+
+    // Tokens from the write, one refill with profile 1, then the probes
+    committed = 20000;
+    peak      = 30000;
+    foreach (color_log[pipe][position]) begin
+      color_entry_t entry;
+      entry = color_log[pipe][position];
+      if (entry.at >= probe_at && entry.valid && int'(entry.data[23:16]) == int'(target % BUCKETS)) begin
+        int expected;
+        expected = replay_color(committed, peak, int'(entry.data[15:0]));
+        if (entry.color != expected) begin
+          fail($sformatf("pipe %0d bucket %0d probe at edge %0d: color %0d, expected %0d", pipe, target % BUCKETS,
+                         entry.at, entry.color, expected));
+        end
+      end
+    end
+    peek_word(bucket_address(pipe, int'(target % BUCKETS)), word, slave_error);
+    if (slave_error || word !== bucket_word(committed, peak, 1)) begin
+      fail($sformatf("pipe %0d bucket %0d after the refill behind its write: %016h, expected %016h", pipe,
+                     target % BUCKETS, word, bucket_word(committed, peak, 1)));
+    end
+    void'(model.check_bucket_peek(pipe, int'(target % BUCKETS), word, apb_start_cycle, 1'b0));
+    color_logging[pipe] = 1'b0;
+  endtask
+
+  // Every idle is followed by updates of one bucket at distances 1 to 7, so
+  // whichever host slot takes the write, its first update is exactly 1 cycle
+  // behind it and must already see the written tokens.
+  task automatic update_behind_write(int pipe);
+    logic [63:0] written;
+    logic [63:0] word;
+    longint      start;
+    longint      previous_at;
+    bit          previous_valid;
+    bit          landed;
+    int          bucket;
+    int          committed;
+    int          peak;
+    int          behind;
+    bit          slave_error;
+
+    bucket = int'(((cycle - init_end_min) / REFILL_PERIOD + 128) % BUCKETS);
+    write_profile(pipe, 2, PROFILE_HOLD);
+    written = bucket_word(0, 60000, 2);
+    write_ok(partition_address(pipe, 'h0C), written[63:32]);
+    pattern_kind[pipe]    = PATTERN_WRITE;
+    pattern_origin[pipe]  = cycle;
+    pattern_target[pipe]  = bucket;
+    pattern_probing[pipe] = 1'b1;
+    generator[pipe]       = GEN_PATTERN;
+    color_log[pipe].delete();
+    color_logging[pipe] = 1'b1;
+    wait_cycles(40);
+    start = cycle;
+    write_bucket_low(pipe, bucket, written);
+    generator[pipe] = GEN_IDLE;
+    wait_cycles(COLOR_LATENCY + 4);
+
+    landed         = 1'b0;
+    behind         = 0;
+    committed      = 0;
+    peak           = 60000;
+    previous_valid = 1'b1;
+    previous_at    = 0;
+    foreach (color_log[pipe][position]) begin
+      color_entry_t entry;
+      entry = color_log[pipe][position];
+      if (entry.at > start && entry.valid && int'(entry.data[23:16]) == bucket &&
+          entry.data[15:0] == 16'(CHASE_LENGTH)) begin
+        if (!landed && entry.color != COLOR_RED) begin
+          landed = 1'b1;
+          if (previous_valid) begin
+            fail($sformatf("pipe %0d bucket %0d: first update with the written tokens at edge %0d is not 1 cycle behind an idle",
+                           pipe, bucket, entry.at));
+          end
+        end
+        if (landed) begin
+          int expected;
+          expected = replay_color(committed, peak, CHASE_LENGTH);
+          behind++;
+          if (entry.color != expected) begin
+            fail($sformatf("pipe %0d bucket %0d update at edge %0d behind the write: color %0d, expected %0d",
+                           pipe, bucket, entry.at, entry.color, expected));
+          end
+        end
+      end
+      previous_valid = entry.valid;
+      previous_at    = entry.at;
+    end
+    if (!landed || behind < 7) begin
+      fail($sformatf("pipe %0d bucket %0d: %0d updates seen behind the write", pipe, bucket, behind));
+    end
+    peek_word(bucket_address(pipe, bucket), word, slave_error);
+    if (slave_error || word !== bucket_word(committed, peak, 2)) begin
+      fail($sformatf("pipe %0d bucket %0d after updates behind its write: %016h, expected %016h", pipe, bucket, word,
+                     bucket_word(committed, peak, 2)));
+    end
+    void'(model.check_bucket_peek(pipe, bucket, word, apb_start_cycle, 1'b0));
+    color_logging[pipe] = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -1940,6 +2720,10 @@ module ctr_tb;
       check_bucket(pipe, (estimate + BUCKETS - 20 - 5 * sample) % BUCKETS, 1'b1);
     end
     check_events(pipe, 1'b1);
+
+    refill_behind_write(6);
+    update_behind_write(6);
+    check_events(6, 1'b1);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1977,6 +2761,7 @@ module ctr_tb;
     spill_ignore     = 0;
     apb_busy         = 1'b0;
     apb_transfers    = 0;
+    apb_start_count  = 0;
     latency_min      = 1000;
     latency_max      = 0;
     counting_offered = 1'b0;
@@ -1997,6 +2782,8 @@ module ctr_tb;
       length_high[pipe]    = 100;
       offered[pipe]        = 0;
       delivered[pipe]      = 0;
+      color_logging[pipe]  = 1'b0;
+      ignoring[pipe]       = 1'b0;
       upd_valid[pipe]      = 1'b0;
       upd_data[pipe]       = '0;
       for (int position = 0; position < 8; position++) begin
