@@ -18,7 +18,29 @@ module fakeram7_64x21 (
   // --------------------------------------------------------------------------
   // Planted fault
   // --------------------------------------------------------------------------
-  function automatic logic path_contains(input string path, input string text);
+  // A netlist flattens the partition's hierarchy into escaped names such as
+  // \g_counter[1].u_lane..., which a simulator may also print with brackets
+  // turned into underscores, so both sides are compared with brackets as
+  // underscores and escapes and spaces left out.
+  function automatic string plain_path(input string path);
+    string plain;
+    plain = "";
+    for (int index = 0; index < path.len(); index++) begin
+      if (path[index] == "[" || path[index] == "]") begin
+        plain = {plain, "_"};
+      end
+      else if (path[index] != "\\" && path[index] != " ") begin
+        plain = {plain, path.substr(index, index)};
+      end
+    end
+    return plain;
+  endfunction
+
+  function automatic logic path_contains(input string path_text, input string text_given);
+    string path;
+    string text;
+    path = plain_path(path_text);
+    text = plain_path(text_given);
     if (text.len() == 0 || text.len() > path.len()) begin
       return 1'b0;
     end
