@@ -33,6 +33,10 @@ source [file dirname [info script]]/scan_stitch.tcl
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
+# Every port that switches meets a buffer of its own, which sets the load
+# and drive that the level's timing view promises
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
