@@ -17,7 +17,7 @@ set lef_dir $platform_dir/lef
 set out_dir $::env(FLOW_OUT)
 set sdc_files [concat $::env(FLOW_SDC) [expr {[info exists ::env(FLOW_SDC_MODES)] ? $::env(FLOW_SDC_MODES) : ""}]]
 
-read_db $out_dir/route.odb
+read_db $out_dir/eco.odb
 set ::clock_tree_built 1
 read_modes $sdc_files
 set_propagated_clock [all_clocks]

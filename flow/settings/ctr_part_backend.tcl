@@ -50,6 +50,9 @@ set backend_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DHLx* DL
 set route_adjust       {M2 0.50 M3 0.30 M4 0.20 M5 0.15 M6 0.15}
 set route_setup_margin 15.0
 
+# Repair on the routed layout aims this far past zero, in ps
+set eco_setup_margin   10.0
+
 # Depth (um) of the V4 keep-out along a macro's pin edge; its supply
 # stripes start 0.048 inside
 set macro_via_keepout  0.10

@@ -1,0 +1,120 @@
+# ============================================================================
+# eco.tcl
+# Timing repair on the routed layout, rerouting what it touched
+# ============================================================================
+
+set design $::env(FLOW_DESIGN)
+source [file dirname [info script]]/settings/$design.tcl
+if {[file exists [file dirname [info script]]/settings/${design}_backend.tcl]} {
+    source [file dirname [info script]]/settings/${design}_backend.tcl
+}
+if {[info exists ::env(FLOW_OVERRIDES)]} {
+    source $::env(FLOW_OVERRIDES)
+}
+source [file dirname [info script]]/scenes.tcl
+
+set out_dir $::env(FLOW_OUT)
+set sdc_files [concat $::env(FLOW_SDC) [expr {[info exists ::env(FLOW_SDC_MODES)] ? $::env(FLOW_SDC_MODES) : ""}]]
+
+read_db $out_dir/route.odb
+set ::clock_tree_built 1
+read_modes $sdc_files
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_layer
+set_dont_use $backend_dont_use
+
+set block [ord::get_db_block]
+
+proc count_markers {path pattern} {
+    set channel [open $path]
+    set count [llength [lsearch -all -regexp [split [read $channel] "\n"] $pattern]]
+    close $channel
+    return $count
+}
+
+# ----------------------------------------------------------------------------
+# Routed slack
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold_slack  [expr {[sta::worst_slack_cmd min] * 1e9}]
+puts [format "ECO: routed slack setup %.4f ns, hold %.4f ns" $setup_slack $hold_slack]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Detailed routing moves some paths by tens of picoseconds from their
+# global-route estimate, so the last misses are mended here on extracted
+# parasitics. Cells that repair resizes or moves lose their wires, and the
+# router then connects them and the new buffers anew.
+set changed_nets 0
+if {$setup_slack < 0.0 || $hold_slack < 0.0} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+    detailed_placement
+    check_placement -verbose
+
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr changed_nets
+    }
+    puts "ECO: $changed_nets nets of changed cells rerouted"
+
+    global_route -end_incremental
+    detailed_route \
+        -output_drc $out_dir/eco_drc.rpt \
+        -bottom_routing_layer [lindex $signal_layers 0] \
+        -top_routing_layer [lindex $signal_layers 1] \
+        -verbose 1
+    set violations [count_markers $out_dir/eco_drc.rpt {^\s*violation type}]
+} else {
+    puts "ECO: no miss to mend"
+    set violations [count_markers $out_dir/route_drc.rpt {^\s*violation type}]
+}
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+# Written before extraction, which drops the router's patches
+write_db  $out_dir/eco.odb
+write_def $out_dir/eco.def
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_checks -path_delay max -group_path_count 10 -format end > $out_dir/eco_setup_ends.txt
+report_checks -path_delay min -group_path_count 10 -format end > $out_dir/eco_hold_ends.txt
+puts "ECO: after repair"
+report_worst_slack -max
+report_worst_slack -min
+
+check_setup -verbose -unconstrained_endpoints -no_clock -loops > $out_dir/eco_check_setup.txt
+write_stage_figures $out_dir/eco_figures.txt [list \
+    check_setup_lines [count_markers $out_dir/eco_check_setup.txt {\S}] \
+    router_violations $violations \
+    rerouted_nets     $changed_nets]
