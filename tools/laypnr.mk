@@ -77,7 +77,11 @@ $(PART_DIR)/route.odb: $(PART_DIR)/cts.odb flow/route.tcl $(PART_BACKEND)
 	$(call part_clock_report,groute)
 	$(call part_clock_report,route)
 
-$(PART_DIR)/final.odb: $(PART_DIR)/route.odb flow/finish.tcl flow/stream_gds.py $(PART_BACKEND)
+$(PART_DIR)/eco.odb: $(PART_DIR)/route.odb flow/eco.tcl $(PART_BACKEND)
+	$(PART_STAGE_ENV) $(LAYOUT) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
+	grep -h "^ECO:\|^worst slack" $(@D)/eco.log
+
+$(PART_DIR)/final.odb: $(PART_DIR)/eco.odb flow/finish.tcl flow/stream_gds.py $(PART_BACKEND)
 	$(PART_STAGE_ENV) $(LAYOUT) flow/finish.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
 	grep -h "^Finish:\|^stream:" $(@D)/finish.log
 	$(call part_clock_report,final)
