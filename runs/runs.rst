@@ -31,6 +31,8 @@ R09    ctr_top   placement  21c6df9  0 (+57.5)  0          -10.1     n/a       n
 R10    ctr_part  final      20c91e5  0 (+48.3)  0          +5.5      0         0      34,993       60 %
 R11a   ctr_top   placement  20c91e5  -171.3     -3,858     -9.9      n/a       n/a    41,462       60 % [1]_
 R11b   ctr_top   placement  a28ac05  0 (+60.1)  0          -10.1     n/a       n/a    41,618       60 % [1]_
+R12    ctr_part  final      8b28432  0 (+13.8)  0          +12.8     0         0      36,081       61 %
+R13    ctr_top   placement  19d5746  0 (+43.9)  0          +15.0     n/a       n/a    41,717       60 % [1]_
 =====  ========  =========  =======  =========  =========  ========  ========  =====  ===========  ============
 
 .. [1] The top's figure counts the partitions as placed blocks; the share of
