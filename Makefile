@@ -124,7 +124,7 @@ check-stage: $(PART_DIR)/final.odb $(TOP_DIR)/place.odb
 CI_OUT       := $(BUILD)/ci
 CI_FUNCTION  ?= lock,design,bench
 CI_STEPS     := tools function-part function-top flow stage early-part early-top \
-                floorplan scan collar equivalence
+                floorplan scan collar reset equivalence
 
 ci-tools:
 	$(MAKE) check-tools
@@ -155,6 +155,9 @@ ci-scan:
 
 ci-collar:
 	$(MAKE) collar-timing
+
+ci-reset:
+	$(MAKE) reset-x-check
 
 ci-equivalence:
 	$(MAKE) equivalence-part equivalence-top PART_EQ_NETLIST=$(PART_DIR)/final.v TOP_EQ_NETLIST=$(TOP_DIR)/place.v

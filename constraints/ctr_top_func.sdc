@@ -102,10 +102,11 @@ set_false_path -hold -to [get_ports {bist_ack}]
 # this mode scan_in and scan_out cross the die to the far partitions and
 # change only under test, so they are bounded to one core cycle, like the
 # asynchronous ports, and have no hold check.
-# The inputs keep a core clock arrival at the clock edge, without which the
-# bound does not reach their first scan pins.
-set_input_delay  {*}$core_outside -max 0.0   [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_outside -min 0.0   [get_ports {scan_in[*]}]
+# The inputs keep a core clock arrival, without which the bound does not
+# reach their first scan pins. It is taken at the clock's source, not at
+# the registers' mean arrival, since the bound ignores clock latency.
+set_input_delay -clock core_clk -max 0.0 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*]}]
 set_max_delay 690.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 set_max_delay 690.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
