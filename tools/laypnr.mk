@@ -119,3 +119,14 @@ check-floorplan: $(PART_DIR)/place.def $(TOP_DIR)/place.def
 
 collar-timing: $(PART_DIR)/place.odb
 	$(LAYOUT) scripts/collar_timing.tcl
+
+# ----------------------------------------------------------------------------
+# Flat timing of the top with every partition
+# ----------------------------------------------------------------------------
+
+# The top's final layout is used once it exists; FLAT_TOP_STAGE=place times
+# the placed top with estimated wires and ideal top clocks instead.
+FLAT_TOP_STAGE ?= final
+
+flat-timing: $(PART_DIR)/final.odb $(PART_DIR)/final.v scripts/flat_timing.tcl
+	FLAT_TOP_STAGE=$(FLAT_TOP_STAGE) FLAT_OUT=$(BUILD)/flat $(LAYOUT) scripts/flat_timing.tcl
