@@ -51,7 +51,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload +seed=1",
@@ -62,7 +62,7 @@
       "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=apb_reset +seed=7",
       "+test=bist +seed=8",
-      "+test=bist +seed=9 +stuck_macro=u_part3.g_counter[1].u_lane.g_macro[2] +stuck_bit=5",
+      "+test=bist +seed=9 +stuck_macro=[2] +stuck_bit=5",
       "+test=profile +seed=10"
     ]
   },

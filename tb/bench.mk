@@ -22,8 +22,10 @@ BENCH_FILES    := $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_MODEL) $(BENCH_SOURCES)
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
-# The planted fault names one counter macro of partition 3 (macro 6)
-BENCH_STUCK    := u_part3.g_counter[1].u_lane.g_macro[2]
+# The planted fault matches every macro under a [2] in its path: all of
+# counter lane 2 with its region table, and macro 2 of every other lane, in
+# every partition (macros 2, 6, 8 to 11, 14 and 21)
+BENCH_STUCK    := [2]
 
 BENCH_RUNS     := workload hazards relocation spill ecc resets apb_reset bist bist_stuck profile
 

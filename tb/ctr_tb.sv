@@ -17,6 +17,13 @@ module ctr_tb;
   localparam int  HISTORY           = 64;
   localparam real APB_PERIOD_NS     = 10.0;
 
+  // A BIST run takes the sequence of the specification, section 10.2, with
+  // no spill backlog, and two counter lanes skip one session. BIST_CYCLES
+  // leaves out the request synchronizer (2) and the acknowledge registers (3).
+  localparam int  BIST_RUN_CYCLES     = 4051;
+  localparam int  BIST_SESSION_CYCLES = 1280;
+  localparam int  BIST_PORT_CYCLES    = 5;
+
   // Instance names that +stuck_macro texts are matched against
   localparam string STUCK_PIPE_TEXT     = "u_part";
   localparam string COUNTER_MACRO_TEXT  = "g_counter[#].u_lane.g_macro[#]";
@@ -676,13 +683,20 @@ module ctr_tb;
     model.bucket_writes[pipe][model.bucket_writes[pipe].size() - 1].end_cycle = apb_end_cycle;
   endtask
 
+  // Read back at once, as nothing else writes profiles
   task automatic write_profile(int pipe, int profile, logic [63:0] value);
     longint start_cycle;
+    logic [63:0] word;
+    bit slave_error;
     write_ok(partition_address(pipe, 'h0C), value[63:32]);
     start_cycle = cycle;
     model.write_profile(pipe, profile, value, start_cycle, start_cycle + 100000);
     write_ok(profile_address(pipe, profile), value[31:0]);
     model.profile_history[pipe][profile][model.profile_history[pipe][profile].size() - 1].end_cycle = apb_end_cycle;
+    peek_word(profile_address(pipe, profile), word, slave_error);
+    if (slave_error || word !== value) begin
+      fail($sformatf("pipe %0d profile %0d reads %016h after writing %016h", pipe, profile, word, value));
+    end
   endtask
 
   task automatic peek_word(input logic [19:0] address, output logic [63:0] word, output bit slave_error);
@@ -989,17 +1003,17 @@ module ctr_tb;
       end
     end
 
-    // Metered buckets in two pipes
-    for (int which = 0; which < 2; which++) begin
-      int pipe;
-      pipe = random.below(PIPES);
-      write_profile(pipe, 1, PROFILE_HOLD);
+    // Metered buckets in every pipe. The out-of-region traffic carries meter
+    // index 0 or 1, so the profile macro has last read profile 0 or 1 when
+    // profile 5 is read back.
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      write_profile(pipe, 5, PROFILE_HOLD);
       for (int tenant_position = 0; tenant_position < tenants_per_pipe; tenant_position++) begin
         logic [20:0] entry;
         int bucket;
         entry  = model.region_now(pipe, METER_LANE, tenant_pool[pipe][tenant_position]);
         bucket = int'(entry[8:0]);
-        write_bucket(pipe, bucket, bucket_word(random.range(2000, 40000), random.range(20000, 60000), 1));
+        write_bucket(pipe, bucket, bucket_word(random.range(2000, 40000), random.range(20000, 60000), 5));
         bucket_pool[pipe].push_back(bucket);
         bucket_pool[pipe].push_back(bucket + 1);
       end
@@ -1040,7 +1054,7 @@ module ctr_tb;
     drain_and_check(pipes);
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       expect_read(partition_address(pipe, 'h08), 32'h0, $sformatf("pipe %0d REFUSED", pipe));
-      check_events(pipe, pipe < 2);
+      check_events(pipe, 1'b1);
     end
     check_spill_beats();
   endtask
@@ -1586,11 +1600,124 @@ module ctr_tb;
   // --------------------------------------------------------------------------
   // Test: ecc
   // --------------------------------------------------------------------------
+  // In every counter lane of every pipe, counter A holds a single error in a
+  // packet bit and a byte count with bit 24 set, and counter B a double error.
+  // One update reads each, A is then cleared (the first posted clear since
+  // reset), and two more updates fall one past the region limit, whose
+  // distance from the base is even. Records, event counters and UNCORR_FIRST
+  // are then compared in every lane.
+  task automatic errors_in_every_lane();
+    localparam int TENANT = 9;
+    int          index_a [COUNTER_LANES];
+    int          index_b [COUNTER_LANES];
+    logic [55:0] data_a;
+    logic [55:0] data_b;
+    logic [63:0] word_a;
+    logic [63:0] word_b;
+    logic [31:0] data;
+    longint unsigned refused_seen;
+    longint unsigned oor_seen [REGION_LANES];
+    bit          oor_read [REGION_LANES];
+    bit          slave_error;
+
+    // Lanes 0 and 1 take flow 43 and {5, 3}, lane 2 port 5, lane 3 class 3
+    index_a = '{43, 43, 5, 3};
+    index_b = '{50, 50, 6, 2};
+
+    // A and B share their high word, so WDATA_HI is written once per pipe
+    data_a = counter_data(5000, 36'h0_81AB_CDEF);
+    data_b = data_a;
+    for (longint unsigned packets = 7000; check_bits(data_b) != check_bits(data_a) || data_b == data_a; packets++) begin
+      data_b = counter_data(packets, 36'h0_81AB_CDEF);
+    end
+    word_a = encode(data_a) ^ (64'h1 << 17);
+    word_b = encode(data_b) ^ (64'h3 << 3);
+
+    tready_percent = 100;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int lane = 0; lane < lanes; lane++) begin
+        set_region(pipe, lane, TENANT, region_entry(0, (lane == 3) ? 6 : 62, 1'b1));
+      end
+      // The sweep may find either error first, with the same counts. Each A
+      // is updated at once, so that mostly the update finds it.
+      write_ok(partition_address(pipe, 'h0C), word_a[63:32]);
+      for (int lane = 0; lane < lanes; lane++) begin
+        model.allow_uncorrectable(pipe, lane, index_b[lane]);
+        write_ok(counter_address(pipe, lane, index_b[lane]), word_b[31:0]);
+        model.raw_write_counter(pipe, lane, index_b[lane], word_b, 0, 0);
+        model.uncorrectable_expected[pipe][lane]++;
+      end
+      for (int lane = 0; lane < lanes; lane++) begin
+        write_ok(counter_address(pipe, lane, index_a[lane]), word_a[31:0]);
+        model.raw_write_counter(pipe, lane, index_a[lane], word_a, model.narrow_packets(pipe, lane, index_a[lane]),
+                                model.narrow_bytes(pipe, lane, index_a[lane]));
+        model.corrected_expected[pipe][lane]++;
+        plan_update(pipe, make_update(TENANT, 5, 3, 43, 0, 100));
+      end
+      plan_update(pipe, make_update(TENANT, 6, 2, 50, 0, 100));
+      plan_update(pipe, make_update(TENANT, 7, 7, 63, 0, 1));
+      plan_update(pipe, make_update(TENANT, 63, 0, 0, 0, 1));
+    end
+    wait_plans();
+
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int lane = 0; lane < lanes; lane++) begin
+        post_clear(pipe, lane, index_a[lane], slave_error);
+        if (slave_error) begin
+          fail($sformatf("pipe %0d lane %0d: first clear after reset refused", pipe, lane));
+        end
+      end
+    end
+    wait_spill_quiet(64);
+
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int lane = 0; lane < lanes; lane++) begin
+        int index;
+        index = index_a[lane];
+        if (model.host_packets[pipe][lane][index] != model.count_packets[pipe][lane][index] ||
+            model.host_bytes[pipe][lane][index] != model.count_bytes[pipe][lane][index]) begin
+          fail($sformatf("pipe %0d lane %0d counter %0d: cleared %0d packets %0d bytes, counted %0d packets %0d bytes",
+                         pipe, lane, index, model.host_packets[pipe][lane][index], model.host_bytes[pipe][lane][index],
+                         model.count_packets[pipe][lane][index], model.count_bytes[pipe][lane][index]));
+        end
+        if (model.uncorrectable_allowed[pipe][lane].size() != 0) begin
+          fail($sformatf("pipe %0d lane %0d: no uncorrectable record of counter %0d", pipe, lane, index_b[lane]));
+          model.uncorrectable_allowed[pipe][lane].delete();
+        end
+      end
+
+      // Event counters of the counter lanes, UNCORR_FIRST cleared again
+      read_ok(partition_address(pipe, 'h08), data);
+      refused_seen = longint'(data);
+      oor_seen = '{default: 0};
+      oor_read = '{default: 1'b0};
+      for (int lane = 0; lane < lanes; lane++) begin
+        read_ok(partition_address(pipe, 'h20 + 'h10 * lane), data);
+        oor_seen[lane] = longint'(data);
+        oor_read[lane] = 1'b1;
+        expect_read(partition_address(pipe, 'h24 + 'h10 * lane), 32'(model.corrected_expected[pipe][lane]),
+                    $sformatf("pipe %0d lane %0d CORRECTED", pipe, lane));
+        expect_read(partition_address(pipe, 'h28 + 'h10 * lane), 32'(model.uncorrectable_expected[pipe][lane]),
+                    $sformatf("pipe %0d lane %0d UNCORRECTABLE", pipe, lane));
+        expect_read(partition_address(pipe, 'h2C + 'h10 * lane), 32'h8000_0000 | 32'(index_b[lane]),
+                    $sformatf("pipe %0d lane %0d UNCORR_FIRST", pipe, lane));
+      end
+      model.check_events(pipe, refused_seen, oor_seen, oor_read);
+      if (pipe == 6) begin
+        for (int lane = 0; lane < lanes; lane++) begin
+          write_ok(partition_address(pipe, 'h2C + 'h10 * lane), 32'h0);
+        end
+      end
+    end
+    check_spill_beats();
+  endtask
+
   task automatic test_ecc();
     int pipe;
     logic [63:0] word;
     logic [31:0] data;
     bit slave_error;
+    errors_in_every_lane();
     pipe = 6;
     tready_percent = 0;
     set_tenant(pipe, 0, 0, 511, 0, 511, 0, 511, 0, 511, 0, 255);
@@ -1770,6 +1897,9 @@ module ctr_tb;
     end
     check_clean(0);
     check_clean(7);
+    for (int macro = 0; macro < MACROS; macro++) begin
+      expect_read(partition_address(0, 'h100 + 4 * macro), 32'h0, $sformatf("pipe 0 BIST_RESULT %0d before any run", macro));
+    end
     set_tenant(1, 0, 0, 511, 0, 511, 0, 511, 0, 511, 0, 255);
     tenant_pool[1] = {0};
     out_percent[1] = 10;
@@ -1994,9 +2124,36 @@ module ctr_tb;
     return result;
   endfunction
 
-  // Macro number of a +stuck_macro text, from the instance names of the design
-  function automatic int stuck_macro_number(string text);
+  // Names compared as the macro models compare them: brackets as
+  // underscores, escapes and spaces left out
+  function automatic string plain_name(string name);
+    string plain;
+    plain = "";
+    for (int position = 0; position < name.len(); position++) begin
+      if (name.getc(position) == "[" || name.getc(position) == "]") begin
+        plain = {plain, "_"};
+      end else if (name.getc(position) != "\\" && name.getc(position) != " ") begin
+        plain = {plain, name.substr(position, position)};
+      end
+    end
+    return plain;
+  endfunction
+
+  function automatic bit name_contains(string name, string text);
+    for (int start = 0; start + text.len() <= name.len(); start++) begin
+      if (name.substr(start, start + text.len() - 1) == text) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Macros whose instance path holds a +stuck_macro text. A text may name
+  // one macro or many, in one partition or in all of them.
+  function automatic int mark_stuck_macros(string text, ref bit stuck [PIPES][MACROS]);
     string names [MACROS];
+    string plain;
+    int    marked;
     for (int macro = 0; macro < 16; macro++) begin
       names[macro] = instance_name(COUNTER_MACRO_TEXT, macro / 4, macro % 4);
     end
@@ -2007,14 +2164,16 @@ module ctr_tb;
       names[19 + lane] = instance_name(COUNTER_REGION_TEXT, lane, 0);
     end
     names[23] = METER_REGION_TEXT;
-    for (int macro = 0; macro < MACROS; macro++) begin
-      for (int start = 0; start + names[macro].len() <= text.len(); start++) begin
-        if (text.substr(start, start + names[macro].len() - 1) == names[macro]) begin
-          return macro;
-        end
+    plain  = plain_name(text);
+    marked = 0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int macro = 0; macro < MACROS; macro++) begin
+        stuck[pipe][macro] = plain.len() > 0 &&
+                             name_contains(plain_name($sformatf("dut.%s%0d.%s", STUCK_PIPE_TEXT, pipe, names[macro])), plain);
+        marked += stuck[pipe][macro];
       end
     end
-    return -1;
+    return marked;
   endfunction
 
   // First edge whose update a partition refuses, from updates of one tenant
@@ -2254,8 +2413,8 @@ module ctr_tb;
     longint mode_low;
     longint mode_high;
     string stuck_text;
-    int stuck_pipe;
-    int stuck_macro;
+    bit stuck [PIPES][MACROS];
+    int stuck_count;
     longint request_cycle;
     longint ack_cycle;
     longint bist_cycles;
@@ -2263,27 +2422,30 @@ module ctr_tb;
     bit slave_error;
     bit pipes [PIPES];
 
-    stuck_pipe  = -1;
-    stuck_macro = -1;
-    if ($value$plusargs("stuck_macro=%s", stuck_text)) begin
-      for (int start = 0; start + 7 <= stuck_text.len(); start++) begin
-        if (stuck_text.substr(start, start + 5) == STUCK_PIPE_TEXT) begin
-          stuck_pipe = stuck_text.getc(start + 6) - "0";
-        end
-      end
-      stuck_macro = stuck_macro_number(stuck_text);
-      $display("stuck bit planted in pipe %0d macro %0d (%s)", stuck_pipe, stuck_macro, stuck_text);
-      if (stuck_pipe < 0 || stuck_macro < 0) begin
+    stuck_text = "";
+    void'($value$plusargs("stuck_macro=%s", stuck_text));
+    stuck_count = mark_stuck_macros(stuck_text, stuck);
+    if (stuck_text.len() > 0) begin
+      $display("stuck bit planted in %0d macros (%s)", stuck_count, stuck_text);
+      if (stuck_count == 0) begin
         fail($sformatf("+stuck_macro=%s names no macro the bench knows", stuck_text));
       end
     end
 
-    // Metered traffic on pipes 0 and 7, the rest out of region
+    // Metered traffic on pipes 0 and 7. The others count in lanes 0 and 1
+    // only, so that every macro of session 1 holds data when the run starts,
+    // and their meter tells refused updates from counted ones.
     traffic_everywhere();
-    for (int pipe = 0; pipe < PIPES; pipe += 7) begin
-      set_tenant(pipe, 0, 0, 511, 0, 511, 0, 511, 0, 511, 0, 255);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (pipe == 0 || pipe == 7) begin
+        set_tenant(pipe, 0, 0, 511, 0, 511, 0, 511, 0, 511, 0, 255);
+        out_percent[pipe] = 0;
+      end else begin
+        set_region(pipe, 0, 0, region_entry(0, 511, 1'b1));
+        set_region(pipe, 1, 0, region_entry(0, 511, 1'b1));
+        set_region(pipe, METER_LANE, 0, region_entry(0, 255, 1'b1));
+      end
       tenant_pool[pipe] = {0};
-      out_percent[pipe] = 0;
     end
     tready_percent = 0;
     for (int port = 0; port < 64; port++) begin
@@ -2341,9 +2503,14 @@ module ctr_tb;
     // The acknowledge is seen one edge after the edge that raised it
     bist_cycles = ack_cycle - 1 - request_cycle;
     $display("FIGURE bist_cycles %0d", bist_cycles);
+    if (bist_cycles != BIST_RUN_CYCLES - ((lanes == 2) ? BIST_SESSION_CYCLES : 0)) begin
+      fail($sformatf("BIST run of %0d cycles at the ports, expected %0d", bist_cycles,
+                     BIST_RUN_CYCLES - ((lanes == 2) ? BIST_SESSION_CYCLES : 0)));
+    end
     read_ok(top_address('h0C), data);
-    if (longint'(data) > bist_cycles || longint'(data) + 8 < bist_cycles) begin
-      fail($sformatf("BIST_CYCLES %0d against %0d seen at the ports", data, bist_cycles));
+    if (longint'(data) != bist_cycles - BIST_PORT_CYCLES) begin
+      fail($sformatf("BIST_CYCLES %0d against %0d seen at the ports, expected %0d less", data, bist_cycles,
+                     BIST_PORT_CYCLES));
     end
     expect_read(top_address('h08), 32'h6, "BIST_STATUS with bist_ack");
     bist_req = 1'b0;
@@ -2362,7 +2529,7 @@ module ctr_tb;
           if (data !== 32'h0) begin
             fail($sformatf("pipe %0d macro %0d absent but BIST_RESULT %08h", pipe, macro, data));
           end
-        end else if (pipe == stuck_pipe && macro == stuck_macro) begin
+        end else if (stuck[pipe][macro]) begin
           if (data !== 32'hC000_0000) begin
             fail($sformatf("pipe %0d macro %0d with bit 5 stuck: BIST_RESULT %08h, expected c0000000", pipe, macro, data));
           end
@@ -2383,7 +2550,7 @@ module ctr_tb;
       model.clear_expected[0][lane].delete();
       model.drain_open[0][lane] = 1'b0;
     end
-    if (stuck_pipe < 0) begin
+    if (stuck_count == 0) begin
       check_clean(0);
       check_clean(7);
     end
@@ -2397,7 +2564,7 @@ module ctr_tb;
     wait_cycles(40);
     pipes = '{default: 1'b0};
     pipes[7] = 1'b1;
-    if (stuck_pipe < 0) begin
+    if (stuck_count == 0) begin
       drain_and_check(pipes);
       check_events(0, 1'b0);
       check_events(7, 1'b1);
