@@ -120,9 +120,9 @@ check-stage: $(PART_DIR)/final.odb $(TOP_DIR)/place.odb
 # ----------------------------------------------------------------------------
 
 # Every step runs, whatever the one before it gave, and the last line counts
-# them. The function checks add mutants once the bench passes.
+# them. The function checks include mutants, since the bench passes.
 CI_OUT       := $(BUILD)/ci
-CI_FUNCTION  ?= lock,design,bench
+CI_FUNCTION  ?= lock,design,bench,mutants
 CI_STEPS     := tools function-part function-top flow stage early-part early-top \
                 floorplan scan collar reset equivalence
 
@@ -130,10 +130,10 @@ ci-tools:
 	$(MAKE) check-tools
 
 ci-function-part:
-	signoff run signoff/ctr_part.toml --only $(CI_FUNCTION) --out $(CI_OUT)/function_part
+	signoff run signoff/ctr_part.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/function_part
 
 ci-function-top:
-	signoff run signoff/ctr_top.toml --only $(CI_FUNCTION) --out $(CI_OUT)/function_top
+	signoff run signoff/ctr_top.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/function_top
 
 ci-flow:
 	$(MAKE) place-part views-part place-top
