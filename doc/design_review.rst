@@ -132,7 +132,8 @@ model. A test or run that does not exist yet is marked planned.
      - The power check reads a run-time Liberty copy without internal and
        leakage power and adds 1.5 mW and 0.4 mW per macro. IR drop is split
        2.4% top and 0.6% partition (13.6).
-     - Partition power report showing each macro at its figure (planned)
+     - Partition sign-off power check: every macro's Liberty internal power
+       is zero and the macros add up to 30.5 mW, their specified figures
    * - R13
      - A hub between C2 and C3 needed a 50 to 70 um strip between two
        partitions, against the 12 um channel limit.
@@ -154,14 +155,16 @@ model. A test or run that does not exist yet is marked planned.
      - The core is planned at 17,500 um2 and the box at about 700 by 350 um,
        both fixed from the first placed partition (13.1).
      - Trial placement of the partition, 58% before scan, clock tree and
-       hold buffers (14.2)
+       hold buffers (14.2); the routed partition, 60.7%
    * - R16
      - With 45% and 55% budgets at both ends, a ring hop between partitions
        left 20 ps for 134 um or more of wire.
      - Medium
      - Every path between two partitions passes a top register in the channel
        (13.2, 14.3).
-     - Flat timing across both levels at the slow and fast corners (planned)
+     - Flat timing across both levels at the slow and fast corners; run on
+       the placed top only so far, where the ring's channel paths read 92 ps
+       short before the top's clock tree (open)
    * - S1
      - With full queues, 15 updates in 16 cycles and 262,143 packets of
        headroom (279,620 cycles), a counter could overflow while the host kept
@@ -170,16 +173,18 @@ model. A test or run that does not exist yet is marked planned.
      - The sweep waits at a due counter until its queue has room. The host's
        duty is stated as stall cycles per window and read-and-clears per lane
        and window (6.2, 7.6).
-     - Bench run ``spill``, counters driven past threshold under
-       back-pressure. A stall at the duty bound is planned.
+     - Bench run ``spill``: sixteen counters over the threshold fill a lane's
+       queue, the sweep waits at the first it cannot spill, and every count
+       stays exact. A stall at the duty bound is planned.
    * - S2
      - A refill just after a host bucket write used the old bucket's profile
        index.
      - Medium
      - The profile index is forwarded into stage C from the nearest older
        operation on the bucket (4.3).
-     - Bench run ``hazards``, bucket write followed by refill and updates
-       at distances 1 to 15
+     - Bench run ``profile``: a refill timed three cycles behind a host
+       bucket write, and updates one to seven cycles behind one, use the new
+       profile
    * - S3
      - No timing mode checked the collar select, and the assertion did not
        cover its settling time.
@@ -195,8 +200,8 @@ model. A test or run that does not exist yet is marked planned.
        successful.
      - Medium
      - Memory accesses then end with PSLVERR (8.3).
-     - Bench run ``bist`` for a run. A check during initialization is
-       planned.
+     - Bench runs ``bist`` (during BIST) and ``resets`` (REGION, COUNTER and
+       CLEAR during initialization)
    * - S5
      - Posted read-and-clears had no defined outcome when the queue was full.
      - Medium
@@ -211,12 +216,13 @@ model. A test or run that does not exist yet is marked planned.
      - The partition refuses memory accesses while ``bist_mode`` or
        initialization is seen, and sets STATUS[3] when a push meets the flush
        (8.3, 10.2).
-     - Bench run ``bist``. A check aimed at the race is planned.
+     - Bench run ``bist``: a CLEAR and a DRAIN aimed at the first cycles of
+       ``bist_mode``
    * - P2
      - A drain in progress survived a BIST run.
      - Low
      - BIST entry ends the drain lap (10.2).
-     - Bench run ``bist`` (planned)
+     - Bench run ``bist``: DRAIN busy reads 0 after each run
    * - P3
      - A hold multiplexer stood between each macro output and its capture
        flop.
