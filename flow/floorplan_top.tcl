@@ -207,7 +207,9 @@ set half [expr {[llength $spill_data] / 2}]
 set spill_names [concat [lrange $spill_data 0 [expr {$half - 1}]] $spill_control [lrange $spill_data $half end]]
 set notch_layer [[ord::get_db_tech] findLayer $pin_layer_notch]
 set track_pitch [expr {[$notch_layer getPitchX] / double($dbu)}]
-set track_offset [expr {[$notch_layer getOffset] / double($dbu)}]
+# The tracks that make_tracks draws, not the LEF's offset, which differs on M5
+lassign [[$block findTrackGrid $notch_layer] getGridPatternX 0] track_origin
+set track_offset [expr {$track_origin / double($dbu)}]
 set spill_left  [expr {max($notch_left + $pin_corner_gap, [lindex $column_x 3])}]
 set spill_right [expr {[lindex $column_x 4] + $part_width}]
 set spill_step  [snap_down [expr {($spill_right - $spill_left) / [llength $spill_names]}] [expr {2 * $track_pitch}]]

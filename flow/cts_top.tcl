@@ -1,0 +1,209 @@
+# ============================================================================
+# cts_top.tcl
+# Top clock trees, partition balance and repair
+# ============================================================================
+
+set design $::env(FLOW_DESIGN)
+source [file dirname [info script]]/settings/$design.tcl
+source [file dirname [info script]]/settings/${design}_backend.tcl
+if {[info exists ::env(FLOW_OVERRIDES)]} {
+    source $::env(FLOW_OVERRIDES)
+}
+source [file dirname [info script]]/scenes.tcl
+
+set out_dir  $::env(FLOW_OUT)
+set view_dir $::env(FLOW_VIEWS)
+set sdc_files [concat $::env(FLOW_SDC) [expr {[info exists ::env(FLOW_SDC_MODES)] ? $::env(FLOW_SDC_MODES) : ""}]]
+
+# Partition views, one file a corner
+foreach corner $repair_corners {
+    set view $view_dir/[format $partition_view $corner]
+    read_liberty -corner $corner $view
+    dict lappend corner_libs $corner $view
+}
+
+read_db $out_dir/place.odb
+read_modes $sdc_files
+source $platform_dir/setRC.tcl
+dict for {layer rc} $mesh_layer_rc {
+    set_layer_rc -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
+}
+set_wire_rc -clock -layer $clock_layer
+set_dont_use $backend_dont_use
+
+# Repair would otherwise buffer block inputs and wires over the partitions
+# against crosstalk, which no limit asks for, and fill the channels.
+set_signoff_parts -noise_cures 0
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Partition insertion delay
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/clock_balance_top.tcl
+
+set partition_insertions {}
+foreach corner $repair_corners {
+    dict set partition_insertions $corner \
+        [read_figure $view_dir/[format $partition_insertion_report $corner] insertion_mean_ps]
+}
+puts "Clock: partition insertion (ps) $partition_insertions"
+
+# ----------------------------------------------------------------------------
+# Clock multiplexer at the clock pin
+# ----------------------------------------------------------------------------
+
+set partition_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+        lappend partition_pins [$inst findITerm $partition_clock_pin]
+    }
+}
+set core_net [[lindex $partition_pins 0] getNet]
+set clock_mux ""
+foreach iterm [$core_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set clock_mux [$iterm getInst]
+    }
+}
+if {$clock_mux eq ""} {
+    error "no driver on the partitions' clock net [$core_net getName]"
+}
+
+# Moved next to core_clk, in the SLVT flavour
+set port_box [[$block findBTerm $clock_root_port] getBBox]
+set core_box [$block getCoreArea]
+set mux_x [expr {[$port_box xCenter]}]
+set mux_y [expr {max([$port_box yCenter], [$core_box yMin]) + round($clock_mux_offset * $dbu)}]
+$clock_mux setLocation $mux_x $mux_y
+$clock_mux setPlacementStatus PLACED
+set mux_master [[ord::get_db] findMaster [regsub {_[A-Z]+$} [[$clock_mux getMaster] getName] _$clock_mux_flavour]]
+$clock_mux swapMaster $mux_master
+detailed_placement
+set mux_box [$clock_mux getBBox]
+puts [format "Clock: multiplexer %s at %.2f %.2f" [$clock_mux getName] \
+    [expr {[$mux_box xMin] / double($dbu)}] [expr {[$mux_box yMin] / double($dbu)}]]
+
+# ----------------------------------------------------------------------------
+# Partition branch
+# ----------------------------------------------------------------------------
+
+# Left to itself the tree builder puts the partitions on a tree of their
+# own, balanced by its estimate of their insertion, which clocked their
+# registers well apart from the top's. Each partition gets a buffered wire
+# of its own from the multiplexer instead, balanced by measure. One tree
+# for all eight came 130 ps later, since it waits for the farthest, and a
+# tap deeper in the register tree, which would share more clock path, is
+# reached too late and too far from the partition pins.
+set partition_names [lmap iterm $partition_pins {pin_name $iterm}]
+set mux_location [list [expr {[$mux_box xMin] / double($dbu)}] [expr {[$mux_box yMax] / double($dbu) + 1.0}]]
+set register_root [insert_buffer -buffer_cell $clock_buffer -net [$core_net getName] -location $mux_location \
+    -buffer_name register_clock_root -net_name register_clock]
+set register_root [$block findInst [get_full_name $register_root]]
+set core_net [[output_iterm $clock_mux] getNet]
+set partition_roots {}
+foreach name $partition_names {
+    set root [insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $name] -location $mux_location \
+        -buffer_name partition_clock_root -net_name partition_clock]
+    set root [$block findInst [get_full_name $root]]
+    [input_iterm $root] connect $core_net
+    lappend partition_roots $root
+}
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+# The trees are built on the nets behind the multiplexers and on the clock
+# ports' wires to them. Built from the clock sources instead, the scan
+# clock's tree delays one multiplexer input by nanoseconds to balance the
+# core tree against the APB tree, which share no path.
+set tree_nets [list [[output_iterm $register_root] getNet]]
+foreach root $partition_roots {
+    lappend tree_nets [[output_iterm $root] getNet]
+}
+foreach port $tree_ports {
+    set net [[$block findBTerm $port] getNet]
+    lappend tree_nets $net
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $clock_mux} {
+            lappend tree_nets [[output_iterm [$iterm getInst]] getNet]
+        }
+    }
+}
+set tree_nets [lsort -unique [lmap net $tree_nets {$net getName}]]
+puts "Clock: trees on [join $tree_nets {, }]"
+
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -clk_nets  $tree_nets \
+    -root_buf  $clock_buffer \
+    -buf_list  $clock_buffer \
+    -max_skew  $clock_max_skew \
+    -max_slew  $clock_max_slew \
+    -no_insertion_delay
+report_cts -out_file $out_dir/cts_tree.txt
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Partition and APB balance
+# ----------------------------------------------------------------------------
+
+set apb_mux [[lindex [[[$block findBTerm $apb_clock_port] getNet] getITerms] 0] getInst]
+balance_clocks {estimate_parasitics -placement}
+detailed_placement
+estimate_parasitics -placement
+write_balance $out_dir/cts_balance.txt
+
+# ----------------------------------------------------------------------------
+# Constraints against the built tree
+# ----------------------------------------------------------------------------
+
+# Port delays count from the registers' mean clock arrival once the tree
+# stands, so every mode's constraints are read again.
+read_modes $sdc_files
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew > $out_dir/cts_skew_before_repair.txt
+puts "Clock: before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_clock_skew > $out_dir/cts_skew.txt
+report_checks -path_delay max -group_path_count 10 -format end  > $out_dir/cts_setup_ends.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $out_dir/cts_setup.txt
+report_checks -path_delay min -group_path_count 10 -format end  > $out_dir/cts_hold_ends.txt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} > $out_dir/cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/cts_electrical.txt
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+
+check_setup -verbose -unconstrained_endpoints -no_clock -loops > $out_dir/cts_check_setup.txt
+set channel [open $out_dir/cts_check_setup.txt]
+set warnings [llength [lsearch -all -regexp [split [read $channel] "\n"] {\S}]]
+close $channel
+write_stage_figures $out_dir/cts_figures.txt [list check_setup_lines $warnings]
+
+write_db  $out_dir/cts.odb
+write_def $out_dir/cts.def

@@ -1,0 +1,182 @@
+# ============================================================================
+# route_top.tcl
+# Top global route with repair, then detailed route
+# ============================================================================
+
+set design $::env(FLOW_DESIGN)
+source [file dirname [info script]]/settings/$design.tcl
+source [file dirname [info script]]/settings/${design}_backend.tcl
+if {[info exists ::env(FLOW_OVERRIDES)]} {
+    source $::env(FLOW_OVERRIDES)
+}
+source [file dirname [info script]]/scenes.tcl
+
+set out_dir  $::env(FLOW_OUT)
+set view_dir $::env(FLOW_VIEWS)
+set sdc_files [concat $::env(FLOW_SDC) [expr {[info exists ::env(FLOW_SDC_MODES)] ? $::env(FLOW_SDC_MODES) : ""}]]
+
+foreach corner $repair_corners {
+    set view $view_dir/[format $partition_view $corner]
+    read_liberty -corner $corner $view
+    dict lappend corner_libs $corner $view
+}
+
+read_db $out_dir/cts.odb
+set ::clock_tree_built 1
+read_modes $sdc_files
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+dict for {layer rc} $mesh_layer_rc {
+    set_layer_rc -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
+}
+set_wire_rc -clock -layer $clock_layer
+set_dont_use $backend_dont_use
+set_signoff_parts -noise_cures 0
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -]
+foreach {layer adjustment} $route_adjust {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Lines of a report that match a pattern
+proc count_markers {path pattern} {
+    if {![file exists $path]} {
+        return 0
+    }
+    set channel [open $path]
+    set count [llength [lsearch -all -regexp [split [read $channel] "\n"] $pattern]]
+    close $channel
+    return $count
+}
+
+# The router prints its congestion table only when verbose; the last
+# column of its total row is the overflow in tracks.
+proc route_globally {} {
+    global out_dir route_iterations
+    with_output_to_variable text {
+        global_route -verbose -allow_congestion -congestion_iterations $route_iterations \
+            -congestion_report_file $out_dir/groute_congestion.rpt
+    }
+    puts $text
+    set total [lsearch -inline -regexp [split $text "\n"] {^Total\s+\d+}]
+    if {![regexp {/\s*(\d+)\s*$} $total -> overflow]} {
+        error "global route printed no congestion total"
+    }
+    return $overflow
+}
+
+set overflow [route_globally]
+puts "Route: overflow of $overflow tracks after the first global route"
+
+estimate_parasitics -global_routing
+puts "Route: global route before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+
+# The balance is measured on the global routes but not padded again: on
+# them the top's tree read about 100 ps later than once extracted, and
+# buffers added there to follow it left the partitions 35 to 130 ps late
+# on the routed layout.
+source [file dirname [info script]]/clock_balance_top.tcl
+set partition_insertions {}
+foreach corner $repair_corners {
+    dict set partition_insertions $corner \
+        [read_figure $view_dir/[format $partition_insertion_report $corner] insertion_mean_ps]
+}
+find_balance_objects
+estimate_parasitics -global_routing
+write_balance $out_dir/groute_balance.txt
+
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
+detailed_placement
+check_placement -verbose
+
+# The incremental update prints no table but writes the congestion report
+# when overflow is left, one entry an overflowing gcell edge. A route from
+# scratch here would count it too, but it moves the repaired nets.
+file delete -force $out_dir/groute_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations $route_iterations \
+    -congestion_report_file $out_dir/groute_congestion.rpt
+set overflow [count_markers $out_dir/groute_congestion.rpt {^violation type}]
+puts "Route: overflow on $overflow gcell edges after repair"
+
+# ----------------------------------------------------------------------------
+# Global route reports
+# ----------------------------------------------------------------------------
+
+proc setup_lines {path} {
+    check_setup -verbose -unconstrained_endpoints -no_clock -loops > $path
+    count_markers $path {\S}
+}
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 10 -format end  > $out_dir/groute_setup_ends.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $out_dir/groute_setup.txt
+report_checks -path_delay min -group_path_count 10 -format end  > $out_dir/groute_hold_ends.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/groute_electrical.txt
+puts "Route: global route after repair"
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+
+write_stage_figures $out_dir/groute_figures.txt [list \
+    check_setup_lines [setup_lines $out_dir/groute_check_setup.txt] \
+    overflow_edges    $overflow]
+write_db  $out_dir/groute.odb
+write_def $out_dir/groute.def
+write_guides $out_dir/groute.guide
+
+# Detailed routing starts only from a congestion-free global route whose
+# slack is within reach, since it cannot mend either.
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold_slack  [expr {[sta::worst_slack_cmd min] * 1e9}]
+if {$overflow > 0 || $setup_slack < $route_gate_setup || $hold_slack < $route_gate_hold} {
+    puts [format "Route: stopped before detailed route, overflow %d, setup %.3f ns, hold %.3f ns" \
+        $overflow $setup_slack $hold_slack]
+    exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route \
+    -output_drc $out_dir/route_drc.rpt \
+    -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers 1] \
+    -verbose 1
+set violations [count_markers $out_dir/route_drc.rpt {^\s*violation type}]
+
+# ----------------------------------------------------------------------------
+# Routed timing
+# ----------------------------------------------------------------------------
+
+# Written before extraction, which drops the router's patches
+write_db  $out_dir/route.odb
+write_def $out_dir/route.def
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_checks -path_delay max -group_path_count 10 -format end  > $out_dir/route_setup_ends.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $out_dir/route_setup.txt
+report_checks -path_delay min -group_path_count 10 -format end  > $out_dir/route_hold_ends.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/route_electrical.txt
+puts "Route: detailed route"
+report_worst_slack -max
+report_worst_slack -min
+
+write_stage_figures $out_dir/route_figures.txt [list \
+    check_setup_lines [setup_lines $out_dir/route_check_setup.txt] \
+    router_violations $violations]

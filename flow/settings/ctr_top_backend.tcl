@@ -1,0 +1,101 @@
+# ============================================================================
+# ctr_top_backend.tcl
+# Top settings from clock tree to fill
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+
+# Setup counts at SS and hold at SS and FF, so repair loads both corners
+# for every mode. Each partition view was written in a session of its own
+# corner, from its routed and extracted layout.
+set repair_corners             {SS FF}
+set partition_master           ctr_part
+set partition_view             ctr_part_%s.lib
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# SLVT buffers, with the multiplexer in SLVT too: the top's tree spans the
+# die and its latency, which on-chip variation charges in full on every
+# port path, came to 700 ps at SS in LVT.
+set clock_buffer               BUFx12_ASAP7_75t_SL
+set clock_mux_flavour          SL
+set clock_layer                M5
+set clock_max_skew             25.0
+set clock_max_slew             60.0
+
+# The placer leaves the core clock multiplexer between its select and scan
+# clock pins on the west edge, a die's width from core_clk. It is moved
+# next to the core_clk pin, where the tree's root belongs.
+set clock_mux_offset           3.0
+
+# The core clock port, the ports whose wires to the multiplexers get a
+# tree (core_clk and pclk sit beside theirs), and the partitions' clock pin
+set clock_root_port            core_clk
+set apb_clock_port             pclk
+set tree_ports                 {scan_clk}
+set partition_clock_pin        clk
+
+# Mean insertion delay of the partition's registers at each corner, from
+# its own clock report on the routed layout. The tree is balanced so that
+# a partition's pin arrival plus this equals the mean arrival at the top's
+# registers, on average over the balance corners.
+set partition_insertion_report final_clock_%s.txt
+set balance_corners            {SS FF}
+set balance_tolerance          6.0
+
+# Balance buffers: the delay assumed for the first, and the most rounds
+set pad_step_estimate          15.0
+set pad_rounds_most            12
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+set setup_margin               10.0
+set hold_margin                5.0
+set backend_dont_use           {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DHLx* DLLx*}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Capacity held back per layer for the detailed router. The top's cells
+# stand sparse in the channels, so pin access needs far less than in the
+# partition. The partition's values (M2 0.50 to M6 0.15) left 5,400 tracks
+# of horizontal overflow where the row channel meets the column channels,
+# and M2 0.30, M4 0.15, M6 0.10 still 1,200. M2 0.20 and 0.15 left a
+# dozen edges there a track short after the hold repair.
+set route_adjust               {M2 0.10 M3 0.15 M4 0.05 M5 0.10 M6 0.05 M7 0.10}
+set route_setup_margin         15.0
+
+# Rounds against overflow; given, the router also stops ending early
+set route_iterations           100
+
+# Detailed routing starts only from a global route without overflow and
+# within these slacks (ns), which it would not mend.
+set route_gate_setup           -0.030
+set route_gate_hold            -0.005
+
+# The platform gives M8 and M9 no resistance, which the extraction and
+# grid steps refuse once the mesh is there. Resistance is the extraction
+# rules', in setRC.tcl's units, with M7's capacitance; no signal is routed
+# there.
+set mesh_layer_rc              {M8 {8.4e-3 1.47030e-01} M9 {8.9e-3 1.47030e-01}}
+
+# ----------------------------------------------------------------------------
+# Fill and stream
+# ----------------------------------------------------------------------------
+
+set filler_cells {}
+foreach flavour {R L SL} {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${size}_ASAP7_75t_$flavour
+    }
+}
+
+# The memory views inside the partitions are placeholders without a layout
+set gds_allow_empty            {fake.*}

@@ -1,0 +1,141 @@
+# ============================================================================
+# clock_report_top.tcl
+# Top clock skew, insertion and partition balance, one corner
+# ============================================================================
+
+# Env: FLOW_CORNER, FLOW_SDC, FLOW_OUT, FLOW_STAGE (cts, groute, route or
+# final), FLOW_EXTRA_LIBS (the partition view of the corner), FLOW_VIEWS
+source [file join [file dirname [info script]] .. flow platform.tcl]
+source [file join [file dirname [info script]] .. flow settings ctr_top_backend.tcl]
+
+set out_dir $::env(FLOW_OUT)
+set stage   $::env(FLOW_STAGE)
+read_db $out_dir/$stage.odb
+
+set ::clock_tree_built 1
+set skip_port_drivers 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+dict for {layer rc} $mesh_layer_rc {
+    set_layer_rc -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
+}
+set_wire_rc -clock -layer $clock_layer
+
+# ----------------------------------------------------------------------------
+# Parasitics of the stage
+# ----------------------------------------------------------------------------
+
+switch -- $stage {
+    cts {
+        estimate_parasitics -placement
+    }
+    groute {
+        estimate_parasitics -global_routing
+    }
+    default {
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+
+# Midway between early and late, as the port budgets count them
+proc middle {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} {
+        return ""
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+set block [ord::get_db_block]
+set partition_insertion [exec sed -n {s/^insertion_mean_ps //p} \
+    $::env(FLOW_VIEWS)/[format $partition_insertion_report $corner]]
+
+# Registers that launch to or capture from a data port
+set clock_port_names [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
+set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] \
+    "^([join $clock_port_names |])\$"]
+set port_cells {}
+foreach cell [concat \
+        [get_fanout -from [get_ports $data_inputs] -endpoints_only -only_cells] \
+        [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    dict set port_cells [get_full_name $cell] 1
+}
+
+set path $out_dir/${stage}_clock_$corner.txt
+set figures [open $path w]
+foreach clock {core_clk apb_clk} {
+    set middles {}
+    set earliest 1e30
+    set latest   -1e30
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro]} {
+            continue
+        }
+        set value [middle $pin]
+        if {$value eq ""} {
+            continue
+        }
+        set earliest [expr {min($earliest, [get_property $pin arrival_min_rise])}]
+        set latest   [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        dict set middles [get_full_name $pin] [list $value [dict exists $port_cells [get_full_name $cell]]]
+    }
+    if {[dict size $middles] == 0} {
+        puts stderr "clock_report_top: no clock arrival at the registers of $clock"
+        exit 1
+    }
+    set values [lmap entry [dict values $middles] {lindex $entry 0}]
+    set average [mean $values]
+    set port_spread 0.0
+    set port_registers 0
+    dict for {name entry} $middles {
+        lassign $entry value on_port
+        if {$on_port} {
+            set port_spread [expr {max($port_spread, abs($value - $average))}]
+            incr port_registers
+        }
+    }
+    puts $figures [format "%s_registers %d" $clock [dict size $middles]]
+    puts $figures [format "%s_insertion_min_ps %.1f" $clock $earliest]
+    puts $figures [format "%s_insertion_max_ps %.1f" $clock $latest]
+    puts $figures [format "%s_insertion_mean_ps %.1f" $clock $average]
+    puts $figures [format "%s_register_skew_ps %.1f" $clock \
+        [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+    puts $figures [format "%s_port_registers %d" $clock $port_registers]
+    puts $figures [format "%s_port_register_spread_ps %.1f" $clock $port_spread]
+    if {$clock eq "core_clk"} {
+        set core_mean $average
+    }
+}
+
+# Partition registers against the top's, from each partition's clock pin
+# and its own mean insertion
+set offsets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} {
+        continue
+    }
+    set pin [get_pins [$inst getName]/$partition_clock_pin]
+    set offset [expr {[middle $pin] + $partition_insertion - $core_mean}]
+    lappend offsets $offset
+    puts $figures [format "%s_register_offset_ps %.1f" [$inst getName] $offset]
+}
+puts $figures [format "partition_insertion_ps %.1f" $partition_insertion]
+puts $figures [format "partition_offset_min_ps %.1f" [tcl::mathfunc::min {*}$offsets]]
+puts $figures [format "partition_offset_max_ps %.1f" [tcl::mathfunc::max {*}$offsets]]
+close $figures
+
+set channel [open $path]
+puts "Clock $stage $corner:"
+puts [read $channel]
+close $channel
