@@ -34,6 +34,7 @@ R11b   ctr_top   placement  a28ac05  0 (+60.1)  0          -10.1     n/a       n
 R12    ctr_part  final      8b28432  0 (+13.8)  0          +12.8     0         0      36,081       61 %
 R13    ctr_top   placement  19d5746  0 (+43.9)  0          +15.0     n/a       n/a    41,717       60 % [1]_
 R14    ctr_part  sign-off   8ce798c  0 (+23.9)  0          +12.3     0         1      36,081       61 %
+R15g   ctr_top   final      c77d2fe  -79.8      -20,100    -12.9     5         0      60,322       61 % [1]_
 =====  ========  =========  =======  =========  =========  ========  ========  =====  ===========  ============
 
 .. [1] The top's figure counts the partitions as placed blocks; the share of
