@@ -130,3 +130,62 @@ FLAT_TOP_STAGE ?= final
 
 flat-timing: $(PART_DIR)/final.odb $(PART_DIR)/final.v scripts/flat_timing.tcl
 	FLAT_TOP_STAGE=$(FLAT_TOP_STAGE) FLAT_OUT=$(BUILD)/flat $(LAYOUT) scripts/flat_timing.tcl
+
+# ----------------------------------------------------------------------------
+# Top clock tree, routing and finish
+# ----------------------------------------------------------------------------
+
+# The top's back end works in a folder of its own, with copies of the
+# partition views, clock reports and GDS that it was built against.
+TOP_BE_DIR    := $(BUILD)/ctr_top_be
+TOP_VIEWS     := $(TOP_BE_DIR)/views
+TOP_SDC_MODES := constraints/ctr_top_bist.sdc constraints/ctr_top_shift.sdc
+TOP_BACKEND   := flow/scenes.tcl flow/clock_balance_top.tcl flow/settings/ctr_top.tcl flow/settings/ctr_top_backend.tcl
+TOP_STAGE_ENV  = FLOW_DESIGN=ctr_top FLOW_SDC=$(TOP_SDC_FUNC) FLOW_SDC_MODES="$(TOP_SDC_MODES)" \
+                 FLOW_OUT=$(TOP_BE_DIR) FLOW_VIEWS=$(TOP_VIEWS) FLOW_PART_GDS=$(TOP_VIEWS)/ctr_part.gds
+
+define top_clock_report
+	for corner in SS TT FF; do \
+	    FLOW_CORNER=$$corner FLOW_STAGE=$(1) FLOW_SDC=$(TOP_SDC_FUNC) FLOW_OUT=$(TOP_BE_DIR) FLOW_VIEWS=$(TOP_VIEWS) \
+	        FLOW_EXTRA_LIBS=$(TOP_VIEWS)/ctr_part_$$corner.lib \
+	        $(LAYOUT) scripts/clock_report_top.tcl > $(TOP_BE_DIR)/$(1)_clock_$$corner.log 2>&1 \
+	        || { tail -20 $(TOP_BE_DIR)/$(1)_clock_$$corner.log; exit 1; }; \
+	done
+endef
+
+$(TOP_BE_DIR)/place.odb: $(TOP_DIR)/place.odb $(PART_VIEW_LEF) $(PART_DIR)/final.odb
+	mkdir -p $(TOP_VIEWS)
+	cp $(PART_DIR)/views/ctr_part.lef $(PART_DIR)/views/ctr_part_*.lib $(PART_DIR)/final_clock_*.txt $(TOP_VIEWS)/
+	cp $(PART_DIR)/final.gds $(TOP_VIEWS)/ctr_part.gds
+	cp $(TOP_DIR)/place.odb $@
+
+$(TOP_BE_DIR)/cts.odb: $(TOP_BE_DIR)/place.odb flow/cts_top.tcl $(TOP_BACKEND) $(TOP_SDC_FUNC) $(TOP_SDC_MODES) \
+                       scripts/clock_report_top.tcl
+	$(TOP_STAGE_ENV) $(LAYOUT) flow/cts_top.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
+	grep -h "^Clock:\|^worst slack" $(@D)/cts.log
+	$(call top_clock_report,cts)
+
+$(TOP_BE_DIR)/route.odb: $(TOP_BE_DIR)/cts.odb flow/route_top.tcl $(TOP_BACKEND)
+	$(TOP_STAGE_ENV) $(LAYOUT) flow/route_top.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
+	grep -h "^Route:\|^worst slack" $(@D)/route.log
+	$(call top_clock_report,groute)
+	$(call top_clock_report,route)
+
+$(TOP_BE_DIR)/final.odb: $(TOP_BE_DIR)/route.odb flow/finish_top.tcl flow/stream_gds_top.py $(TOP_BACKEND)
+	$(TOP_STAGE_ENV) $(LAYOUT) flow/finish_top.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
+	grep -h "^Finish:\|^stream:" $(@D)/finish.log
+	$(call top_clock_report,final)
+	FLOW_OUT=$(@D) FLOW_STAGE=final $(LAYOUT) scripts/vt_share.tcl
+
+$(TOP_BE_DIR)/final.def $(TOP_BE_DIR)/final.v $(TOP_BE_DIR)/final.gds: $(TOP_BE_DIR)/final.odb
+
+cts-top: $(TOP_BE_DIR)/cts.odb
+route-top: $(TOP_BE_DIR)/route.odb
+finish-top: $(TOP_BE_DIR)/final.gds
+
+# The heat map is drawn from a global route of the DEF with the run's layer
+# settings, since the stored guides leave it empty.
+congestion-picture: $(TOP_BE_DIR)/route.odb
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) FLOW_DESIGN=ctr_top FLOW_DEF=$(TOP_BE_DIR)/groute.def \
+	    FLOW_EXTRA_LEFS="$(TOP_VIEWS)/ctr_part.lef" FLOW_RESOLUTION=1.0 FLOW_IMAGE=doc/pictures/ctr_top_congestion.png \
+	    taskset -c $(CPUS) openroad -no_init -exit flow/congestion_picture.tcl > $(TOP_BE_DIR)/congestion_picture.log 2>&1
