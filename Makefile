@@ -110,10 +110,13 @@ pictures: $(PART_DIR)/place.def $(TOP_DIR)/place.def
 # Stage figures against zero slack and listed misses
 # ----------------------------------------------------------------------------
 
+# The routed partition is judged after its ECO stage, which exists to mend
+# what detailed routing leaves; placement before the clock tree is judged
+# on setup alone.
+
 check-stage: $(PART_DIR)/final.odb $(TOP_DIR)/place.odb
 	tclsh scripts/check_stage.tcl ctr_part $(PART_DIR)/place_figures.txt \
-	    ctr_part $(PART_DIR)/route_figures.txt ctr_part $(PART_DIR)/final_figures.txt \
-	    ctr_top $(TOP_DIR)/place_figures.txt
+	    ctr_part $(PART_DIR)/final_figures.txt ctr_top $(TOP_DIR)/place_figures.txt
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -205,6 +205,12 @@ foreach inst [$block getInsts] {
     }
     set shift [expr {$offset <= $track_step / 2 ? -$offset : $track_step - $offset}]
     lassign [$inst getLocation] x y
+    # Columns stand flush with the core's edges, so the move goes inwards
+    set core_box [$block getCoreArea]
+    set height [[$inst getMaster] getHeight]
+    if {$y + $shift < [$core_box yMin] || $y + $height + $shift > [$core_box yMax]} {
+        set shift [expr {$shift < 0 ? $track_step - $offset : -$offset}]
+    }
     $inst setPlacementStatus PLACED
     $inst setLocation $x [expr {$y + $shift}]
     $inst setPlacementStatus FIRM

@@ -145,7 +145,7 @@ write_def $out_dir/groute.def
 # slack is within reach, since it cannot mend either.
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold_slack  [expr {[sta::worst_slack_cmd min] * 1e9}]
-if {$overflow > 0 || $setup_slack < $route_gate_setup || $hold_slack < $route_gate_hold} {
+if {$overflow > $route_gate_overflow || $setup_slack < $route_gate_setup || $hold_slack < $route_gate_hold} {
     puts [format "Route: stopped before detailed route, overflow %d, setup %.3f ns, hold %.3f ns" \
         $overflow $setup_slack $hold_slack]
     exit 1

@@ -241,6 +241,43 @@ proc is_repeater {master} {
     expr {![$master isBlock] && $inputs == 1 && $outputs == 1 && [regexp {^(BUF|INV|HB)} [$master getName]]}
 }
 
+# Driver of a net traced back through repeaters to a port name, or ""
+proc source_port {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [is_repeater [[$iterm getInst] getMaster]]} {
+                foreach input [[$iterm getInst] getITerms] {
+                    if {[$input isInputSignal]} {
+                        set next [$input getNet]
+                    }
+                }
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# A two-input AND whose other input comes from test_mode passes a chain
+# end through only under test, as the top does with the partitions' chains
+proc is_test_gate {inst from_net} {
+    if {![regexp {^AND2} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne $from_net} {
+            return [expr {[source_port [$iterm getNet]] eq "test_mode"}]
+        }
+    }
+    return 0
+}
+
 proc output_net {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -277,7 +314,7 @@ proc next_stop {net} {
                 if {[$master isBlock] && [string match scan_in* $pin]} {
                     return [list block "[$inst getName]/$pin"]
                 }
-                if {[is_repeater $master]} {
+                if {[is_repeater $master] || [is_test_gate $inst $net]} {
                     lappend next [output_net $inst]
                 }
             }
