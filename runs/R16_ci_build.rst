@@ -17,7 +17,7 @@ and the placed top with the RTL. All twelve steps passed, in about 29
 minutes on eight cores.
 
 The figures of that build are these; a build in the working folder gave the
-same to the picosecond.
+same slack to the picosecond.
 
 ===============================  ======================================
 Figure                           Value
