@@ -37,6 +37,7 @@ R14    ctr_part  sign-off   8ce798c  0 (+23.9)  0          +12.3     0         1
 R15g   ctr_top   final      c77d2fe  -79.8      -20,100    -12.9     5         0      60,322       61 % [1]_
 R16    ctr_part  final      c22ccf4  0 (+6.4)   0          +10.3     0         0      35,555       61 %
 R16    ctr_top   placement  c22ccf4  0 (+55.5)  0          +16.0     n/a       n/a    42,205       61 % [1]_
+R17    ctr_part  sign-off   c22ccf4  0 (+21.8)  0          +9.9      0         0      35,555       61 %
 =====  ========  =========  =======  =========  =========  ========  ========  =====  ===========  ============
 
 .. [1] The top's figure counts the partitions as placed blocks; the share of
