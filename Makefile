@@ -30,7 +30,7 @@ POWER_VIEWS := $(BUILD)/power/fakeregfile_128x64.lib
 .PHONY: all synth-part synth-top floorplan-part place-part floorplan-top place-top \
         views-part power-views early early-part early-top lock clean \
         scan cts route finish gds signoff release check-floorplan check-stage \
-        check-tools ci collar-timing pictures
+        check-tools ci collar-timing pictures pictures-placed pictures-routed
 
 all: place-part
 
@@ -100,23 +100,32 @@ MACRO_LEFS := $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x2
                   $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 PICTURE     = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) taskset -c $(CPUS) openroad -no_init -exit flow/picture.tcl
 
-pictures: $(PART_DIR)/place.def $(TOP_DIR)/place.def
+pictures: pictures-placed pictures-routed
+
+pictures-placed: $(PART_DIR)/place.def $(TOP_DIR)/place.def
 	FLOW_DEF=$(PART_DIR)/place.def FLOW_EXTRA_LEFS="$(MACRO_LEFS)" FLOW_RESOLUTION=0.3 \
 	    FLOW_IMAGE=doc/pictures/ctr_part_place.png $(PICTURE) > $(PART_DIR)/picture.log 2>&1
 	FLOW_DEF=$(TOP_DIR)/place.def FLOW_EXTRA_LEFS="$(PART_VIEW_LEF)" FLOW_RESOLUTION=0.5 \
 	    FLOW_IMAGE=doc/pictures/ctr_top_place.png $(PICTURE) > $(TOP_DIR)/picture.log 2>&1
 
+pictures-routed: $(PART_DIR)/final.def $(BUILD)/ctr_top_be/final.def
+	FLOW_DEF=$(PART_DIR)/final.def FLOW_EXTRA_LEFS="$(MACRO_LEFS)" FLOW_RESOLUTION=0.15 \
+	    FLOW_IMAGE=doc/pictures/ctr_part_final.png $(PICTURE) > $(PART_DIR)/picture_final.log 2>&1
+	FLOW_DEF=$(BUILD)/ctr_top_be/final.def FLOW_EXTRA_LEFS="$(BUILD)/ctr_top_be/views/ctr_part.lef" \
+	    FLOW_RESOLUTION=0.5 FLOW_IMAGE=doc/pictures/ctr_top_final.png $(PICTURE) > $(BUILD)/ctr_top_be/picture_final.log 2>&1
+
 # ----------------------------------------------------------------------------
 # Stage figures against zero slack and listed misses
 # ----------------------------------------------------------------------------
 
-# The routed partition is judged after its ECO stage, which exists to mend
+# Each routed level is judged after its ECO stage, which exists to mend
 # what detailed routing leaves; placement before the clock tree is judged
 # on setup alone.
 
-check-stage: $(PART_DIR)/final.odb $(TOP_DIR)/place.odb
+check-stage: $(PART_DIR)/final.odb $(TOP_DIR)/place.odb $(BUILD)/ctr_top_be/final.odb
 	tclsh scripts/check_stage.tcl ctr_part $(PART_DIR)/place_figures.txt \
-	    ctr_part $(PART_DIR)/final_figures.txt ctr_top $(TOP_DIR)/place_figures.txt
+	    ctr_part $(PART_DIR)/final_figures.txt ctr_top $(TOP_DIR)/place_figures.txt \
+	    ctr_top $(BUILD)/ctr_top_be/final_figures.txt
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -139,7 +148,7 @@ ci-function-top:
 	signoff run signoff/ctr_top.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/function_top
 
 ci-flow:
-	$(MAKE) place-part views-part place-top
+	$(MAKE) place-part views-part place-top finish-top
 
 ci-stage:
 	$(MAKE) check-stage
@@ -163,7 +172,7 @@ ci-reset:
 	$(MAKE) reset-x-check
 
 ci-equivalence:
-	$(MAKE) equivalence-part equivalence-top PART_EQ_NETLIST=$(PART_DIR)/final.v TOP_EQ_NETLIST=$(TOP_DIR)/place.v
+	$(MAKE) equivalence-part equivalence-top PART_EQ_NETLIST=$(PART_DIR)/final.v TOP_EQ_NETLIST=$(BUILD)/ctr_top_be/final.v
 
 ci:
 	@mkdir -p $(CI_OUT); passed=0; failed=0; failures=""; \

@@ -20,7 +20,11 @@ read_def $::env(FLOW_DEF)
 # with the layer adjustments of the run.
 source [file dirname [info script]]/settings/$::env(FLOW_DESIGN).tcl
 source [file dirname [info script]]/settings/$::env(FLOW_DESIGN)_backend.tcl
-set_routing_layers -signal [join $signal_layers -]
+if {[info exists clock_route_layers]} {
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_route_layers -]
+} else {
+    set_routing_layers -signal [join $signal_layers -]
+}
 foreach {layer adjustment} $route_adjust {
     set_global_routing_layer_adjustment $layer $adjustment
 }

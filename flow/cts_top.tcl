@@ -31,9 +31,9 @@ dict for {layer rc} $mesh_layer_rc {
 set_wire_rc -clock -layer $clock_layer
 set_dont_use $backend_dont_use
 
-# Repair would otherwise buffer block inputs and wires over the partitions
-# against crosstalk, which no limit asks for, and fill the channels.
-set_signoff_parts -noise_cures 0
+if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
+    source $::env(FLOW_TOOL_SETTINGS)
+}
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]

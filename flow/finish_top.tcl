@@ -22,7 +22,7 @@ foreach corner $repair_corners {
     dict lappend corner_libs $corner $view
 }
 
-read_db $out_dir/route.odb
+read_db $out_dir/eco.odb
 set ::clock_tree_built 1
 read_modes $sdc_files
 set_propagated_clock [all_clocks]

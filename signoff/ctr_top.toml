@@ -3,13 +3,15 @@
 # Top-level sign-off configuration
 # ----------------------------------------------------------------------------
 
-include = "signoff/ctr_top.limits.toml"
+# The bump feed points are written by the top's floorplan stage, one M9
+# point a bump, as the [power] sources.
+include = ["signoff/ctr_top.limits.toml", "build/ctr_top/power_sources.toml"]
 design  = "designs/ctr_top.json"
 
 [files]
 synth = "build/ctr_top/synth/ctr_top.v"
-def   = "build/ctr_top/final.def"
-gds   = "build/ctr_top/final.gds"
+def   = "build/ctr_top_be/final.def"
+gds   = "build/ctr_top_be/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

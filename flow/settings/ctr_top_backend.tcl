@@ -63,28 +63,48 @@ set backend_dont_use           {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_
 # Routing
 # ----------------------------------------------------------------------------
 
+# Clock nets are routed on M5 to M7, as the tree was estimated. Left to
+# the lower layers, the global-route estimate put the tree about 100 ps
+# later than extraction, and the partitions' balance and the hold repair
+# followed that error.
+set clock_route_layers         {M5 M7}
+
 # Capacity held back per layer for the detailed router. The top's cells
 # stand sparse in the channels, so pin access needs far less than in the
 # partition. The partition's values (M2 0.50 to M6 0.15) left 5,400 tracks
 # of horizontal overflow where the row channel meets the column channels,
 # and M2 0.30, M4 0.15, M6 0.10 still 1,200. M2 0.20 and 0.15 left a
-# dozen edges there a track short after the hold repair.
-set route_adjust               {M2 0.10 M3 0.15 M4 0.05 M5 0.10 M6 0.05 M7 0.10}
+# dozen edges there a track short after the hold repair. With the hold
+# repair moved after routing, M2 0.05 and M4 0.05 still left two gcells a
+# track short at the corners of u_part4 and u_part5 on the row channel,
+# which the partitions half cover, where the detailed router had found
+# free tracks before.
+set route_adjust               {M2 0.00 M3 0.15 M4 0.00 M5 0.10 M6 0.05 M7 0.10}
 set route_setup_margin         15.0
 
 # Rounds against overflow; given, the router also stops ending early
 set route_iterations           100
 
 # Detailed routing starts only from a global route without overflow and
-# within these slacks (ns), which it would not mend.
+# within this setup slack (ns), which it would not mend.
 set route_gate_setup           -0.030
-set route_gate_hold            -0.005
 
 # The platform gives M8 and M9 no resistance, which the extraction and
 # grid steps refuse once the mesh is there. Resistance is the extraction
 # rules', in setRC.tcl's units, with M7's capacitance; no signal is routed
 # there.
 set mesh_layer_rc              {M8 {8.4e-3 1.47030e-01} M9 {8.9e-3 1.47030e-01}}
+
+# ----------------------------------------------------------------------------
+# Routed repair
+# ----------------------------------------------------------------------------
+
+# Rounds of partition clock trim and of repair, each routed and extracted
+set trim_rounds_most           2
+set repair_rounds_most         2
+set reroute_attempts_most      3
+set marker_window              2.0
+set eco_setup_margin           10.0
 
 # ----------------------------------------------------------------------------
 # Fill and stream

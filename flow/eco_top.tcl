@@ -1,0 +1,375 @@
+# ============================================================================
+# eco_top.tcl
+# Top clock trim and timing repair on the routed layout
+# ============================================================================
+
+set design $::env(FLOW_DESIGN)
+source [file dirname [info script]]/settings/$design.tcl
+source [file dirname [info script]]/settings/${design}_backend.tcl
+if {[info exists ::env(FLOW_OVERRIDES)]} {
+    source $::env(FLOW_OVERRIDES)
+}
+source [file dirname [info script]]/scenes.tcl
+
+set out_dir  $::env(FLOW_OUT)
+set view_dir $::env(FLOW_VIEWS)
+set sdc_files [concat $::env(FLOW_SDC) [expr {[info exists ::env(FLOW_SDC_MODES)] ? $::env(FLOW_SDC_MODES) : ""}]]
+
+foreach corner $repair_corners {
+    set view $view_dir/[format $partition_view $corner]
+    read_liberty -corner $corner $view
+    dict lappend corner_libs $corner $view
+}
+
+read_db $out_dir/route.odb
+set ::clock_tree_built 1
+read_modes $sdc_files
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+dict for {layer rc} $mesh_layer_rc {
+    set_layer_rc -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
+}
+set_wire_rc -clock -layer $clock_layer
+set_dont_use $backend_dont_use
+if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
+    source $::env(FLOW_TOOL_SETTINGS)
+}
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_route_layers -]
+foreach {layer adjustment} $route_adjust {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+source [file dirname [info script]]/clock_balance_top.tcl
+set partition_insertions {}
+foreach corner $repair_corners {
+    dict set partition_insertions $corner \
+        [read_figure $view_dir/[format $partition_insertion_report $corner] insertion_mean_ps]
+}
+find_balance_objects
+
+proc extract {} {
+    global platform_dir
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+}
+
+proc count_markers {path pattern} {
+    if {![file exists $path]} {
+        return 0
+    }
+    set channel [open $path]
+    set count [llength [lsearch -all -regexp [split [read $channel] "\n"] $pattern]]
+    close $channel
+    return $count
+}
+
+proc worst_slacks {} {
+    list [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]
+}
+
+# ----------------------------------------------------------------------------
+# Rerouting of edits
+# ----------------------------------------------------------------------------
+
+# Master, place and orientation of every cell, to find what an edit moved
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+
+# Nets of cells that are new, resized or moved lose their wires, as do the
+# nets given, and the router connects them anew.
+proc reroute {before extra_nets drc_path} {
+    global signal_layers reroute_attempts_most marker_window
+    set block [ord::get_db_block]
+    set touched [dict create]
+    foreach net $extra_nets {
+        dict set touched [$net getName] $net
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    set total [dict size $touched]
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+
+    # An incremental route can end with a few markers among untouched
+    # neighbours. The router first goes on from its wires, and then the
+    # nets with a pin near each marker lose their wires and are routed again.
+    set attempt 0
+    while {1} {
+        detailed_route \
+            -output_drc $drc_path \
+            -bottom_routing_layer [lindex $signal_layers 0] \
+            -top_routing_layer [lindex $signal_layers 1] \
+            -verbose 1
+        set markers [count_markers $drc_path {^\s*violation type}]
+        if {$markers == 0 || $attempt >= $reroute_attempts_most} {
+            break
+        }
+        incr attempt
+        if {$attempt == 1} {
+            puts "ECO: $markers router markers, routed once more"
+            continue
+        }
+        set nearby [marker_nets $drc_path $marker_window]
+        puts "ECO: $markers router markers, [dict size $nearby] nets around them routed again"
+        global_route -start_incremental
+        dict for {name net} $nearby {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental
+    }
+    return $total
+}
+
+# Signal nets with a pin within a window (um) of a router marker
+proc marker_nets {path window} {
+    set block [ord::get_db_block]
+    set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+    set boxes {}
+    set channel [open $path]
+    foreach line [split [read $channel] "\n"] {
+        set number {(-?[0-9.]+)}
+        if {[regexp "bbox = \\(\\s*$number,\\s*$number\\s*\\) - \\(\\s*$number,\\s*$number\\s*\\)" $line -> x1 y1 x2 y2]} {
+            lappend boxes [lmap value [list [expr {$x1 - $window}] [expr {$y1 - $window}] \
+                [expr {$x2 + $window}] [expr {$y2 + $window}]] {expr {round($value * $dbu)}}]
+        }
+    }
+    close $channel
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        foreach area $boxes {
+            lassign $area x1 y1 x2 y2
+            if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# ----------------------------------------------------------------------------
+# Balance pads
+# ----------------------------------------------------------------------------
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Pads in front of a partition clock pin, the nearest first
+proc pin_pads {iterm} {
+    set pads {}
+    set net [$iterm getNet]
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match partition_clock_pin_pad* [$driver getName]]} {
+            break
+        }
+        lappend pads $driver
+        set net [[input_iterm $driver] getNet]
+    }
+    return $pads
+}
+
+# Delay of one buffer from input to output, averaged over the balance corners
+proc pad_delay {inst} {
+    global balance_corners
+    set in_pin  [pin_name [input_iterm $inst]]
+    set out_pin [pin_name [output_iterm $inst]]
+    set sum 0.0
+    foreach corner $balance_corners {
+        set sum [expr {$sum + [pin_arrival $out_pin $corner] - [pin_arrival $in_pin $corner]}]
+    }
+    expr {$sum / [llength $balance_corners]}
+}
+
+# The buffer's loads go to its input net, and it goes
+proc remove_pad {inst} {
+    set input_net  [[input_iterm $inst] getNet]
+    set output     [output_iterm $inst]
+    set output_net [$output getNet]
+    foreach iterm [$output_net getITerms] {
+        if {$iterm ne $output} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+}
+
+# ----------------------------------------------------------------------------
+# Routed balance
+# ----------------------------------------------------------------------------
+
+extract
+lassign [worst_slacks] setup_slack hold_slack
+puts [format "ECO: routed slack setup %.4f ns, hold %.4f ns" $setup_slack $hold_slack]
+write_balance $out_dir/eco_balance_before.txt
+
+# The estimates that the tree was balanced on put the top's tree 55 to 100
+# ps away from its extracted delay, so the partitions are trimmed here.
+# A late partition loses pads at its pin, nearest first, and an early one
+# gains pads of the mean measured delay. Where a late partition has too few
+# pads, the top's register root is padded first.
+for {set round 0} {$round < $trim_rounds_most} {incr round} {
+    set offsets [balance_offsets]
+    set pads {}
+    set delays {}
+    set removable {}
+    set all_delays {}
+    foreach iterm $partition_pins {
+        set name [pin_name $iterm]
+        set chain [pin_pads $iterm]
+        set chain_delays [lmap inst $chain {pad_delay $inst}]
+        dict set pads $name $chain
+        dict set delays $name $chain_delays
+        dict set removable $name [expr {[llength $chain_delays] ? [tcl::mathop::+ {*}$chain_delays] : 0.0}]
+        lappend all_delays {*}$chain_delays
+    }
+    set step [expr {[llength $all_delays] ? [tcl::mathop::+ {*}$all_delays] / [llength $all_delays] : $pad_step_estimate}]
+    set worst [tcl::mathfunc::max {*}[lmap value [dict values $offsets] {expr {abs($value)}}]]
+    puts [format "ECO: trim round %d, partition offsets %s ps, pad step %.1f ps" $round \
+        [join [lmap {name value} $offsets {format "%s %+.1f" $name $value}] ", "] $step]
+    if {$worst <= $balance_tolerance} {
+        break
+    }
+
+    set before [cell_states]
+    set nets {}
+    global_route -start_incremental
+
+    set shortfall [tcl::mathfunc::max 0.0 {*}[lmap {name value} $offsets {
+        expr {$value - [dict get $removable $name]}
+    }]]
+    set root_pads [expr {$shortfall > $balance_tolerance ? int(ceil(($shortfall - $balance_tolerance) / $step)) : 0}]
+    for {set count 0} {$count < $root_pads} {incr count} {
+        pad_pin [input_iterm $register_root] register_clock_pad
+    }
+
+    set removed_all 0
+    set added 0
+    foreach iterm $partition_pins {
+        set removed 0
+        set name [pin_name $iterm]
+        set offset [expr {[dict get $offsets $name] - $root_pads * $step}]
+        foreach inst [dict get $pads $name] delay [dict get $delays $name] {
+            if {$offset <= $balance_tolerance || abs($offset - $delay) >= abs($offset)} {
+                break
+            }
+            remove_pad $inst
+            set offset [expr {$offset - $delay}]
+            incr removed
+        }
+        if {$removed} {
+            lappend nets [$iterm getNet]
+        }
+        while {$offset < -$balance_tolerance && abs($offset + $step) < abs($offset)} {
+            pad_pin $iterm partition_clock_pin_pad
+            set offset [expr {$offset + $step}]
+            incr added
+        }
+        incr removed_all $removed
+    }
+    puts "ECO: trim round $round, $root_pads register root pads, $removed_all partition pads removed, $added added"
+    detailed_placement
+    check_placement -verbose
+    set rerouted [reroute $before $nets $out_dir/eco_drc.rpt]
+    puts "ECO: trim round $round, $rerouted nets rerouted"
+    set trimmed 1
+    find_balance_objects
+    extract
+}
+write_balance $out_dir/eco_balance.txt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Setup, then hold with the setup margin kept, on extracted parasitics. Hold
+# is repaired here and not at global route, whose clock estimate put the
+# partitions up to 90 ps early and drew thousands of buffers on their
+# outputs.
+set rerouted_repair 0
+set drc_path $out_dir/route_drc.rpt
+for {set round 0} {$round < $repair_rounds_most} {incr round} {
+    lassign [worst_slacks] setup_slack hold_slack
+    puts [format "ECO: repair round %d from setup %.4f ns, hold %.4f ns" $round $setup_slack $hold_slack]
+    if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
+        break
+    }
+    set before [cell_states]
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+    detailed_placement
+    check_placement -verbose
+    incr rerouted_repair [reroute $before {} $out_dir/eco_drc.rpt]
+    set drc_path $out_dir/eco_drc.rpt
+    extract
+}
+if {[info exists trimmed]} {
+    set drc_path $out_dir/eco_drc.rpt
+}
+set violations [count_markers $drc_path {^\s*violation type}]
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+# Written before extraction, which drops the router's patches
+write_db  $out_dir/eco.odb
+write_def $out_dir/eco.def
+
+extract
+report_checks -path_delay max -group_path_count 10 -format end > $out_dir/eco_setup_ends.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $out_dir/eco_setup.txt
+report_checks -path_delay min -group_path_count 10 -format end > $out_dir/eco_hold_ends.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/eco_electrical.txt
+puts "ECO: after repair"
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+
+check_setup -verbose -unconstrained_endpoints -no_clock -loops > $out_dir/eco_check_setup.txt
+write_stage_figures $out_dir/eco_figures.txt [list \
+    check_setup_lines [count_markers $out_dir/eco_check_setup.txt {\S}] \
+    router_violations $violations \
+    rerouted_nets     $rerouted_repair]
