@@ -4,7 +4,7 @@
 # ============================================================================
 
 LAYPNR ?= laypnr
-LAYOUT  = FLOW_HOME=$(FLOW_HOME) taskset -c $(CPUS) $(LAYPNR) -threads $(THREADS) -exit
+LAYOUT  = FLOW_HOME=$(FLOW_HOME) FLOW_TOOL_SETTINGS=tools/laypnr_settings.tcl taskset -c $(CPUS) $(LAYPNR) -threads $(THREADS) -exit
 
 # ----------------------------------------------------------------------------
 # Partition
@@ -128,8 +128,11 @@ collar-timing: $(PART_DIR)/place.odb
 # the placed top with estimated wires and ideal top clocks instead.
 FLAT_TOP_STAGE ?= final
 
-flat-timing: $(PART_DIR)/final.odb $(PART_DIR)/final.v scripts/flat_timing.tcl
-	FLAT_TOP_STAGE=$(FLAT_TOP_STAGE) FLAT_OUT=$(BUILD)/flat $(LAYOUT) scripts/flat_timing.tcl
+FLAT_TOP_DIR   = $(if $(filter final,$(FLAT_TOP_STAGE)),$(BUILD)/ctr_top_be,$(TOP_DIR))
+
+flat-timing: $(PART_DIR)/final.odb $(PART_DIR)/final.v $(FLAT_TOP_DIR)/$(FLAT_TOP_STAGE).odb scripts/flat_timing.tcl
+	FLAT_TOP_STAGE=$(FLAT_TOP_STAGE) FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_OUT=$(BUILD)/flat \
+	    $(LAYOUT) scripts/flat_timing.tcl
 
 # ----------------------------------------------------------------------------
 # Top clock tree, routing and finish
@@ -171,7 +174,12 @@ $(TOP_BE_DIR)/route.odb: $(TOP_BE_DIR)/cts.odb flow/route_top.tcl $(TOP_BACKEND)
 	$(call top_clock_report,groute)
 	$(call top_clock_report,route)
 
-$(TOP_BE_DIR)/final.odb: $(TOP_BE_DIR)/route.odb flow/finish_top.tcl flow/stream_gds_top.py $(TOP_BACKEND)
+$(TOP_BE_DIR)/eco.odb: $(TOP_BE_DIR)/route.odb flow/eco_top.tcl $(TOP_BACKEND)
+	$(TOP_STAGE_ENV) $(LAYOUT) flow/eco_top.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
+	grep -h "^ECO:\|^worst slack" $(@D)/eco.log
+	$(call top_clock_report,eco)
+
+$(TOP_BE_DIR)/final.odb: $(TOP_BE_DIR)/eco.odb flow/finish_top.tcl flow/stream_gds_top.py $(TOP_BACKEND)
 	$(TOP_STAGE_ENV) $(LAYOUT) flow/finish_top.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
 	grep -h "^Finish:\|^stream:" $(@D)/finish.log
 	$(call top_clock_report,final)
@@ -181,6 +189,7 @@ $(TOP_BE_DIR)/final.def $(TOP_BE_DIR)/final.v $(TOP_BE_DIR)/final.gds: $(TOP_BE_
 
 cts-top: $(TOP_BE_DIR)/cts.odb
 route-top: $(TOP_BE_DIR)/route.odb
+eco-top: $(TOP_BE_DIR)/eco.odb
 finish-top: $(TOP_BE_DIR)/final.gds
 
 # The heat map is drawn from a global route of the DEF with the run's layer

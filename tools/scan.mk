@@ -11,7 +11,7 @@ POPPY ?= poppy
 
 PART_SCAN_NETLIST ?= $(PART_DIR)/final.v
 PART_SCAN_CHAINS  ?= $(PART_DIR)/scan_chains.txt
-TOP_SCAN_NETLIST  ?= $(TOP_DIR)/place.v
+TOP_SCAN_NETLIST  ?= $(BUILD)/ctr_top_be/final.v
 TOP_SCAN_CHAINS   ?= $(TOP_DIR)/scan_chains.txt
 SCAN_FLUSH_DIR    ?= $(BUILD)/scan_flush
 
