@@ -54,6 +54,8 @@ set rail_width      0.018
 set rail_pitch      0.54
 set strap_m5        {0.12 0.072 5.4 0.300}
 set strap_m6        {0.288 0.096 5.4 0.513}
+set rail_end_margin 0.15
+set rail_end_reach  1.0
 
 # ----------------------------------------------------------------------------
 # Placement
