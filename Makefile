@@ -29,7 +29,7 @@ POWER_VIEWS := $(BUILD)/power/fakeregfile_128x64.lib
 
 .PHONY: all synth-part synth-top floorplan-part place-part floorplan-top place-top \
         views-part power-views early early-part early-top lock clean \
-        scan cts route finish gds signoff release check-floorplan check-stage \
+        scan cts route finish gds signoff signoff-levels signoff-own release check-floorplan check-stage \
         check-tools ci collar-timing pictures pictures-placed pictures-routed
 
 all: place-part
@@ -88,9 +88,38 @@ cts: $(PART_DIR)/cts.odb
 route: $(PART_DIR)/route.odb
 finish gds: $(PART_DIR)/final.gds
 
-signoff release:
-	@echo "error: the $@ stage is not written yet" >&2
-	@exit 1
+# ----------------------------------------------------------------------------
+# Sign-off of both levels
+# ----------------------------------------------------------------------------
+
+# The sign-off command judges each level whole, the partition first, since
+# the top's levels check reads the partition's run. The project's own
+# checks then measure what the command leaves out: utilization, channels
+# and chains of the floorplan, the stage figures, the SLVT share of both
+# routed levels, the scan flush, the four-state reset check and flat timing
+# across the levels. Every check runs, and any failure fails the target.
+OWN_CHECKS := check-floorplan check-stage vt-share scan-flush reset-x-check flat-timing
+
+signoff: signoff-levels signoff-own
+
+signoff-levels: $(PART_DIR)/final.gds $(BUILD)/ctr_top_be/final.gds $(POWER_VIEWS)
+	status=0; \
+	signoff run signoff/ctr_part.toml -j $(THREADS) || status=1; \
+	signoff run signoff/ctr_top.toml -j $(THREADS) || status=1; \
+	exit $$status
+
+signoff-own:
+	@status=0; failures=""; \
+	for check in $(OWN_CHECKS); do \
+	    echo "==== own check: $$check"; \
+	    $(MAKE) --no-print-directory $$check || { status=1; failures="$$failures $$check"; }; \
+	done; \
+	if [ -n "$$failures" ]; then echo "own checks failed:$$failures"; fi; \
+	exit $$status
+
+release: $(PART_DIR)/final.gds $(BUILD)/ctr_top_be/final.gds $(POWER_VIEWS)
+	signoff run signoff/ctr_part.toml --release -j $(THREADS)
+	signoff run signoff/ctr_top.toml --release -j $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Layout pictures

@@ -209,5 +209,21 @@ proc find_balance_objects {} {
     if {$register_root eq ""} {
         error "no register clock root in the design"
     }
-    set apb_mux [[lindex [[[$block findBTerm $apb_clock_port] getNet] getITerms] 0] getInst]
+    set apb_mux [port_load $apb_clock_port]
+}
+
+# First cell behind an input port and its port buffer
+proc port_load {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    while {1} {
+        set loads [lmap iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }]
+        set inst [[lindex $loads 0] getInst]
+        if {![string match port_buffer* [$inst getName]]} {
+            return $inst
+        }
+        set net [[output_iterm $inst] getNet]
+    }
 }

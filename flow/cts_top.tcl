@@ -52,6 +52,42 @@ foreach corner $repair_corners {
 puts "Clock: partition insertion (ps) $partition_insertions"
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Placement buffers every port but the clock inputs and the ports that case
+# analysis holds constant in the functional mode (the reset inputs and the
+# scan outputs behind test_mode). Each of those whose net reaches more than
+# one buffer gets a buffer of its own beside its pin, a clock buffer on a
+# clock port.
+proc port_buffered {net} {
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+        return 0
+    }
+    set master [[lindex $iterms 0] getInst]
+    regexp {^(BUF|INV)} [[$master getMaster] getName]
+}
+
+set clock_ports [concat $clock_root_port $apb_clock_port $tree_ports]
+set buffered {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [port_buffered $net]} {
+        continue
+    }
+    set name [$bterm getName]
+    set cell [expr {$name in $clock_ports ? $clock_buffer : $port_buffer}]
+    set box [$bterm getBBox]
+    set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+    insert_buffer -buffer_cell $cell -net [$net getName] -location $location \
+        -buffer_name port_buffer -net_name port_net
+    lappend buffered $name
+}
+detailed_placement
+puts "Clock: [llength $buffered] ports buffered ([lrange $buffered 0 7] ...)"
+
+# ----------------------------------------------------------------------------
 # Clock multiplexer at the clock pin
 # ----------------------------------------------------------------------------
 
@@ -127,8 +163,13 @@ foreach root $partition_roots {
 foreach port $tree_ports {
     set net [[$block findBTerm $port] getNet]
     lappend tree_nets $net
+    set first [[lindex [$net getITerms] 0] getInst]
+    if {[llength [$net getITerms]] == 1 && [string match port_buffer* [$first getName]]} {
+        set net [[output_iterm $first] getNet]
+        lappend tree_nets $net
+    }
     foreach iterm [$net getITerms] {
-        if {[$iterm getInst] ne $clock_mux} {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $clock_mux} {
             lappend tree_nets [[output_iterm [$iterm getInst]] getNet]
         }
     }
@@ -153,7 +194,7 @@ set_propagated_clock [all_clocks]
 # Partition and APB balance
 # ----------------------------------------------------------------------------
 
-set apb_mux [[lindex [[[$block findBTerm $apb_clock_port] getNet] getITerms] 0] getInst]
+set apb_mux [port_load $apb_clock_port]
 balance_clocks {estimate_parasitics -placement}
 detailed_placement
 estimate_parasitics -placement
@@ -178,7 +219,7 @@ report_worst_slack -min
 # Timing repair
 # ----------------------------------------------------------------------------
 
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement

@@ -322,21 +322,23 @@ write_balance $out_dir/eco_balance.txt
 # Repair
 # ----------------------------------------------------------------------------
 
-# Setup, then hold with the setup margin kept, on extracted parasitics. Hold
-# is repaired here and not at global route, whose clock estimate put the
-# partitions up to 90 ps early and drew thousands of buffers on their
-# outputs.
+# Limits, setup, then hold with the setup margin kept, on extracted
+# parasitics. Hold is repaired here and not at global route, whose clock
+# estimate put the partitions up to 90 ps early and drew thousands of
+# buffers on their outputs. The first round always runs, since the margins
+# on slew and hold are not in the slack; the sign-off timing read hold
+# 2.7 ps below this stage's.
 set rerouted_repair 0
 set drc_path $out_dir/route_drc.rpt
 for {set round 0} {$round < $repair_rounds_most} {incr round} {
     lassign [worst_slacks] setup_slack hold_slack
     puts [format "ECO: repair round %d from setup %.4f ns, hold %.4f ns" $round $setup_slack $hold_slack]
-    if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
+    if {$round > 0 && $setup_slack >= 0.0 && $hold_slack >= $hold_margin / 1000.0} {
         break
     }
     set before [cell_states]
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
     detailed_placement

@@ -36,10 +36,37 @@ if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
 }
 
 # ----------------------------------------------------------------------------
+# Notch keep-out at the die edge
+# ----------------------------------------------------------------------------
+
+# The floorplan draws the notch blockages one spacing inside the notch, so
+# that the spill pins can sit on its edge. The sign-off deck reads the die
+# outline as a blockage at the edge itself, and wires that the router ran
+# along the edge then broke the wide-metal spacing to it. On every routing
+# layer but the pins' own, the blockage goes back to the edge.
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set notch_x1 [expr {[$die xMin] + round($notch_x * [$die dx])}]
+set notch_y1 [expr {[$die yMin] + round($notch_y * [$die dy])}]
+foreach obstruction [$block getObstructions] {
+    set box   [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {[$layer getType] ne "ROUTING" || [$layer getName] eq $pin_layer_notch} {
+        continue
+    }
+    if {[$box xMin] < $notch_x1 || [$box yMin] < $notch_y1} {
+        continue
+    }
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    odb::dbObstruction_destroy $obstruction
+    odb::dbObstruction_create $block $layer $notch_x1 $notch_y1 $x2 $y2
+}
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
-set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_route_layers -]
 foreach {layer adjustment} $route_adjust {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -103,7 +130,7 @@ write_balance $out_dir/groute_balance.txt
 # Hold waits for the routed layout: the clock estimate here put the
 # partitions up to 90 ps earlier than extraction did, and hold repair drew
 # about 12,400 buffers onto their outputs, which then cost setup.
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 detailed_placement
 check_placement -verbose

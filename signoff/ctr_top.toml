@@ -79,6 +79,18 @@ from   = ["core_rst_n", "presetn"]
 reason = "both resets assert asynchronously into reset synchronizers"
 
 [[crossing]]
+scheme = "reset"
+from   = ["reset_west_n"]
+reason = "the core half's reset register clears the APB side's core-ready reset synchronizer, which releases it on pclk"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_part*.scan_in"]
+modes  = ["func", "bist"]
+reason = "scan_en is held low outside shift mode, so the partitions' scan flops ignore their scan inputs"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["bist_req"]
 reason = "the chip test controller raises the request on its own clock"
@@ -94,6 +106,27 @@ from   = ["u_apb_bridge.u_pclk_half.request_write", "u_apb_bridge.u_pclk_half.re
           "u_apb_bridge.u_pclk_half.request_data", "u_apb_bridge.u_core_half.response_error",
           "u_apb_bridge.u_core_half.response_data"]
 reason = "address, data and response are held stable while the synchronized request or acknowledge is high"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# The beat's zero fields are tied low.
+[[allow]]
+what   = "constant_output"
+names  = [
+          "spill_tdata[56]", "spill_tdata[57]", "spill_tdata[58]", "spill_tdata[59]", "spill_tdata[60]", "spill_tdata[61]",
+          "spill_tdata[62]", "spill_tdata[63]", "spill_tdata[80]", "spill_tdata[81]", "spill_tdata[82]", "spill_tdata[83]",
+          "spill_tdata[84]", "spill_tdata[85]", "spill_tdata[86]", "spill_tdata[87]", "spill_tdata[88]", "spill_tdata[89]",
+          "spill_tdata[90]", "spill_tdata[91]", "spill_tdata[92]", "spill_tdata[93]", "spill_tdata[94]", "spill_tdata[95]",
+          "spill_tdata[96]", "spill_tdata[97]", "spill_tdata[98]", "spill_tdata[99]", "spill_tdata[100]", "spill_tdata[101]",
+          "spill_tdata[102]", "spill_tdata[103]", "spill_tdata[104]", "spill_tdata[105]", "spill_tdata[106]", "spill_tdata[107]",
+          "spill_tdata[108]", "spill_tdata[109]", "spill_tdata[110]", "spill_tdata[111]", "spill_tdata[112]", "spill_tdata[113]",
+          "spill_tdata[114]", "spill_tdata[115]", "spill_tdata[116]", "spill_tdata[117]", "spill_tdata[118]", "spill_tdata[119]",
+          "spill_tdata[120]", "spill_tdata[121]", "spill_tdata[122]", "spill_tdata[123]", "spill_tdata[124]", "spill_tdata[125]",
+          "spill_tdata[126]", "spill_tdata[127]"
+]
+reason = "bits 63 to 56 and 127 to 80 of a spill beat are zero by the record layout of the specification, section 7.2"
 
 # ----------------------------------------------------------------------------
 # Scan

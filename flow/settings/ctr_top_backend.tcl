@@ -57,6 +57,15 @@ set pad_rounds_most            12
 
 set setup_margin               10.0
 set hold_margin                5.0
+
+# Shares (%) of the slew and load limits kept in hand. The sign-off
+# extraction read the scan enable leaves at the top's port registers 12 %
+# slower than the ECO stage's, over the 320 ps limit.
+set slew_margin                20.0
+set cap_margin                 10.0
+
+# Buffer of a data port that placement left unbuffered
+set port_buffer                BUFx4_ASAP7_75t_R
 set backend_dont_use           {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DHLx* DLLx*}
 
 # ----------------------------------------------------------------------------
