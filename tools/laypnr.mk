@@ -121,6 +121,14 @@ collar-timing: $(PART_DIR)/place.odb
 	$(LAYOUT) scripts/collar_timing.tcl
 
 # ----------------------------------------------------------------------------
+# SLVT share of both routed levels
+# ----------------------------------------------------------------------------
+
+vt-share: $(PART_DIR)/final.odb $(BUILD)/ctr_top_be/final.odb scripts/vt_share.tcl
+	FLOW_OUT=$(PART_DIR) FLOW_STAGE=final $(LAYOUT) scripts/vt_share.tcl
+	FLOW_OUT=$(BUILD)/ctr_top_be FLOW_STAGE=final $(LAYOUT) scripts/vt_share.tcl
+
+# ----------------------------------------------------------------------------
 # Flat timing of the top with every partition
 # ----------------------------------------------------------------------------
 
