@@ -38,6 +38,10 @@ R15g   ctr_top   final      c77d2fe  -79.8      -20,100    -12.9     5         0
 R16    ctr_part  final      c22ccf4  0 (+6.4)   0          +10.3     0         0      35,555       61 %
 R16    ctr_top   placement  c22ccf4  0 (+55.5)  0          +16.0     n/a       n/a    42,205       61 % [1]_
 R17    ctr_part  sign-off   c22ccf4  0 (+21.8)  0          +9.9      0         0      35,555       61 %
+R18    ctr_top   final      f212d94  0 (+13.6)  0          +1.6      0         0      45,894       61 % [1]_
+R19    ctr_part  final      d703843  0 (+14.5)  0          +12.5     0         0      36,015       61 %
+R20    ctr_top   sign-off   f212d94  0 (met)    0          -1.1      0         11     45,894       61 % [1]_
+R21    ctr_part  sign-off   d703843  0 (+22.1)  0          +12.3     0         0      36,015       61 %
 =====  ========  =========  =======  =========  =========  ========  ========  =====  ===========  ============
 
 .. [1] The top's figure counts the partitions as placed blocks; the share of
