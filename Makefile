@@ -30,7 +30,7 @@ POWER_VIEWS := $(BUILD)/power/fakeregfile_128x64.lib
 .PHONY: all synth-part synth-top floorplan-part place-part floorplan-top place-top \
         views-part power-views early early-part early-top lock clean \
         scan cts route finish gds signoff signoff-levels signoff-own release check-floorplan check-stage \
-        check-tools ci collar-timing pictures pictures-placed pictures-routed
+        check-tools check-power-sources ci collar-timing pictures pictures-placed pictures-routed
 
 all: place-part
 
@@ -157,6 +157,17 @@ check-stage: $(PART_DIR)/final.odb $(TOP_DIR)/place.odb $(BUILD)/ctr_top_be/fina
 	    ctr_top $(BUILD)/ctr_top_be/final_figures.txt
 
 # ----------------------------------------------------------------------------
+# Bump feed points
+# ----------------------------------------------------------------------------
+
+# The sign-off configuration includes a committed copy of the feed points
+# that the top's floorplan writes, so that it reads without a layout.
+check-power-sources: $(TOP_DIR)/floorplan.odb
+	@cmp -s $(TOP_DIR)/power_sources.toml signoff/ctr_top.power.toml \
+	    || { echo "FAIL  signoff/ctr_top.power.toml differs from $(TOP_DIR)/power_sources.toml" >&2; exit 1; }
+	@echo "PASS  signoff/ctr_top.power.toml equals the floorplan's feed points"
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -189,7 +200,7 @@ ci-early-top: $(POWER_VIEWS)
 	signoff run signoff/ctr_top.toml --early $(TOP_DIR)/place.def --out $(CI_OUT)/early_top
 
 ci-floorplan:
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan check-power-sources
 
 ci-scan:
 	$(MAKE) scan-flush

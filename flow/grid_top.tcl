@@ -50,7 +50,16 @@ pdngen
 # straps of its net that run under its pad, at the pad's centre row and
 # its two edges.
 set bump_file [open $out_dir/power_sources.toml w]
-puts $bump_file {[power]}
+puts $bump_file [join {
+    "# ----------------------------------------------------------------------------"
+    "# ctr_top.power.toml"
+    "# Bump feed points of the top, generated"
+    "# ----------------------------------------------------------------------------"
+    ""
+    "# Written by flow/grid_top.tcl with the top's floorplan, whose copy in"
+    "# signoff/ is compared with it by make check-power-sources."
+    ""
+    "\[power\]"} "\n"]
 set top_layer [[ord::get_db_tech] findLayer M9]
 foreach {net_name shift} {VDD 0.0 VSS 0.5} {
     set net [$block findNet $net_name]

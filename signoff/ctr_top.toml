@@ -3,9 +3,9 @@
 # Top-level sign-off configuration
 # ----------------------------------------------------------------------------
 
-# The bump feed points are written by the top's floorplan stage, one M9
-# point a bump, as the [power] sources.
-include = ["signoff/ctr_top.limits.toml", "build/ctr_top/power_sources.toml"]
+# The bump feed points, the [power] sources, are written by the top's
+# floorplan stage, and a copy of them is kept beside this file.
+include = ["signoff/ctr_top.limits.toml", "signoff/ctr_top.power.toml"]
 design  = "designs/ctr_top.json"
 
 [files]
