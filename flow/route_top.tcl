@@ -44,6 +44,7 @@ if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
 # outline as a blockage at the edge itself, and wires that the router ran
 # along the edge then broke the wide-metal spacing to it. On every routing
 # layer but the pins' own, the blockage goes back to the edge.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set notch_x1 [expr {[$die xMin] + round($notch_x * [$die dx])}]
@@ -61,6 +62,46 @@ foreach obstruction [$block getObstructions] {
     set y2 [$box yMax]
     odb::dbObstruction_destroy $obstruction
     odb::dbObstruction_create $block $layer $notch_x1 $notch_y1 $x2 $y2
+}
+
+# On the pins' layer a band along the notch's south edge keeps a slot open
+# above each spill pin, as wide as the pin and its clearance, so that only
+# the pin's own wire comes near the edge there.
+set pin_layer [[ord::get_db_tech] findLayer $pin_layer_notch]
+set band      [expr {round($notch_band * $dbu)}]
+set clearance [expr {round($notch_pin_clearance * $dbu)}]
+set slots {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box getTechLayer] eq $pin_layer && [$box yMax] == $notch_y1 && [$box xMin] >= $notch_x1} {
+                lappend slots [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+            }
+        }
+    }
+}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $pin_layer || [$box xMin] < $notch_x1 || [$box yMin] < $notch_y1} {
+        continue
+    }
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    odb::dbObstruction_destroy $obstruction
+    odb::dbObstruction_create $block $pin_layer $notch_x1 [expr {$notch_y1 + $band}] $x2 $y2
+    set x $notch_x1
+    foreach slot [lsort -integer -index 0 $slots] {
+        lassign $slot slot_x1 slot_x2
+        if {$slot_x1 > $x} {
+            odb::dbObstruction_create $block $pin_layer $x $notch_y1 $slot_x1 [expr {$notch_y1 + $band}]
+        }
+        set x [expr {max($x, $slot_x2)}]
+    }
+    if {$x < $x2} {
+        odb::dbObstruction_create $block $pin_layer $x $notch_y1 $x2 [expr {$notch_y1 + $band}]
+    }
+    puts "Route: [llength $slots] pin slots in the notch band on $pin_layer_notch"
+    break
 }
 
 # ----------------------------------------------------------------------------

@@ -72,6 +72,12 @@ set backend_dont_use           {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_
 # Routing
 # ----------------------------------------------------------------------------
 
+# Depth of the notch band on the spill pins' layer, and the clearance
+# beside each pin of its slot in the band: one wire and two spacings, as
+# the floorplan leaves beside the pins.
+set notch_band                 1.0
+set notch_pin_clearance        0.072
+
 # Clock nets are routed on M5 to M7, as the tree was estimated. Left to
 # the lower layers, the global-route estimate put the tree about 100 ps
 # later than extraction, and the partitions' balance and the hold repair
