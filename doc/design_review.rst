@@ -147,7 +147,7 @@ model. A test or run that does not exist yet is marked planned.
      - Medium
      - The first merge stage stands in the channel beside each partition, so
        one stream per partition and per column crosses the die (7.3).
-     - Top global route without overflow, with its congestion map (planned)
+     - Top global route without overflow, with its congestion map (run R24)
    * - R15
      - Scan flops, about five hold buffers on each of about 1,660 macro inputs
        and routing growth took the partition to 69% of a 15,800 um2 core.
@@ -162,9 +162,9 @@ model. A test or run that does not exist yet is marked planned.
      - Medium
      - Every path between two partitions passes a top register in the channel
        (13.2, 14.3).
-     - Flat timing across both levels at the slow and fast corners; run on
-       the placed top only so far, where the ring's channel paths read 92 ps
-       short before the top's clock tree (open)
+     - Flat timing across both levels at the slow and fast corners on the
+       routed top (run R24): partition to partition through the channel +84.2 ps
+       of setup at SS and +32.0 ps of hold at FF
    * - S1
      - With full queues, 15 updates in 16 cycles and 262,143 packets of
        headroom (279,620 cycles), a counter could overflow while the host kept

@@ -42,6 +42,8 @@ R18    ctr_top   final      f212d94  0 (+13.6)  0          +1.6      0         0
 R19    ctr_part  final      d703843  0 (+14.5)  0          +12.5     0         0      36,015       61 %
 R20    ctr_top   sign-off   f212d94  0 (met)    0          -1.1      0         11     45,894       61 % [1]_
 R21    ctr_part  sign-off   d703843  0 (+22.1)  0          +12.3     0         0      36,015       61 %
+R22    ctr_top   final      7fa6509  0 (+11.9)  0          +10.1     0         0      53,444       61 % [1]_
+R23    ctr_top   sign-off   7fa6509  0 (+31.4)  0          +7.0      0         1      53,444       61 % [1]_
 =====  ========  =========  =======  =========  =========  ========  ========  =====  ===========  ============
 
 .. [1] The top's figure counts the partitions as placed blocks; the share of
