@@ -44,6 +44,8 @@ R20    ctr_top   sign-off   f212d94  0 (met)    0          -1.1      0         1
 R21    ctr_part  sign-off   d703843  0 (+22.1)  0          +12.3     0         0      36,015       61 %
 R22    ctr_top   final      7fa6509  0 (+11.9)  0          +10.1     0         0      53,444       61 % [1]_
 R23    ctr_top   sign-off   7fa6509  0 (+31.4)  0          +7.0      0         1      53,444       61 % [1]_
+R24    ctr_top   final      5b14f94  0 (+12.2)  0          +9.4      0         0      54,701       61 % [1]_
+R24    ctr_top   sign-off   5b14f94  0 (+23.7)  0          +6.1      0         0      54,701       61 % [1]_
 =====  ========  =========  =======  =========  =========  ========  ========  =====  ===========  ============
 
 .. [1] The top's figure counts the partitions as placed blocks; the share of
