@@ -95,10 +95,12 @@ finish gds: $(PART_DIR)/final.gds
 # The sign-off command judges each level whole, the partition first, since
 # the top's levels check reads the partition's run. The project's own
 # checks then measure what the command leaves out: utilization, channels
-# and chains of the floorplan, the stage figures, the SLVT share of both
-# routed levels, the scan flush, the four-state reset check and flat timing
-# across the levels. Every check runs, and any failure fails the target.
-OWN_CHECKS := check-floorplan check-stage vt-share scan-flush reset-x-check flat-timing
+# and chains of the floorplan, the stage figures, clock skew and insertion
+# delay, the SLVT share of both routed levels, the scan flush, the
+# four-state reset check and flat timing across the levels. The color
+# latency figure is the bench's, which the command's goals check judges.
+# Every check runs, and any failure fails the target.
+OWN_CHECKS := check-floorplan check-stage clock-report vt-share scan-flush reset-x-check flat-timing
 
 signoff: signoff-levels signoff-own
 
