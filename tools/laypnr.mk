@@ -121,6 +121,16 @@ collar-timing: $(PART_DIR)/place.odb
 	$(LAYOUT) scripts/collar_timing.tcl
 
 # ----------------------------------------------------------------------------
+# Clock skew and insertion delay of both routed levels, one corner a session
+# ----------------------------------------------------------------------------
+
+clock-report: $(PART_DIR)/final.odb $(BUILD)/ctr_top_be/final.odb
+	$(call part_clock_report,final)
+	$(call top_clock_report,final)
+	grep -H "insertion_mean_ps\|register_skew_ps\|partition_offset" \
+	    $(PART_DIR)/final_clock_*.txt $(TOP_BE_DIR)/final_clock_*.txt
+
+# ----------------------------------------------------------------------------
 # SLVT share of both routed levels
 # ----------------------------------------------------------------------------
 
