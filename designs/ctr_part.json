@@ -62,7 +62,7 @@
       "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=apb_reset +seed=7",
       "+test=bist +seed=8",
-      "+test=bist +seed=9 +stuck_macro=[2] +stuck_bit=5",
+      "+test=bist +seed=9 +stuck_macro=[2] +stuck_low_macro=g_macro[3] +stuck_bit=5",
       "+test=profile +seed=10"
     ]
   },

@@ -61,8 +61,9 @@ model. A test or run that does not exist yet is marked planned.
      - Medium
      - One operation per cycle on every macro, March C- in order, 10N cycles
        (10.1).
-     - Bench runs ``bist``, all 192 macros pass, and ``bist_stuck``, the
-       planted stuck bit is reported for that macro only
+     - Bench runs ``bist``, all 192 macros pass, and ``bist_stuck``, where a
+       bit planted stuck at 1 in one macro and at 0 in another is reported
+       for those macros only
    * - R5
      - A host read 30 cycles after the sweep cleared a counter returned 3 while
        the record was still queued, and the bytes field could carry between

@@ -27,6 +27,10 @@ BENCH_FILES    := $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_MODEL) $(BENCH_SOURCES)
 # every partition (macros 2, 6, 8 to 11, 14 and 21)
 BENCH_STUCK    := [2]
 
+# A second fault reads as 0 in macro 3 of every counter lane (macros 3, 7,
+# 11 and 15), and wins where both texts match
+BENCH_STUCK_LOW := g_macro[3]
+
 BENCH_RUNS     := workload hazards relocation spill ecc resets apb_reset bist bist_stuck profile
 
 BENCH_ARGS_workload   := +test=workload +seed=1
@@ -37,7 +41,7 @@ BENCH_ARGS_ecc        := +test=ecc +seed=5
 BENCH_ARGS_resets     := +test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6
 BENCH_ARGS_apb_reset  := +test=apb_reset +seed=7
 BENCH_ARGS_bist       := +test=bist +seed=8
-BENCH_ARGS_bist_stuck := +test=bist +seed=9 '+stuck_macro=$(BENCH_STUCK)' +stuck_bit=5
+BENCH_ARGS_bist_stuck := +test=bist +seed=9 '+stuck_macro=$(BENCH_STUCK)' '+stuck_low_macro=$(BENCH_STUCK_LOW)' +stuck_bit=5
 BENCH_ARGS_profile    := +test=profile +seed=10
 
 # ----------------------------------------------------------------------------

@@ -1670,6 +1670,66 @@ module ctr_tb;
     end
     wait_spill_quiet(64);
 
+    // Single errors in data bits 7p to 7p + 6 of every lane in pipe p, so
+    // that each data bit is corrected in some partition. A sweep visit within
+    // five cycles of the raw write takes its data forwarded, error included,
+    // and writes it back as a codeword, so the peek may also find the flipped
+    // value, which is then not counted as corrected.
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      logic [31:0] high_word;
+      bit          high_written;
+      high_written = 1'b0;
+      for (int offset = 0; offset < 7; offset++) begin
+        logic [55:0] data_c;
+        logic [55:0] flipped;
+        logic [63:0] word_c;
+        logic [63:0] word_read;
+        data_c  = counter_data(300 + offset, 36'h0_0000_4000 + offset);
+        flipped = data_c ^ (56'h1 << (7 * pipe + offset));
+        word_c  = encode(data_c);
+        word_c[55:0] = flipped;
+        if (!high_written || word_c[63:32] != high_word) begin
+          write_ok(partition_address(pipe, 'h0C), word_c[63:32]);
+          high_word    = word_c[63:32];
+          high_written = 1'b1;
+        end
+        for (int lane = 0; lane < lanes; lane++) begin
+          write_ok(counter_address(pipe, lane, 200 + offset), word_c[31:0]);
+          model.raw_write_counter(pipe, lane, 200 + offset, word_c, model.narrow_packets(pipe, lane, 200 + offset),
+                                  model.narrow_bytes(pipe, lane, 200 + offset));
+          peek_counter(pipe, lane, 200 + offset, word_read);
+          if (word_read === encode(data_c)) begin
+            model.corrected_expected[pipe][lane]++;
+          end else if (word_read === encode(flipped)) begin
+            model.raw_write_counter(pipe, lane, 200 + offset, word_read, model.narrow_packets(pipe, lane, 200 + offset),
+                                    model.narrow_bytes(pipe, lane, 200 + offset));
+          end else begin
+            fail($sformatf("pipe %0d lane %0d counter %0d with data bit %0d flipped: peek %016h, expected %016h",
+                           pipe, lane, 200 + offset, 7 * pipe + offset, word_read, encode(data_c)));
+          end
+        end
+      end
+    end
+
+    // Two more clears in every lane, one update apart, so that they issue in
+    // host slots of both cycle parities
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int round = 0; round < 2; round++) begin
+        if (round == 1) begin
+          plan_update(pipe, make_update(TENANT, 7, 7, 63, 0, 1));
+          wait_plans();
+        end
+        for (int lane = 0; lane < lanes; lane++) begin
+          post_clear(pipe, lane, 200 + round, slave_error);
+          if (slave_error) begin
+            fail($sformatf("pipe %0d lane %0d: clear of counter %0d refused", pipe, lane, 200 + round));
+          end
+        end
+        wait_cycles(200);
+      end
+    end
+    wait_spill_quiet(64);
+
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       for (int lane = 0; lane < lanes; lane++) begin
         int index;
@@ -2413,8 +2473,11 @@ module ctr_tb;
     longint mode_low;
     longint mode_high;
     string stuck_text;
+    string stuck_low_text;
     bit stuck [PIPES][MACROS];
+    bit stuck_low [PIPES][MACROS];
     int stuck_count;
+    int stuck_low_count;
     longint request_cycle;
     longint ack_cycle;
     longint bist_cycles;
@@ -2429,6 +2492,24 @@ module ctr_tb;
       $display("stuck bit planted in %0d macros (%s)", stuck_count, stuck_text);
       if (stuck_count == 0) begin
         fail($sformatf("+stuck_macro=%s names no macro the bench knows", stuck_text));
+      end
+    end
+
+    // A bit stuck at 0 is found only by the r1 reads of elements 2 and 4
+    stuck_low_text = "";
+    void'($value$plusargs("stuck_low_macro=%s", stuck_low_text));
+    if (stuck_low_text.len() > 0) begin
+      stuck_low_count = mark_stuck_macros(stuck_low_text, stuck_low);
+      $display("stuck-at-0 bit planted in %0d macros (%s)", stuck_low_count, stuck_low_text);
+      if (stuck_low_count == 0) begin
+        fail($sformatf("+stuck_low_macro=%s names no macro the bench knows", stuck_low_text));
+      end
+      stuck_count = 0;
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        for (int macro = 0; macro < MACROS; macro++) begin
+          stuck[pipe][macro] |= stuck_low[pipe][macro];
+          stuck_count += stuck[pipe][macro];
+        end
       end
     end
 

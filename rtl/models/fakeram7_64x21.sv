@@ -14,6 +14,7 @@ module fakeram7_64x21 (
 
   logic [20:0] memory [64];
   logic [20:0] stuck_mask;
+  logic [20:0] stuck_low_mask;
 
   // --------------------------------------------------------------------------
   // Planted fault
@@ -55,11 +56,18 @@ module fakeram7_64x21 (
   initial begin
     string stuck_macro;
     int    stuck_bit;
-    stuck_mask = '0;
+    stuck_mask     = '0;
+    stuck_low_mask = '0;
     if ($value$plusargs("stuck_macro=%s", stuck_macro) && $value$plusargs("stuck_bit=%d", stuck_bit)) begin
       if (path_contains($sformatf("%m"), stuck_macro) && stuck_bit >= 0 && stuck_bit < 21) begin
         stuck_mask[stuck_bit] = 1'b1;
         $display("%m: data bit %0d stuck at 1", stuck_bit);
+      end
+    end
+    if ($value$plusargs("stuck_low_macro=%s", stuck_macro) && $value$plusargs("stuck_bit=%d", stuck_bit)) begin
+      if (path_contains($sformatf("%m"), stuck_macro) && stuck_bit >= 0 && stuck_bit < 21) begin
+        stuck_low_mask[stuck_bit] = 1'b1;
+        $display("%m: data bit %0d stuck at 0", stuck_bit);
       end
     end
   end
@@ -73,7 +81,7 @@ module fakeram7_64x21 (
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end else begin
-        rd_out <= memory[addr_in] | stuck_mask;
+        rd_out <= (memory[addr_in] | stuck_mask) & ~stuck_low_mask;
       end
     end
   end

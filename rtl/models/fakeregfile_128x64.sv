@@ -17,6 +17,7 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [128];
   logic [63:0] stuck_mask;
+  logic [63:0] stuck_low_mask;
 
   // --------------------------------------------------------------------------
   // Planted fault
@@ -58,11 +59,18 @@ module fakeregfile_128x64 (
   initial begin
     string stuck_macro;
     int    stuck_bit;
-    stuck_mask = '0;
+    stuck_mask     = '0;
+    stuck_low_mask = '0;
     if ($value$plusargs("stuck_macro=%s", stuck_macro) && $value$plusargs("stuck_bit=%d", stuck_bit)) begin
       if (path_contains($sformatf("%m"), stuck_macro) && stuck_bit >= 0 && stuck_bit < 64) begin
         stuck_mask[stuck_bit] = 1'b1;
         $display("%m: data bit %0d stuck at 1", stuck_bit);
+      end
+    end
+    if ($value$plusargs("stuck_low_macro=%s", stuck_macro) && $value$plusargs("stuck_bit=%d", stuck_bit)) begin
+      if (path_contains($sformatf("%m"), stuck_macro) && stuck_bit >= 0 && stuck_bit < 64) begin
+        stuck_low_mask[stuck_bit] = 1'b1;
+        $display("%m: data bit %0d stuck at 0", stuck_bit);
       end
     end
   end
@@ -86,7 +94,7 @@ module fakeregfile_128x64 (
       if (wen_in && waddr_in == raddr_in) begin
         rdata_out <= 'x;
       end else begin
-        rdata_out <= memory[raddr_in] | stuck_mask;
+        rdata_out <= (memory[raddr_in] | stuck_mask) & ~stuck_low_mask;
       end
     end
   end
