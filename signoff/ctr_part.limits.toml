@@ -33,3 +33,12 @@ uncertainty_ns = [0.008, 0.020]
 macro_mw.fakeregfile_128x64 = 1.5
 macro_mw.fakeregfile_64x64  = 1.5
 macro_mw.fakeram7_64x21     = 0.4
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# Block outline at 62 % utilization of the core by cells and macros
+[[goal]]
+figure = "die_area_um2"
+max    = 18900.0

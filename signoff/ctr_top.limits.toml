@@ -99,3 +99,9 @@ max    = 14
 [[goal]]
 figure = "bench_bist_cycles"
 max    = 19999
+
+# Bounding box of the L-shaped die, 729.0 x 364.5 um, around partitions at
+# 62 % utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 265721.0
