@@ -11,9 +11,13 @@ SYNTH_SDC_DIR := /opt/signoff
 # Partition
 # ----------------------------------------------------------------------------
 
+# The design file also holds the bench's settings, so the file list is
+# written again only when its content changes; synthesis then follows the
+# RTL files and not every edit of the design file.
 $(PART_DIR)/synth/files.f: designs/ctr_part.json
 	mkdir -p $(@D)
-	printf '%s\n' $(abspath $(PART_RTL)) > $@
+	printf '%s\n' $(abspath $(PART_RTL)) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(PART_NETLIST): $(PART_DIR)/synth/files.f $(PART_RTL) $(PART_SDC_FUNC) $(SYNTH_SCRIPT)
 	mkdir -p $(@D)
@@ -30,7 +34,8 @@ $(PART_NETLIST): $(PART_DIR)/synth/files.f $(PART_RTL) $(PART_SDC_FUNC) $(SYNTH_
 # once that exists, and around its ports before.
 $(TOP_DIR)/synth/files.f: designs/ctr_top.json
 	mkdir -p $(@D)
-	printf '%s\n' $(abspath $(TOP_RTL)) > $@
+	printf '%s\n' $(abspath $(TOP_RTL)) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP_NETLIST): $(TOP_DIR)/synth/files.f $(TOP_RTL) $(TOP_SDC_FUNC) $(SYNTH_SCRIPT) $(PART_VIEW_SLOW)
 	mkdir -p $(@D)
