@@ -9,8 +9,11 @@
 
 # Cells, taps and macros over the core once scan flops, the clock tree and
 # hold buffers are in; the netlist's cells are grown by cell_growth for that.
+# The growth is measured: the routed partition of run R19 held 5,582.8 um2
+# of cells and 133.9 um2 of taps over 4,567.9 um2 of synthesized cells, a
+# ratio of 1.2515 (specification, section "Die and partition size").
 set utilization     0.62
-set cell_growth     0.30
+set cell_growth     0.2515
 set core_aspect     1.40
 set core_margin     1.08
 set site_name       asap7sc7p5t
@@ -24,7 +27,10 @@ set lane_channel    14.04
 # partition overflowed there. Gaps of ten rows between stacked macros give
 # those nets M2 and M4 passages.
 set macro_stack_gap 2.70
-set meter_gap       6.48
+# The gap between the region tables and the counter columns above them is
+# twice meter_gap. At 21 rows it keeps the block within 167.8 um of height,
+# which puts the top's die at 364.5 um.
+set meter_gap       5.67
 set center_least    40.0
 
 # Instance names that give a macro's lane and place in its column
