@@ -28,6 +28,18 @@ set_clock_uncertainty -hold   8.0 [get_clocks apb_clk]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# With scan_en held at 0 no scan flop selects its scan input. The library's
+# conditional SI checks already drop out under that value, but each scan
+# flop also carries an unconditional SI setup and hold check, which would
+# time shift paths (scan_in to the first flop, each flop to the next) at
+# the core clock. Those checks are removed in this mode; shift mode times
+# the same paths at the scan clock. The bench asserts that scan_en is low
+# whenever test_mode is low and while the memory test runs. The partitions
+# keep their own scan port budgets in this mode, since their timing views,
+# written in functional mode, also serve the top's shift mode; in flat
+# timing this line removes the partitions' scan checks as well.
+set_disable_timing -from CLK -to SI [get_lib_cells {*/SDFH*}]
+
 # The scan clock is held low outside scan test, and its only load is the
 # deselected input of the clock multiplexers
 set_case_analysis 0 [get_ports scan_clk]
@@ -98,17 +110,15 @@ set_false_path -hold -from [get_ports {core_rst_n presetn bist_req}]
 set_max_delay 690.0 -ignore_clock_latency -to [get_ports {bist_ack}]
 set_false_path -hold -to [get_ports {bist_ack}]
 
-# Scan chains carry data only in shift mode, where scan_clk times them. In
-# this mode scan_in and scan_out cross the die to the far partitions and
-# change only under test, so they are bounded to one core cycle, like the
-# asynchronous ports, and have no hold check.
-# The inputs keep a core clock arrival, without which the bound does not
-# reach their first scan pins. It is taken at the clock's source, not at
-# the registers' mean arrival, since the bound ignores clock latency.
+# Scan chains carry data only in shift mode, where scan_clk times them.
+# scan_in reaches only scan inputs, whose checks this mode removes (see
+# Mode), so its arrival at the core clock's source times nothing. scan_out
+# shows the last flop of each chain, which the chip's test controller reads
+# only in shift mode; it crosses the die from the far partitions, so it is
+# bounded to one core cycle, like the asynchronous outputs, and has no hold
+# check.
 set_input_delay -clock core_clk -max 0.0 [get_ports {scan_in[*]}]
 set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*]}]
-set_max_delay 690.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]
 set_max_delay 690.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
