@@ -3,7 +3,7 @@
 # Placed layouts against the floorplan and scan targets
 # ============================================================================
 
-set part_layout [expr {[info exists ::env(CHECK_PART_LAYOUT)] ? $::env(CHECK_PART_LAYOUT) : "build/ctr_part/place.def"}]
+set part_layout [expr {[info exists ::env(CHECK_PART_LAYOUT)] ? $::env(CHECK_PART_LAYOUT) : "build/ctr_part/final.def"}]
 set top_layout  [expr {[info exists ::env(CHECK_TOP_LAYOUT)]  ? $::env(CHECK_TOP_LAYOUT)  : "build/ctr_top/place.def"}]
 set part_view   [expr {[info exists ::env(CHECK_PART_LEF)]    ? $::env(CHECK_PART_LEF)    : "build/ctr_part/views/ctr_part.lef"}]
 set settings_dir [file dirname [info script]]/../flow/settings
@@ -13,7 +13,8 @@ set settings_dir [file dirname [info script]]/../flow/settings
 # ----------------------------------------------------------------------------
 
 # Specification, sections "Targets" and "Floorplan"
-set utilization_most 62.0
+set utilization_target 62.0
+set utilization_band   0.5
 set channel_most     12.0
 set chain_most       1000
 set box_aspect       2.0
@@ -520,8 +521,12 @@ if {$block ne "NULL"} {
     lassign $core x1 y1 x2 y2
     set utilization [expr {100.0 * $used / (($x2 - $x1) * ($y2 - $y1))}]
     set planned [expr {[dict exists $part_settings utilization] ? 100.0 * [dict get $part_settings utilization] : 100.0}]
-    result partition_utilization [expr {$utilization <= $utilization_most && $planned <= $utilization_most}] \
-        [format "%.1f %% of the core (settings %.0f %%, limit %.0f %%)" $utilization $planned $utilization_most]
+    # The partition is sized to the target, so the routed block must land
+    # within the band on either side of it
+    set settled [expr {abs($utilization - $utilization_target) <= $utilization_band && abs($planned - $utilization_target) < 1e-6}]
+    result partition_utilization $settled \
+        [format "%.2f %% of the core (settings %.0f %%, target %.1f +/- %.1f %%)" \
+            $utilization $planned $utilization_target $utilization_band]
 
     # Pin sides
     set faults {}
