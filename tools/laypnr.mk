@@ -110,7 +110,7 @@ $(PART_VIEW_SLOW): $(PART_DIR)/views/ctr_part.lef
 # Floorplan and scan check of the placed levels
 # ----------------------------------------------------------------------------
 
-check-floorplan: $(PART_DIR)/place.def $(TOP_DIR)/place.def
+check-floorplan: $(PART_DIR)/final.def $(TOP_DIR)/place.def
 	$(LAYOUT) scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
