@@ -50,4 +50,5 @@ proof.
   already.
 
 The ecc run grew from about 4 to 13 s, and the ten runs take about 41 s in
-Verilator. In Poppy only the ecc and bist_stuck runs were run again.
+Verilator. In the project's second simulator only the ecc and bist_stuck runs
+were run again.
