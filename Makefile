@@ -104,10 +104,13 @@ OWN_CHECKS := check-floorplan check-stage clock-report vt-share scan-flush reset
 
 signoff: signoff-levels signoff-own
 
+# SIGNOFF_FLAGS=--record adds both runs' figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff-levels: $(PART_DIR)/final.gds $(BUILD)/ctr_top_be/final.gds $(POWER_VIEWS)
 	status=0; \
-	signoff run signoff/ctr_part.toml -j $(THREADS) || status=1; \
-	signoff run signoff/ctr_top.toml -j $(THREADS) || status=1; \
+	signoff run signoff/ctr_part.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/ctr_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 signoff-own:
