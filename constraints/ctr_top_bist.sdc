@@ -34,11 +34,18 @@ set_case_analysis 0 [get_ports scan_en]
 # time shift paths (scan_in to the first flop, each flop to the next) at
 # the core clock. Those checks are removed in this mode; shift mode times
 # the same paths at the scan clock. The bench asserts that scan_en is low
-# whenever test_mode is low and while the memory test runs. The partitions
-# keep their own scan port budgets in this mode, since their timing views,
-# written in functional mode, also serve the top's shift mode; in flat
-# timing this line removes the partitions' scan checks as well.
+# whenever test_mode is low and while the memory test runs. In flat timing
+# this line removes the partitions' scan checks as well.
 set_disable_timing -from CLK -to SI [get_lib_cells {*/SDFH*}]
+
+# A partition's scan inputs feed only the SI pins of its first scan flops.
+# Its timing view, written in functional mode, carries those SI checks as
+# arcs from clk to scan_in, and it serves the top's shift mode as well, so
+# the arcs stay in the view and are removed here. Flat timing has no view.
+foreach pin [get_lib_pins -quiet */ctr_part/scan_in*] {
+    # SI check of a partition's first scan flop, void with scan_en low
+    set_disable_timing -from clk -to [get_name $pin] [get_lib_cells */ctr_part]
+}
 
 # The scan clock is held low outside scan test, and its only load is the
 # deselected input of the clock multiplexers
