@@ -46,7 +46,10 @@ set row_step            0.064
 # that partition and the notch.
 set west_least          10.8
 set south_least         16.2
-set north_margin        1.08
+# The north margin carries west-to-east wires over the north partitions.
+# At 1.13 um the routed top of R28 overflowed there by one track on 396
+# gcell edges; 1.9 um takes the rounding of the die height to its step.
+set north_margin        1.9
 set east_least          20.0
 set strip_least         20.0
 
