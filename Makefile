@@ -28,7 +28,7 @@ PART_VIEW_SLOW := $(PART_DIR)/views/ctr_part_SS.lib
 POWER_VIEWS := $(BUILD)/power/fakeregfile_128x64.lib
 
 .PHONY: all synth-part synth-top floorplan-part place-part floorplan-top place-top \
-        views-part power-views early early-part early-top lock clean \
+        views-part views power-views early early-part early-top lock clean \
         scan cts route finish gds signoff signoff-levels signoff-own release check-floorplan check-stage \
         check-tools check-power-sources ci collar-timing pictures pictures-placed pictures-routed
 
@@ -122,6 +122,39 @@ signoff-own:
 release: $(PART_DIR)/final.gds $(BUILD)/ctr_top_be/final.gds $(POWER_VIEWS)
 	signoff run signoff/ctr_part.toml --release -j $(THREADS)
 	signoff run signoff/ctr_top.toml --release -j $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Hand-off views of both levels
+# ----------------------------------------------------------------------------
+
+# The constraints are handed over as copies of the files that sign-off
+# reads, since their port budgets are worked out from the layout that
+# they are read with.
+VIEWS_DIR    := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES   := func shift bist
+
+level_views = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .lef .v _lvs.v .spef \
+                  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) \
+                  $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+
+views: $(call level_views,ctr_part) $(call level_views,ctr_top)
+
+$(VIEWS_DIR)/ctr_part/ctr_part.gds: $(PART_DIR)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/ctr_top/ctr_top.gds: $(BUILD)/ctr_top_be/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/ctr_part/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/ctr_top/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
 
 # ----------------------------------------------------------------------------
 # Layout pictures
@@ -231,6 +264,6 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(PART_DIR) $(TOP_DIR) $(BUILD)/power
+	rm -rf $(PART_DIR) $(TOP_DIR) $(BUILD)/power $(VIEWS_DIR)
 
 include tools/tools.mk
