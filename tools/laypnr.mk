@@ -216,3 +216,44 @@ congestion-picture: $(TOP_BE_DIR)/route.odb
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) FLOW_DESIGN=ctr_top FLOW_DEF=$(TOP_BE_DIR)/groute.def \
 	    FLOW_EXTRA_LEFS="$(TOP_VIEWS)/ctr_part.lef" FLOW_RESOLUTION=1.0 FLOW_IMAGE=doc/pictures/ctr_top_congestion.png \
 	    taskset -c $(CPUS) openroad -no_init -exit flow/congestion_picture.tcl > $(TOP_BE_DIR)/congestion_picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Hand-off views of both levels
+# ----------------------------------------------------------------------------
+
+# Each Liberty comes from a session of its own corner and from constraints
+# without port drivers. The top's is timed with the partition's views of
+# the same corner in place of each partition.
+VIEW_LOGS      := $(VIEWS_DIR)/logs
+PART_HANDOFF   := $(VIEWS_DIR)/ctr_part
+TOP_HANDOFF    := $(VIEWS_DIR)/ctr_top
+VIEWS_TIMING   := flow/views_timing.tcl flow/platform.tcl
+VIEWS_LAYOUT   := flow/views_layout.tcl flow/platform.tcl
+
+$(PART_HANDOFF)/ctr_part_%.lib: $(PART_DIR)/final.odb $(VIEWS_TIMING) flow/settings/ctr_part_backend.tcl $(PART_SDC_FUNC)
+	mkdir -p $(@D) $(VIEW_LOGS)
+	FLOW_CORNER=$* FLOW_DESIGN=ctr_part FLOW_DB=$(PART_DIR)/final.odb FLOW_SDC=$(PART_SDC_FUNC) FLOW_VIEW_DIR=$(@D) \
+	    $(LAYOUT) flow/views_timing.tcl > $(VIEW_LOGS)/ctr_part_$*.log 2>&1 \
+	    || { tail -20 $(VIEW_LOGS)/ctr_part_$*.log; exit 1; }
+
+$(TOP_HANDOFF)/ctr_top_%.lib: $(TOP_BE_DIR)/final.odb $(PART_HANDOFF)/ctr_part_%.lib $(PART_HANDOFF)/ctr_part.lef \
+                              $(VIEWS_TIMING) flow/settings/ctr_top_backend.tcl $(TOP_SDC_FUNC)
+	mkdir -p $(@D) $(VIEW_LOGS)
+	FLOW_CORNER=$* FLOW_DESIGN=ctr_top FLOW_DB=$(TOP_BE_DIR)/final.odb FLOW_SDC=$(TOP_SDC_FUNC) FLOW_VIEW_DIR=$(@D) \
+	    FLOW_EXTRA_LIBS=$(PART_HANDOFF)/ctr_part_$*.lib FLOW_EXTRA_LEFS=$(PART_HANDOFF)/ctr_part.lef \
+	    $(LAYOUT) flow/views_timing.tcl > $(VIEW_LOGS)/ctr_top_$*.log 2>&1 \
+	    || { tail -20 $(VIEW_LOGS)/ctr_top_$*.log; exit 1; }
+
+$(addprefix $(PART_HANDOFF)/ctr_part,.lef .v _lvs.v .spef) &: $(PART_DIR)/final.odb $(VIEWS_LAYOUT) \
+                                                              flow/settings/ctr_part.tcl flow/settings/ctr_part_backend.tcl
+	mkdir -p $(PART_HANDOFF) $(VIEW_LOGS)
+	FLOW_DESIGN=ctr_part FLOW_DB=$(PART_DIR)/final.odb FLOW_VIEW_DIR=$(PART_HANDOFF) \
+	    $(LAYOUT) flow/views_layout.tcl > $(VIEW_LOGS)/ctr_part_layout.log 2>&1 \
+	    || { tail -20 $(VIEW_LOGS)/ctr_part_layout.log; exit 1; }
+
+$(addprefix $(TOP_HANDOFF)/ctr_top,.lef .v _lvs.v .spef) &: $(TOP_BE_DIR)/final.odb $(VIEWS_LAYOUT) \
+                                                            flow/settings/ctr_top.tcl flow/settings/ctr_top_backend.tcl
+	mkdir -p $(TOP_HANDOFF) $(VIEW_LOGS)
+	FLOW_DESIGN=ctr_top FLOW_DB=$(TOP_BE_DIR)/final.odb FLOW_VIEW_DIR=$(TOP_HANDOFF) \
+	    $(LAYOUT) flow/views_layout.tcl > $(VIEW_LOGS)/ctr_top_layout.log 2>&1 \
+	    || { tail -20 $(VIEW_LOGS)/ctr_top_layout.log; exit 1; }
