@@ -174,9 +174,10 @@ check-power-sources: $(TOP_DIR)/floorplan.odb
 # ----------------------------------------------------------------------------
 
 # Every step runs, whatever the one before it gave, and the last line counts
-# them. The function checks include mutants, since the bench passes.
+# them. The function checks include mutants, since the bench passes, and
+# coverage, since the RTL is frozen.
 CI_OUT       := $(BUILD)/ci
-CI_FUNCTION  ?= lock,design,bench,mutants
+CI_FUNCTION  ?= lock,design,bench,mutants,coverage
 CI_STEPS     := tools function-part function-top flow stage early-part early-top \
                 floorplan scan collar reset equivalence
 
