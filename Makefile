@@ -173,60 +173,132 @@ check-power-sources: $(TOP_DIR)/floorplan.odb
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Every step runs, whatever the one before it gave, and the last line counts
-# them. The function checks include mutants, since the bench passes, and
-# coverage, since the RTL is frozen.
-CI_OUT       := $(BUILD)/ci
-CI_FUNCTION  ?= lock,design,bench,mutants,coverage
-CI_STEPS     := tools function-part function-top flow stage early-part early-top \
-                floorplan scan collar reset equivalence
+# Steps run side by side wherever nothing links them. The function checks
+# and the four-state reset check read only the sources; the steps that read
+# the layout wait for the flow. Every step runs whatever another gave, on
+# CPUs of its own, with one log under build/ci, and the last line counts
+# passed and failed steps. The function checks include mutants, since the
+# bench passes, and coverage, since the RTL is frozen.
+CI_OUT        := $(BUILD)/ci
+CI_FUNCTION   ?= lock,design,bench,mutants,coverage
+CI_STEPS      := tools function-part function-top flow stage early-part early-top \
+                 floorplan scan collar reset equivalence
+CI_AFTER_FLOW := stage early-part early-top floorplan scan collar equivalence
+CI_RUNS       := $(addprefix ci-run-,$(CI_STEPS))
+CI_TAIL       := 40
+
+# CPUs and threads (or jobs) of each step, for 15 cores. The flow keeps
+# the eight threads that its recorded runs used, and the steps after it
+# share its CPUs once it ends.
+#                        CPUs    threads
+CI_SLOT.flow          := 0-7     8
+CI_SLOT.function-top  := 8-11    4
+CI_SLOT.function-part := 12-14   3
+CI_SLOT.tools         := 14      1
+CI_SLOT.reset         := 14      1
+CI_SLOT.early-top     := 4-7     4
+CI_SLOT.early-part    := 2-3     2
+CI_SLOT.floorplan     := 2-3     2
+CI_SLOT.collar        := 2-3     2
+CI_SLOT.equivalence   := 0-1     2
+CI_SLOT.scan          := 0-1     2
+CI_SLOT.stage         := 0-1     1
+
+# Runs one step; a check of the schedule alone may name a short script here
+CI_STEP_MAKE = $(MAKE) -j1 --output-sync=none --no-print-directory
+
+# The steps after the flow read what it built and never build layout
+# themselves: after a failed flow each would otherwise start the same
+# stages again, side by side in one folder.
+CI_FLOW_FILES = $(PART_NETLIST) $(TOP_NETLIST) $(POWER_VIEWS) $(PART_VIEW_LEF) $(PART_VIEW_SLOW) \
+                $(addprefix $(PART_DIR)/,floorplan.odb place.odb place.def place.v final.odb final.def final.v final.gds) \
+                $(addprefix $(TOP_DIR)/,floorplan.odb place.odb place.def place.v) \
+                $(addprefix $(BUILD)/ctr_top_be/,final.odb final.def final.v final.gds)
+CI_HOLD       = $(addprefix -o ,$(CI_FLOW_FILES))
+
+.PHONY: $(CI_RUNS) $(addprefix ci-,$(CI_STEPS))
+
+# Steps
 
 ci-tools:
 	$(MAKE) check-tools
 
 ci-function-part:
-	signoff run signoff/ctr_part.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/function_part
+	taskset -c $(CPUS) signoff run signoff/ctr_part.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/function_part
 
 ci-function-top:
-	signoff run signoff/ctr_top.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/function_top
+	taskset -c $(CPUS) signoff run signoff/ctr_top.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/function_top
 
 ci-flow:
-	$(MAKE) place-part views-part place-top finish-top
+	$(MAKE) place-part views-part place-top finish-top power-views
 
 ci-stage:
-	$(MAKE) check-stage
+	$(MAKE) $(CI_HOLD) check-stage
 
-ci-early-part: $(POWER_VIEWS)
-	signoff run signoff/ctr_part.toml --early $(PART_DIR)/place.def --out $(CI_OUT)/early_part
+ci-early-part:
+	taskset -c $(CPUS) signoff run signoff/ctr_part.toml --early $(PART_DIR)/place.def -j $(THREADS) --out $(CI_OUT)/early_part
 
-ci-early-top: $(POWER_VIEWS)
-	signoff run signoff/ctr_top.toml --early $(TOP_DIR)/place.def --out $(CI_OUT)/early_top
+ci-early-top:
+	taskset -c $(CPUS) signoff run signoff/ctr_top.toml --early $(TOP_DIR)/place.def -j $(THREADS) --out $(CI_OUT)/early_top
 
 ci-floorplan:
-	$(MAKE) check-floorplan check-power-sources
+	$(MAKE) $(CI_HOLD) check-floorplan check-power-sources
 
 ci-scan:
-	$(MAKE) scan-flush
+	$(MAKE) $(CI_HOLD) scan-flush
 
 ci-collar:
-	$(MAKE) collar-timing
+	$(MAKE) $(CI_HOLD) collar-timing
 
 ci-reset:
 	$(MAKE) reset-x-check
 
 ci-equivalence:
-	$(MAKE) equivalence-part equivalence-top PART_EQ_NETLIST=$(PART_DIR)/final.v TOP_EQ_NETLIST=$(BUILD)/ctr_top_be/final.v
+	$(MAKE) $(CI_HOLD) equivalence-part equivalence-top \
+	    PART_EQ_NETLIST=$(PART_DIR)/final.v TOP_EQ_NETLIST=$(BUILD)/ctr_top_be/final.v
+
+# Schedule
+
+$(addprefix ci-run-,$(CI_AFTER_FLOW)): ci-run-flow
+
+# Each step leaves its exit status with its start and end in build/ci/status,
+# and prints one line, or the end of its log if it failed.
+$(CI_RUNS): ci-run-%:
+	@mkdir -p $(CI_OUT)/status; start=$$(date +%s); \
+	cpus=$(word 1,$(CI_SLOT.$*)); threads=$(word 2,$(CI_SLOT.$*)); \
+	taskset -c $$cpus $(CI_STEP_MAKE) CPUS=$$cpus THREADS=$$threads RESET_X_CPUS=$$cpus ci-$* \
+	    > $(CI_OUT)/$*.log 2>&1; \
+	status=$$?; end=$$(date +%s); seconds=$$((end - start)); \
+	echo "$$status $$start $$end" > $(CI_OUT)/status/$*; \
+	if [ $$status -eq 0 ]; then \
+	    printf '==== ci: %s passed in %d:%02d on CPUs %s\n' $* $$((seconds / 60)) $$((seconds % 60)) $$cpus; \
+	else \
+	    printf '==== ci: %s FAILED (exit %d) in %d:%02d on CPUs %s; the end of %s:\n' \
+	        $* $$status $$((seconds / 60)) $$((seconds % 60)) $$cpus $(CI_OUT)/$*.log; \
+	    tail -n $(CI_TAIL) $(CI_OUT)/$*.log; \
+	fi
 
 ci:
-	@mkdir -p $(CI_OUT); passed=0; failed=0; failures=""; \
+	@rm -rf $(CI_OUT); mkdir -p $(CI_OUT)/status; date +%s > $(CI_OUT)/status/start
+	@$(MAKE) --no-print-directory -k -j --output-sync=target $(CI_RUNS) || echo "ci: the schedule stopped early"
+	@origin=$$(cat $(CI_OUT)/status/start); passed=0; failed=0; failures=""; \
+	minutes() { printf '%d:%02d' $$(($$1 / 60)) $$(($$1 % 60)); }; \
+	echo "==== ci: steps, with start and duration (minutes:seconds)"; \
 	for step in $(CI_STEPS); do \
-	    echo "==== ci: $$step"; \
-	    if $(MAKE) --no-print-directory ci-$$step; then \
-	        passed=$$((passed + 1)); \
+	    if [ -f $(CI_OUT)/status/$$step ]; then \
+	        read status start end < $(CI_OUT)/status/$$step; \
 	    else \
-	        failed=$$((failed + 1)); failures="$$failures $$step"; \
+	        status=none; start=$$origin; end=$$origin; \
 	    fi; \
+	    if [ "$$status" = 0 ]; then \
+	        result=passed; passed=$$((passed + 1)); \
+	    else \
+	        result=FAILED; failed=$$((failed + 1)); failures="$$failures $$step"; \
+	    fi; \
+	    printf '  %-14s %-7s %6s %6s\n' $$step $$result \
+	        $$(minutes $$((start - origin))) $$(minutes $$((end - start))); \
 	done; \
+	printf '  %-14s %-7s %6s %6s\n' total "" "" $$(minutes $$(($$(date +%s) - origin))); \
 	if [ -n "$$failures" ]; then echo "ci: failed steps:$$failures"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
