@@ -8,6 +8,7 @@ include tools/laypnr.mk
 -include tools/poppy.mk
 -include tools/eqcheck.mk
 -include tools/scan.mk
+-include tools/bist_gate.mk
 -include tools/reset_x.mk
 
 # ----------------------------------------------------------------------------
