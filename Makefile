@@ -100,7 +100,7 @@ finish gds: $(PART_DIR)/final.gds
 # four-state reset check and flat timing across the levels. The color
 # latency figure is the bench's, which the command's goals check judges.
 # Every check runs, and any failure fails the target.
-OWN_CHECKS := check-floorplan check-stage clock-report vt-share scan-flush reset-x-check flat-timing
+OWN_CHECKS := check-floorplan check-stage clock-report vt-share scan-flush reset-x-check flat-timing bist-gate bist-gate-stuck
 
 signoff: signoff-levels signoff-own
 
