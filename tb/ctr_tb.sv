@@ -17,6 +17,11 @@ module ctr_tb;
   localparam int  HISTORY           = 64;
   localparam real APB_PERIOD_NS     = 10.0;
 
+  // APB inputs change 4 ns after the pclk edge, the input delay that the
+  // constraints allow them, so that every simulator samples them at the
+  // next edge and not at the edge that launched them.
+  localparam real APB_DRIVE_NS      = 4.0;
+
   // A BIST run takes the sequence of the specification, section 10.2, with
   // no spill backlog, and two counter lanes skip one session. BIST_CYCLES
   // leaves out the request synchronizer (2) and the acknowledge registers (3).
@@ -37,6 +42,12 @@ module ctr_tb;
   real     core_period_ns;
   longint  watchdog_cycles;
   ctr_random random;
+
+  // The update and spill drivers draw at every core edge, so each has a
+  // stream of its own. Sharing one with the test would make the draws
+  // depend on the order in which a simulator runs processes of one edge.
+  ctr_random update_random;
+  ctr_random sink_random;
   ctr_model  model;
   int      lanes;
   int      bench_errors;
@@ -226,45 +237,45 @@ module ctr_tb;
     int meter;
     int length;
     logic [20:0] entry;
-    if (tenant_pool[pipe].size() == 0 || random.chance(out_percent[pipe])) begin
+    if (tenant_pool[pipe].size() == 0 || update_random.chance(out_percent[pipe])) begin
       tenant = 63;
     end else begin
-      tenant = tenant_pool[pipe][random.below(tenant_pool[pipe].size())];
+      tenant = tenant_pool[pipe][update_random.below(tenant_pool[pipe].size())];
     end
     if (region_busy[pipe][tenant]) begin
       tenant = 63;
     end
 
-    if (random.chance(repeat_percent[pipe])) begin
+    if (update_random.chance(repeat_percent[pipe])) begin
       logic [51:0] copy;
-      copy = recent[pipe][random.below(8)];
-      length = random.range(length_low[pipe], length_high[pipe]);
+      copy = recent[pipe][update_random.below(8)];
+      length = update_random.range(length_low[pipe], length_high[pipe]);
       if (!region_busy[pipe][int'(copy[51:46])]) begin
         return {copy[51:16], 16'(length)};
       end
     end
 
     entry = model.region_now(pipe, 0, tenant);
-    flow  = random.range(0, int'(entry[17:9]) - int'(entry[8:0]) + 2);
-    if (random.chance(3)) begin
-      flow = random.below(8192);
+    flow  = update_random.range(0, int'(entry[17:9]) - int'(entry[8:0]) + 2);
+    if (update_random.chance(3)) begin
+      flow = update_random.below(8192);
     end
-    port          = random.below(64);
-    traffic_class = random.below(8);
+    port          = update_random.below(64);
+    traffic_class = update_random.below(8);
     if (bucket_pool[pipe].size() > 0 && tenant != 63) begin
       entry = model.region_now(pipe, METER_LANE, tenant);
-      meter = bucket_pool[pipe][random.below(bucket_pool[pipe].size())] - int'(entry[8:0]);
+      meter = bucket_pool[pipe][update_random.below(bucket_pool[pipe].size())] - int'(entry[8:0]);
       if (meter < 0 || meter > 255) begin
         meter = 0;
       end
     end else begin
       entry = model.region_now(pipe, METER_LANE, tenant);
-      meter = random.range(0, int'(entry[17:9]) - int'(entry[8:0]) + 1);
+      meter = update_random.range(0, int'(entry[17:9]) - int'(entry[8:0]) + 1);
       if (meter > 255) begin
         meter = 255;
       end
     end
-    length = random.range(length_low[pipe], length_high[pipe]);
+    length = update_random.range(length_low[pipe], length_high[pipe]);
     return make_update(tenant, port, traffic_class, flow, meter, length);
   endfunction
 
@@ -299,7 +310,7 @@ module ctr_tb;
         recent[pipe][0] = slot.data;
       end
       upd_valid[pipe] <= slot.valid;
-      upd_data[pipe]  <= (slot.valid || random == null) ? slot.data : 52'(random.next());
+      upd_data[pipe]  <= (slot.valid || update_random == null) ? slot.data : 52'(update_random.next());
     end
   end
 
@@ -526,7 +537,7 @@ module ctr_tb;
         spill_ignore--;
       end
     end
-    spill_tready <= (random == null) ? 1'b1 : random.chance(tready_percent);
+    spill_tready <= (sink_random == null) ? 1'b1 : sink_random.chance(tready_percent);
   end
 
   // Spill stream idle for a while with spill_tready high
@@ -570,14 +581,18 @@ module ctr_tb;
     @(posedge pclk);
     apb_start_cycle = cycle;
     apb_start_count++;
-    apb_psel    <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite  <= write;
-    apb_paddr   <= address;
-    apb_pwdata  <= write_data;
+    #(APB_DRIVE_NS);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = write_data;
+
     @(posedge pclk);
     apb_enable_cycle = cycle;
-    apb_penable <= 1'b1;
+    #(APB_DRIVE_NS);
+    apb_penable = 1'b1;
+
     waited = 0;
     forever begin
       @(posedge pclk);
@@ -595,11 +610,12 @@ module ctr_tb;
     end
     read_data   = apb_prdata;
     slave_error = apb_pslverr === 1'b1;
-    apb_psel    <= 1'b0;
-    apb_penable <= 1'b0;
     apb_end_cycle = cycle;
     apb_transfers++;
-    apb_busy = 1'b0;
+    #(APB_DRIVE_NS);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_busy    = 1'b0;
   endtask
 
   task automatic reg_read(input logic [19:0] address, output logic [31:0] data, output bit slave_error);
@@ -839,8 +855,10 @@ module ctr_tb;
   // --------------------------------------------------------------------------
   // Resets
   // --------------------------------------------------------------------------
-  // Starts with the core reset asserted at a random point of a cycle
+  // Starts with the core reset asserted at a random point of a cycle, so
+  // that the release keeps clear of the edge that samples it
   task automatic core_reset_begin();
+    @(posedge core_clk);
     #(core_period_ns * 0.01 * random.range(5, 95));
     core_rst_n = 1'b0;
     core_in_reset = 1'b1;
@@ -878,8 +896,11 @@ module ctr_tb;
     core_reset_end();
   endtask
 
+  // Asserted at a random point of a pclk cycle, so that the release keeps
+  // clear of the edge that samples it
   task automatic apb_reset_pulse();
-    #(0.1 * random.range(1, 99));
+    @(posedge pclk);
+    #(APB_PERIOD_NS * 0.01 * random.range(5, 95));
     presetn = 1'b0;
     #(APB_PERIOD_NS * APB_RESET_CYCLES + 0.01);
     presetn = 1'b1;
@@ -2088,25 +2109,29 @@ module ctr_tb;
           model.expect_clear(0, 2, offset, 1'b1);
         end
         @(posedge pclk);
-        apb_busy    = 1'b1;
-        apb_psel    <= 1'b1;
-        apb_penable <= 1'b0;
-        apb_pwrite  <= write;
-        apb_paddr   <= address;
-        apb_pwdata  <= value;
+        apb_busy = 1'b1;
+        #(APB_DRIVE_NS);
+        apb_psel    = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite  = write;
+        apb_paddr   = address;
+        apb_pwdata  = value;
         for (int step = 0; step < offset; step++) begin
+          bit completed;
           @(posedge pclk);
-          if (apb_pready === 1'b1 && apb_penable) begin
-            apb_psel    <= 1'b0;
-            apb_penable <= 1'b0;
+          completed = apb_pready === 1'b1 && apb_penable;
+          #(APB_DRIVE_NS);
+          if (completed) begin
+            apb_psel    = 1'b0;
+            apb_penable = 1'b0;
           end else begin
-            apb_penable <= apb_psel;
+            apb_penable = apb_psel;
           end
         end
         #1;
-        presetn = 1'b0;
-        apb_psel    <= 1'b0;
-        apb_penable <= 1'b0;
+        presetn     = 1'b0;
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
         #(APB_PERIOD_NS * APB_RESET_CYCLES);
         @(negedge pclk);
         presetn = 1'b1;
@@ -2235,6 +2260,14 @@ module ctr_tb;
     end
     return marked;
   endfunction
+
+  // The request falls 0.37 of a cycle after an edge, as it rises, clear of
+  // the edge at which its synchronizer samples it
+  task automatic drop_bist_req();
+    @(posedge core_clk);
+    #(core_period_ns * 0.37);
+    bist_req = 1'b0;
+  endtask
 
   // First edge whose update a partition refuses, from updates of one tenant
   // with the meter in region: the edge is between the last colored update
@@ -2442,7 +2475,7 @@ module ctr_tb;
       for (int pipe = 0; pipe < PIPES; pipe++) begin
         model.bist_wipe(pipe, ack_cycle - 40);
       end
-      bist_req = 1'b0;
+      drop_bist_req();
       while (bist_ack !== 1'b0) begin
         @(posedge core_clk);
       end
@@ -2594,7 +2627,7 @@ module ctr_tb;
                      BIST_PORT_CYCLES));
     end
     expect_read(top_address('h08), 32'h6, "BIST_STATUS with bist_ack");
-    bist_req = 1'b0;
+    drop_bist_req();
     while (bist_ack !== 1'b0) begin
       @(posedge core_clk);
     end
@@ -2996,6 +3029,8 @@ module ctr_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     random = new(longint'(seed) * 1000 + longint'(test_name.len()));
+    update_random = new(longint'(seed) * 1000 + 500 + longint'(test_name.len()));
+    sink_random   = new(longint'(seed) * 1000 + 700 + longint'(test_name.len()));
     lanes  = COUNTER_LANES;
     model  = new(lanes);
 
