@@ -29,6 +29,25 @@ module ctr_tb;
   localparam int  BIST_SESSION_CYCLES = 1280;
   localparam int  BIST_PORT_CYCLES    = 5;
 
+  // Partition 0's registered bist_mode rises 8 edges after the first edge
+  // that sees bist_req high: the second synchronizer flop, the scheduler's
+  // register, one register in each of the five columns from the east margin
+  // to C0, and the partition's input register. The update that the top
+  // samples at that edge is the first one refused.
+  localparam int  BIST_REFUSAL_EDGES  = 8;
+
+  // Partition 0 decides a register access in the cycle after the 7th core
+  // edge behind the pclk edge at which the APB half samples its access
+  // phase: the request synchronizer (2), the ring head, channel and
+  // partition input registers (3), and the partition's request and decode
+  // registers (2). A memory access is refused when bist_mode is already
+  // high in that cycle.
+  localparam int  APB_DECIDE_EDGES    = 7;
+
+  // Each partition further along the ring adds its channel, input and
+  // output registers
+  localparam int  RING_HOP_EDGES      = 3;
+
   // Instance names that +stuck_macro texts are matched against
   localparam string STUCK_PIPE_TEXT     = "u_part";
   localparam string COUNTER_MACRO_TEXT  = "g_counter[#].u_lane.g_macro[#]";
@@ -617,6 +636,12 @@ module ctr_tb;
     apb_penable = 1'b0;
     apb_busy    = 1'b0;
   endtask
+
+  // Value of cycle at a pclk edge that lies a whole number of APB periods
+  // after the present pclk edge, from the fixed periods of both clocks
+  function automatic longint cycle_after(real ahead_ns);
+    return cycle + longint'($floor(($realtime + ahead_ns - last_core_edge) / core_period_ns));
+  endfunction
 
   task automatic reg_read(input logic [19:0] address, output logic [31:0] data, output bit slave_error);
     apb_access(address, 1'b0, '0, data, slave_error);
@@ -2295,34 +2320,45 @@ module ctr_tb;
     end
   endtask
 
+  // The refusal edge seen in the colors against the fixed latency of the
+  // request raised after edge raise_cycle
+  function automatic void check_refusal_edge(longint low, longint high, longint raise_cycle);
+    longint expected;
+    expected = raise_cycle + 1 + BIST_REFUSAL_EDGES;
+    $display("BIST entry: updates refused from edge %0d to %0d after the request, expected %0d",
+             low - raise_cycle, high - raise_cycle, expected - raise_cycle);
+    if (expected < low || expected > high) begin
+      fail($sformatf("BIST entry: first refused update between edges %0d and %0d, expected at %0d", low, high,
+                     expected));
+    end
+  endfunction
+
   // A CLEAR, then a DRAIN write, aimed at the first cycles in which partition
-  // 0 sees bist_mode. The request is raised at a chosen edge, using the delay
-  // to the first refused update measured in the first run, and the decision
-  // edge of a partition access found from the idle slots that two REGION
-  // writes take, with idles every other cycle on either parity (the entry is
-  // used from the next update on). The aim is checked afterwards against the
-  // refusal edge of the run itself.
-  task automatic bist_entry_races(longint mode_delay_low, longint mode_delay_high);
+  // 0 sees bist_mode. The request is raised so that the refusal edge falls
+  // on the edge at which the partition decides the access, or one edge after
+  // it, from the fixed latencies of the BIST request and the APB bridge. Two
+  // REGION writes with idles every other cycle, one on either parity, first
+  // confirm the bridge's figure (the entry is used from the next update on),
+  // and the aim is checked afterwards against the refusal edge of the run.
+  task automatic bist_entry_races();
     localparam int TENANT = 5;
     logic [20:0] entry;
     logic [31:0] data;
     longint      landing;
-    longint      decide_low;
-    longint      decide_high;
+    longint      first_landing;
+    longint      access_cycle;
+    longint      decide_cycle;
+    longint      refusal_cycle;
     longint      marker;
     longint      raise_cycle;
     longint      raise_at;
-    longint      enable_cycle;
-    longint      phase_gap;
-    longint      gap;
-    longint      first_landing;
     longint      mode_low;
     longint      mode_high;
     longint      ack_cycle;
     int          records;
     bit          slave_error;
 
-    // Decision edge of partition 0 from the enable edge
+    // Idle slot taken by a REGION write of partition 0
     generator[0] = GEN_IDLE;
     wait_cycles(20);
     ignoring[0] = 1'b1;
@@ -2346,21 +2382,16 @@ module ctr_tb;
       fail("REGION write of pipe 0 never used");
       return;
     end
-    first_landing = landing - apb_enable_cycle;
-    phase_gap     = apb_access_cycle - apb_enable_cycle;
+    first_landing = landing - apb_access_cycle;
 
     // Again with idles on the other parity: one of the two writes took the
     // idle right after its decision edge
     write_ok(region_address(0, METER_LANE, TENANT), 32'h0);
-    do begin
-      @(posedge pclk);
-      gap = longint'($floor(($realtime + 3.0 * APB_PERIOD_NS - last_core_edge) / core_period_ns))
-          - longint'($floor(($realtime + 2.0 * APB_PERIOD_NS - last_core_edge) / core_period_ns));
-    end while (gap != phase_gap);
-    enable_cycle          = cycle + longint'($floor(($realtime + 2.0 * APB_PERIOD_NS - last_core_edge) / core_period_ns));
+    @(posedge pclk);
+    access_cycle          = cycle_after(3.0 * APB_PERIOD_NS);
     pattern_kind[0]       = PATTERN_ALTERNATE;
     pattern_target[0]     = TENANT;
-    pattern_origin[0]     = enable_cycle + first_landing + 1;
+    pattern_origin[0]     = access_cycle + first_landing + 1;
     generator[0]          = GEN_PATTERN;
     color_log[0].delete();
     write_ok(region_address(0, METER_LANE, TENANT), 32'(entry));
@@ -2376,16 +2407,17 @@ module ctr_tb;
         landing = color_log[0][position].at - 1;
       end
     end
-    if (landing < 0 || enable_cycle != apb_enable_cycle || apb_access_cycle - apb_enable_cycle != phase_gap ||
-        (landing - apb_enable_cycle - first_landing != 1 && landing - apb_enable_cycle - first_landing != -1)) begin
-      fail($sformatf("REGION write of pipe 0: idles %0d and %0d edges after the enable edge", first_landing,
-                     landing - apb_enable_cycle));
+    if (access_cycle != apb_access_cycle) begin
+      fail($sformatf("REGION write of pipe 0: access edge predicted at %0d, seen at %0d", access_cycle,
+                     apb_access_cycle));
       return;
     end
-    decide_low  = ((landing - apb_enable_cycle < first_landing) ? landing - apb_enable_cycle : first_landing) - 1;
-    decide_high = decide_low;
-    $display("BIST race: bist_mode %0d to %0d edges after the request, access decided %0d to %0d edges after its enable edge",
-             mode_delay_low, mode_delay_high, decide_low, decide_high);
+    if (landing < 0 || !((first_landing == APB_DECIDE_EDGES + 1 && landing - apb_access_cycle == APB_DECIDE_EDGES + 2) ||
+                         (first_landing == APB_DECIDE_EDGES + 2 && landing - apb_access_cycle == APB_DECIDE_EDGES + 1))) begin
+      fail($sformatf("REGION write of pipe 0: idles %0d and %0d edges after the access edge, expected %0d and %0d",
+                     first_landing, landing - apb_access_cycle, APB_DECIDE_EDGES + 1, APB_DECIDE_EDGES + 2));
+      return;
+    end
 
     for (int kind = 0; kind < 2; kind++) begin
       // Updates every cycle but one in 16 show the refusal edge
@@ -2405,13 +2437,6 @@ module ctr_tb;
           model.drain_open[0][lane] = 1'b1;
         end
       end
-      // The bridge may act at the enable or the access-phase edge, so the
-      // race access starts where both lie as far apart as in the calibration
-      do begin
-        @(posedge pclk);
-        gap = longint'($floor(($realtime + 3.0 * APB_PERIOD_NS - last_core_edge) / core_period_ns))
-            - longint'($floor(($realtime + 2.0 * APB_PERIOD_NS - last_core_edge) / core_period_ns));
-      end while (gap != phase_gap);
       marker = apb_start_count;
       fork
         begin
@@ -2423,10 +2448,12 @@ module ctr_tb;
         end
         begin
           // CLEAR decided at the refusal edge, DRAIN one edge before it; the
-          // enable edge is one pclk period after setup
+          // access phase is sampled two pclk periods after setup
           wait (apb_start_count != marker);
-          enable_cycle = cycle + longint'($floor(($realtime + APB_PERIOD_NS - last_core_edge) / core_period_ns));
-          raise_at = enable_cycle + decide_low - mode_delay_low + ((kind == 0) ? 0 : 1);
+          access_cycle  = cycle_after(2.0 * APB_PERIOD_NS);
+          decide_cycle  = access_cycle + APB_DECIDE_EDGES;
+          refusal_cycle = decide_cycle + ((kind == 0) ? 0 : 1);
+          raise_at      = refusal_cycle - BIST_REFUSAL_EDGES - 1;
           if (raise_at <= cycle + 1) begin
             fail($sformatf("BIST race %0d: request edge %0d already passed", kind, raise_at));
           end
@@ -2434,7 +2461,7 @@ module ctr_tb;
           // No idle near the refusal edge, so that edge is seen exactly
           plan[0].delete();
           plan_idle(0, 1);
-          for (longint at = cycle + 3; at < raise_at + mode_delay_low - 5; at++) begin
+          for (longint at = cycle + 3; at < refusal_cycle - 5; at++) begin
             plan_update(0, make_update(TENANT, 0, 0, 0, 0, 1));
           end
           for (int round = 0; round < 40; round++) begin
@@ -2451,18 +2478,19 @@ module ctr_tb;
           bist_req = 1'b1;
         end
       join
-      if (enable_cycle != apb_enable_cycle || apb_access_cycle - apb_enable_cycle != phase_gap) begin
-        fail($sformatf("BIST race %0d: enable edge predicted at %0d, seen at %0d, %0d edges to the access phase", kind,
-                       enable_cycle, apb_enable_cycle, apb_access_cycle - apb_enable_cycle));
+      if (access_cycle != apb_access_cycle) begin
+        fail($sformatf("BIST race %0d: access edge predicted at %0d, seen at %0d", kind, access_cycle,
+                       apb_access_cycle));
       end
       refusal_edges(0, raise_cycle, TENANT, mode_low, mode_high);
       color_logging[0] = 1'b0;
+      check_refusal_edge(mode_low, mode_high, raise_cycle);
+      decide_cycle = apb_access_cycle + APB_DECIDE_EDGES;
       $display("BIST race %0s: decided %0d to %0d edges from the refusal edge, PSLVERR %0d",
-               (kind == 0) ? "CLEAR" : "DRAIN", apb_enable_cycle + decide_low - mode_high,
-               apb_enable_cycle + decide_high - mode_low, slave_error);
-      if (apb_enable_cycle + decide_low - mode_high < -2 || apb_enable_cycle + decide_high - mode_low > 1) begin
+               (kind == 0) ? "CLEAR" : "DRAIN", decide_cycle - mode_high, decide_cycle - mode_low, slave_error);
+      if (decide_cycle - mode_high < -2 || decide_cycle - mode_low > 1) begin
         fail($sformatf("BIST race %0d: access decided %0d to %0d edges from the refusal edge, outside -2 to 1", kind,
-                       apb_enable_cycle + decide_low - mode_high, apb_enable_cycle + decide_high - mode_low));
+                       decide_cycle - mode_high, decide_cycle - mode_low));
       end
 
       while (bist_ack !== 1'b1 && cycle < raise_cycle + 60000) begin
@@ -2602,6 +2630,7 @@ module ctr_tb;
 
     refusal_edges(0, raise_cycle, 0, mode_low, mode_high);
     color_logging[0] = 1'b0;
+    check_refusal_edge(mode_low, mode_high, raise_cycle);
     while (bist_ack !== 1'b1 && cycle < request_cycle + 60000) begin
       @(posedge core_clk);
     end
@@ -2682,7 +2711,7 @@ module ctr_tb;
       drain_and_check(pipes);
       check_events(0, 1'b0);
       check_events(7, 1'b1);
-      bist_entry_races(mode_low - raise_cycle, mode_high - raise_cycle);
+      bist_entry_races();
     end
   endtask
 
@@ -2712,30 +2741,38 @@ module ctr_tb;
   endfunction
 
   // Every bucket uses profile 0 (rates 1000, bursts 1,024 bytes) until it is
-  // written. Refill times are first located from probe colors with idles
-  // every 7 cycles, then each attempt writes bucket B with profile 1 (rates
-  // 20,000) and tokens Tc 0, Tp 10,000 just before the idle triple that
-  // carries B's refill. Whatever the host-slot parity, the write then takes
-  // the first or second idle and the refill the next one, 3 cycles later.
-  // A probe of 5,000 bytes is red on the old tokens, yellow on the written
-  // ones and green only after a refill with the new profile.
+  // written. The refill times follow from the reset and are first confirmed
+  // by probe colors with idles every 7 cycles. The test then writes bucket B
+  // with profile 1 (rates 20,000) and tokens Tc 0, Tp 10,000 just before the
+  // idle triple that carries B's refill. Whatever the host-slot parity, the
+  // write takes the first or second idle and the refill the next one, 3
+  // cycles later. A probe of 5,000 bytes is red on the old tokens, yellow on
+  // the written ones and green only after a refill with the new profile.
   task automatic refill_behind_write(int pipe);
     localparam logic [63:0] PROFILE_SMALL = {16'd4, 16'd4, 16'd1000, 16'd1000};
     localparam logic [63:0] PROFILE_LARGE = {16'd256, 16'd256, 16'd20000, 16'd20000};
+
+    // The refill timer starts from 0 when the partition leaves reset, at
+    // the 5th edge after core_rst_n rises, and raises a ticket in the cycle
+    // after edges 36 + 32n. Initialization ends 137 cycles after the reset,
+    // at edge 142, so the first ticket kept is raised after edge 164 and
+    // refills bucket 0. The idle that the top samples at edge 164 is the
+    // first that can carry it.
+    localparam int REFILL_READY_EDGE = 164;
+
     logic [63:0] written;
     logic [63:0] word;
     longint      estimate;
     longint      reference;
-    longint      low;
-    longint      high;
+    longint      ready;
     longint      origin;
     longint      last_idle;
     longint      previous_idle;
     longint      attempt_start;
+    longint      access_cycle;
     longint      arrival;
     longint      target;
     longint      probe_at;
-    int          latency;
     int          observed;
     int          first_color;
     int          committed;
@@ -2748,8 +2785,9 @@ module ctr_tb;
     write_profile(pipe, 0, PROFILE_SMALL);
     write_profile(pipe, 1, PROFILE_LARGE);
 
-    // Refill times of the next buckets
-    estimate = (cycle - init_end_min) / REFILL_PERIOD;
+    // Refills of the next buckets against the fixed schedule. A bucket is
+    // numbered by its ticket since the reset.
+    estimate = (cycle - reset_release_cycle - REFILL_READY_EDGE) / REFILL_PERIOD;
     color_log[pipe].delete();
     color_logging[pipe] = 1'b1;
     for (int gap = 0; gap < 40; gap++) begin
@@ -2762,9 +2800,6 @@ module ctr_tb;
 
     seen          = '{default: 1'b0};
     observed      = 0;
-    low           = -(64'sd1 << 40);
-    high          = 64'sd1 << 40;
-    reference     = 0;
     last_idle     = -1;
     previous_idle = -1;
     foreach (color_log[pipe][position]) begin
@@ -2773,34 +2808,31 @@ module ctr_tb;
       if (!entry.valid) begin
         previous_idle = last_idle;
         last_idle     = entry.at;
-      end else if (entry.data[15:0] == 16'd1000 && entry.color == COLOR_GREEN && previous_idle >= 0 &&
-                   last_idle - previous_idle == 7 && !seen[entry.data[23:16]]) begin
+      end else if (entry.data[15:0] == 16'd1000 && entry.color == COLOR_GREEN && !seen[entry.data[23:16]]) begin
         longint bucket;
-        bucket = estimate + ((int'(entry.data[23:16]) - estimate % BUCKETS + BUCKETS) % BUCKETS);
         seen[entry.data[23:16]] = 1'b1;
-        if (observed == 0) begin
-          reference = bucket;
+        if (previous_idle >= 0 && last_idle - previous_idle == 7) begin
+          // The ticket of this bucket was not ready at the idle before
+          bucket = estimate + ((int'(entry.data[23:16]) - estimate % BUCKETS + BUCKETS) % BUCKETS);
+          ready  = reset_release_cycle + REFILL_READY_EDGE + REFILL_PERIOD * bucket;
+          if (ready <= previous_idle || ready > last_idle) begin
+            fail($sformatf("pipe %0d bucket %0d refilled at the idle of edge %0d, expected from edge %0d", pipe,
+                           bucket % BUCKETS, last_idle, ready));
+          end
+          observed++;
         end
-        // The ticket of this bucket was not ready at the idle before
-        if (last_idle - 6 - REFILL_PERIOD * (bucket - reference) > low) begin
-          low = last_idle - 6 - REFILL_PERIOD * (bucket - reference);
-        end
-        if (last_idle - REFILL_PERIOD * (bucket - reference) < high) begin
-          high = last_idle - REFILL_PERIOD * (bucket - reference);
-        end
-        observed++;
       end
     end
-    $display("refill calibration: %0d refills seen, bucket %0d ready from edge %0d to %0d",
-             observed, reference % BUCKETS, low, high);
-    if (observed < 3 || low > high) begin
-      fail($sformatf("refill calibration on pipe %0d: %0d refills seen, window %0d to %0d", pipe, observed, low, high));
+    $display("refill schedule: %0d refills seen", observed);
+    if (observed < 3) begin
+      fail($sformatf("refill schedule on pipe %0d: %0d refills seen", pipe, observed));
       color_logging[pipe] = 1'b0;
       return;
     end
 
     // Idle triples just ahead of every ticket
-    origin                = low - 1;
+    reference             = estimate;
+    origin                = reset_release_cycle + REFILL_READY_EDGE + REFILL_PERIOD * reference - 1;
     pattern_kind[pipe]    = PATTERN_REFILL;
     pattern_origin[pipe]  = origin;
     pattern_target[pipe]  = int'((reference + 128) % BUCKETS);
@@ -2809,51 +2841,48 @@ module ctr_tb;
     written = bucket_word(0, 10000, 1);
     write_ok(partition_address(pipe, 'h0C), written[63:32]);
 
-    hit     = 1'b0;
-    latency = 44;
-    for (int attempt = 0; attempt < 6 && !hit; attempt++) begin
-      // A start edge whose request arrives 4 to 10 cycles ahead of a triple
-      forever begin
-        @(posedge pclk);
-        arrival = cycle + 15 + latency;
-        target  = reference + (arrival + 4 - origin + REFILL_PERIOD - 1) / REFILL_PERIOD;
-        if (origin + REFILL_PERIOD * (target - reference) <= arrival + 10) begin
-          break;
-        end
-      end
-      attempt_start         = cycle;
-      pattern_target[pipe]  = int'(target % BUCKETS);
-      pattern_probing[pipe] = 1'b1;
-      write_bucket_low(pipe, int'(target % BUCKETS), written);
-      pattern_probing[pipe] = 1'b0;
-      wait_cycles(COLOR_LATENCY + 4);
-
-      // First probe of the target that is not red
-      first_color = -1;
-      probe_at    = 0;
-      foreach (color_log[pipe][position]) begin
-        color_entry_t entry;
-        entry = color_log[pipe][position];
-        if (entry.at > attempt_start && entry.valid && entry.data[15:0] == 16'(PROBE_LENGTH) &&
-            int'(entry.data[23:16]) == int'(target % BUCKETS) && entry.color != COLOR_RED && first_color < 0) begin
-          first_color = entry.color;
-          probe_at    = entry.at;
-        end
-      end
-      if (first_color < 0) begin
-        fail($sformatf("pipe %0d bucket %0d: written tokens never seen by a probe", pipe, target % BUCKETS));
+    // A start edge whose access is decided 4 to 10 cycles ahead of a triple.
+    // The transfer starts at the next pclk edge and its access phase is
+    // sampled two periods later.
+    forever begin
+      @(posedge pclk);
+      access_cycle = cycle_after(3.0 * APB_PERIOD_NS);
+      arrival      = access_cycle + APB_DECIDE_EDGES + RING_HOP_EDGES * pipe;
+      target       = reference + (arrival + 4 - origin + REFILL_PERIOD - 1) / REFILL_PERIOD;
+      if (origin + REFILL_PERIOD * (target - reference) <= arrival + 10) begin
         break;
       end
-      if (first_color == COLOR_GREEN && probe_at == origin + REFILL_PERIOD * (target - reference) + 7) begin
-        hit = 1'b1;
-      end else if (probe_at < origin + REFILL_PERIOD * (target - reference) + 7) begin
-        latency -= 8;
-      end else begin
-        latency += 8;
+    end
+    attempt_start         = cycle;
+    pattern_target[pipe]  = int'(target % BUCKETS);
+    pattern_probing[pipe] = 1'b1;
+    write_bucket_low(pipe, int'(target % BUCKETS), written);
+    pattern_probing[pipe] = 1'b0;
+    wait_cycles(COLOR_LATENCY + 4);
+    if (access_cycle != apb_access_cycle) begin
+      fail($sformatf("pipe %0d bucket write: access edge predicted at %0d, seen at %0d", pipe, access_cycle,
+                     apb_access_cycle));
+    end
+
+    // First probe of the target that is not red
+    hit         = 1'b0;
+    first_color = -1;
+    probe_at    = 0;
+    foreach (color_log[pipe][position]) begin
+      color_entry_t entry;
+      entry = color_log[pipe][position];
+      if (entry.at > attempt_start && entry.valid && entry.data[15:0] == 16'(PROBE_LENGTH) &&
+          int'(entry.data[23:16]) == int'(target % BUCKETS) && entry.color != COLOR_RED && first_color < 0) begin
+        first_color = entry.color;
+        probe_at    = entry.at;
       end
-      $display("refill behind write, attempt %0d: bucket %0d, first probe %0s at triple offset %0d",
-               attempt, target % BUCKETS, (first_color == COLOR_GREEN) ? "green" : "yellow",
-               probe_at - origin - REFILL_PERIOD * (target - reference));
+    end
+    if (first_color < 0) begin
+      fail($sformatf("pipe %0d bucket %0d: written tokens never seen by a probe", pipe, target % BUCKETS));
+    end else begin
+      hit = first_color == COLOR_GREEN && probe_at == origin + REFILL_PERIOD * (target - reference) + 7;
+      $display("refill behind write: bucket %0d, first probe %0s at triple offset %0d", target % BUCKETS,
+               (first_color == COLOR_GREEN) ? "green" : "yellow", probe_at - origin - REFILL_PERIOD * (target - reference));
     end
     generator[pipe] = GEN_IDLE;
     wait_cycles(COLOR_LATENCY + 4);
