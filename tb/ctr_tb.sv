@@ -3037,6 +3037,35 @@ module ctr_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Scan enable outside scan test
+  // --------------------------------------------------------------------------
+  // The functional and memory test constraints drop the scan inputs' checks,
+  // which holds only while scan_en is low whenever test_mode is low and
+  // from bist_req to bist_ack. A run whose request is withdrawn still
+  // finishes, so the window then stays open until a core reset.
+  bit memory_test   = 1'b0;
+  bit scan_en_fault = 1'b0;
+
+  always @(posedge core_clk) begin
+    bit forbidden;
+    if (bist_ack === 1'b1 || core_rst_n === 1'b0) begin
+      memory_test = 1'b0;
+    end else if (bist_req === 1'b1) begin
+      memory_test = 1'b1;
+    end
+    forbidden = test_mode !== 1'b1 || memory_test;
+    if (forbidden && scan_en !== 1'b0) begin
+      if (!scan_en_fault) begin
+        fail($sformatf("scan_en is %b with test_mode %b%s", scan_en, test_mode,
+                       memory_test ? " during a memory test" : ""));
+      end
+      scan_en_fault = 1'b1;
+    end else begin
+      scan_en_fault = 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Watchdog
   // --------------------------------------------------------------------------
   initial begin
