@@ -97,10 +97,11 @@ finish gds: $(PART_DIR)/final.gds
 # checks then measure what the command leaves out: utilization, channels
 # and chains of the floorplan, the stage figures, clock skew and insertion
 # delay, the SLVT share of both routed levels, the scan flush, the
-# four-state reset check and flat timing across the levels. The color
+# four-state reset check, flat timing across the levels and the bench run
+# at the spill duty bound, which is too long for the bench set. The color
 # latency figure is the bench's, which the command's goals check judges.
 # Every check runs, and any failure fails the target.
-OWN_CHECKS := check-floorplan check-stage clock-report vt-share scan-flush reset-x-check flat-timing
+OWN_CHECKS := check-floorplan check-stage clock-report vt-share scan-flush reset-x-check flat-timing duty-bound
 
 signoff: signoff-levels signoff-own
 

@@ -176,7 +176,11 @@ model. A test or run that does not exist yet is marked planned.
        and window (6.2, 7.6).
      - Bench run ``spill``: sixteen counters over the threshold fill a lane's
        queue, the sweep waits at the first it cannot spill, and every count
-       stays exact. A stall at the duty bound is planned.
+       stays exact. Bench run ``duty`` (make duty-bound): the host stalls
+       110,592 of every 131,072 cycles, a counter updated at 15 in 16 cycles
+       passes threshold behind 501 due counters, and after nine windows every
+       count is exact. At 128,000 stall cycles the counter wraps and the run
+       fails (make duty-over).
    * - S2
      - A refill just after a host bucket write used the old bucket's profile
        index.

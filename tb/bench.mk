@@ -44,10 +44,22 @@ BENCH_ARGS_bist       := +test=bist +seed=8
 BENCH_ARGS_bist_stuck := +test=bist +seed=9 '+stuck_macro=$(BENCH_STUCK)' '+stuck_low_macro=$(BENCH_STUCK_LOW)' +stuck_bit=5
 BENCH_ARGS_profile    := +test=profile +seed=10
 
+# The spill duty run is too long for the bench set and runs in make
+# signoff instead
+BENCH_LONG_RUNS := duty
+
+BENCH_ARGS_duty       := +test=duty +seed=11
+
+# A stall of 128,000 cycles per window lets the hot counter wrap before the
+# sweep reaches it, so this run must fail on its exact count. One cycle over
+# the duty (110,593) still passes, because the sweep paces that counter's
+# lane and not the merge.
+BENCH_ARGS_duty_over  := +test=duty +seed=11 +duty_stall=128000
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS))
+.PHONY: bench bench-build duty-bound duty-over $(addprefix bench-,$(BENCH_RUNS) $(BENCH_LONG_RUNS))
 
 bench-build: $(BENCH_BUILD)/$(BENCH_TOP)
 
@@ -58,9 +70,18 @@ $(BENCH_BUILD)/$(BENCH_TOP): $(BENCH_FILES)
 	  $(BENCH_FILES)
 
 # Every run must end with the line BENCH PASS
-$(addprefix bench-,$(BENCH_RUNS)): bench-%: bench-build
+$(addprefix bench-,$(BENCH_RUNS) $(BENCH_LONG_RUNS)): bench-%: bench-build
 	$(BENCH_BUILD)/$(BENCH_TOP) $(BENCH_ARGS_$*) +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/$*.log 2>&1; \
 	  status=$$?; tail -n 4 $(BENCH_BUILD)/$*.log; \
 	  test $$status -eq 0 && grep -v '^- ' $(BENCH_BUILD)/$*.log | tail -n 1 | grep -qx 'BENCH PASS'
 
 bench: $(addprefix bench-,$(BENCH_RUNS))
+
+duty-bound: bench-duty
+
+# Passes only when the run fails on a host copy
+duty-over: bench-build
+	$(BENCH_BUILD)/$(BENCH_TOP) $(BENCH_ARGS_duty_over) +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/duty_over.log 2>&1; \
+	  tail -n 4 $(BENCH_BUILD)/duty_over.log; \
+	  grep -q '^ERROR model: .*: host copy ' $(BENCH_BUILD)/duty_over.log && \
+	  grep -v '^- ' $(BENCH_BUILD)/duty_over.log | tail -n 1 | grep -qx 'BENCH FAIL duty'

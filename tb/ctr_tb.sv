@@ -487,6 +487,7 @@ module ctr_tb;
   // Spill sink
   // --------------------------------------------------------------------------
   int           tready_percent;
+  bit           duty_host;
   longint       beats;
   longint       last_beat_cycle;
   bit           held_valid;
@@ -526,7 +527,8 @@ module ctr_tb;
         spill_ignore--;
       end
     end
-    spill_tready <= (random == null) ? 1'b1 : random.chance(tready_percent);
+    spill_tready <= duty_host ? duty_ready(spill_tvalid === 1'b1 && spill_tready === 1'b0) :
+                    (random == null) ? 1'b1 : random.chance(tready_percent);
   end
 
   // Spill stream idle for a while with spill_tready high
@@ -2975,6 +2977,289 @@ module ctr_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: spill duty at its bound
+  // --------------------------------------------------------------------------
+  localparam int     DUTY_WINDOW      = 131072;
+  localparam int     DUTY_BOUND       = 110592;
+  localparam longint DUTY_FILL_CYCLES = 838861;
+
+  int     duty_limit;
+  bit     duty_counted [DUTY_WINDOW];
+  int     duty_sum;
+  int     duty_peak;
+  longint duty_edge;
+  longint duty_first;
+  bit     duty_was_ready;
+  longint duty_stall_starts [$];
+  bit     duty_feeding;
+  longint duty_fed;
+  bit     duty_draining;
+  bit     duty_drain_paused;
+
+  // The host keeps spill_tready low whenever one more counted stall cycle
+  // (spill_tvalid high, spill_tready low) leaves every window of
+  // DUTY_WINDOW edges at or below duty_limit. It assumes spill_tvalid high
+  // in the coming cycle, so it can only stall less than the limit allows.
+  function automatic bit duty_ready(bit stalled);
+    bit ready;
+    duty_sum = duty_sum - int'(duty_counted[duty_edge % DUTY_WINDOW]) + int'(stalled);
+    duty_counted[duty_edge % DUTY_WINDOW] = stalled;
+    if (duty_sum > duty_peak) begin
+      duty_peak = duty_sum;
+    end
+    if (stalled && duty_first < 0) begin
+      duty_first = cycle;
+    end
+    duty_edge++;
+    ready = duty_sum - int'(duty_counted[duty_edge % DUTY_WINDOW]) + 1 > duty_limit;
+    if (!ready && duty_was_ready) begin
+      duty_stall_starts.push_back(cycle + 1);
+    end
+    duty_was_ready = ready;
+    return ready;
+  endfunction
+
+  task automatic duty_host_start(int limit);
+    for (int slot = 0; slot < DUTY_WINDOW; slot++) begin
+      duty_counted[slot] = 1'b0;
+    end
+    duty_sum       = 0;
+    duty_peak      = 0;
+    duty_edge      = 0;
+    duty_first     = -1;
+    duty_was_ready = 1'b1;
+    duty_limit     = limit;
+    duty_stall_starts.delete();
+    duty_host      = 1'b1;
+  endtask
+
+  // One idle cycle in 16, the highest rate a pipe may offer
+  task automatic duty_feed(int pipe, logic [51:0] update);
+    while (duty_feeding) begin
+      if (plan[pipe].size() < 32) begin
+        plan_idle(pipe, 1);
+        repeat (15) plan_update(pipe, update);
+        duty_fed += 15;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Restart the drain of every lane that has finished
+  task automatic duty_keep_draining(bit pipes [PIPES]);
+    logic [31:0] data;
+    while (duty_draining) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        if (pipes[pipe] && duty_draining && !duty_drain_paused) begin
+          read_ok(partition_address(pipe, 'h14), data);
+          if (data[3:0] != 4'((1 << lanes) - 1)) begin
+            write_ok(partition_address(pipe, 'h14), 32'((1 << lanes) - 1));
+          end
+        end
+      end
+      wait_cycles(1000);
+    end
+  endtask
+
+  // Pipe 0 updates one counter in every lane at 15 in 16 cycles with 65,535
+  // bytes, so both fields of the lane 0 counter pass threshold within 12
+  // updates of each other. Pipes 1 to 7 carry random traffic and drain
+  // without pause, so their lanes compete in the merge whenever the host is
+  // ready. The host stalls as long as the duty allows, which from the first
+  // record on gives one stall of 110,592 cycles and 20,480 ready cycles in
+  // every window. One long stall is the worst placement because no record
+  // leaves for the longest time, and it is aligned so that the hot counter
+  // passes threshold early in stall 7, just after the sweep has passed it
+  // and stopped at a due counter. Every other counter of pipe 0 lane 0 is
+  // then raw-written past threshold, so the hot counter waits behind about
+  // 500 due counters while it keeps counting. Without spills its packets
+  // would wrap after 2^20 updates (1,118,482 cycles), so the run updates it
+  // for nine windows (1,179,648 cycles).
+  task automatic test_duty();
+    localparam int PIPE   = 0;
+    localparam int HOT    = 5;
+    localparam int PORT   = 3;
+    localparam int CLASS  = 2;
+    localparam int FIRST  = 16;
+    localparam int TENANT_COUNT = 8;
+    bit          pipes [PIPES];
+    bit          others [PIPES];
+    int          stall;
+    int          windows;
+    int          hot_index [COUNTER_LANES];
+    longint      hammer_start;
+    longint      hammer_end;
+    longint      backlog_start;
+    longint      backlog_end;
+    longint      backlog_stall;
+    logic [51:0] hot_update;
+    logic [63:0] due_word;
+    logic [31:0] data;
+    bit          pushed [FIRST + 1];
+    int          waiting;
+    int          ahead;
+    int          cleared;
+    longint unsigned hot_value;
+
+    stall   = DUTY_BOUND;
+    windows = 9;
+    void'($value$plusargs("duty_stall=%d", stall));
+    void'($value$plusargs("duty_windows=%d", windows));
+    watchdog_cycles = cycle + longint'(windows + 10) * DUTY_WINDOW;
+    tready_percent  = 100;
+    hot_update = make_update(0, PORT, CLASS, HOT, 0, 65535);
+    for (int lane = 0; lane < lanes; lane++) begin
+      hot_index[lane] = raw_index(hot_update, lane);
+    end
+
+    // Regions: the meter lane stays disabled, so every color is 3
+    for (int lane = 0; lane < lanes; lane++) begin
+      set_region(PIPE, lane, 0, region_entry(0, COUNTERS - 1, 1'b1));
+    end
+    others = '{default: 1'b0};
+    for (int pipe = 1; pipe < PIPES; pipe++) begin
+      others[pipe] = 1'b1;
+      for (int tenant = 0; tenant < TENANT_COUNT; tenant++) begin
+        set_region(pipe, 0, tenant, region_entry(0, COUNTERS - 1, 1'b1));
+        if (lanes > 1) set_region(pipe, 1, tenant, region_entry(0, COUNTERS - 1, 1'b1));
+        if (lanes > 2) set_region(pipe, 2, tenant, region_entry(64 * tenant, 64 * tenant + 63, 1'b1));
+        if (lanes > 3) set_region(pipe, 3, tenant, region_entry(8 * tenant, 8 * tenant + 7, 1'b1));
+      end
+    end
+
+    // Background load in pipes 1 to 7
+    for (int pipe = 1; pipe < PIPES; pipe++) begin
+      generator[pipe]      = GEN_RANDOM;
+      idle_phase[pipe]     = random.below(16);
+      out_percent[pipe]    = 0;
+      repeat_percent[pipe] = 0;
+      length_low[pipe]     = 0;
+      length_high[pipe]    = 1500;
+      tenant_pool[pipe].delete();
+      for (int tenant = 0; tenant < TENANT_COUNT; tenant++) begin
+        tenant_pool[pipe].push_back(tenant);
+      end
+      for (int lane = 0; lane < lanes; lane++) begin
+        model.drain_open[pipe][lane] = 1'b1;
+      end
+    end
+    wait_cycles(2000);
+    duty_draining     = 1'b1;
+    duty_drain_paused = 1'b0;
+    fork
+      duty_keep_draining(others);
+    join_none
+    wait_cycles(2000);
+
+    // Host at the duty from here on; stall k starts near first + k windows
+    duty_host_start(stall);
+    while (duty_first < 0) @(posedge core_clk);
+    $display("duty: host stalls %0d of every %0d cycles from cycle %0d", stall, DUTY_WINDOW, duty_first);
+
+    // The hot counter passes threshold 18,000 cycles into stall 7
+    hammer_start = duty_first + 7 * longint'(DUTY_WINDOW) + 18000 - DUTY_FILL_CYCLES;
+    hammer_end   = hammer_start + longint'(windows) * DUTY_WINDOW;
+    while (cycle < hammer_start) @(posedge core_clk);
+    duty_fed     = 0;
+    duty_feeding = 1'b1;
+    fork
+      duty_feed(PIPE, hot_update);
+    join_none
+
+    // Backlog: due counters just past the hot one, a lap for the sweep to
+    // clear what fits and stop, then every remaining counter of the lane
+    while (duty_stall_starts.size() < 8) @(posedge core_clk);
+    backlog_stall = duty_stall_starts[7];
+    backlog_start = cycle;
+    duty_drain_paused = 1'b1;
+    due_word = counter_word(PACKET_THRESHOLD + 1, 'h123);
+    write_ok(partition_address(PIPE, 'h0C), due_word[63:32]);
+    for (int offset = 1; offset <= FIRST; offset++) begin
+      int index;
+      index = (HOT + offset) % COUNTERS;
+      write_ok(counter_address(PIPE, 0, index), due_word[31:0]);
+      model.raw_write_counter(PIPE, 0, index, due_word, model.narrow_packets(PIPE, 0, index),
+                              model.narrow_bytes(PIPE, 0, index));
+    end
+    wait_cycles(9000);
+    cleared = 0;
+    for (int offset = 1; offset <= FIRST; offset++) begin
+      read_ok(counter_address(PIPE, 0, (HOT + offset) % COUNTERS), data);
+      pushed[offset] = (data == 32'h0);
+      cleared += pushed[offset];
+    end
+    waiting = -1;
+    for (int offset = 1; offset <= FIRST; offset++) begin
+      if (!pushed[offset] && (offset == 1 ? pushed[FIRST] : pushed[offset - 1])) begin
+        waiting = (HOT + offset) % COUNTERS;
+      end
+    end
+    if (cleared == 0 || cleared == FIRST || waiting < 0) begin
+      fail($sformatf("duty: sweep of pipe %0d lane 0 cleared %0d of %0d due counters with no waiting point",
+                     PIPE, cleared, FIRST));
+    end
+    for (int offset = FIRST + 1; offset < COUNTERS; offset++) begin
+      int index;
+      index = (HOT + offset) % COUNTERS;
+      write_ok(counter_address(PIPE, 0, index), due_word[31:0]);
+      model.raw_write_counter(PIPE, 0, index, due_word, model.narrow_packets(PIPE, 0, index),
+                              model.narrow_bytes(PIPE, 0, index));
+    end
+    backlog_end = cycle;
+    duty_drain_paused = 1'b0;
+    ahead = (HOT - waiting + COUNTERS) % COUNTERS;
+    $display("duty: stall 7 from cycle %0d, hot counter due near cycle %0d, backlog written from %0d to %0d",
+             backlog_stall, hammer_start + DUTY_FILL_CYCLES, backlog_start, backlog_end);
+    $display("duty: sweep waits at counter %0d, %0d due counters ahead of hot counter %0d", waiting, ahead, HOT);
+    if (backlog_end >= backlog_stall + stall) begin
+      fail($sformatf("duty: backlog written after stall 7 ended (cycle %0d)", backlog_stall + stall));
+    end
+
+    // Traffic stops after the hammer windows; then the host releases
+    while (cycle < hammer_end) @(posedge core_clk);
+    duty_feeding = 1'b0;
+    for (int pipe = 1; pipe < PIPES; pipe++) begin
+      generator[pipe] = GEN_IDLE;
+    end
+    wait_plans();
+    duty_draining = 1'b0;
+    wait_cycles(2000);
+    $display("duty: %0d hot updates, host stall peak %0d in a window of %0d, %0d stalls", duty_fed, duty_peak,
+             DUTY_WINDOW, duty_stall_starts.size());
+    if (duty_peak != stall) begin
+      fail($sformatf("duty: stall peak %0d, expected %0d", duty_peak, stall));
+    end
+    duty_host = 1'b0;
+
+    // Exact counts in every lane of every pipe after a final drain
+    pipes = '{default: 1'b1};
+    drain_and_check(pipes);
+    for (int lane = 0; lane < lanes; lane++) begin
+      if (model.count_packets[PIPE][lane][hot_index[lane]] != longint'(duty_fed)) begin
+        fail($sformatf("duty: lane %0d hot counter %0d counted %0d of %0d updates", lane, hot_index[lane],
+                       model.count_packets[PIPE][lane][hot_index[lane]], duty_fed));
+      end
+      if (index_records[PIPE][lane][hot_index[lane]][REASON_THRESHOLD] != 1) begin
+        fail($sformatf("duty: lane %0d hot counter %0d has %0d threshold records", lane, hot_index[lane],
+                       index_records[PIPE][lane][hot_index[lane]][REASON_THRESHOLD]));
+      end
+    end
+    hot_value = longint'(threshold_value[PIPE][0][HOT][19:0]);
+    $display("duty: hot counter cleared at %0d packets, %0d below the wrap", hot_value, PACKET_MASK - hot_value);
+
+    // No error events, no lost record, no uncorrectable flag
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      check_events(pipe, 1'b1);
+      expect_read(partition_address(pipe, 'h00), 32'h0, $sformatf("pipe %0d STATUS", pipe));
+      for (int lane = 0; lane < lanes; lane++) begin
+        expect_read(partition_address(pipe, 'h2C + 'h10 * lane), 32'h0,
+                    $sformatf("pipe %0d lane %0d UNCORR_FIRST", pipe, lane));
+      end
+    end
+    check_spill_beats();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Watchdog
   // --------------------------------------------------------------------------
   initial begin
@@ -3064,6 +3349,7 @@ module ctr_tb;
       "apb_reset":  test_apb_reset();
       "bist":       test_bist();
       "profile":    test_profile();
+      "duty":       test_duty();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
