@@ -7,6 +7,7 @@ include tools/gatesyn.mk
 include tools/laypnr.mk
 -include tools/poppy.mk
 -include tools/eqcheck.mk
+-include tools/eqcheck_mutants.mk
 -include tools/scan.mk
 -include tools/reset_x.mk
 
@@ -14,7 +15,7 @@ include tools/laypnr.mk
 # Installed tools
 # ----------------------------------------------------------------------------
 
-TOOL_COMMANDS := gatesyn laypnr poppy eqcheck signoff verilator yosys openroad tclsh python3
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck signoff verilator yosys sby openroad tclsh python3
 
 check-tools:
 	@for command in $(TOOL_COMMANDS); do \
