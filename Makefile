@@ -170,6 +170,30 @@ check-power-sources: $(TOP_DIR)/floorplan.odb
 	@echo "PASS  signoff/ctr_top.power.toml equals the floorplan's feed points"
 
 # ----------------------------------------------------------------------------
+# Proofs of surviving mutants
+# ----------------------------------------------------------------------------
+
+# Two of the top's surviving mutants change nothing at its ports. Mutant 19
+# is proved equal to the design (mutant-equivalence). Mutant 96 changes the
+# partition registers only where a lane or region operation still waits
+# while the quiet flag and the maintenance enable are both high, which the
+# property proof below shows never happens inside the top's memory test
+# sequencing.
+FORMAL_DIR := $(BUILD)/formal
+
+.PHONY: mutant-proofs formal-host-abort
+
+mutant-proofs: mutant-equivalence formal-host-abort
+
+formal-host-abort: scripts/host_abort.sby scripts/ctr_part_bist_env.sv scripts/ctr_part_registers_check.sv \
+                   scripts/macro_boxes.sv $(PART_RTL) rtl/ctr_bist_scheduler.sv rtl/ctr_sync.sv
+	mkdir -p $(FORMAL_DIR)
+	cd scripts && taskset -c $(CPUS) sby -f -d $(abspath $(FORMAL_DIR))/host_abort host_abort.sby environment \
+	    > $(abspath $(FORMAL_DIR))/host_abort.log 2>&1; \
+	  status=$$?; tail -n 2 $(abspath $(FORMAL_DIR))/host_abort.log; \
+	  test $$status -eq 0 && grep -q 'DONE (PASS' $(abspath $(FORMAL_DIR))/host_abort.log
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -178,7 +202,7 @@ check-power-sources: $(TOP_DIR)/floorplan.odb
 CI_OUT       := $(BUILD)/ci
 CI_FUNCTION  ?= lock,design,bench,mutants
 CI_STEPS     := tools function-part function-top flow stage early-part early-top \
-                floorplan scan collar reset equivalence
+                floorplan scan collar reset equivalence mutant-proofs
 
 ci-tools:
 	$(MAKE) check-tools
@@ -212,6 +236,9 @@ ci-collar:
 
 ci-reset:
 	$(MAKE) reset-x-check
+
+ci-mutant-proofs:
+	$(MAKE) mutant-proofs
 
 ci-equivalence:
 	$(MAKE) equivalence-part equivalence-top PART_EQ_NETLIST=$(PART_DIR)/final.v TOP_EQ_NETLIST=$(BUILD)/ctr_top_be/final.v

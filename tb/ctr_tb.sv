@@ -2038,6 +2038,120 @@ module ctr_tb;
     check_events(2, 1'b1);
     check_events(5, 1'b0);
     check_spill_beats();
+
+    bist_with_core_reset();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // BIST requested during the core reset
+  // --------------------------------------------------------------------------
+  // A run requested before the core reset ends starts its sessions when the
+  // initialization pass ends, so bist_done of a partition rises a fixed
+  // number of cycles after STATUS[0] drops. Both edges are read on partition
+  // 5 with single-cycle aim. The enable edge of a STATUS read is fixed first
+  // and the core reset is released a chosen number of cycles before it. The
+  // offset at which the read first sees STATUS[0] low is found by bisection,
+  // and the runs then read STATUS one cycle before and at the done edge.
+  // The distance was measured on the design and is held like BIST_RUN_CYCLES
+  localparam int BIST_PROBE_PIPE     = 5;
+  localparam int INIT_TO_DONE_CYCLES = 3857;
+
+  // STATUS read with the core reset released offset cycles before its enable edge
+  task automatic status_after_reset(int pipe, longint offset, bit with_bist, output logic [31:0] data);
+    longint enable_cycle;
+    longint release_cycle;
+    int     edges;
+    bit     slave_error;
+
+    core_reset_begin();
+    bist_req = with_bist;
+    wait_cycles(CORE_RESET_CYCLES + 2);
+
+    @(posedge pclk);
+    edges = 2;
+    do begin
+      edges++;
+      enable_cycle = cycle + longint'($floor(($realtime + edges * APB_PERIOD_NS - last_core_edge) / core_period_ns));
+    end while (enable_cycle - offset < cycle + 8);
+    release_cycle = enable_cycle - offset;
+
+    fork
+      begin
+        do @(negedge core_clk); while (cycle < release_cycle);
+        core_reset_end();
+      end
+      begin
+        repeat (edges - 2) @(posedge pclk);
+        reg_read(partition_address(pipe, 'h00), data, slave_error);
+      end
+    join
+    if (apb_enable_cycle != enable_cycle || reset_release_cycle != release_cycle) begin
+      fail($sformatf("STATUS probe: enable edge %0d and release %0d, aimed at %0d and %0d", apb_enable_cycle,
+                     reset_release_cycle, enable_cycle, release_cycle));
+    end
+    if (slave_error) begin
+      fail($sformatf("STATUS probe of pipe %0d %0d cycles after the reset: PSLVERR", pipe, offset));
+    end
+  endtask
+
+  // Smallest release offset at which the read sees initialization ended
+  task automatic find_init_end(int pipe, output longint first_idle);
+    logic [31:0] data;
+    longint      low;
+    longint      high;
+    longint      middle;
+    low  = 60;
+    high = 316;
+    status_after_reset(pipe, low, 1'b0, data);
+    if (data[0] !== 1'b1) begin
+      fail($sformatf("STATUS %08h %0d cycles after the reset, expected initialization running", data, low));
+    end
+    status_after_reset(pipe, high, 1'b0, data);
+    if (data[0] !== 1'b0) begin
+      fail($sformatf("STATUS %08h %0d cycles after the reset, expected initialization ended", data, high));
+    end
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      status_after_reset(pipe, middle, 1'b0, data);
+      if (data[0]) begin
+        low = middle;
+      end else begin
+        high = middle;
+      end
+    end
+    first_idle = high;
+  endtask
+
+  task automatic bist_with_core_reset();
+    logic [31:0] data;
+    longint      first_idle;
+    longint      ack_wait;
+
+    all_idle();
+    find_init_end(BIST_PROBE_PIPE, first_idle);
+    $display("BIST with core reset: pipe %0d reads STATUS[0] low from release offset %0d", BIST_PROBE_PIPE, first_idle);
+
+    for (int late = 0; late < 2; late++) begin
+      status_after_reset(BIST_PROBE_PIPE, first_idle + INIT_TO_DONE_CYCLES - 1 + late, 1'b1, data);
+      $display("BIST with core reset: STATUS %08h at %0d cycles after initialization", data,
+               INIT_TO_DONE_CYCLES - 1 + late);
+      if (data !== ((late == 0) ? 32'h2 : 32'h6)) begin
+        fail($sformatf("pipe %0d STATUS %08h %0d cycles after initialization ended, expected %08h", BIST_PROBE_PIPE,
+                       data, INIT_TO_DONE_CYCLES - 1 + late, (late == 0) ? 32'h2 : 32'h6));
+      end
+      ack_wait = 0;
+      while (bist_ack !== 1'b1 && ack_wait < 20000) begin
+        @(posedge core_clk);
+        ack_wait++;
+      end
+      if (bist_ack !== 1'b1) begin
+        fail("bist_ack never rose after a run requested during the core reset");
+      end
+      bist_req = 1'b0;
+      while (bist_ack !== 1'b0) begin
+        @(posedge core_clk);
+      end
+    end
   endtask
 
   // --------------------------------------------------------------------------
