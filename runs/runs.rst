@@ -47,6 +47,7 @@ R23    ctr_top   sign-off   7fa6509  0 (+31.4)  0          +7.0      0         1
 R24    ctr_top   final      5b14f94  0 (+12.2)  0          +9.4      0         0      54,701       61 % [1]_
 R24    ctr_top   sign-off   5b14f94  0 (+23.7)  0          +6.1      0         0      54,701       61 % [1]_
 R25    ctr_top   mutants    3a0d4dc  n/a        n/a        n/a       n/a       n/a    n/a          n/a
+R26    ctr_top   mutants    9d8399c  n/a        n/a        n/a       n/a       n/a    n/a          n/a
 =====  ========  =========  =======  =========  =========  ========  ========  =====  ===========  ============
 
 .. [1] The top's figure counts the partitions as placed blocks; the share of
