@@ -57,7 +57,7 @@ set part_height [expr {[$part_master getHeight] / double($dbu)}]
 
 set column_pitch   [snap [expr {$part_width + $channel_least}] $column_step]
 set column_channel [expr {$column_pitch - $part_width}]
-set row_pitch      [snap [expr {$part_height + $channel_least}] $row_step]
+set row_pitch      [snap [expr {$part_height + $row_channel_least}] $row_step]
 set row_channel    [expr {$row_pitch - $part_height}]
 foreach width [list $column_channel $row_channel] {
     if {$width > $channel_most} {

@@ -35,6 +35,11 @@ set partition_orientation R0
 # At 85 % track use that needs 11.5 um. Widths are rounded up so that the
 # partitions stand on the sites and on the M5 and M6 tracks of their pins.
 set channel_least       11.5
+# The row channel also meets the column channels and takes the north row's
+# south pins. At 11.54 um the routed top of R28 left 170 violations after
+# detailed routing where it meets the column channel of C1 and C2; 11.9 um
+# is what the die height leaves it with a 1.5 um north margin.
+set row_channel_least   11.9
 set channel_most        12.0
 set column_step         0.432
 set row_step            0.064
@@ -48,8 +53,8 @@ set west_least          10.8
 set south_least         16.2
 # The north margin carries west-to-east wires over the north partitions.
 # At 1.13 um the routed top of R28 overflowed there by one track on 396
-# gcell edges; 1.9 um takes the rounding of the die height to its step.
-set north_margin        1.9
+# gcell edges.
+set north_margin        1.5
 set east_least          20.0
 set strip_least         20.0
 
