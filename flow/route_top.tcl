@@ -109,6 +109,21 @@ foreach obstruction [$block getObstructions] {
 # ----------------------------------------------------------------------------
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_route_layers -]
+
+# The last wire into each partition's clock pin is a few microns long and
+# ends in a gcell that the partition mostly covers. With the tree's double
+# spacing it took a track too many under u_part5's pin, so it is routed
+# with the default rule.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} {
+        continue
+    }
+    set net [[$inst findITerm $partition_clock_pin] getNet]
+    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 foreach {layer adjustment} $route_adjust {
     set_global_routing_layer_adjustment $layer $adjustment
 }
