@@ -144,6 +144,26 @@ dict for {name slot} $partition_slots {
 }
 
 # ----------------------------------------------------------------------------
+# Channel crossings
+# ----------------------------------------------------------------------------
+
+# Where a column channel meets the row channel, its wires turn into the
+# row channel's and the tracks are all taken. The routed top of R28 left
+# its overflow and routing violations at those crossings with cells in
+# them, so cells are kept out by soft blockages, which the buffers of
+# later repairs may still use.
+set row_bottom [expr {[lindex $row_y 0] + $part_height}]
+set row_top    [lindex $row_y 1]
+for {set column 0} {$column < 3} {incr column} {
+    set x1 [expr {[lindex $column_x $column] + $part_width - $crossing_reach}]
+    set x2 [expr {[lindex $column_x [expr {$column + 1}]] + $crossing_reach}]
+    set blockage [odb::dbBlockage_create $block \
+        [expr {round($x1 * $dbu)}] [expr {round($row_bottom * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($row_top * $dbu)}]]
+    $blockage setSoft
+}
+
+# ----------------------------------------------------------------------------
 # Notch keep-out
 # ----------------------------------------------------------------------------
 

@@ -40,6 +40,9 @@ set channel_least       11.5
 # detailed routing where it meets the column channel of C1 and C2; 11.9 um
 # is what the die height leaves it with a 1.5 um north margin.
 set row_channel_least   11.9
+# Reach of the soft blockage over each channel crossing beyond the column
+# channel's edges, along the row channel
+set crossing_reach      3.0
 set channel_most        12.0
 set column_step         0.432
 set row_step            0.064
