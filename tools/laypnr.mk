@@ -153,6 +153,20 @@ flat-timing: $(PART_DIR)/final.odb $(PART_DIR)/final.v $(FLAT_TOP_DIR)/$(FLAT_TO
 	    $(LAYOUT) scripts/flat_timing.tcl
 
 # ----------------------------------------------------------------------------
+# Measured budgets of the partition pins and the top's ports
+# ----------------------------------------------------------------------------
+
+# Reads the parasitics that flat timing wrote for the routed levels and
+# rewrites the specification's generated table. BUDGET_RUN names the run
+# whose layout is measured, as R24.
+BUDGET_RUN ?=
+BUDGET_DOC ?= doc/budget_table.inc
+
+budget-table: $(PART_DIR)/final.odb $(PART_DIR)/final.v $(BUILD)/ctr_top_be/final.odb scripts/budget_table.tcl
+	BUDGET_RUN=$(BUDGET_RUN) BUDGET_DOC=$(BUDGET_DOC) BUDGET_OUT=$(BUILD)/budget FLAT_OUT=$(BUILD)/flat \
+	    FLAT_TOP_DIR=$(BUILD)/ctr_top_be $(LAYOUT) scripts/budget_table.tcl
+
+# ----------------------------------------------------------------------------
 # Top clock tree, routing and finish
 # ----------------------------------------------------------------------------
 
