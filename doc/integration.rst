@@ -1,0 +1,592 @@
+===================================
+Suriname-CTR Integration Datasheet
+===================================
+
+Suriname-CTR is the tenant counter and meter bank of an eight-pipe switch ASIC,
+delivered as the hard block ``ctr_top`` in ASAP7 for a core clock of 1.45 GHz.
+It holds eight copies of the hardened partition ``ctr_part``, one per pipe,
+each with 24 SRAM macros, on an L-shaped die whose north-east notch holds the
+host DMA engine. The chip sees eight update ports with their color returns, a
+128-bit AXI4-Stream of spill records into the notch, an APB slave on its own
+clock, a BIST request and acknowledge, and 110 scan chains. The behavior
+behind the ports is given in the Suriname-CTR Specification and the
+Suriname-CTR Interface Specification. This datasheet gives what the chip
+needs to place, connect, clock, power and time the block.
+
+Each figure names the run of the project's run table that made it. Sizes are
+those of the outline at the utilization target (R28). Top-level layout and
+timing figures come from the routed top of R24, and partition figures from
+its sign-off run R21, until the final run replaces them.
+
+
+1 Block
+-------
+
+1.1 Outline
+~~~~~~~~~~~
+
+The die is an L drawn as one polygon, a box twice as wide as it is tall less
+the notch at its north-east corner (45 % of the width by 40 % of the height).
+The sizes are given below.
+
+================================  ====================================  =====
+Item                              Size                                  Run
+================================  ====================================  =====
+Die bounding box                  729.00 x 364.50 um                    R28
+Notch                             328.05 x 145.80 um, from x 400.95 um  R28
+                                  and y 218.70 um
+Die area inside the L             217,891 um2                           R28
+Core inset from the die edge      1.08 um                               R28
+Partition block                   112.86 x 167.40 um                    R28
+Partition core                    110.70 x 165.24 um                    R28
+================================  ====================================  =====
+
+The eight partitions stand in five columns, C0 to C4 from west to east, all in
+orientation R0. C0 to C2 hold two partitions each and fill the west arm,
+while C3 and C4 hold one each in the south row under the notch. Partition
+``u_partP`` serves pipe P. Partitions route signals on M1 to M6 and the top
+on M1 to M7. M8 and M9 carry power only.
+
+1.2 Views
+~~~~~~~~~
+
+``make views`` writes the hand-off views of both levels from their final
+routed databases into ``build/views/ctr_part/`` and ``build/views/ctr_top/``,
+with the logs of each step in ``build/views/logs/``. The files of each level
+are listed below, with ``<level>`` standing for ``ctr_part`` or ``ctr_top``.
+
+===========================  =================================================
+File                         Content
+===========================  =================================================
+``<level>.gds``              Layout. The top's contains the partition's
+``<level>.lef``              Abstract with pins, supplies and blockages
+``<level>_SS.lib``,          Timing model at each corner (SS 0.63 V 100 C,
+``_TT.lib``, ``_FF.lib``     TT, FF)
+``<level>.v``                Netlist of logic cells, for timing and simulation
+``<level>_lvs.v``            Netlist with supplies and physical cells, for LVS
+``<level>.spef``             Parasitics, one set for every corner
+``<level>_func.sdc``,        Copies of the constraints of the functional, scan
+``_shift.sdc``,              shift and memory test modes
+``_bist.sdc``
+===========================  =================================================
+
+The constraints are handed over unchanged, because their port budgets are
+worked out from the layout that they are read with (section 8).
+
+
+2 Timing Models
+---------------
+
+2.1 How they are made
+~~~~~~~~~~~~~~~~~~~~~
+
+Each Liberty file is written in a session of its own corner from the routed
+database, the extracted parasitics, propagated clocks and the functional
+constraints without port drivers. The top's model is timed with the
+partition's model of the same corner in place of each partition, so it is a
+model built on models, and the partitions show in it only through their own
+boundary arcs. The platform has one set of extraction rules, so wire RC is
+the same at every corner and only the cell libraries change.
+
+The figures in this section were read from the views of R24, whose partition
+models are those of R21.
+
+2.2 What they contain
+~~~~~~~~~~~~~~~~~~~~~
+
+The models contain the items below.
+
+=================================  ============================================
+Item                               Content
+=================================  ============================================
+Input checks                       Setup and hold against the clock port
+Output arcs                        Clock to output, early and late values
+Clock                              ``minimum_period``, ``min_pulse_width`` and
+                                   min and max ``clock_tree_path`` per clock
+Electrical                         Pin capacitance, ``max_transition``,
+                                   ``max_capacitance``
+Area                               Cell area (``ctr_top`` 96,655 um2,
+                                   ``ctr_part`` 11,048 um2), not the footprint
+Power                              None, neither internal nor leakage
+=================================  ============================================
+
+Paths between registers of one level survive only as ``minimum_period``. No
+internal slack or internal hold check is kept, so the block's own timing must
+come from its netlist, parasitics and constraints. The minimum periods are
+given below.
+
+=====================  ========  ========  ========  =====
+Clock                  SS (ps)   TT (ps)   FF (ps)   Run
+=====================  ========  ========  ========  =====
+``ctr_part`` clk       670.9     485.2     398.3     R21
+``ctr_top`` core_clk   676.6     465.6     364.3     R24
+``ctr_top`` pclk       1,608.8   1,102.2   816.3     R24
+=====================  ========  ========  ========  =====
+
+At SS the partition's internal worst slack is 19.1 ps, from ``w_word`` to
+``a_value`` in a counter lane (R21).
+
+2.3 Latency, derates and uncertainty
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every arc is measured from the clock port and therefore contains the level's
+whole clock insertion (section 4). The values look large for that reason. At
+SS ``core_clk`` to ``color0_valid`` is 695.1 ps, ``bist_ack`` 960.8 ps and
+``pclk`` to ``apb_pready`` 1,490.8 ps, and hold on ``upd0_valid`` is
+394.0 ps (R24). The constraints place each port budget against the mean
+clock arrival at the level's registers, and the model carries no such
+reference, so the chip's tree must be balanced against the
+``clock_tree_path`` values.
+
+The 5 % OCV derate and the 10 % macro derate are built into the input setup
+and hold checks, ``minimum_period`` and ``min_pulse_width``, but not into the
+clock-to-output arcs or ``clock_tree_path``. With the derates set to 1.0 the
+partition's ``upd_valid`` setup falls from 25.6 to -0.9 ps and its hold from
+144.7 to 124.1 ps (R21). The 20 ps setup uncertainty is built into
+``minimum_period`` only. An integrator who applies OCV on top of these models
+therefore counts it twice on input checks and once on output arcs.
+
+2.4 Exceptions and modes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model writer drops exceptions given with ``-to`` or ``-through``. In the
+functional constraints these are the 690 ps bounds on ``bist_ack`` and
+``scan_out`` and their hold false paths, so both carry plain ``core_clk``
+clock-to-output arcs, and ``bist_ack`` at 960.8 ps at SS is longer than a
+cycle. The chip must apply these two bounds again. Exceptions given with
+``-from`` are kept, so ``core_rst_n``, ``presetn`` and ``bist_req`` have setup
+arcs and no hold arcs.
+
+The models describe functional mode only. ``test_mode``, ``scan_en`` and
+``scan_clk`` are held by case analysis and have no arcs. The scan ports are
+left uneven, as listed below for the top model written from R24 with the
+current constraints.
+
+=========================  ====================================================
+Ports                      Arcs in the top model
+=========================  ====================================================
+``scan_in[109:0]``         None
+``scan_out[13:0]``         ``core_clk`` clock to output
+``scan_out[109:14]``       None
+=========================  ====================================================
+
+None of them is timed at ``scan_clk``. Shift and memory test timing is in no
+Liberty file and must come from the netlist, parasitics and the shift and
+bist constraints. The 56 constant bits ``spill_tdata[63:56]`` and
+``spill_tdata[127:80]`` are driven low through buffers and have no arcs.
+
+The partition model keeps the setup and hold checks of its first scan flops
+as arcs from ``clk`` to ``scan_in``, because it serves the top's shift mode
+too. The top's functional and memory test constraints remove those arcs
+along with the scan input checks. A top timed with the partition models in
+functional mode without that removal shows a false hold miss, -430.6 ps at
+SS from ``scan_in[24]`` into ``u_part0/scan_in[10]`` on R24, which flat timing
+and sign-off do not see because they time the scan input pins themselves.
+
+2.5 Abstracts
+~~~~~~~~~~~~~
+
+``ctr_part.lef`` has 473 signal pins, VDD and VSS, and blocks M1 to M6 and the
+implant layers over the whole block, leaving M7 and above free.
+``ctr_top.lef`` has 896 signal pins and VDD and VSS on M9. It blocks every
+layer up to M9 and the pad layer over the L only, as two bands, so the notch
+stays free. The ASAP7 technology LEF has no overlap layer, so the abstract's
+SIZE is still the bounding box, and a placer that reads only SIZE will keep
+the notch empty. Neither abstract carries antenna data.
+
+2.6 Estimates
+~~~~~~~~~~~~~
+
+The 192 macros are the platform's ``fakeregfile_128x64``,
+``fakeregfile_64x64`` and ``fakeram7_64x21``. They have one typical Liberty
+each, loaded unchanged at SS, TT and FF, and no layout. The figures that rest
+on them are estimates, as listed below.
+
+=================================  ============================================
+View or figure                     Dependence on the placeholders
+=================================  ============================================
+Boundary arcs of ``ctr_part``      No worst path of any of the 343 outputs or
+                                   127 timed inputs passes a macro (SS), and
+                                   neither minimum period is set by a macro
+                                   path. Macros enter through their typical pin
+                                   capacitances on nets and clock trees, so
+                                   ``clock_tree_path`` and the port register
+                                   arcs are estimates to that extent.
+Paths through a macro              Estimates at every corner. The read access
+                                   does not scale with the corner, so setup at
+                                   SS and hold at FF are optimistic, held back
+                                   only by the 10 % macro derate. The worst
+                                   setup slack from a macro output is 384.0 ps
+                                   at SS and 380.4 ps at FF, and the worst
+                                   hold slack into a macro at FF is 28.4 ps
+                                   (R24).
+GDS, LVS netlists                  The three macro cells are empty in both GDS
+                                   files. DRC and LVS of the macros are not
+                                   possible, and LVS treats them as black
+                                   boxes.
+Power and IR drop                  Macro power is a fixed figure per macro
+                                   (section 9).
+Netlists, SPEF                     Independent of the macro models
+=================================  ============================================
+
+
+3 Pins
+------
+
+3.1 Top
+~~~~~~~
+
+The top's pins stand on three edges, as listed below with the positions
+measured on the routed top of R24. Edge positions are in um from the die's
+south-west corner. Pipe p's update and color pins sit together under the
+column of ``u_partp``, the two pipes of a column side by side in pipe order.
+
+=====================================  =============  =====  ==============================  =====
+Ports                                  Edge           Layer  Position (um)                   Run
+=====================================  =============  =====  ==============================  =====
+``upd0_*``, ``color0_*``               South          M5     x 71.7 to 83.7                  R24
+``upd1_*``, ``color1_*``               South          M5     x 83.8 to 90.4                  R24
+``upd2_*``, ``color2_*``               South          M5     x 197.5 to 209.4                R24
+``upd3_*``, ``color3_*``               South          M5     x 209.5 to 216.5                R24
+``upd4_*``, ``color4_*``               South          M5     x 323.2 to 335.2                R24
+``upd5_*``, ``color5_*``               South          M5     x 335.2 to 342.0                R24
+``upd6_*``, ``color6_*``               South          M5     x 448.9 to 467.5                R24
+``upd7_*``, ``color7_*``               South          M5     x 574.6 to 593.4                R24
+``core_clk``, ``core_rst_n``           South          M5     x 392.2 and 392.3, C2 to C3     R24
+                                                             channel
+``spill_tdata``, ``spill_tvalid``,     Notch, south   M5     x 406.9 to 642.2 at y 220.3,    R24
+``spill_tready``                       edge                  valid and ready at x 523.6
+                                                             and 525.4
+``pclk``, ``scan_clk``, ``test_mode``  West           M4     y 22.4 to 22.7                  R24
+APB, ``presetn``, ``bist_req``,        West           M4     y 34.3 to 109.5                 R24
+``bist_ack``
+``scan_en``                            West           M4     y 251.2                         R24
+``scan_in``, ``scan_out``              West           M4     y 2.0 to 365.1                  R24
+VDD, VSS                               Bumps          M9     Section 9                       R24
+=====================================  =============  =====  ==============================  =====
+
+The spill pins use every other M5 track, with the data bits split in two
+halves around valid and ready. The notch edges carry no other pin.
+
+3.2 Partition
+~~~~~~~~~~~~~
+
+Each partition has its pins on three edges, as listed below (R21). The spill
+and ring pins face the channel east of the partition, where the top's first
+merge stage and the ring's channel register stand.
+
+=================================================  ======  =====  =====
+Pins                                               Edge    Layer  Run
+=================================================  ======  =====  =====
+``clk``, ``rst_n``, ``upd_*``, ``color_*``         South   M5     R21
+``spill_*``, ``ring_in_*``, ``ring_out_*``         East    M6     R21
+``bist_mode``, ``bist_start``, ``bist_done``,      West    M6     R21
+``scan_in``, ``scan_out``, ``scan_en``,
+``test_mode``
+VDD, VSS                                           Straps  M6     R21
+=================================================  ======  =====  =====
+
+
+4 Clocks
+--------
+
+The block has three clocks, asynchronous to each other, as listed below.
+``core_clk`` and ``pclk`` drive trees of their own, and ``test_mode`` switches
+both trees to ``scan_clk`` through the clock multiplexers. The design has no
+clock gates.
+
+=============  ==========  =========  ============  ============================================
+Clock          Port        Period     Source        Loads
+=============  ==========  =========  ============  ============================================
+``core_clk``   core_clk    0.690 ns   Chip core     Partitions, top core logic, update, color and
+                                      clock         spill ports, ``bist_ack``
+``apb_clk``    pclk        10 ns      Chip APB      APB half of the bridge and the APB ports
+                                      clock
+``scan_clk``   scan_clk    10 ns      Chip test     Every register while ``test_mode`` is 1
+                                      controller
+=============  ==========  =========  ============  ============================================
+
+The chip's trees must be balanced against the insertion below, from the clock
+port to the level's registers, with clock times taken midway between early
+and late. The figures come from the clock reports of the final top (R24).
+
+=================================  ========  ========  ========  =====
+Insertion from the port (ps)       SS        TT        FF        Run
+=================================  ========  ========  ========  =====
+``core_clk``, mean of 11,029       537.9     421.7     358.5     R24
+registers
+``core_clk``, least and greatest   481.3,    376.2,    318.5,    R24
+                                   590.9     465.4     397.8
+``apb_clk``, mean of 96 registers  550.6     427.3     359.3     R24
+``apb_clk``, least and greatest    507.3,    394.6,    332.1,    R24
+                                   592.7     459.5     385.8
+=================================  ========  ========  ========  =====
+
+The 621 port registers of ``core_clk`` lie within 18.6 ps of its mean at SS,
+and the 94 of ``apb_clk`` within 7.9 ps. The partitions' registers lie between
+-6.8 and +18.8 ps from the top's mean at SS. Inside a partition the tree adds
+265.5 ps at SS, 199.3 ps at TT and 163.9 ps at FF from the ``clk`` pin to the
+mean register, and the macro clock pins are reached 39.4 to 72.9 ps earlier
+than that mean at SS (R21). The Liberty ``clock_tree_path`` of ``core_clk`` in
+the top's SS model runs from 455.9 to 597.8 ps (287.9 to 388.1 at FF), that of
+``pclk`` from 534.0 to 564.5 ps, and that of the partition's ``clk`` from 189.6
+to 295.6 ps (views of R24). No report measures the insertion of ``scan_clk``,
+which reaches the registers through the same trees behind the multiplexers.
+
+
+5 Resets
+--------
+
+The block has two active-low resets. Each asserts asynchronously into a
+reset synchronizer and releases synchronously, and the pin must reach its
+synchronizer within one core period (690 ps). Their minimum lengths, derived
+in the Suriname-CTR Specification, section 11.3, are given below.
+
+================  ===============  ==================================  ================================
+Reset             Domain           Release                             Minimum length
+================  ===============  ==================================  ================================
+``core_rst_n``    ``core_clk``     Updates are taken from the fifth    64 ``core_clk`` cycles (44 ns)
+                                   rising edge after the release
+``presetn``       ``pclk``         An access in the first ``pclk``     4 ``pclk`` cycles (40 ns)
+                                   cycle after the release is served
+================  ===============  ==================================  ================================
+
+The two resets may overlap in any way and end in either order, each meeting
+its own minimum. After a core reset each partition runs an initialization
+pass of about 137 cycles, in which updates return color 3 and memory
+accesses end with PSLVERR. Colors, ``spill_tvalid`` and ``bist_ack`` can stay
+high for up to 3 core cycles after ``core_rst_n`` falls.
+
+
+6 BIST
+------
+
+6.1 Request and acknowledge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip test controller starts a memory test of all 192 macros with a
+four-phase handshake. It raises ``bist_req`` and holds it high.
+``bist_req`` enters a two-flop synchronizer on ``core_clk`` and may change at
+any time. ``bist_ack`` is driven from a register on ``core_clk`` and must be
+synchronized by the controller. It rises when every macro has been tested by
+March C- at the core clock and the memories have been initialized again, and
+it falls after ``bist_req`` falls. A run always finishes, and ``bist_ack``
+rises only if ``bist_req`` is still high at its end. A run starts whenever
+the scheduler is idle and sees ``bist_req`` high, including after a core
+reset.
+
+A run takes 4,051 core cycles from the first edge that sees ``bist_req`` high
+to the edge that raises ``bist_ack``, on the RTL bench and on both routed
+netlists (R27). While it lasts, updates return color 3 at the normal latency
+and memory accesses end with PSLVERR. The tables, profiles and buckets are
+zero after a run and must be loaded again by the host. Each partition tests at
+most eight macros at a time, which keeps macro power within the functional
+figure of section 9.
+
+6.2 Result registers
+~~~~~~~~~~~~~~~~~~~~
+
+The results stay readable over APB until the next run or core reset. The
+registers are listed below. A partition register of partition p is at APB
+address p x 0x10000 plus its offset, and a top register at 0x80000 plus its
+offset.
+
+=====================  =====================  ======  ======================================================
+Register               Offset                 Access  Content
+=====================  =====================  ======  ======================================================
+BIST_RESULT m          0x0100 + 4 m,          RO      [31] tested, [30] fail, [6:0] first failing address
+                       partition p
+STATUS                 0x0000, partition p    RO      [1] ``bist_mode`` seen by the partition, [2]
+                                                      ``bist_done``, [3] a posted read-and-clear was
+                                                      dropped by BIST entry
+BIST_STATUS            0x0008, top            RO      [0] ``bist_mode``, [1] ``bist_ack``, [2] BIST ran
+                                                      since reset
+BIST_CYCLES            0x000C, top            RO      Core cycles of the last run, 5 fewer than the
+                                                      handshake count (4,046 in R27)
+=====================  =====================  ======  ======================================================
+
+The macro number m of a partition is given below. A macro that a smaller
+``COUNTER_LANES`` leaves out reads 0.
+
+==========  ==============================================================
+Number m    Macro
+==========  ==============================================================
+0 to 15     Counter lane l, macro k at m = 4l + k
+16, 17      Bucket macros
+18          Profile macro
+19 to 23    Region tables of lanes 0 to 4
+==========  ==============================================================
+
+
+7 Scan
+------
+
+The block has 110 scan chains. ``scan_in[13:0]`` and ``scan_out[13:0]`` serve the
+top's own chains, 13 on the core tree and one on the APB tree, and bits
+[14 + 12p + 11 : 14 + 12p] serve the 12 chains of partition p. Each chain lies
+inside one partition or inside the top, and each flop's QN drives the next
+SI, so a chain of n flops inverts the data n times. The flops with
+asynchronous clear in the reset synchronizers are on no chain.
+
+Shift runs with ``test_mode`` and ``scan_en`` at 1, which puts ``scan_clk`` on
+every register, at up to 100 MHz. In the functional and memory test modes both
+must be 0. The chain lengths are given below.
+
+==========================  ==========  ===================  =====
+Level                       Chains      Flops per chain      Run
+==========================  ==========  ===================  =====
+Partition, each of eight    12          681 or 682           R21
+Top, core tree              13          848 or 849           R24
+Top, APB tree               1           92                   R24
+All                         110         76,535 in all        R24
+==========================  ==========  ===================  =====
+
+The scan flush simulation shifts a pattern through every chain of the final
+netlists at 10 ns and passes on all 110 chains (R24), in 961 shift cycles for
+these chain lengths (R22). In shift mode the scan ports carry 4 ns budgets at
+``scan_clk`` (section 8).
+
+
+8 Port Timing Budgets
+---------------------
+
+The port budgets are the time given to the chip outside the block, against the
+mean clock arrival at the block's registers, with 20 ps setup and 8 ps hold
+uncertainty. Every input is taken to be driven by a ``BUFx2_ASAP7_75t_R`` and
+every output loaded with 10 fF. The budgets and the worst margin measured at
+SS on the layout of R24 with its flat parasitics are given below. The whole
+table, by mode and with the partition pins, is in the Suriname-CTR
+Specification, section 14.6.
+
+=====================================  ==========  ==================  ============  =====
+Ports                                  Clock       Budget              Margin (ps)   Run
+=====================================  ==========  ==================  ============  =====
+``upd*`` (input)                       core_clk    280 ps              11.2          R24
+``spill_tready`` (input)               core_clk    280 ps              15.0          R24
+``color*`` (output)                    core_clk    276 ps              124.9         R24
+``spill_tvalid``, ``spill_tdata``      core_clk    250 ps              59.8          R24
+``apb_*`` inputs                       apb_clk     4 ns                4,906.2       R24
+``apb_*`` outputs                      apb_clk     4 ns                4,959.3       R24
+``scan_in``, ``scan_en`` (shift)       scan_clk    4 ns                5,149.8       R24
+``scan_out`` (shift)                   scan_clk    4 ns                4,728.5       R24
+``core_rst_n``, ``presetn``,           none        690 ps to the       262.3         R24
+``bist_req``                                       synchronizer
+``bist_ack``                           none        690 ps from its     225.5         R24
+                                                   register
+``scan_out`` (func, bist)              none        690 ps              154.6         R24
+=====================================  ==========  ==================  ============  =====
+
+In the functional and memory test modes ``scan_in`` has no timed path, since
+no scan flop selects its scan input while ``scan_en`` is 0.
+
+
+9 Power
+-------
+
+The block has one supply pair, VDD and VSS, at 0.63 V at SS. The top's supply
+pins are on M9, and sign-off takes the bumps over them as the power sources.
+The grid from the bumps down is given below.
+
+===========================  ===========================================================
+Layer                        Grid
+===========================  ===========================================================
+Bumps                        16 um pads on a 43.2 um square pitch. VDD bumps from
+                             (21.6, 21.6) um, VSS bumps shifted by half a pitch in x.
+                             None over the notch or past the die edge.
+M9, M8                       Mesh of 1.6 um straps at 10.8 um pitch
+M7                           0.544 um straps at 5.4 um pitch, landing on the
+                             partitions' M6 supply pins
+M5, M6                       Top straps outside the partitions. The partitions' own
+                             M5 and M6 straps inside
+M1, M2                       Rails on every row
+===========================  ===========================================================
+
+On the die of R24 this gives 112 VDD and 107 VSS bumps, each feeding its two
+M9 straps at three points, 672 and 642 feed points in all. The static IR drop
+limit of 3 % per rail is shared between the levels, 2.4 % (15.1 mV) to the top
+and 0.6 % (3.8 mV) to the partition. The measured drops are given below.
+
+==============  ==========  ======================  ======================  =====
+Level           Share       VDD                     VSS                     Run
+==============  ==========  ======================  ======================  =====
+Top             2.4 %       1.86 %                  1.73 %                  R24
+Partition       0.6 %       0.49 %                  0.47 %                  R21
+==============  ==========  ======================  ======================  =====
+
+The worst top drop is at a clock buffer at (645.19, 59.67) um. The workload
+power at TT is 463.1 mW, 53.64 mW in each partition (R24). Macro power is
+taken as 1.5 mW per two-port macro and 0.4 mW per 64x21 macro, so every power
+and IR figure is an estimate until real memory views replace the
+placeholders.
+
+
+10 Notch and Spill Link
+-----------------------
+
+10.1 Notch
+~~~~~~~~~~
+
+The notch is outside the block. It spans x from 400.95 to 729.00 um and y from
+218.70 to 364.50 um (R28), and holds the host DMA engine. The abstract leaves
+it free on every layer. The spill pins stand on its south edge above C3 and
+C4, and the top's final merge stage and output FIFO stand in the strip under
+them, so the registers that drive the link stand close to its pins.
+
+10.2 Spill link
+~~~~~~~~~~~~~~~
+
+The spill link is a 128-bit AXI4-Stream from the block to the host DMA
+engine, without TLAST, TKEEP or TUSER. A beat is taken at an edge where
+``spill_tvalid`` and ``spill_tready`` are both high. ``spill_tvalid`` never waits
+for ``spill_tready``, and the data stays stable while a beat waits. Each beat
+carries one counter record, laid out as in the Suriname-CTR Specification,
+section 7.2. The block offers up to one beat per cycle.
+
+The engine may stall the link, and the host may post read-and-clears over
+APB, only within a duty that keeps every counter exact. The two bounds are
+given below.
+
+=============================================  =================================
+Bound                                          Limit
+=============================================  =================================
+Cycles with ``spill_tvalid`` high and          At most 110,592 in any window of
+``spill_tready`` low                           131,072 consecutive core cycles
+Read-and-clears posted to one counter lane     At most 128 in any such window
+=============================================  =================================
+
+An engine that holds ``spill_tready`` high whenever ``spill_tvalid`` is high
+meets both bounds without counting. The bench run ``duty`` (``make
+duty-bound``) holds the engine to exactly 110,592 stall cycles in every window
+for nine windows, about 1.34 million cycles, while one counter passes its
+threshold behind 501 due counters, and every count stays exact. The same run
+at 128,000 stall cycles per window lets that counter wrap and fails, as it
+must (``make duty-over``). A stalled link also delays BIST, whose run ends
+only after the spill queues have emptied.
+
+
+11 Open Items
+-------------
+
+The items below are open at the time of writing.
+
+* The outline of R28 is being built. The pin positions of section 3, the
+  clock insertion of section 4, the bump and feed point counts and IR drops
+  of section 9, the timing model figures of section 2 and the margins of
+  section 8 are those of R24 and R21, and must be taken again from the final
+  run.
+* All timing through a macro, all power and IR figures, and the macro
+  content of the GDS rest on placeholder memory views with a typical corner
+  only, and remain estimates until real views at SS and FF replace them.
+* The timing models drop the bounds on ``bist_ack`` and ``scan_out``, which
+  the chip must apply again, and model functional mode only.
+* The top's side takes more than its share of the cycle at several partition
+  pins, as the Suriname-CTR Specification, section 14.6, shows. Flat timing
+  closes those paths because the partition's side takes less than its own
+  share, so a partition timed alone against its budgets does not show the
+  top's real demand.
+* The flat timing of R24 was run before the top's functional constraints
+  removed the scan input checks, and its one miss, ``scan_in[93]`` into
+  ``u_part6`` at -57.9 ps, was against checks that the current constraints no
+  longer make. Flat timing must be run again on the final layout, and the
+  miss that stands for it among the pending items judged again.
+* The abstracts carry no antenna data.
