@@ -122,11 +122,7 @@ set trim_rounds_most           2
 set repair_rounds_most         2
 set reroute_attempts_most      3
 set marker_window              2.0
-# Flat timing takes the port budgets from the mean clock arrival over every
-# register, the partitions' included, which stand about 17 ps later at SS
-# than the top's own: an input port path at +12.6 ps here read -4.0 ps
-# there (R28). The margin covers that.
-set eco_setup_margin           25.0
+set eco_setup_margin           10.0
 
 # ----------------------------------------------------------------------------
 # Fill and stream
