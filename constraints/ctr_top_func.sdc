@@ -119,13 +119,10 @@ set_false_path -hold -to [get_ports {bist_ack}]
 
 # Scan chains carry data only in shift mode, where scan_clk times them.
 # scan_in reaches only scan inputs, whose checks this mode removes (see
-# Mode), so its arrival at the core clock's source times nothing. scan_out
-# shows the last flop of each chain, which the chip's test controller reads
-# only in shift mode; it crosses the die from the far partitions, so it is
-# bounded to one core cycle, like the asynchronous outputs, and has no hold
-# check.
-set_input_delay -clock core_clk -max 0.0 [get_ports {scan_in[*]}]
-set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*]}]
+# Mode), so it has no arrival here. scan_out shows the last flop of each
+# chain, which the chip's test controller reads only in shift mode; it
+# crosses the die from the far partitions, so it is bounded to one core
+# cycle, like the asynchronous outputs, and has no hold check.
 set_max_delay 690.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
