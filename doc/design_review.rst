@@ -7,7 +7,9 @@ Findings R1 to R16 are those of Suriname-CTR Plan Review, and cases S1 to S5 are
 those of the second review of the plan. Each was shown by a concrete case worked
 through the plan, and the plan was fixed before the RTL was written. Faults P1
 to P5 were found in the design during implementation and were fixed in the RTL
-and the flow. No requirement was eased.
+and the flow. Findings C1 to C7 came from the closure of both levels after the
+RTL freeze and were fixed in the constraints, the testbench and the flow. No
+requirement was eased.
 
 
 1 Findings
@@ -246,3 +248,58 @@ model. A test or run that does not exist yet is marked planned.
      - Medium
      - The top has 14 chains of its own, and N = 110 (12.4).
      - Floorplan and scan check, and the scan flush
+   * - C1
+     - The partition was sized by a guessed cell growth of 30 % and routed at
+       60.7 % of its core against its 62 % target.
+     - Medium
+     - The growth is measured (1.2515) and the core sized from it (13.7); the
+       floorplan check holds the routed partition within half a point of 62 %.
+     - Run R28, 61.9 % routed; the floorplan check failed the R24 partition
+       at 60.67 %
+   * - C2
+     - Flat timing failed on scan_in to a scan flop inside u_part6 in the
+       functional modes (-57.9 ps), against a 690 ps bound that nothing in the
+       specification asks for.
+     - Medium
+     - With scan_en held low the top's functional and memory test constraints
+       remove the scan flops' SI checks and the partition views' scan-input
+       arcs (14.4).
+     - Flat timing of R28 (no scan-input path in those modes), and the bench
+       assertion that scan_en is low whenever test_mode is low and during each
+       memory test
+   * - C3
+     - Mutants 19, 94 and 96 survived the top's mutant check.
+     - Low
+     - 94 is caught by a BIST request during the core reset in the bench run
+       ``resets``; 19 and 96 change nothing at the ports, proved by
+       equivalence and by a property.
+     - Run R26 and ``make mutant-proofs`` in CI
+   * - C4
+     - The bench drove APB inputs on the sampling edge, so the two simulators
+       saw accesses one pclk apart, and several checks measured their timing
+       in the run.
+     - Medium
+     - APB inputs change 4 ns after the edge, BIST request and resets away
+       from their sampling edges; the checks use fixed latencies.
+     - All ten bench runs in both simulators with equal cycle counts
+   * - C5
+     - The host duty bound on ``spill_tready`` had no run at the exact bound.
+     - Medium
+     - A bench run stalls exactly 110,592 of every 131,072 cycles with one
+       counter per lane at the highest rate (7.6).
+     - ``make duty-bound`` in ``make signoff``; 128,000 stall cycles a window
+       wrap the counter and fail the exact-count check
+   * - C6
+     - The top's row channel overflowed where it meets the column channels,
+       and detailed routing left 170 violations there.
+     - Medium
+     - An 11.93 um row channel and soft placement blockages over the channel
+       crossings (13.7).
+     - Run R28, routed with no violations
+   * - C7
+     - Input port paths of the top carry hold buffers that the repair, timing
+       SS and FF in one session, finds needed but that timing at FF alone
+       does not; flat timing reads upd4_data[27] at -4.0 ps.
+     - Low
+     - Open: the repair of port paths should be judged one corner at a time.
+     - Flat timing of R28, listed as a miss
