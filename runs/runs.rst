@@ -49,6 +49,9 @@ R24    ctr_top   sign-off   5b14f94  0 (+23.7)  0          +6.1      0         0
 R25    ctr_top   mutants    3a0d4dc  n/a        n/a        n/a       n/a       n/a    n/a          n/a
 R26    ctr_top   mutants    9d8399c  n/a        n/a        n/a       n/a       n/a    n/a          n/a
 R27    both      BIST       880ca3d  n/a        n/a        n/a       n/a       n/a    n/a          n/a
+R28    ctr_part  final      1bd4cdf  0 (+4.3)   0          +11.3     0         0      36,127       62 %
+R28    ctr_part  sign-off   3a2b47f  0 (+17.0)  0          +11.0     0         0      36,127       62 %
+R28    ctr_top   final      3a2b47f  0 (+10.0)  0          +7.4      0         0      56,788       61 % [1]_
 =====  ========  =========  =======  =========  =========  ========  ========  =====  ===========  ============
 
 .. [1] The top's figure counts the partitions as placed blocks; the share of
