@@ -13,10 +13,11 @@ behind the ports is given in the Suriname-CTR Specification and the
 Suriname-CTR Interface Specification. This datasheet gives what the chip
 needs to place, connect, clock, power and time the block.
 
-Each figure names the run of the project's run table that made it. Sizes are
-those of the outline at the utilization target (R28). Top-level layout and
-timing figures come from the routed top of R24, and partition figures from
-its sign-off run R21, until the final run replaces them.
+Each figure names the run of the project's run table that made it. Both
+levels were rebuilt on the outline at the utilization target in R28, and the
+layout, timing and partition sign-off figures come from that run. No
+sign-off report of the top exists for R28, so the top's IR drops and
+workload power are still those of R24 and are marked so.
 
 
 1 Block
@@ -88,8 +89,10 @@ model built on models, and the partitions show in it only through their own
 boundary arcs. The platform has one set of extraction rules, so wire RC is
 the same at every corner and only the cell libraries change.
 
-The figures in this section were read from the views of R24, whose partition
-models are those of R21.
+The figures in this section were read from the views written from the
+layouts of R28. The models were characterized without port drivers, so
+every arc is read at zero input transition and every output at 10 fF, as the
+worst of rise and fall and the late value where a model gives two.
 
 2.2 What they contain
 ~~~~~~~~~~~~~~~~~~~~~
@@ -105,8 +108,9 @@ Clock                              ``minimum_period``, ``min_pulse_width`` and
                                    min and max ``clock_tree_path`` per clock
 Electrical                         Pin capacitance, ``max_transition``,
                                    ``max_capacitance``
-Area                               Cell area (``ctr_top`` 96,655 um2,
-                                   ``ctr_part`` 11,048 um2), not the footprint
+Area                               Cell area (``ctr_top`` 96,842 um2,
+                                   ``ctr_part`` 11,060 um2 in R28), not the
+                                   footprint
 Power                              None, neither internal nor leakage
 =================================  ============================================
 
@@ -118,22 +122,23 @@ given below.
 =====================  ========  ========  ========  =====
 Clock                  SS (ps)   TT (ps)   FF (ps)   Run
 =====================  ========  ========  ========  =====
-``ctr_part`` clk       670.9     485.2     398.3     R21
-``ctr_top`` core_clk   676.6     465.6     364.3     R24
-``ctr_top`` pclk       1,608.8   1,102.2   816.3     R24
+``ctr_part`` clk       685.7     487.8     393.3     R28
+``ctr_top`` core_clk   680.0     491.2     391.1     R28
+``ctr_top`` pclk       1,314.9   888.2     649.8     R28
 =====================  ========  ========  ========  =====
 
-At SS the partition's internal worst slack is 19.1 ps, from ``w_word`` to
-``a_value`` in a counter lane (R21).
+At SS the partition's internal worst slack is 4.3 ps, from the register that
+takes a counter macro's read data, through the SEC-DED syndrome logic, to
+``c_syndrome`` in the same lane (R28).
 
 2.3 Latency, derates and uncertainty
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every arc is measured from the clock port and therefore contains the level's
 whole clock insertion (section 4). The values look large for that reason. At
-SS ``core_clk`` to ``color0_valid`` is 695.1 ps, ``bist_ack`` 960.8 ps and
-``pclk`` to ``apb_pready`` 1,490.8 ps, and hold on ``upd0_valid`` is
-394.0 ps (R24). The constraints place each port budget against the mean
+SS ``core_clk`` to ``color0_valid`` is 744.4 ps, ``bist_ack`` 946.4 ps and
+``pclk`` to ``apb_pready`` 1,496.9 ps, and hold on ``upd0_valid`` is
+345.3 ps (R28). The constraints place each port budget against the mean
 clock arrival at the level's registers, and the model carries no such
 reference, so the chip's tree must be balanced against the
 ``clock_tree_path`` values.
@@ -141,10 +146,13 @@ reference, so the chip's tree must be balanced against the
 The 5 % OCV derate and the 10 % macro derate are built into the input setup
 and hold checks, ``minimum_period`` and ``min_pulse_width``, but not into the
 clock-to-output arcs or ``clock_tree_path``. With the derates set to 1.0 the
-partition's ``upd_valid`` setup falls from 25.6 to -0.9 ps and its hold from
-144.7 to 124.1 ps (R21). The 20 ps setup uncertainty is built into
-``minimum_period`` only. An integrator who applies OCV on top of these models
-therefore counts it twice on input checks and once on output arcs.
+partition's ``upd_valid`` setup falls from 50.1 to 24.9 ps and its hold from
+165.2 to 146.1 ps, and ``minimum_period`` from 685.7 to 637.3 ps, while its
+clock-to-output arcs and ``clock_tree_path`` stay as they are (R28). The 20 ps
+setup uncertainty is built into ``minimum_period`` only. An integrator who
+applies OCV on top of these models therefore counts it twice on input checks
+and once on output arcs.
+
 
 2.4 Exceptions and modes
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -152,15 +160,14 @@ therefore counts it twice on input checks and once on output arcs.
 The model writer drops exceptions given with ``-to`` or ``-through``. In the
 functional constraints these are the 690 ps bounds on ``bist_ack`` and
 ``scan_out`` and their hold false paths, so both carry plain ``core_clk``
-clock-to-output arcs, and ``bist_ack`` at 960.8 ps at SS is longer than a
+clock-to-output arcs, and ``bist_ack`` at 946.4 ps at SS (R28) is longer than a
 cycle. The chip must apply these two bounds again. Exceptions given with
 ``-from`` are kept, so ``core_rst_n``, ``presetn`` and ``bist_req`` have setup
 arcs and no hold arcs.
 
 The models describe functional mode only. ``test_mode``, ``scan_en`` and
 ``scan_clk`` are held by case analysis and have no arcs. The scan ports are
-left uneven, as listed below for the top model written from R24 with the
-current constraints.
+left uneven, as listed below for the top model of R28.
 
 =========================  ====================================================
 Ports                      Arcs in the top model
@@ -179,15 +186,17 @@ The partition model keeps the setup and hold checks of its first scan flops
 as arcs from ``clk`` to ``scan_in``, because it serves the top's shift mode
 too. The top's functional and memory test constraints remove those arcs
 along with the scan input checks. A top timed with the partition models in
-functional mode without that removal shows a false hold miss, -430.6 ps at
-SS from ``scan_in[24]`` into ``u_part0/scan_in[10]`` on R24, which flat timing
-and sign-off do not see because they time the scan input pins themselves.
+functional mode without that removal shows a false hold miss. On R24, when
+the top's functional constraints still gave ``scan_in`` an arrival, it was
+-430.6 ps at SS from ``scan_in[24]`` into ``u_part0/scan_in[10]``. Flat
+timing and sign-off do not see it because they time the scan input pins
+themselves. It was not measured again on R28.
 
 2.5 Abstracts
 ~~~~~~~~~~~~~
 
-``ctr_part.lef`` has 473 signal pins, VDD and VSS, and blocks M1 to M6 and the
-implant layers over the whole block, leaving M7 and above free.
+In R28 ``ctr_part.lef`` has 473 signal pins, VDD and VSS, and blocks M1 to M6
+and the implant layers over the whole block, leaving M7 and above free.
 ``ctr_top.lef`` has 896 signal pins and VDD and VSS on M9. It blocks every
 layer up to M9 and the pad layer over the L only, as two bands, so the notch
 stays free. The ASAP7 technology LEF has no overlap layer, so the abstract's
@@ -206,9 +215,11 @@ on them are estimates, as listed below.
 View or figure                     Dependence on the placeholders
 =================================  ============================================
 Boundary arcs of ``ctr_part``      No worst path of any of the 343 outputs or
-                                   127 timed inputs passes a macro (SS), and
-                                   neither minimum period is set by a macro
-                                   path. Macros enter through their typical pin
+                                   127 timed inputs passed a macro at SS in
+                                   R21 (not checked again on R28). Neither
+                                   minimum period of R28 is set by a path
+                                   through a macro. Macros enter through
+                                   their typical pin
                                    capacitances on nets and clock trees, so
                                    ``clock_tree_path`` and the port register
                                    arcs are estimates to that extent.
