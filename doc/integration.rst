@@ -248,54 +248,61 @@ Netlists, SPEF                     Independent of the macro models
 ~~~~~~~
 
 The top's pins stand on three edges, as listed below with the positions
-measured on the routed top of R24. Edge positions are in um from the die's
+measured on the routed top of R28. Edge positions are in um from the die's
 south-west corner. Pipe p's update and color pins sit together under the
 column of ``u_partp``, the two pipes of a column side by side in pipe order.
 
 =====================================  =============  =====  ==============================  =====
 Ports                                  Edge           Layer  Position (um)                   Run
 =====================================  =============  =====  ==============================  =====
-``upd0_*``, ``color0_*``               South          M5     x 71.7 to 83.7                  R24
-``upd1_*``, ``color1_*``               South          M5     x 83.8 to 90.4                  R24
-``upd2_*``, ``color2_*``               South          M5     x 197.5 to 209.4                R24
-``upd3_*``, ``color3_*``               South          M5     x 209.5 to 216.5                R24
-``upd4_*``, ``color4_*``               South          M5     x 323.2 to 335.2                R24
-``upd5_*``, ``color5_*``               South          M5     x 335.2 to 342.0                R24
-``upd6_*``, ``color6_*``               South          M5     x 448.9 to 467.5                R24
-``upd7_*``, ``color7_*``               South          M5     x 574.6 to 593.4                R24
-``core_clk``, ``core_rst_n``           South          M5     x 392.2 and 392.3, C2 to C3     R24
+``upd0_*``, ``color0_*``               South          M5     x 72.6 to 84.0                  R28
+``upd1_*``, ``color1_*``               South          M5     x 84.1 to 92.7                  R28
+``upd2_*``, ``color2_*``               South          M5     x 197.0 to 208.4                R28
+``upd3_*``, ``color3_*``               South          M5     x 208.5 to 215.3                R28
+``upd4_*``, ``color4_*``               South          M5     x 321.4 to 332.8                R28
+``upd5_*``, ``color5_*``               South          M5     x 332.9 to 339.7                R28
+``upd6_*``, ``color6_*``               South          M5     x 445.8 to 464.1                R28
+``upd7_*``, ``color7_*``               South          M5     x 570.3 to 588.6                R28
+``core_clk``, ``core_rst_n``           South          M5     x 389.4 and 389.5, C2 to C3     R28
                                                              channel
-``spill_tdata``, ``spill_tvalid``,     Notch, south   M5     x 406.9 to 642.2 at y 220.3,    R24
-``spill_tready``                       edge                  valid and ready at x 523.6
-                                                             and 525.4
-``pclk``, ``scan_clk``, ``test_mode``  West           M4     y 22.4 to 22.7                  R24
-APB, ``presetn``, ``bist_req``,        West           M4     y 34.3 to 109.5                 R24
+``spill_tdata``, ``spill_tvalid``,     Notch, south   M5     x 403.8 to 626.7 at y 218.7,    R28
+``spill_tready``                       edge                  ready and valid at x 514.4
+                                                             and 516.2
+``pclk``, ``scan_clk``, ``test_mode``  West           M4     y 20.4 to 20.7                  R28
+APB, ``presetn``, ``bist_req``,        West           M4     y 49.3 to 178.2                 R28
 ``bist_ack``
-``scan_en``                            West           M4     y 251.2                         R24
-``scan_in``, ``scan_out``              West           M4     y 2.0 to 365.1                  R24
-VDD, VSS                               Bumps          M9     Section 9                       R24
+``scan_en``                            West           M4     y 248.7                         R28
+``scan_in``, ``scan_out``              West           M4     y 2.0 to 362.4                  R28
+VDD, VSS                               Bumps          M9     Section 9                       R28
 =====================================  =============  =====  ==============================  =====
 
-The spill pins use every other M5 track, with the data bits split in two
-halves around valid and ready. The notch edges carry no other pin.
+The 130 spill pins stand 1.728 um apart, a whole number of M5 track pairs,
+with the data bits split in two halves around ready and valid. The notch
+edges carry no other pin.
 
 3.2 Partition
 ~~~~~~~~~~~~~
 
-Each partition has its pins on three edges, as listed below (R21). The spill
-and ring pins face the channel east of the partition, where the top's first
-merge stage and the ring's channel register stand.
+Each partition has its pins on three edges, as listed below with the
+positions measured on the routed partition of R28, in um from the block's
+south-west corner. The spill and ring pins face the channel east of the
+partition, where the top's first merge stage and the ring's channel register
+stand.
 
-=================================================  ======  =====  =====
-Pins                                               Edge    Layer  Run
-=================================================  ======  =====  =====
-``clk``, ``rst_n``, ``upd_*``, ``color_*``         South   M5     R21
-``spill_*``, ``ring_in_*``, ``ring_out_*``         East    M6     R21
-``bist_mode``, ``bist_start``, ``bist_done``,      West    M6     R21
-``scan_in``, ``scan_out``, ``scan_en``,
-``test_mode``
-VDD, VSS                                           Straps  M6     R21
-=================================================  ======  =====  =====
+=================================================  ======  =====  =======================  =====
+Pins                                               Edge    Layer  Position (um)            Run
+=================================================  ======  =====  =======================  =====
+``upd_*``, ``color_*``                             South   M5     x 45.9 to 64.0           R28
+``clk``, ``rst_n``                                 South   M5     x 61.0 and 66.5          R28
+``spill_*``                                        East    M6     y 59.7 to 146.4          R28
+``ring_in_*``, ``ring_out_*``                      East    M6     y 28.2 to 91.7           R28
+``bist_mode``, ``bist_start``, ``bist_done``       West    M6     y 39.7 to 51.3           R28
+``scan_in``                                        West    M6     y 2.2 to 165.1           R28
+``scan_out``                                       West    M6     y 115.5 to 116.9         R28
+``test_mode``, ``scan_en``                         West    M6     y 2.1 and 165.3          R28
+VDD, VSS                                           Straps  M6     5.4 um pitch per net     R28
+=================================================  ======  =====  =======================  =====
+
 
 
 4 Clocks
@@ -319,30 +326,33 @@ Clock          Port        Period     Source        Loads
 
 The chip's trees must be balanced against the insertion below, from the clock
 port to the level's registers, with clock times taken midway between early
-and late. The figures come from the clock reports of the final top (R24).
+and late. The figures come from the clock reports of the final top (R28).
 
 =================================  ========  ========  ========  =====
 Insertion from the port (ps)       SS        TT        FF        Run
 =================================  ========  ========  ========  =====
-``core_clk``, mean of 11,029       537.9     421.7     358.5     R24
+``core_clk``, mean of 11,029       529.2     413.3     350.7     R28
 registers
-``core_clk``, least and greatest   481.3,    376.2,    318.5,    R24
-                                   590.9     465.4     397.8
-``apb_clk``, mean of 96 registers  550.6     427.3     359.3     R24
-``apb_clk``, least and greatest    507.3,    394.6,    332.1,    R24
-                                   592.7     459.5     385.8
+``core_clk``, least and greatest   482.2,    377.2,    319.6,    R28
+                                   592.9     465.3     396.5
+``apb_clk``, mean of 96 registers  559.6     434.3     365.1     R28
+``apb_clk``, least and greatest    517.5,    401.5,    337.3,    R28
+                                   604.4     469.5     395.1
 =================================  ========  ========  ========  =====
 
-The 621 port registers of ``core_clk`` lie within 18.6 ps of its mean at SS,
-and the 94 of ``apb_clk`` within 7.9 ps. The partitions' registers lie between
--6.8 and +18.8 ps from the top's mean at SS. Inside a partition the tree adds
-265.5 ps at SS, 199.3 ps at TT and 163.9 ps at FF from the ``clk`` pin to the
-mean register, and the macro clock pins are reached 39.4 to 72.9 ps earlier
-than that mean at SS (R21). The Liberty ``clock_tree_path`` of ``core_clk`` in
-the top's SS model runs from 455.9 to 597.8 ps (287.9 to 388.1 at FF), that of
-``pclk`` from 534.0 to 564.5 ps, and that of the partition's ``clk`` from 189.6
-to 295.6 ps (views of R24). No report measures the insertion of ``scan_clk``,
-which reaches the registers through the same trees behind the multiplexers.
+The 623 port registers of ``core_clk`` lie within 12.1 ps of its mean at SS,
+and the 94 of ``apb_clk`` within 7.6 ps. The mean register of each partition
+lies between -5.6 ps (``u_part3``) and +15.6 ps (``u_part1``) from the top's
+mean at SS (R28). Inside a partition the tree adds 265.3 ps at SS, 199.3 ps
+at TT and 164.2 ps at FF from the ``clk`` pin to the mean register, and the
+macro clock pins are reached 34.6 to 87.3 ps earlier than that mean at SS
+(R28). The Liberty ``clock_tree_path`` of ``core_clk`` in the top's SS model
+runs from 427.8 to 609.2 ps (266.5 to 411.9 at FF), that of ``pclk`` from
+544.7 to 630.5 ps, and that of the partition's ``clk`` from 174.9 to 305.9 ps,
+read at zero input transition (views of R28). No report measures the
+insertion of ``scan_clk``, which reaches the registers through the same trees
+behind the multiplexers.
+
 
 
 5 Resets
