@@ -304,7 +304,6 @@ VDD, VSS                                           Straps  M6     5.4 um pitch p
 =================================================  ======  =====  =======================  =====
 
 
-
 4 Clocks
 --------
 
@@ -456,15 +455,16 @@ must be 0. The chain lengths are given below.
 ==========================  ==========  ===================  =====
 Level                       Chains      Flops per chain      Run
 ==========================  ==========  ===================  =====
-Partition, each of eight    12          681 or 682           R21
-Top, core tree              13          848 or 849           R24
-Top, APB tree               1           92                   R24
-All                         110         76,535 in all        R24
+Partition, each of eight    12          681 or 682           R28
+Top, core tree              13          848 or 849           R28
+Top, APB tree               1           92                   R28
+All                         110         76,535 in all        R28
 ==========================  ==========  ===================  =====
 
 The scan flush simulation shifts a pattern through every chain of the final
-netlists at 10 ns and passes on all 110 chains (R24), in 961 shift cycles for
-these chain lengths (R22). In shift mode the scan ports carry 4 ns budgets at
+netlists at 10 ns. It passed on all 110 chains of the netlists of R24, in 961
+shift cycles for the same chain lengths (R22), and has not been run on the
+netlists of R28. In shift mode the scan ports carry 4 ns budgets at
 ``scan_clk`` (section 8).
 
 
@@ -475,30 +475,45 @@ The port budgets are the time given to the chip outside the block, against the
 mean clock arrival at the block's registers, with 20 ps setup and 8 ps hold
 uncertainty. Every input is taken to be driven by a ``BUFx2_ASAP7_75t_R`` and
 every output loaded with 10 fF. The budgets and the worst margin measured at
-SS on the layout of R24 with its flat parasitics are given below. The whole
+SS on the layout of R28 with its flat parasitics are given below. The whole
 table, by mode and with the partition pins, is in the Suriname-CTR
 Specification, section 14.6.
 
 =====================================  ==========  ==================  ============  =====
 Ports                                  Clock       Budget              Margin (ps)   Run
 =====================================  ==========  ==================  ============  =====
-``upd*`` (input)                       core_clk    280 ps              11.2          R24
-``spill_tready`` (input)               core_clk    280 ps              15.0          R24
-``color*`` (output)                    core_clk    276 ps              124.9         R24
-``spill_tvalid``, ``spill_tdata``      core_clk    250 ps              59.8          R24
-``apb_*`` inputs                       apb_clk     4 ns                4,906.2       R24
-``apb_*`` outputs                      apb_clk     4 ns                4,959.3       R24
-``scan_in``, ``scan_en`` (shift)       scan_clk    4 ns                5,149.8       R24
-``scan_out`` (shift)                   scan_clk    4 ns                4,728.5       R24
-``core_rst_n``, ``presetn``,           none        690 ps to the       262.3         R24
+``upd*`` (input)                       core_clk    280 ps              -4.0          R28
+``spill_tready`` (input)               core_clk    280 ps              4.5           R28
+``color*`` (output)                    core_clk    276 ps              124.0         R28
+``spill_tvalid``, ``spill_tdata``      core_clk    250 ps              80.2          R28
+``apb_*`` inputs                       apb_clk     4 ns                4,677.5       R28
+``apb_*`` outputs                      apb_clk     4 ns                4,989.5       R28
+``scan_in``, ``scan_en`` (shift)       scan_clk    4 ns                4,759.7       R28
+``scan_out`` (shift)                   scan_clk    4 ns                4,512.9       R28
+``core_rst_n``, ``presetn``,           none        690 ps to the       347.0         R28
 ``bist_req``                                       synchronizer
-``bist_ack``                           none        690 ps from its     225.5         R24
+``bist_ack``                           none        690 ps from its     269.7         R28
                                                    register
-``scan_out`` (func, bist)              none        690 ps              154.6         R24
+``scan_out`` (func, bist)              none        690 ps              159.5         R28
 =====================================  ==========  ==================  ============  =====
+
+The update inputs miss their budget by 4.0 ps at ``upd4_data[27]`` in the
+functional and memory test modes (R28). The path holds nine hold buffers,
+about three more than hold at FF needs, and flat timing takes the mean clock
+arrival over every register, the partitions' included, which lies about
+17 ps later at SS than the top's own. The top timed alone reads the path at
++12.6 ps. The miss is listed among the pending sign-off items.
 
 In the functional and memory test modes ``scan_in`` has no timed path, since
 no scan flop selects its scan input while ``scan_en`` is 0.
+
+Flat timing of R28 times the final top with the final netlist and
+parasitics of every partition, in all three modes at SS and FF. It passes 70
+of its 72 checks. The two misses are the update path above, at SS in the
+functional and memory test modes. The least setup slack elsewhere at SS is
+4.3 ps inside a partition and 10.6 ps from a partition to the top, and the
+least hold slack at FF is 3.0 ps at the ports in shift mode and 11.2 ps inside
+a partition, also in shift mode.
 
 
 9 Power
@@ -522,20 +537,24 @@ M5, M6                       Top straps outside the partitions. The partitions' 
 M1, M2                       Rails on every row
 ===========================  ===========================================================
 
-On the die of R24 this gives 112 VDD and 107 VSS bumps, each feeding its two
+On the die of R28 this gives 112 VDD and 107 VSS bumps, each feeding its two
 M9 straps at three points, 672 and 642 feed points in all. The static IR drop
 limit of 3 % per rail is shared between the levels, 2.4 % (15.1 mV) to the top
-and 0.6 % (3.8 mV) to the partition. The measured drops are given below.
+and 0.6 % (3.8 mV) to the partition. The measured drops are given below. The
+top's figures are those of R24, on the earlier and larger die, because no
+sign-off report of the top exists for R28.
 
 ==============  ==========  ======================  ======================  =====
 Level           Share       VDD                     VSS                     Run
 ==============  ==========  ======================  ======================  =====
 Top             2.4 %       1.86 %                  1.73 %                  R24
-Partition       0.6 %       0.49 %                  0.47 %                  R21
+Partition       0.6 %       0.48 %                  0.48 %                  R28
 ==============  ==========  ======================  ======================  =====
 
-The worst top drop is at a clock buffer at (645.19, 59.67) um. The workload
-power at TT is 463.1 mW, 53.64 mW in each partition (R24). Macro power is
+The worst top drop of R24 was at a clock buffer at (645.19, 59.67) um on
+that die. The workload power at TT was 463.1 mW for the whole block, 53.64 mW
+in each partition (R24). The partition's own sign-off of R28 gives 53.53 mW,
+30.51 mW of it in the macros. Macro power is
 taken as 1.5 mW per two-port macro and 0.4 mW per 64x21 macro, so every power
 and IR figure is an estimate until real memory views replace the
 placeholders.
