@@ -609,24 +609,24 @@ only after the spill queues have emptied.
 
 The items below are open at the time of writing.
 
-* The outline of R28 is being built. The pin positions of section 3, the
-  clock insertion of section 4, the bump and feed point counts and IR drops
-  of section 9, the timing model figures of section 2 and the margins of
-  section 8 are those of R24 and R21, and must be taken again from the final
-  run.
+* Flat timing of R28 misses at one update input, ``upd4_data[27]``, by
+  4.0 ps at SS in the functional and memory test modes (section 8). The miss
+  is listed among the pending sign-off items.
+* No sign-off report of the top exists for R28. The top's IR drops and
+  workload power in section 9 are those of R24 and must be taken again from
+  that report.
+* The scan flush simulation has not been run on the netlists of R28. The
+  check that no boundary path of the partition passes a macro (R21), the
+  slacks of paths through a macro (R24) and the false hold miss of section
+  2.4 (R24) were not measured again.
 * All timing through a macro, all power and IR figures, and the macro
   content of the GDS rest on placeholder memory views with a typical corner
   only, and remain estimates until real views at SS and FF replace them.
 * The timing models drop the bounds on ``bist_ack`` and ``scan_out``, which
   the chip must apply again, and model functional mode only.
 * The top's side takes more than its share of the cycle at several partition
-  pins, as the Suriname-CTR Specification, section 14.6, shows. Flat timing
-  closes those paths because the partition's side takes less than its own
+  pins, as the Suriname-CTR Specification, section 14.6, shows for R28.
+  Flat timing closes those paths because the partition's side takes less than its own
   share, so a partition timed alone against its budgets does not show the
   top's real demand.
-* The flat timing of R24 was run before the top's functional constraints
-  removed the scan input checks, and its one miss, ``scan_in[93]`` into
-  ``u_part6`` at -57.9 ps, was against checks that the current constraints no
-  longer make. Flat timing must be run again on the final layout, and the
-  miss that stands for it among the pending items judged again.
 * The abstracts carry no antenna data.
