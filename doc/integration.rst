@@ -160,8 +160,8 @@ and once on output arcs.
 The model writer drops exceptions given with ``-to`` or ``-through``. In the
 functional constraints these are the 690 ps bounds on ``bist_ack`` and
 ``scan_out`` and their hold false paths, so both carry plain ``core_clk``
-clock-to-output arcs, and ``bist_ack`` at 946.4 ps at SS (R28) is longer than a
-cycle. The chip must apply these two bounds again. Exceptions given with
+clock-to-output arcs, and ``bist_ack`` at 946.4 ps at SS (R28) is longer
+than a cycle. The chip must apply these two bounds again. Exceptions given with
 ``-from`` are kept, so ``core_rst_n``, ``presetn`` and ``bist_req`` have setup
 arcs and no hold arcs.
 
@@ -626,7 +626,7 @@ The items below are open at the time of writing.
   the chip must apply again, and model functional mode only.
 * The top's side takes more than its share of the cycle at several partition
   pins, as the Suriname-CTR Specification, section 14.6, shows for R28.
-  Flat timing closes those paths because the partition's side takes less than its own
-  share, so a partition timed alone against its budgets does not show the
-  top's real demand.
+  Flat timing closes those paths because the partition's side takes less
+  than its own share, so a partition timed alone against its budgets does
+  not show the top's real demand.
 * The abstracts carry no antenna data.
