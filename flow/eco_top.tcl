@@ -347,6 +347,121 @@ for {set round 0} {$round < $repair_rounds_most} {incr round} {
     set drc_path $out_dir/eco_drc.rpt
     extract
 }
+
+# ----------------------------------------------------------------------------
+# Hold buffer trim
+# ----------------------------------------------------------------------------
+
+# The clock tree and global route stages repair hold on estimated clocks and
+# wires, and their buffers stay. On a path within trim_setup_below of its
+# setup limit, the hold buffers that the extracted layout does not need come
+# out again, nearest the endpoint first, while the endpoint keeps the hold
+# margin and trim_hold_reserve in every scene.
+proc hold_chain_end {inst} {
+    while {1} {
+        set loads {}
+        set net [[$inst findITerm Y] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+            return ""
+        }
+        set load [lindex $loads 0]
+        set next [$load getInst]
+        if {![string match BUF* [[$next getMaster] getName]]} {
+            return "[$next getName]/[[$load getMTerm] getName]"
+        }
+        set inst $next
+    }
+}
+
+proc min_delay {inst} {
+    set delay 0.0
+    foreach edge {rise fall} {
+        set in  [get_property [get_pins [$inst getName]/A] arrival_min_$edge]
+        set out [get_property [get_pins [$inst getName]/Y] arrival_min_$edge]
+        set delay [expr {max($delay, $out - $in)}]
+    }
+    return $delay
+}
+
+set chains [dict create]
+foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+        set end [hold_chain_end $inst]
+        if {$end ne ""} {
+            dict lappend chains $end $inst
+        }
+    }
+}
+set removals {}
+set downstream {}
+set trimmed_ends 0
+dict for {end buffers} $chains {
+    set pin [get_pins $end]
+    if {[get_property $pin slack_max] >= $trim_setup_below} {
+        continue
+    }
+    set hold [get_property $pin slack_min]
+    set taken 0
+    foreach inst [lreverse [lsort -command {apply {{a b} {
+        set ta [get_property [get_pins [$a getName]/Y] arrival_min_rise]
+        set tb [get_property [get_pins [$b getName]/Y] arrival_min_rise]
+        expr {$ta < $tb ? -1 : ($ta > $tb ? 1 : 0)}
+    }}} $buffers]] {
+        set delay [min_delay $inst]
+        if {$hold - $delay < $hold_margin + $trim_hold_reserve} {
+            break
+        }
+        set hold [expr {$hold - $delay}]
+        lappend removals [$inst getName]
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend downstream [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+            }
+        }
+        incr taken
+    }
+    if {$taken} {
+        incr trimmed_ends
+    }
+}
+puts "ECO: hold trim takes [llength $removals] buffers off $trimmed_ends endpoints"
+if {[llength $removals]} {
+    set before [cell_states]
+    global_route -start_incremental
+    remove_buffers {*}$removals
+    set nets {}
+    foreach entry $downstream {
+        lassign $entry inst_name pin_name
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL"} {
+            lappend nets [[$inst findITerm $pin_name] getNet]
+        }
+    }
+    incr rerouted_repair [reroute $before $nets $out_dir/eco_drc.rpt]
+    set drc_path $out_dir/eco_drc.rpt
+    extract
+    lassign [worst_slacks] setup_slack hold_slack
+    puts [format "ECO: after the hold trim, setup %.4f ns, hold %.4f ns" $setup_slack $hold_slack]
+
+    # A trimmed net routed anew can come out shorter than its estimate
+    if {$hold_slack < $hold_margin / 1000.0} {
+        set before [cell_states]
+        global_route -start_incremental
+        repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+        detailed_placement
+        check_placement -verbose
+        incr rerouted_repair [reroute $before {} $out_dir/eco_drc.rpt]
+        extract
+        lassign [worst_slacks] setup_slack hold_slack
+        puts [format "ECO: after hold repair of the trim, setup %.4f ns, hold %.4f ns" $setup_slack $hold_slack]
+    }
+}
+
 if {[info exists trimmed]} {
     set drc_path $out_dir/eco_drc.rpt
 }

@@ -55,6 +55,12 @@ set pad_rounds_most            12
 # Timing repair
 # ----------------------------------------------------------------------------
 
+# Every mode holds scan_en by case analysis, so the timer gave its tree no
+# slew, and a setup repair left an INVx1 driving 105 um of it at 0.45 ns,
+# which sign-off judged against the 0.32 ns limit (R28). The flow times it
+# free in shift mode.
+set flow_free_ports            {shift scan_en}
+
 set setup_margin               10.0
 set hold_margin                5.0
 
@@ -123,6 +129,13 @@ set repair_rounds_most         2
 set reroute_attempts_most      3
 set marker_window              2.0
 set eco_setup_margin           10.0
+
+# Hold buffers from the estimated stages come off paths within this much of
+# their setup limit, keeping the hold margin and this reserve in every scene.
+# Flat timing reads the input port paths about 17 ps later than the top
+# alone (R28).
+set trim_setup_below           25.0
+set trim_hold_reserve          2.0
 
 # ----------------------------------------------------------------------------
 # Fill and stream
