@@ -87,6 +87,10 @@ foreach bterm [$block getBTerms] {
 detailed_placement
 puts "Clock: [llength $buffered] ports buffered ([lrange $buffered 0 7] ...)"
 
+# Later setup repair took the buffer of presetn, whose two reset
+# synchronizer flops it drives, off again (R28), so these stay as placed.
+set_dont_touch [get_cells port_buffer*]
+
 # ----------------------------------------------------------------------------
 # Clock multiplexer at the clock pin
 # ----------------------------------------------------------------------------
