@@ -3,37 +3,9 @@
 # Top clock trim and timing repair on the routed layout
 # ============================================================================
 
-set design $::env(FLOW_DESIGN)
-source [file dirname [info script]]/settings/$design.tcl
-source [file dirname [info script]]/settings/${design}_backend.tcl
-if {[info exists ::env(FLOW_OVERRIDES)]} {
-    source $::env(FLOW_OVERRIDES)
-}
-source [file dirname [info script]]/scenes.tcl
-
-set out_dir  $::env(FLOW_OUT)
-set view_dir $::env(FLOW_VIEWS)
-set sdc_files [concat $::env(FLOW_SDC) [expr {[info exists ::env(FLOW_SDC_MODES)] ? $::env(FLOW_SDC_MODES) : ""}]]
-
-foreach corner $repair_corners {
-    set view $view_dir/[format $partition_view $corner]
-    read_liberty -corner $corner $view
-    dict lappend corner_libs $corner $view
-}
-
-read_db $out_dir/route.odb
-set ::clock_tree_built 1
-read_modes $sdc_files
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-dict for {layer rc} $mesh_layer_rc {
-    set_layer_rc -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
-}
-set_wire_rc -clock -layer $clock_layer
-set_dont_use $backend_dont_use
-if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
-    source $::env(FLOW_TOOL_SETTINGS)
-}
+set stage_input   route
+set stage_repairs 1
+source [file dirname [info script]]/top_stage.tcl
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]

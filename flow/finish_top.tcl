@@ -3,33 +3,9 @@
 # Top fill, final views and GDS with the partitions
 # ============================================================================
 
-set design $::env(FLOW_DESIGN)
-source [file dirname [info script]]/settings/$design.tcl
-source [file dirname [info script]]/settings/${design}_backend.tcl
-if {[info exists ::env(FLOW_OVERRIDES)]} {
-    source $::env(FLOW_OVERRIDES)
-}
-source [file dirname [info script]]/scenes.tcl
-set lef_dir $platform_dir/lef
-
-set out_dir  $::env(FLOW_OUT)
-set view_dir $::env(FLOW_VIEWS)
-set sdc_files [concat $::env(FLOW_SDC) [expr {[info exists ::env(FLOW_SDC_MODES)] ? $::env(FLOW_SDC_MODES) : ""}]]
-
-foreach corner $repair_corners {
-    set view $view_dir/[format $partition_view $corner]
-    read_liberty -corner $corner $view
-    dict lappend corner_libs $corner $view
-}
-
-read_db $out_dir/eco.odb
-set ::clock_tree_built 1
-read_modes $sdc_files
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-dict for {layer rc} $mesh_layer_rc {
-    set_layer_rc -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
-}
+set stage_input   eco
+set stage_repairs 0
+source [file dirname [info script]]/top_stage.tcl
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -83,6 +59,7 @@ write_stage_figures $out_dir/final_figures.txt [list \
 # Standard cells come from the platform's GDS of each flavour and the
 # partitions from their own GDS, which replaces the abstract that the DEF
 # reader makes of them.
+set lef_dir $platform_dir/lef
 set lef_files [list $lef_dir/asap7_tech_1x_201209.lef]
 set cell_gds {}
 foreach vt {R L SL} {

@@ -1,0 +1,50 @@
+# ============================================================================
+# top_stage.tcl
+# Settings, views and database of a top stage
+# ============================================================================
+
+# The stage names its input database in stage_input, and sets stage_repairs
+# to 1 where it resizes or buffers cells.
+set design $::env(FLOW_DESIGN)
+source [file dirname [info script]]/settings/$design.tcl
+source [file dirname [info script]]/settings/${design}_backend.tcl
+if {[info exists ::env(FLOW_OVERRIDES)]} {
+    source $::env(FLOW_OVERRIDES)
+}
+source [file dirname [info script]]/scenes.tcl
+
+set out_dir  $::env(FLOW_OUT)
+set view_dir $::env(FLOW_VIEWS)
+set sdc_files [concat $::env(FLOW_SDC) [expr {[info exists ::env(FLOW_SDC_MODES)] ? $::env(FLOW_SDC_MODES) : ""}]]
+
+# Partition views, one file a corner
+foreach corner $repair_corners {
+    set view $view_dir/[format $partition_view $corner]
+    read_liberty -corner $corner $view
+    dict lappend corner_libs $corner $view
+}
+
+# Clocks are ideal until the top's tree is built
+read_db $out_dir/$stage_input.odb
+if {$stage_input ne "place"} {
+    set ::clock_tree_built 1
+}
+read_modes $sdc_files
+if {$stage_input ne "place"} {
+    set_propagated_clock [all_clocks]
+}
+
+# Parasitics, with the power mesh layers' own values
+source $platform_dir/setRC.tcl
+dict for {layer rc} $mesh_layer_rc {
+    set_layer_rc -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
+}
+
+# Repair settings
+if {$stage_repairs} {
+    set_wire_rc -clock -layer $clock_layer
+    set_dont_use $backend_dont_use
+    if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
+        source $::env(FLOW_TOOL_SETTINGS)
+    }
+}
