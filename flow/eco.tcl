@@ -24,14 +24,7 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_layer
 set_dont_use $backend_dont_use
 
-set block [ord::get_db_block]
-
-proc count_markers {path pattern} {
-    set channel [open $path]
-    set count [llength [lsearch -all -regexp [split [read $channel] "\n"] $pattern]]
-    close $channel
-    return $count
-}
+source [file dirname [info script]]/reroute.tcl
 
 # ----------------------------------------------------------------------------
 # Routed slack
@@ -52,46 +45,14 @@ puts [format "ECO: routed slack setup %.4f ns, hold %.4f ns" $setup_slack $hold_
 # router then connects them and the new buffers anew.
 set changed_nets 0
 if {$setup_slack < 0.0 || $hold_slack < 0.0} {
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-
+    set before [cell_states]
     global_route -start_incremental
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
     detailed_placement
     check_placement -verbose
-
-    set touched [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr changed_nets
-    }
+    set changed_nets [reroute $before {} $out_dir/eco_drc.rpt]
     puts "ECO: $changed_nets nets of changed cells rerouted"
-
-    global_route -end_incremental
-    detailed_route \
-        -output_drc $out_dir/eco_drc.rpt \
-        -bottom_routing_layer [lindex $signal_layers 0] \
-        -top_routing_layer [lindex $signal_layers 1] \
-        -verbose 1
     set violations [count_markers $out_dir/eco_drc.rpt {^\s*violation type}]
 } else {
     puts "ECO: no miss to mend"

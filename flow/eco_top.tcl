@@ -22,133 +22,15 @@ foreach corner $repair_corners {
 }
 find_balance_objects
 
+source [file dirname [info script]]/reroute.tcl
+
 proc extract {} {
     global platform_dir
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 }
 
-proc count_markers {path pattern} {
-    if {![file exists $path]} {
-        return 0
-    }
-    set channel [open $path]
-    set count [llength [lsearch -all -regexp [split [read $channel] "\n"] $pattern]]
-    close $channel
-    return $count
-}
-
 proc worst_slacks {} {
     list [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]
-}
-
-# ----------------------------------------------------------------------------
-# Rerouting of edits
-# ----------------------------------------------------------------------------
-
-# Master, place and orientation of every cell, to find what an edit moved
-proc cell_states {} {
-    set states [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    return $states
-}
-
-# Nets of cells that are new, resized or moved lose their wires, as do the
-# nets given, and the router connects them anew.
-proc reroute {before extra_nets drc_path} {
-    global signal_layers reroute_attempts_most marker_window
-    set block [ord::get_db_block]
-    set touched [dict create]
-    foreach net $extra_nets {
-        dict set touched [$net getName] $net
-    }
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    set total [dict size $touched]
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    global_route -end_incremental
-
-    # An incremental route can end with a few markers among untouched
-    # neighbours. The router first goes on from its wires, and then the
-    # nets with a pin near each marker lose their wires and are routed again.
-    set attempt 0
-    while {1} {
-        detailed_route \
-            -output_drc $drc_path \
-            -bottom_routing_layer [lindex $signal_layers 0] \
-            -top_routing_layer [lindex $signal_layers 1] \
-            -verbose 1
-        set markers [count_markers $drc_path {^\s*violation type}]
-        if {$markers == 0 || $attempt >= $reroute_attempts_most} {
-            break
-        }
-        incr attempt
-        if {$attempt == 1} {
-            puts "ECO: $markers router markers, routed once more"
-            continue
-        }
-        set nearby [marker_nets $drc_path $marker_window]
-        puts "ECO: $markers router markers, [dict size $nearby] nets around them routed again"
-        global_route -start_incremental
-        dict for {name net} $nearby {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-        }
-        global_route -end_incremental
-    }
-    return $total
-}
-
-# Signal nets with a pin within a window (um) of a router marker
-proc marker_nets {path window} {
-    set block [ord::get_db_block]
-    set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
-    set boxes {}
-    set channel [open $path]
-    foreach line [split [read $channel] "\n"] {
-        set number {(-?[0-9.]+)}
-        if {[regexp "bbox = \\(\\s*$number,\\s*$number\\s*\\) - \\(\\s*$number,\\s*$number\\s*\\)" $line -> x1 y1 x2 y2]} {
-            lappend boxes [lmap value [list [expr {$x1 - $window}] [expr {$y1 - $window}] \
-                [expr {$x2 + $window}] [expr {$y2 + $window}]] {expr {round($value * $dbu)}}]
-        }
-    }
-    close $channel
-    set nets [dict create]
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        foreach area $boxes {
-            lassign $area x1 y1 x2 y2
-            if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} {
-                continue
-            }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
-                    dict set nets [$net getName] $net
-                }
-            }
-        }
-    }
-    return $nets
 }
 
 # ----------------------------------------------------------------------------
@@ -282,7 +164,7 @@ for {set round 0} {$round < $trim_rounds_most} {incr round} {
     puts "ECO: trim round $round, $root_pads register root pads, $removed_all partition pads removed, $added added"
     detailed_placement
     check_placement -verbose
-    set rerouted [reroute $before $nets $out_dir/eco_drc.rpt]
+    set rerouted [reroute $before $nets $out_dir/eco_drc.rpt $reroute_attempts_most]
     puts "ECO: trim round $round, $rerouted nets rerouted"
     set trimmed 1
     find_balance_objects
@@ -315,7 +197,7 @@ for {set round 0} {$round < $repair_rounds_most} {incr round} {
     repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
     detailed_placement
     check_placement -verbose
-    incr rerouted_repair [reroute $before {} $out_dir/eco_drc.rpt]
+    incr rerouted_repair [reroute $before {} $out_dir/eco_drc.rpt $reroute_attempts_most]
     set drc_path $out_dir/eco_drc.rpt
     extract
 }

@@ -63,31 +63,7 @@ foreach {layer adjustment} $route_adjust {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Lines of a report that match a pattern
-proc count_markers {path pattern} {
-    if {![file exists $path]} {
-        return 0
-    }
-    set channel [open $path]
-    set count [llength [lsearch -all -regexp [split [read $channel] "\n"] $pattern]]
-    close $channel
-    return $count
-}
-
-# The router prints its congestion table only when verbose; the last
-# column of its total row is the overflow in tracks.
-proc route_globally {} {
-    global out_dir
-    with_output_to_variable text {
-        global_route -verbose -allow_congestion -congestion_report_file $out_dir/groute_congestion.rpt
-    }
-    puts $text
-    set total [lsearch -inline -regexp [split $text "\n"] {^Total\s+\d+}]
-    if {![regexp {/\s*(\d+)\s*$} $total -> overflow]} {
-        error "global route printed no congestion total"
-    }
-    return $overflow
-}
+source [file dirname [info script]]/reroute.tcl
 
 set overflow [route_globally]
 puts "Route: overflow of $overflow tracks after the first global route"
@@ -119,11 +95,6 @@ puts "Route: overflow on $overflow gcell edges after repair"
 # ----------------------------------------------------------------------------
 # Global route reports
 # ----------------------------------------------------------------------------
-
-proc setup_lines {path} {
-    check_setup -verbose -unconstrained_endpoints -no_clock -loops > $path
-    count_markers $path {\S}
-}
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -format end  > $out_dir/groute_setup_ends.txt
