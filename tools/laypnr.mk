@@ -53,7 +53,7 @@ $(TOP_DIR)/place.def $(TOP_DIR)/place.v: $(TOP_DIR)/place.odb
 # ----------------------------------------------------------------------------
 
 PART_SDC_MODES := constraints/ctr_part_bist.sdc constraints/ctr_part_shift.sdc
-PART_BACKEND   := flow/scenes.tcl flow/settings/ctr_part.tcl flow/settings/ctr_part_backend.tcl
+PART_BACKEND   := flow/scenes.tcl flow/reroute.tcl flow/settings/ctr_part.tcl flow/settings/ctr_part_backend.tcl
 PART_STAGE_ENV  = FLOW_DESIGN=ctr_part FLOW_SDC=$(PART_SDC_FUNC) FLOW_SDC_MODES="$(PART_SDC_MODES)" FLOW_OUT=$(PART_DIR)
 
 # Skew and insertion delay, one corner per session
@@ -88,23 +88,6 @@ $(PART_DIR)/final.odb: $(PART_DIR)/eco.odb flow/finish.tcl flow/stream_gds.py $(
 	FLOW_OUT=$(@D) FLOW_STAGE=final $(LAYOUT) scripts/vt_share.tcl
 
 $(PART_DIR)/final.def $(PART_DIR)/final.v $(PART_DIR)/final.gds: $(PART_DIR)/final.odb
-
-# ----------------------------------------------------------------------------
-# Partition views for the top
-# ----------------------------------------------------------------------------
-
-# One corner per session, from constraints without the port drivers, since
-# a view written with several corners loaded or with the clock port's
-# driver in every arc hides hold at the top.
-$(PART_DIR)/views/ctr_part.lef: $(PART_DIR)/final.odb flow/views_part.tcl
-	mkdir -p $(@D)
-	for corner in SS TT FF; do \
-	    FLOW_CORNER=$$corner FLOW_DESIGN=ctr_part FLOW_SDC=$(PART_SDC_FUNC) FLOW_OUT=$(PART_DIR) \
-	        $(LAYOUT) flow/views_part.tcl > $(@D)/views_$$corner.log 2>&1 \
-	        || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
-	done
-
-$(PART_VIEW_SLOW): $(PART_DIR)/views/ctr_part.lef
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan check of the placed levels
@@ -175,7 +158,8 @@ budget-table: $(PART_DIR)/final.odb $(PART_DIR)/final.v $(BUILD)/ctr_top_be/fina
 TOP_BE_DIR    := $(BUILD)/ctr_top_be
 TOP_VIEWS     := $(TOP_BE_DIR)/views
 TOP_SDC_MODES := constraints/ctr_top_bist.sdc constraints/ctr_top_shift.sdc
-TOP_BACKEND   := flow/scenes.tcl flow/clock_balance_top.tcl flow/settings/ctr_top.tcl flow/settings/ctr_top_backend.tcl
+TOP_BACKEND   := flow/top_stage.tcl flow/scenes.tcl flow/reroute.tcl flow/clock_balance_top.tcl \
+                 flow/settings/ctr_top.tcl flow/settings/ctr_top_backend.tcl
 TOP_STAGE_ENV  = FLOW_DESIGN=ctr_top FLOW_SDC=$(TOP_SDC_FUNC) FLOW_SDC_MODES="$(TOP_SDC_MODES)" \
                  FLOW_OUT=$(TOP_BE_DIR) FLOW_VIEWS=$(TOP_VIEWS) FLOW_PART_GDS=$(TOP_VIEWS)/ctr_part.gds
 
@@ -211,7 +195,7 @@ $(TOP_BE_DIR)/eco.odb: $(TOP_BE_DIR)/route.odb flow/eco_top.tcl $(TOP_BACKEND)
 	grep -h "^ECO:\|^worst slack" $(@D)/eco.log
 	$(call top_clock_report,eco)
 
-$(TOP_BE_DIR)/final.odb: $(TOP_BE_DIR)/eco.odb flow/finish_top.tcl flow/stream_gds_top.py $(TOP_BACKEND)
+$(TOP_BE_DIR)/final.odb: $(TOP_BE_DIR)/eco.odb flow/finish_top.tcl flow/stream_gds.py $(TOP_BACKEND)
 	$(TOP_STAGE_ENV) $(LAYOUT) flow/finish_top.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
 	grep -h "^Finish:\|^stream:" $(@D)/finish.log
 	$(call top_clock_report,final)
@@ -271,3 +255,16 @@ $(addprefix $(TOP_HANDOFF)/ctr_top,.lef .v _lvs.v .spef) &: $(TOP_BE_DIR)/final.
 	FLOW_DESIGN=ctr_top FLOW_DB=$(TOP_BE_DIR)/final.odb FLOW_VIEW_DIR=$(TOP_HANDOFF) \
 	    $(LAYOUT) flow/views_layout.tcl > $(VIEW_LOGS)/ctr_top_layout.log 2>&1 \
 	    || { tail -20 $(VIEW_LOGS)/ctr_top_layout.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------------
+
+# The top is built against copies of the partition's hand-off abstract and
+# timing views. One grouped rule makes them all, so that a netlist or
+# layout of the top that reads the slow Liberty is rebuilt in the same run.
+PART_VIEW_COPIES := $(addprefix $(PART_DIR)/views/ctr_part,.lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+
+$(PART_VIEW_COPIES) &: $(PART_HANDOFF)/ctr_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART_HANDOFF)/ctr_part_$(corner).lib)
+	mkdir -p $(PART_DIR)/views
+	cp $^ $(PART_DIR)/views/
