@@ -67,7 +67,7 @@ foreach vt {R L SL} {
     lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
 lappend lef_files $view_dir/$partition_master.lef
-exec klayout -zz -r [file dirname [info script]]/stream_gds_top.py \
+exec klayout -zz -r [file dirname [info script]]/stream_gds.py \
     -rd def_file=$out_dir/final.def \
     -rd gds_file=$out_dir/final.gds \
     -rd tech_file=$platform_dir/KLayout/asap7.lyt \

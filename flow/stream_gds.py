@@ -1,11 +1,11 @@
 # ============================================================================
 # stream_gds.py
-# GDS of a routed DEF with the cell libraries
+# GDS of a routed DEF with its cells and hardened blocks
 # ============================================================================
 
 # Run as: klayout -zz -r stream_gds.py -rd def_file=D -rd gds_file=G
 #   -rd tech_file=LYT -rd lef_files="L ..." -rd cell_gds="G ..."
-#   -rd allow_empty=REGEX
+#   [-rd block_gds="G ..."] -rd allow_empty=REGEX
 
 import re
 import sys
@@ -39,6 +39,15 @@ print(f"stream: {top.name} read from {def_file}")
 # layouts are merged in by name.
 for path in cell_gds.split():
     layout.read(path)
+
+# A block's GDS replaces the abstract of pins and outline that the DEF
+# reader drew from its LEF. The cells that it shares with the level above
+# are the same library layouts, so replacing them changes nothing.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in globals().get("block_gds", "").split():
+    layout.read(path, block_options)
+    print(f"stream: block layout {path}")
 
 used = set(top.called_cells())
 used.add(top.cell_index())
