@@ -3,37 +3,9 @@
 # Top global route with repair, then detailed route
 # ============================================================================
 
-set design $::env(FLOW_DESIGN)
-source [file dirname [info script]]/settings/$design.tcl
-source [file dirname [info script]]/settings/${design}_backend.tcl
-if {[info exists ::env(FLOW_OVERRIDES)]} {
-    source $::env(FLOW_OVERRIDES)
-}
-source [file dirname [info script]]/scenes.tcl
-
-set out_dir  $::env(FLOW_OUT)
-set view_dir $::env(FLOW_VIEWS)
-set sdc_files [concat $::env(FLOW_SDC) [expr {[info exists ::env(FLOW_SDC_MODES)] ? $::env(FLOW_SDC_MODES) : ""}]]
-
-foreach corner $repair_corners {
-    set view $view_dir/[format $partition_view $corner]
-    read_liberty -corner $corner $view
-    dict lappend corner_libs $corner $view
-}
-
-read_db $out_dir/cts.odb
-set ::clock_tree_built 1
-read_modes $sdc_files
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-dict for {layer rc} $mesh_layer_rc {
-    set_layer_rc -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
-}
-set_wire_rc -clock -layer $clock_layer
-set_dont_use $backend_dont_use
-if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
-    source $::env(FLOW_TOOL_SETTINGS)
-}
+set stage_input   cts
+set stage_repairs 1
+source [file dirname [info script]]/top_stage.tcl
 
 # ----------------------------------------------------------------------------
 # Notch keep-out at the die edge
@@ -128,34 +100,9 @@ foreach {layer adjustment} $route_adjust {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Lines of a report that match a pattern
-proc count_markers {path pattern} {
-    if {![file exists $path]} {
-        return 0
-    }
-    set channel [open $path]
-    set count [llength [lsearch -all -regexp [split [read $channel] "\n"] $pattern]]
-    close $channel
-    return $count
-}
+source [file dirname [info script]]/reroute.tcl
 
-# The router prints its congestion table only when verbose; the last
-# column of its total row is the overflow in tracks.
-proc route_globally {} {
-    global out_dir route_iterations
-    with_output_to_variable text {
-        global_route -verbose -allow_congestion -congestion_iterations $route_iterations \
-            -congestion_report_file $out_dir/groute_congestion.rpt
-    }
-    puts $text
-    set total [lsearch -inline -regexp [split $text "\n"] {^Total\s+\d+}]
-    if {![regexp {/\s*(\d+)\s*$} $total -> overflow]} {
-        error "global route printed no congestion total"
-    }
-    return $overflow
-}
-
-set overflow [route_globally]
+set overflow [route_globally [list -congestion_iterations $route_iterations]]
 puts "Route: overflow of $overflow tracks after the first global route"
 
 estimate_parasitics -global_routing
@@ -203,11 +150,6 @@ puts "Route: overflow on $overflow gcell edges after repair"
 # ----------------------------------------------------------------------------
 # Global route reports
 # ----------------------------------------------------------------------------
-
-proc setup_lines {path} {
-    check_setup -verbose -unconstrained_endpoints -no_clock -loops > $path
-    count_markers $path {\S}
-}
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -format end  > $out_dir/groute_setup_ends.txt
