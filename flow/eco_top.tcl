@@ -296,7 +296,7 @@ if {[llength $removals]} {
             lappend nets [[$inst findITerm $pin_name] getNet]
         }
     }
-    incr rerouted_repair [reroute $before $nets $out_dir/eco_drc.rpt]
+    incr rerouted_repair [reroute $before $nets $out_dir/eco_drc.rpt $reroute_attempts_most]
     set drc_path $out_dir/eco_drc.rpt
     extract
     lassign [worst_slacks] setup_slack hold_slack
@@ -309,7 +309,7 @@ if {[llength $removals]} {
         repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
         detailed_placement
         check_placement -verbose
-        incr rerouted_repair [reroute $before {} $out_dir/eco_drc.rpt]
+        incr rerouted_repair [reroute $before {} $out_dir/eco_drc.rpt $reroute_attempts_most]
         extract
         lassign [worst_slacks] setup_slack hold_slack
         puts [format "ECO: after hold repair of the trim, setup %.4f ns, hold %.4f ns" $setup_slack $hold_slack]
