@@ -39,15 +39,19 @@ set pair_width [expr {2 * $width + $spacing}]
 set first_pair [expr {$core_left + $offset - $width / 2.0}]
 
 # Halos beside the macros' sides, where signals drop onto the M4 pins, are
-# kept free of the new pairs. A pair may cross a macro's interior.
+# kept free of the new pairs, and so is the band inside a macro's side up
+# to its M4 obstruction. A pair there puts its M4 via pads within 40 nm of
+# the routed pin ends, which the router misses because the macro's supply
+# pins already lie that close to its signal pins. A pair may cross the rest
+# of a macro.
 set halo_spans {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
         set left  [expr {[$box xMin] / double($dbu)}]
         set right [expr {[$box xMax] / double($dbu)}]
-        lappend halo_spans [list [expr {$left - $macro_row_halo}] $left]
-        lappend halo_spans [list $right [expr {$right + $macro_row_halo}]]
+        lappend halo_spans [list [expr {$left - $macro_row_halo}] [expr {$left + $macro_pin_band}]]
+        lappend halo_spans [list [expr {$right - $macro_pin_band}] [expr {$right + $macro_row_halo}]]
     }
 }
 

@@ -56,6 +56,7 @@ set west_ports      {scan_in* scan_out* scan_en test_mode bist_mode bist_start b
 set tap_cell        TAPCELL_ASAP7_75t_R
 set tap_distance    25
 set macro_row_halo  2.16
+set macro_pin_band  0.10
 set rail_width      0.018
 set rail_pitch      0.54
 set strap_m5        {0.12 0.072 5.4 0.300}
