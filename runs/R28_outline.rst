@@ -98,3 +98,47 @@ the path's FF hold near its 5 ps aim. The flat run also takes the mean
 clock arrival over all registers, the partitions' included, which lies
 about 17 ps later at SS than the top's alone, where the path reads
 +12.6 ps. The miss stays listed in ``signoff/pending``.
+
+Top sign-off of try f
+---------------------
+
+A whole sign-off run of the top of try f (42 minutes, eight jobs) failed
+four checks:
+
+::
+
+    FAIL  electrical   slew/func/SS: 47 pins over; worst
+          g_spill_first[2]...entry[1][50]$_DFFE_PP_/SE 0.4477 ns (at most 0.32)
+          port_buffers: 1 ports meet logic with no buffer or pad between: presetn
+    FAIL  sdc          input_delay/func: scan_in[0] ... no [[timing.port]] gives input_ns
+    FAIL  drc          rule/M4.S.2: 98 ... at (131.08, 180.52) in ctr_top ...
+                       rule/V0.M1.AUX.3: 1 ... at (393.45, 118.12) in ctr_top
+    FAIL  record       figures of R24 against those of this layout
+
+Every mode holds ``scan_en`` by case analysis, so the flow's timer gave the
+scan enable tree no slew, and a setup repair had left an INVx1 driving 105 um
+of it. The flow now times ``scan_en`` free in shift mode. A later setup
+repair had also taken off the buffer of ``presetn``, and the port buffers are
+now kept. The scan inputs' arrival at the clock source in the functional
+modes, which reached no check, is gone.
+
+The M4.S.2 markers lie at the same spot of u_part0, u_part2 and u_part4, so
+inside the partition, whose own sign-off drew other windows of its DRC deck.
+A strap pair that the partition grid puts at the ends of 50 short rows
+landed 48 nm inside the east macro column; its M4 via pad on the macros'
+VSS pin stood 32 nm from the router's wire end on the ``ren_in`` pin. The
+pairs now keep out of the pin band inside a macro's side, and a clip of the
+partition around that column then shows no M4.S.2 marker (120 before). The
+V0.M1.AUX.3 marker is a wire that the router ran through pin B of an OR2x2
+cell on M1, covering the cell's V0 on all four sides; it is not mended.
+
+Hold trim
+---------
+
+The routed repair now takes hold buffers from the clock tree and global
+route stages off paths within 25 ps of their setup limit where the
+extracted layout keeps the hold margin and 2 ps more in every scene, and
+repairs hold once more if a trimmed net routes shorter than estimated. On
+the layout of try f, 633 buffers came off 315 endpoints. The top then read
++16.9 ps setup and +9.3 ps hold, and flat timing passed 72 of 72, the ports
+class at +0.9 ps. A reserve of 5 ps left upd6_data[43] at -1.0 ps.
