@@ -7,7 +7,7 @@ Findings R1 to R16 are those of Suriname-CTR Plan Review, and cases S1 to S5 are
 those of the second review of the plan. Each was shown by a concrete case worked
 through the plan, and the plan was fixed before the RTL was written. Faults P1
 to P5 were found in the design during implementation and were fixed in the RTL
-and the flow. Findings C1 to C7 came from the closure of both levels after the
+and the flow. Findings C1 to C11 came from the closure of both levels after the
 RTL freeze and were fixed in the constraints, the testbench and the flow. No
 requirement was eased.
 
@@ -301,5 +301,33 @@ model. A test or run that does not exist yet is marked planned.
        SS and FF in one session, finds needed but that timing at FF alone
        does not; flat timing reads upd4_data[27] at -4.0 ps.
      - Low
-     - Open: the repair of port paths should be judged one corner at a time.
-     - Flat timing of R28, listed as a miss
+     - The routed repair takes hold buffers of the estimated stages off paths
+       near their setup limit where the extracted layout keeps the hold
+       margin in every scene.
+     - Flat timing of the R28 trial, 72 of 72; a 5 ps reserve left one path
+       at -1.0 ps
+   * - C8
+     - Every mode holds ``scan_en`` by case analysis, so the flow gave the
+       scan enable tree no slew, and sign-off found 47 scan enable pins at
+       0.45 ns against 0.32 ns.
+     - Medium
+     - The flow times ``scan_en`` free in shift mode.
+     - Top sign-off of R28 (failed), and the final run
+   * - C9
+     - A setup repair removed the port buffer of ``presetn``.
+     - Medium
+     - Port buffers are kept from later repairs.
+     - Top sign-off of R28 (failed), and the final run
+   * - C10
+     - A partition grid strap pair landed inside the east macro column, and
+       its M4 via pad stood 32 nm from the router's wire on a macro pin.
+     - Medium
+     - Row end strap pairs keep out of the pin band inside a macro's side.
+     - Top sign-off DRC of R28 (98 markers in three partitions); the deck on
+       a clip of the new partition (no marker)
+   * - C11
+     - The router ran a top wire on M1 through a cell pin and covered the
+       cell's V0 on all four sides (V0.M1.AUX.3).
+     - Low
+     - Open.
+     - Top sign-off DRC of R28, one marker
