@@ -60,23 +60,8 @@ proc read_modes {sdc_files} {
             }
         }
         read_sdc -mode $mode $sdc
-        free_in_flow $mode
     }
     set_mode $first_mode
-}
-
-# Ports that a mode holds by case analysis but whose nets the flow must time,
-# given as mode and port pairs in flow_free_ports
-proc free_in_flow {mode} {
-    global flow_free_ports
-    if {![info exists flow_free_ports]} {
-        return
-    }
-    foreach {free_mode port} $flow_free_ports {
-        if {$free_mode eq $mode} {
-            unset_case_analysis [get_ports $port]
-        }
-    }
 }
 
 # ----------------------------------------------------------------------------

@@ -55,12 +55,6 @@ set pad_rounds_most            12
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# Every mode holds scan_en by case analysis, so the timer gave its tree no
-# slew, and a setup repair left an INVx1 driving 105 um of it at 0.45 ns,
-# which sign-off judged against the 0.32 ns limit (R28). The flow times it
-# free in shift mode.
-set flow_free_ports            {shift scan_en}
-
 set setup_margin               10.0
 set hold_margin                5.0
 
