@@ -63,16 +63,6 @@ puts "Clock: [llength $buffered] ports buffered ([lrange $buffered 0 7] ...)"
 # synchronizer flops it drives, off again (R28), so these stay as placed.
 set_dont_touch [get_cells port_buffer*]
 
-# Every mode holds scan_en by case analysis, so no repair sees the slew of
-# its tree, and a setup repair put an INVx1 into it that drove 105 um at
-# 0.45 ns against the 0.32 ns limit (R28). Timing scan_en free in shift
-# drew 1,400 buffers and overflowed the row channel. The tree stays as
-# scan insertion built it.
-set scan_enable_cells [get_cells scan_enable_*]
-set_dont_touch $scan_enable_cells
-set_dont_touch [get_nets -of_objects [get_pins -of_objects $scan_enable_cells]]
-set_dont_touch [get_nets -of_objects [get_ports scan_en]]
-
 # ----------------------------------------------------------------------------
 # Clock multiplexer at the clock pin
 # ----------------------------------------------------------------------------

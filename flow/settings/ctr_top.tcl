@@ -41,8 +41,10 @@ set channel_least       11.5
 # is what the die height leaves it with a 1.5 um north margin.
 set row_channel_least   11.9
 # Reach of the soft blockage over each channel crossing beyond the column
-# channel's edges, along the row channel
-set crossing_reach      3.0
+# channel's edges, along the row channel. With the partition of the
+# row-end strap fix, 3 um left 29 edges short just east of the C1 and C2
+# crossing; 8 um routed clean.
+set crossing_reach      8.0
 set channel_most        12.0
 set column_step         0.432
 set row_step            0.064
