@@ -142,3 +142,29 @@ repairs hold once more if a trimmed net routes shorter than estimated. On
 the layout of try f, 633 buffers came off 315 endpoints. The top then read
 +16.9 ps setup and +9.3 ps hold, and flat timing passed 72 of 72, the ports
 class at +0.9 ps. A reserve of 5 ps left upd6_data[43] at -1.0 ps.
+
+After R28
+---------
+
+With the row-end strap fix the partition routed at +8.3 ps setup and +6.9 ps
+hold (SLVT 9.5 %). Two fresh-clone runs of ``make signoff`` then stopped at
+the top's global route gate, with 47 edges short after timing ``scan_en``
+free in shift mode (which drew 1,422 buffers) and 29 after holding the scan
+enable tree as built. Both overflows lay in the row channel just east of the
+crossing of C1 and C2. Builds from placement on one set of inputs each then
+gave:
+
+==================================================  =======================
+Partition, scan enable, crossing reach              Global route overflow
+==================================================  =======================
+R28 partition, tree held as built, 3 um             34 edges
+Fixed partition, tree held as built, 8 um           2 edges
+Fixed partition, tree free to repair, 8 um (R29)    0 edges
+==================================================  =======================
+
+The last routed with no violations at +18.1 ps setup and +7.1 ps hold, with
+56,660 cells, and its scan enable tree shows no slew over 0.32 ns at SS with
+``scan_en`` left free. The hold trim took 400 buffers off 150 endpoints.
+Flat timing passed 70 of 72: ``spill_tready`` to ``u_spill_final.fifo_head[8]``
+reads -3.1 ps in the func and bist modes at SS, a path with no hold buffer to
+give. That layout is R29, commit 5be1e7a.
