@@ -10,7 +10,7 @@ read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach view [split $::env(FLOW_EXTRA_LEFS)] {
+foreach view [regexp -all -inline {\S+} $::env(FLOW_EXTRA_LEFS)] {
     read_lef $view
 }
 read_def $::env(FLOW_DEF)
