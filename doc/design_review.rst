@@ -311,13 +311,17 @@ model. A test or run that does not exist yet is marked planned.
        scan enable tree no slew, and sign-off found 47 scan enable pins at
        0.45 ns against 0.32 ns.
      - Medium
-     - The flow times ``scan_en`` free in shift mode.
-     - Top sign-off of R28 (failed), and the final run
+     - Open in the flow. Timing ``scan_en`` free in shift mode drew 1,422
+       buffers, and holding the tree as scan insertion built it also
+       overflowed the row channel, so neither stays. The R29 layout has no
+       such inverter.
+     - Top sign-off of R28 (failed); R29 timed with ``scan_en`` free shows
+       no scan enable slew over 0.32 ns at SS
    * - C9
      - A setup repair removed the port buffer of ``presetn``.
      - Medium
      - Port buffers are kept from later repairs.
-     - Top sign-off of R28 (failed), and the final run
+     - Top sign-off of R28 (failed); not signed off since
    * - C10
      - A partition grid strap pair landed inside the east macro column, and
        its M4 via pad stood 32 nm from the router's wire on a macro pin.
