@@ -119,10 +119,13 @@ set_false_path -hold -to [get_ports {bist_ack}]
 
 # Scan chains carry data only in shift mode, where scan_clk times them.
 # scan_in reaches only scan inputs, whose checks this mode removes (see
-# Mode), so it has no arrival here. scan_out shows the last flop of each
-# chain, which the chip's test controller reads only in shift mode; it
-# crosses the die from the far partitions, so it is bounded to one core
-# cycle, like the asynchronous outputs, and has no hold check.
+# Mode), so its arrival, the update ports' budget, times nothing; it is set
+# so that every input has one. scan_out shows the last flop of each chain,
+# which the chip's test controller reads only in shift mode; it crosses the
+# die from the far partitions, so it is bounded to one core cycle, like the
+# asynchronous outputs, and has no hold check.
+set_input_delay  {*}$core_outside -max 280.0 [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_outside -min 0.0   [get_ports {scan_in[*]}]
 set_max_delay 690.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 

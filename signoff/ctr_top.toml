@@ -33,6 +33,13 @@ sdc  = ["constraints/ctr_top_bist.sdc"]
 # Port budgets outside their own mode
 # ----------------------------------------------------------------------------
 
+# The scan inputs reach no check in the functional and memory test modes,
+# where their arrival takes the update ports' budget.
+[[timing.port]]
+name     = "scan_in"
+modes    = ["func", "bist"]
+input_ns = [0.0, 0.28]
+
 # Every port but the scan ports takes the scan budget in shift.
 [[timing.port]]
 name      = ["upd*", "color*", "spill_*", "apb_*"]
