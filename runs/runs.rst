@@ -54,6 +54,7 @@ R28    ctr_part  sign-off   3a2b47f  0 (+17.0)  0          +11.0     0         0
 R28    ctr_top   final      3a2b47f  0 (+10.0)  0          +7.4      0         0      56,788       61 % [1]_
 R28    ctr_top   sign-off   3a2b47f  0 (+5.0)   0          +10.8     0         99     56,788       61 % [1]_
 R29    ctr_part  final      7f60aaa  0 (+8.3)   0          +6.9      0         0      36,167       62 %
+R29    ctr_part  sign-off   5be1e7a  0 (+12.4)  0          +6.5      0         0      36,167       62 %
 R29    ctr_top   final      5be1e7a  0 (+18.1)  0          +7.1      0         0      56,660       61 % [1]_
 =====  ========  =========  =======  =========  =========  ========  ========  =====  ===========  ============
 
