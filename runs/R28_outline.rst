@@ -168,3 +168,18 @@ The last routed with no violations at +18.1 ps setup and +7.1 ps hold, with
 Flat timing passed 70 of 72: ``spill_tready`` to ``u_spill_final.fifo_head[8]``
 reads -3.1 ps in the func and bist modes at SS, a path with no hold buffer to
 give. That layout is R29, commit 5be1e7a.
+
+The partition of R29 then passed its whole sign-off run from a fresh clone
+of 5be1e7a, in 28 minutes with four jobs beside a CI run:
+
+::
+
+    PASS  slack        54 of 54 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS ctr_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures: setup +12.4 ps, hold +6.5 ps, IR drop 0.52 %, utilization
+62.0 %, die area 18,892.8 um2, coverage 98.6 % of lines and 98.8 % of
+branches. A fresh-clone CI run of e68a095 passed 13 of 13 steps in 19:52.
