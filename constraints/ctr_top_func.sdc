@@ -78,15 +78,26 @@ set_load 10.0 [all_outputs]
 
 set core_outside [at_mean_arrival core_clk]
 
+# The reference register is the one nearest the mean clock arrival. Here
+# that is a top register; flat timing, which sees every partition register,
+# takes one of those, whose late arrival at SS was 21.2 ps later in R29.
+# Its early arrival at FF came 8.8 ps earlier (scan clock, R30 trial). The
+# layout flow's repair stages therefore set ::port_flow_margin and
+# ::port_flow_hold_margin (ps) and time the input ports that much later for
+# setup and earlier for hold; sign-off, flat timing and the views leave
+# them unset.
+set core_input_max [expr {280.0 + ([info exists ::port_flow_margin] ? $::port_flow_margin : 0.0)}]
+set core_input_min [expr {0.0 - ([info exists ::port_flow_hold_margin] ? $::port_flow_hold_margin : 0.0)}]
+
 # Updates and colors
-set_input_delay  {*}$core_outside -max 280.0 [get_ports {upd*}]
-set_input_delay  {*}$core_outside -min 0.0   [get_ports {upd*}]
+set_input_delay  {*}$core_outside -max $core_input_max [get_ports {upd*}]
+set_input_delay  {*}$core_outside -min $core_input_min [get_ports {upd*}]
 set_output_delay {*}$core_outside -max 276.0 [get_ports {color*}]
 set_output_delay {*}$core_outside -min 0.0   [get_ports {color*}]
 
 # Spill stream
-set_input_delay  {*}$core_outside -max 280.0 [get_ports {spill_tready}]
-set_input_delay  {*}$core_outside -min 0.0   [get_ports {spill_tready}]
+set_input_delay  {*}$core_outside -max $core_input_max [get_ports {spill_tready}]
+set_input_delay  {*}$core_outside -min $core_input_min [get_ports {spill_tready}]
 set_output_delay {*}$core_outside -max 250.0 [get_ports {spill_tvalid spill_tdata[*]}]
 set_output_delay {*}$core_outside -min 0.0   [get_ports {spill_tvalid spill_tdata[*]}]
 

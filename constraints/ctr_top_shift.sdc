@@ -56,21 +56,26 @@ set_load 10.0 [all_outputs]
 set scan_outside [at_mean_arrival scan_clk]
 set port_budget  4000.0
 
+# Input ports are timed earlier for hold by ::port_flow_hold_margin (ps) in
+# the layout flow's repair stages only, as the functional constraints
+# explain; sign-off, flat timing and the views leave it unset.
+set scan_input_min [expr {0.0 - ([info exists ::port_flow_hold_margin] ? $::port_flow_hold_margin : 0.0)}]
+
 # Scan chains
 set_input_delay  {*}$scan_outside -max $port_budget [get_ports {scan_in[*] scan_en}]
-set_input_delay  {*}$scan_outside -min 0.0          [get_ports {scan_in[*] scan_en}]
+set_input_delay  {*}$scan_outside -min $scan_input_min [get_ports {scan_in[*] scan_en}]
 set_output_delay {*}$scan_outside -max $port_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -min 0.0          [get_ports {scan_out[*]}]
 
 # Updates and colors
 set_input_delay  {*}$scan_outside -max $port_budget [get_ports {upd*}]
-set_input_delay  {*}$scan_outside -min 0.0          [get_ports {upd*}]
+set_input_delay  {*}$scan_outside -min $scan_input_min [get_ports {upd*}]
 set_output_delay {*}$scan_outside -max $port_budget [get_ports {color*}]
 set_output_delay {*}$scan_outside -min 0.0          [get_ports {color*}]
 
 # Spill stream
 set_input_delay  {*}$scan_outside -max $port_budget [get_ports {spill_tready}]
-set_input_delay  {*}$scan_outside -min 0.0          [get_ports {spill_tready}]
+set_input_delay  {*}$scan_outside -min $scan_input_min [get_ports {spill_tready}]
 set_output_delay {*}$scan_outside -max $port_budget [get_ports {spill_tvalid spill_tdata[*]}]
 set_output_delay {*}$scan_outside -min 0.0          [get_ports {spill_tvalid spill_tdata[*]}]
 

@@ -195,7 +195,7 @@ report_worst_slack -min
 # Timing repair
 # ----------------------------------------------------------------------------
 
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+with_free_ports {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
@@ -211,7 +211,7 @@ report_checks -path_delay max -group_path_count 10 -format end  > $out_dir/cts_s
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $out_dir/cts_setup.txt
 report_checks -path_delay min -group_path_count 10 -format end  > $out_dir/cts_hold_ends.txt
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} > $out_dir/cts_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/cts_electrical.txt
+with_free_ports {report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/cts_electrical.txt}
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

@@ -3,8 +3,9 @@
 # Top clock trim and timing repair on the routed layout
 # ============================================================================
 
-set stage_input   route
-set stage_repairs 1
+set stage_input           route
+set stage_repairs         1
+set stage_port_allowances 1
 source [file dirname [info script]]/top_stage.tcl
 
 set block [ord::get_db_block]
@@ -23,10 +24,11 @@ foreach corner $repair_corners {
 find_balance_objects
 
 source [file dirname [info script]]/reroute.tcl
+source [file dirname [info script]]/parasitics.tcl
 
 proc extract {} {
-    global platform_dir
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    global out_dir view_dir
+    extract_rcx $out_dir eco [list $view_dir/ctr_part.lef]
 }
 
 proc worst_slacks {} {
@@ -176,6 +178,25 @@ write_balance $out_dir/eco_balance.txt
 # Repair
 # ----------------------------------------------------------------------------
 
+# One round: limits where asked, setup, hold, legal placement, the touched
+# nets routed again, and new parasitics
+proc repair_round {limits} {
+    global slew_margin cap_margin eco_setup_margin hold_margin out_dir reroute_attempts_most
+    global rerouted_repair drc_path
+    set before [cell_states]
+    global_route -start_incremental
+    if {$limits} {
+        with_free_ports {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
+    }
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+    detailed_placement
+    check_placement -verbose
+    incr rerouted_repair [reroute $before {} $out_dir/eco_drc.rpt $reroute_attempts_most]
+    set drc_path $out_dir/eco_drc.rpt
+    extract
+}
+
 # Limits, setup, then hold with the setup margin kept, on extracted
 # parasitics. Hold is repaired here and not at global route, whose clock
 # estimate put the partitions up to 90 ps early and drew thousands of
@@ -190,16 +211,7 @@ for {set round 0} {$round < $repair_rounds_most} {incr round} {
     if {$round > 0 && $setup_slack >= 0.0 && $hold_slack >= $hold_margin / 1000.0} {
         break
     }
-    set before [cell_states]
-    global_route -start_incremental
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
-    detailed_placement
-    check_placement -verbose
-    incr rerouted_repair [reroute $before {} $out_dir/eco_drc.rpt $reroute_attempts_most]
-    set drc_path $out_dir/eco_drc.rpt
-    extract
+    repair_round 1
 }
 
 # ----------------------------------------------------------------------------
@@ -301,19 +313,21 @@ if {[llength $removals]} {
     extract
     lassign [worst_slacks] setup_slack hold_slack
     puts [format "ECO: after the hold trim, setup %.4f ns, hold %.4f ns" $setup_slack $hold_slack]
+}
 
-    # A trimmed net routed anew can come out shorter than its estimate
-    if {$hold_slack < $hold_margin / 1000.0} {
-        set before [cell_states]
-        global_route -start_incremental
-        repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
-        detailed_placement
-        check_placement -verbose
-        incr rerouted_repair [reroute $before {} $out_dir/eco_drc.rpt $reroute_attempts_most]
-        extract
-        lassign [worst_slacks] setup_slack hold_slack
-        puts [format "ECO: after hold repair of the trim, setup %.4f ns, hold %.4f ns" $setup_slack $hold_slack]
-    }
+# ----------------------------------------------------------------------------
+# Closing round
+# ----------------------------------------------------------------------------
+
+# The reroutes of the trim and of the last repair round can leave a few
+# paths short of their limit (setup -1.1 ps in an R30 trial, where a trimmed
+# net could also come out shorter than its estimate): one more repair of
+# setup and hold then runs.
+lassign [worst_slacks] setup_slack hold_slack
+if {$setup_slack < 0.0 || $hold_slack < $hold_margin / 1000.0} {
+    repair_round 0
+    lassign [worst_slacks] setup_slack hold_slack
+    puts [format "ECO: after the closing round, setup %.4f ns, hold %.4f ns" $setup_slack $hold_slack]
 }
 
 if {[info exists trimmed]} {
@@ -333,7 +347,7 @@ extract
 report_checks -path_delay max -group_path_count 10 -format end > $out_dir/eco_setup_ends.txt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $out_dir/eco_setup.txt
 report_checks -path_delay min -group_path_count 10 -format end > $out_dir/eco_hold_ends.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/eco_electrical.txt
+with_free_ports {report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/eco_electrical.txt}
 puts "ECO: after repair"
 report_design_area
 report_worst_slack -max

@@ -35,12 +35,13 @@ write_verilog -remove_cells $filler_cells $out_dir/final.v
 # Final timing
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+source [file dirname [info script]]/parasitics.tcl
+extract_rcx $out_dir final [list $view_dir/ctr_part.lef]
 report_checks -path_delay max -group_path_count 10 -format end  > $out_dir/final_setup_ends.txt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $out_dir/final_setup.txt
 report_checks -path_delay min -group_path_count 10 -format end  > $out_dir/final_hold_ends.txt
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} > $out_dir/final_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/final_electrical.txt
+with_free_ports {report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/final_electrical.txt}
 check_setup -verbose -unconstrained_endpoints -no_clock -loops > $out_dir/final_check_setup.txt
 set channel [open $out_dir/final_check_setup.txt]
 set warnings [llength [lsearch -all -regexp [split [read $channel] "\n"] {\S}]]

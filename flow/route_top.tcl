@@ -133,7 +133,7 @@ write_balance $out_dir/groute_balance.txt
 # Hold waits for the routed layout: the clock estimate here put the
 # partitions up to 90 ps earlier than extraction did, and hold repair drew
 # about 12,400 buffers onto their outputs, which then cost setup.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+with_free_ports {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
 repair_timing -setup -setup_margin $route_setup_margin
 detailed_placement
 check_placement -verbose
@@ -155,7 +155,7 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -format end  > $out_dir/groute_setup_ends.txt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $out_dir/groute_setup.txt
 report_checks -path_delay min -group_path_count 10 -format end  > $out_dir/groute_hold_ends.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/groute_electrical.txt
+with_free_ports {report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/groute_electrical.txt}
 puts "Route: global route after repair"
 report_design_area
 report_worst_slack -max
@@ -202,7 +202,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_checks -path_delay max -group_path_count 10 -format end  > $out_dir/route_setup_ends.txt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $out_dir/route_setup.txt
 report_checks -path_delay min -group_path_count 10 -format end  > $out_dir/route_hold_ends.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/route_electrical.txt
+with_free_ports {report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/route_electrical.txt}
 puts "Route: detailed route"
 report_worst_slack -max
 report_worst_slack -min

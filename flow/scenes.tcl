@@ -62,6 +62,34 @@ proc read_modes {sdc_files} {
         read_sdc -mode $mode $sdc
     }
     set_mode $first_mode
+    set ::first_mode $first_mode
+}
+
+# Ports that a mode holds by case analysis but whose trees the electrical
+# repair and report must see, as mode, port and held value triples in
+# flow_free_ports. The body runs with each such port released and every
+# path from it untimed, so that its tree has slews and loads; the port is
+# held again afterwards, so that setup and hold repair and the timing
+# reports see the mode as sign-off does.
+proc with_free_ports {body} {
+    global flow_free_ports
+    if {![info exists flow_free_ports]} {
+        uplevel 1 $body
+        return
+    }
+    foreach {mode port value} $flow_free_ports {
+        set_mode $mode
+        unset_case_analysis [get_ports $port]
+        set_false_path -from [get_ports $port]
+    }
+    set_mode $::first_mode
+    set status [catch {uplevel 1 $body} result options]
+    foreach {mode port value} $flow_free_ports {
+        set_mode $mode
+        set_case_analysis $value [get_ports $port]
+    }
+    set_mode $::first_mode
+    return -options $options $result
 }
 
 # ----------------------------------------------------------------------------

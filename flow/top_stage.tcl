@@ -4,7 +4,8 @@
 # ============================================================================
 
 # The stage names its input database in stage_input, and sets stage_repairs
-# to 1 where it resizes or buffers cells.
+# to 1 where it resizes or buffers cells, and stage_port_allowances to 1
+# where it repairs the routed layout with the ports' allowances.
 set design $::env(FLOW_DESIGN)
 source [file dirname [info script]]/settings/$design.tcl
 source [file dirname [info script]]/settings/${design}_backend.tcl
@@ -28,6 +29,13 @@ foreach corner $repair_corners {
 read_db $out_dir/$stage_input.odb
 if {$stage_input ne "place"} {
     set ::clock_tree_built 1
+}
+# The routed repair times the input ports with the flow's allowances for
+# flat timing, which the constraints read (see the top's functional
+# constraints); the other stages, sign-off and the views time them without
+if {[info exists stage_port_allowances] && $stage_port_allowances} {
+    set ::port_flow_margin      $port_setup_allowance
+    set ::port_flow_hold_margin $port_hold_allowance
 }
 read_modes $sdc_files
 if {$stage_input ne "place"} {

@@ -107,15 +107,11 @@ write_verilog -remove_cells [concat $filler_cells $tap_cell] $view_dir/$design.v
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The platform has one set of extraction rules, so there is one file
-source $platform_dir/setRC.tcl
-if {[info exists mesh_layer_rc]} {
-    dict for {layer rc} $mesh_layer_rc {
-        set_layer_rc -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
-    }
-}
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $view_dir/$design.spef
+# The platform has one set of extraction rules, so there is one file, by
+# OpenROAD's extractor from the DEF beside the database
+source [file dirname [info script]]/parasitics.tcl
+rcx_spef [file rootname $::env(FLOW_DB)].def $view_dir/$design.spef \
+    [split [expr {[info exists ::env(FLOW_EXTRA_LEFS)] ? $::env(FLOW_EXTRA_LEFS) : ""}]] $view_dir/$design.spef.log
 
 foreach file $outputs {
     if {![file exists $view_dir/$file]} {

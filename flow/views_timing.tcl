@@ -21,14 +21,12 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Parasitics
-source $platform_dir/setRC.tcl
-if {[info exists mesh_layer_rc]} {
-    dict for {layer rc} $mesh_layer_rc {
-        set_layer_rc -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
-    }
-}
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+# Parasitics by OpenROAD's extractor, from the DEF beside the database
+source [file dirname [info script]]/parasitics.tcl
+set spef $view_dir/${design}_${corner}_timing.spef
+rcx_spef [file rootname $::env(FLOW_DB)].def $spef \
+    [split [expr {[info exists ::env(FLOW_EXTRA_LEFS)] ? $::env(FLOW_EXTRA_LEFS) : ""}]] $spef.log
+read_spef $spef
 
 # Timing model
 set liberty $view_dir/${design}_$corner.lib

@@ -22,7 +22,7 @@ set_wire_rc -clock -layer M5
 # ----------------------------------------------------------------------------
 
 # Placed trees are estimated, global routes from their guides, and the
-# routed layout is extracted.
+# routed layout is extracted by OpenROAD's extractor from the stage's DEF.
 switch -- $stage {
     cts {
         estimate_parasitics -placement
@@ -31,7 +31,10 @@ switch -- $stage {
         estimate_parasitics -global_routing
     }
     default {
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+        source [file join [file dirname [info script]] .. flow parasitics.tcl]
+        set spef $out_dir/${stage}_clock_${corner}_rcx.spef
+        rcx_spef $out_dir/$stage.def $spef {} $spef.log
+        read_spef $spef
     }
 }
 

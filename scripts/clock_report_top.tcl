@@ -34,7 +34,10 @@ switch -- $stage {
         estimate_parasitics -global_routing
     }
     default {
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+        source [file join [file dirname [info script]] .. flow parasitics.tcl]
+        set spef $out_dir/${stage}_clock_${corner}_rcx.spef
+        rcx_spef $out_dir/$stage.def $spef [list $::env(FLOW_VIEWS)/ctr_part.lef] $spef.log
+        read_spef $spef
     }
 }
 

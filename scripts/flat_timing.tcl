@@ -61,8 +61,10 @@ if {$step eq "parasitics"} {
         set_wire_rc -clock -layer M5
         estimate_parasitics -placement -spef_file $::env(FLAT_SPEF)
     } else {
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-        write_spef $::env(FLAT_SPEF)
+        # A routed level is extracted by OpenROAD's extractor from the DEF
+        # beside its database, as the top's routed stages are
+        source [file join [file dirname [info script]] .. flow parasitics.tcl]
+        rcx_spef [file rootname $::env(FLAT_DB)].def $::env(FLAT_SPEF) $::env(FLAT_LEFS) $::env(FLAT_SPEF).rcx.log
     }
     if {![file exists $::env(FLAT_SPEF)]} {
         puts "flat: no parasitics written for $::env(FLAT_DB)"
@@ -407,10 +409,10 @@ if {!$routed_top} {
 # ----------------------------------------------------------------------------
 
 # Written once for each database, and again where the database is newer
-foreach {db spef estimate} [list $part_db $part_spef 0 $top_db $top_spef [expr {!$routed_top}]] {
+foreach {db spef estimate lefs} [list $part_db $part_spef 0 "" $top_db $top_spef [expr {!$routed_top}] $part_dir/views/ctr_part.lef] {
     if {![file exists $spef] || [file mtime $spef] < [file mtime $db]} {
         puts "flat: parasitics of $db into $spef"
-        run_step $spef.log [list FLAT_STEP parasitics FLAT_DB $db FLAT_SPEF $spef FLAT_ESTIMATE $estimate]
+        run_step $spef.log [list FLAT_STEP parasitics FLAT_DB $db FLAT_SPEF $spef FLAT_ESTIMATE $estimate FLAT_LEFS $lefs]
     }
 }
 

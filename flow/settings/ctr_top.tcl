@@ -67,7 +67,10 @@ set strip_least         20.0
 # Routing layers
 # ----------------------------------------------------------------------------
 
-set signal_layers       {M1 M7}
+# Signals start on M2: the router's M1 jogs beside cell pins widened the
+# metal round a pin's V0 on both sides, which the deck's V0.M1.AUX.3 rule
+# forbids (one marker in R28, two in the sampled windows of R30).
+set signal_layers       {M2 M7}
 
 # ----------------------------------------------------------------------------
 # Pins

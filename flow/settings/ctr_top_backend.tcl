@@ -58,11 +58,40 @@ set pad_rounds_most            12
 set setup_margin               10.0
 set hold_margin                5.0
 
+# Later input arrival (ps) at the core clock's input ports in the routed
+# repair. Flat timing refers the port budgets to a partition register,
+# whose late clock arrival at SS stood 21.2 ps after that of the top
+# register that the top's own timing refers them to (R29, where
+# spill_tready -> u_spill_final.fifo_head[8] missed by 3.1 ps). With both
+# levels extracted alike, flat timing read the port paths about 4 ps below
+# the top's own timing (R30 trial, 15 ps: ports +21.0 ps in flat timing).
+set port_setup_allowance       8.0
+
+# Earlier input arrival (ps) for hold in the routed repair. The early clock
+# arrival of the flat reference register stood 8.8 ps before the top's at
+# FF in shift mode (R30 trial), and with 8 ps spill_tready ->
+# u_spill_final.fifo_head[50] held by +0.1 ps only in flat timing, the
+# repair having stopped 3 ps short of the allowance against setup.
+#
+# The placed stages time the ports without either: their setup repair also
+# mends hold on estimated clocks, and with the allowances it drew hold
+# buffers onto the spill_tready paths until the repair of the global route
+# stage was taken back (R30 trials).
+set port_hold_allowance        11.0
+
 # Shares (%) of the slew and load limits kept in hand. The sign-off
 # extraction read the scan enable leaves at the top's port registers 12 %
 # slower than the ECO stage's, over the 320 ps limit.
 set slew_margin                20.0
 set cap_margin                 10.0
+
+# Every mode holds scan_en by case analysis, so its tree would get no slew
+# in the flow: a setup repair left an INVx1 driving 105 um of it at 0.45 ns
+# (R28). The electrical repair and report release it in shift mode, which
+# holds it at 1, and time no path from it. Released for the whole stage, it
+# drew 1,422 hold buffers (R28) and 6,442 (R30 trial), since the scan
+# flops' data checks then stand in shift mode.
+set flow_free_ports            {shift scan_en 1}
 
 # Buffer of a data port that placement left unbuffered
 set port_buffer                BUFx4_ASAP7_75t_R
