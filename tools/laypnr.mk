@@ -81,7 +81,8 @@ $(PART_DIR)/eco.odb: $(PART_DIR)/route.odb flow/eco.tcl $(PART_BACKEND)
 	$(PART_STAGE_ENV) $(LAYOUT) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
 	grep -h "^ECO:\|^worst slack" $(@D)/eco.log
 
-$(PART_DIR)/final.odb: $(PART_DIR)/eco.odb flow/finish.tcl flow/stream_gds.py $(PART_BACKEND)
+$(PART_DIR)/final.odb: $(PART_DIR)/eco.odb flow/finish.tcl flow/stream_gds.py $(PART_BACKEND) \
+                       scripts/clock_report.tcl flow/parasitics.tcl flow/rcx.tcl
 	$(PART_STAGE_ENV) $(LAYOUT) flow/finish.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
 	grep -h "^Finish:\|^stream:" $(@D)/finish.log
 	$(call part_clock_report,final)
@@ -131,7 +132,8 @@ FLAT_TOP_STAGE ?= final
 
 FLAT_TOP_DIR   = $(if $(filter final,$(FLAT_TOP_STAGE)),$(BUILD)/ctr_top_be,$(TOP_DIR))
 
-flat-timing: $(PART_DIR)/final.odb $(PART_DIR)/final.v $(FLAT_TOP_DIR)/$(FLAT_TOP_STAGE).odb scripts/flat_timing.tcl
+flat-timing: $(PART_DIR)/final.odb $(PART_DIR)/final.v $(FLAT_TOP_DIR)/$(FLAT_TOP_STAGE).odb scripts/flat_timing.tcl \
+             flow/parasitics.tcl flow/rcx.tcl
 	FLAT_TOP_STAGE=$(FLAT_TOP_STAGE) FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_OUT=$(BUILD)/flat \
 	    $(LAYOUT) scripts/flat_timing.tcl
 
@@ -159,7 +161,7 @@ TOP_BE_DIR    := $(BUILD)/ctr_top_be
 TOP_VIEWS     := $(TOP_BE_DIR)/views
 TOP_SDC_MODES := constraints/ctr_top_bist.sdc constraints/ctr_top_shift.sdc
 TOP_BACKEND   := flow/top_stage.tcl flow/scenes.tcl flow/reroute.tcl flow/clock_balance_top.tcl \
-                 flow/settings/ctr_top.tcl flow/settings/ctr_top_backend.tcl
+                 flow/parasitics.tcl flow/rcx.tcl flow/settings/ctr_top.tcl flow/settings/ctr_top_backend.tcl
 TOP_STAGE_ENV  = FLOW_DESIGN=ctr_top FLOW_SDC=$(TOP_SDC_FUNC) FLOW_SDC_MODES="$(TOP_SDC_MODES)" \
                  FLOW_OUT=$(TOP_BE_DIR) FLOW_VIEWS=$(TOP_VIEWS) FLOW_PART_GDS=$(TOP_VIEWS)/ctr_part.gds
 
@@ -225,8 +227,8 @@ congestion-picture: $(TOP_BE_DIR)/route.odb
 VIEW_LOGS      := $(VIEWS_DIR)/logs
 PART_HANDOFF   := $(VIEWS_DIR)/ctr_part
 TOP_HANDOFF    := $(VIEWS_DIR)/ctr_top
-VIEWS_TIMING   := flow/views_timing.tcl flow/platform.tcl
-VIEWS_LAYOUT   := flow/views_layout.tcl flow/platform.tcl
+VIEWS_TIMING   := flow/views_timing.tcl flow/platform.tcl flow/parasitics.tcl flow/rcx.tcl
+VIEWS_LAYOUT   := flow/views_layout.tcl flow/platform.tcl flow/parasitics.tcl flow/rcx.tcl
 
 $(PART_HANDOFF)/ctr_part_%.lib: $(PART_DIR)/final.odb $(VIEWS_TIMING) flow/settings/ctr_part_backend.tcl $(PART_SDC_FUNC)
 	mkdir -p $(@D) $(VIEW_LOGS)
@@ -252,7 +254,7 @@ $(addprefix $(PART_HANDOFF)/ctr_part,.lef .v _lvs.v .spef) &: $(PART_DIR)/final.
 $(addprefix $(TOP_HANDOFF)/ctr_top,.lef .v _lvs.v .spef) &: $(TOP_BE_DIR)/final.odb $(VIEWS_LAYOUT) \
                                                             flow/settings/ctr_top.tcl flow/settings/ctr_top_backend.tcl
 	mkdir -p $(TOP_HANDOFF) $(VIEW_LOGS)
-	FLOW_DESIGN=ctr_top FLOW_DB=$(TOP_BE_DIR)/final.odb FLOW_VIEW_DIR=$(TOP_HANDOFF) \
+	FLOW_DESIGN=ctr_top FLOW_DB=$(TOP_BE_DIR)/final.odb FLOW_VIEW_DIR=$(TOP_HANDOFF) FLOW_EXTRA_LEFS=$(TOP_VIEWS)/ctr_part.lef \
 	    $(LAYOUT) flow/views_layout.tcl > $(VIEW_LOGS)/ctr_top_layout.log 2>&1 \
 	    || { tail -20 $(VIEW_LOGS)/ctr_top_layout.log; exit 1; }
 
