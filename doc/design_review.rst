@@ -7,7 +7,7 @@ Findings R1 to R16 are those of Suriname-CTR Plan Review, and cases S1 to S5 are
 those of the second review of the plan. Each was shown by a concrete case worked
 through the plan, and the plan was fixed before the RTL was written. Faults P1
 to P5 were found in the design during implementation and were fixed in the RTL
-and the flow. Findings C1 to C11 came from the closure of both levels after the
+and the flow. Findings C1 to C13 came from the closure of both levels after the
 RTL freeze and were fixed in the constraints, the testbench and the flow. No
 requirement was eased.
 
@@ -311,12 +311,13 @@ model. A test or run that does not exist yet is marked planned.
        scan enable tree no slew, and sign-off found 47 scan enable pins at
        0.45 ns against 0.32 ns.
      - Medium
-     - Open in the flow. Timing ``scan_en`` free in shift mode drew 1,422
-       buffers, and holding the tree as scan insertion built it also
-       overflowed the row channel, so neither stays. The R29 layout has no
-       such inverter.
-     - Top sign-off of R28 (failed); R29 timed with ``scan_en`` free shows
-       no scan enable slew over 0.32 ns at SS
+     - The top's electrical repair and reports release ``scan_en`` in shift
+       mode, with no path from it timed, and hold it again for the timing
+       repair. Released for whole stages it drew 1,422 and 6,442 hold
+       buffers, and holding the tree as built overflowed the row channel.
+     - Top sign-off of R28 (failed); the R30 layout read 252.6 ps at the worst
+       SE pin released, 59.3 ps held; electrical check of the top's sign-off
+       in R30 and R31
    * - C9
      - A setup repair removed the port buffer of ``presetn``.
      - Medium
@@ -330,8 +331,29 @@ model. A test or run that does not exist yet is marked planned.
      - Top sign-off DRC of R28 (98 markers in three partitions); the deck on
        a clip of the new partition (no marker)
    * - C11
-     - The router ran a top wire on M1 through a cell pin and covered the
-       cell's V0 on all four sides (V0.M1.AUX.3).
-     - Low
-     - Open.
-     - Top sign-off DRC of R28, one marker
+     - The router ran short M1 wires beside cell pins and widened the metal
+       round the pins' V0 on both sides (V0.M1.AUX.3).
+     - Medium
+     - The top routes its signals from M2 to M7 (13.5).
+     - Top sign-off DRC of R28 (one marker) and R30 (two in the sampled
+       windows); R31
+   * - C12
+     - The flow's own extractor read the top's clock wires up to 19 ps
+       faster than the sign-off run's, so a hold path that the flow passed
+       at +8.1 ps missed by 4.2 ps in sign-off.
+     - High
+     - The top's routed stages and final reports, both levels' timing
+       views and clock reports, and flat timing extract with OpenROAD's
+       extractor from the routed DEF, as the sign-off run does.
+     - Top sign-off of R30 (failed); the same layout with the sign-off
+       parasitics in the flow's session (-11.3 ps); R31
+   * - C13
+     - Flat timing places the port budgets against a partition register,
+       whose late clock arrival at SS stood 21.2 ps after the top
+       register's that the top's own timing uses, so an input port path
+       missed by 3.1 ps in flat timing only.
+     - Medium
+     - The top's routed repair times the input ports 8 ps later for setup
+       and 11 ps earlier for hold; sign-off, flat timing and the views keep
+       the specification's budgets (14.4).
+     - Flat timing of R29 and R30 (70 of 72); trial g of R30 and R31
