@@ -29,33 +29,8 @@ puts "Clock: partition insertion (ps) $partition_insertions"
 
 # Placement buffers every port but the clock inputs and the ports that case
 # analysis holds constant in the functional mode (the reset inputs and the
-# scan outputs behind test_mode). Each of those whose net reaches more than
-# one buffer gets a buffer of its own beside its pin, a clock buffer on a
-# clock port.
-proc port_buffered {net} {
-    set iterms [$net getITerms]
-    if {[llength $iterms] != 1} {
-        return 0
-    }
-    set master [[lindex $iterms 0] getInst]
-    regexp {^(BUF|INV)} [[$master getMaster] getName]
-}
-
-set clock_ports [concat $clock_root_port $apb_clock_port $tree_ports]
-set buffered {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [port_buffered $net]} {
-        continue
-    }
-    set name [$bterm getName]
-    set cell [expr {$name in $clock_ports ? $clock_buffer : $port_buffer}]
-    set box [$bterm getBBox]
-    set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
-    insert_buffer -buffer_cell $cell -net [$net getName] -location $location \
-        -buffer_name port_buffer -net_name port_net
-    lappend buffered $name
-}
+# scan outputs behind test_mode). Each of those gets a buffer of its own.
+set buffered [buffer_bare_ports]
 detailed_placement
 puts "Clock: [llength $buffered] ports buffered ([lrange $buffered 0 7] ...)"
 

@@ -178,13 +178,22 @@ write_balance $out_dir/eco_balance.txt
 # Repair
 # ----------------------------------------------------------------------------
 
-# One round: limits where asked, setup, hold, legal placement, the touched
-# nets routed again, and new parasitics
-proc repair_round {limits} {
+# One round: ports buffered again and limits where asked, setup, hold, legal
+# placement, the touched nets routed again, and new parasitics. A repair of
+# the clock tree stage had taken the buffers that placement's repair put on
+# apb_paddr[2] to [4] and core_rst_n off again (R31 trial); keeping every
+# port's buffer from the clock tree stage on cost the global route stage its
+# setup repair, so the ports that lost theirs get new ones here.
+proc repair_round {limits {ports 0}} {
     global slew_margin cap_margin eco_setup_margin hold_margin out_dir reroute_attempts_most
     global rerouted_repair drc_path
     set before [cell_states]
     global_route -start_incremental
+    if {$ports} {
+        set bare [buffer_bare_ports]
+        set_dont_touch [get_cells port_buffer*]
+        puts "ECO: [llength $bare] ports buffered again ($bare)"
+    }
     if {$limits} {
         with_free_ports {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
     }
@@ -211,7 +220,7 @@ for {set round 0} {$round < $repair_rounds_most} {incr round} {
     if {$round > 0 && $setup_slack >= 0.0 && $hold_slack >= $hold_margin / 1000.0} {
         break
     }
-    repair_round 1
+    repair_round 1 [expr {$round == 0}]
 }
 
 # ----------------------------------------------------------------------------

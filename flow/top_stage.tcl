@@ -56,3 +56,41 @@ if {$stage_repairs} {
         source $::env(FLOW_TOOL_SETTINGS)
     }
 }
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# A port is buffered where its net reaches one buffer or inverter alone
+proc port_buffered {net} {
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+        return 0
+    }
+    set master [[lindex $iterms 0] getInst]
+    regexp {^(BUF|INV)} [[$master getMaster] getName]
+}
+
+# Each port that is not gets a buffer of its own beside its pin, a clock
+# buffer on a clock port
+proc buffer_bare_ports {} {
+    global clock_root_port apb_clock_port tree_ports clock_buffer port_buffer
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set clock_ports [concat $clock_root_port $apb_clock_port $tree_ports]
+    set buffered {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [port_buffered $net]} {
+            continue
+        }
+        set name [$bterm getName]
+        set cell [expr {$name in $clock_ports ? $clock_buffer : $port_buffer}]
+        set box [$bterm getBBox]
+        set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+        insert_buffer -buffer_cell $cell -net [$net getName] -location $location \
+            -buffer_name port_buffer -net_name port_net
+        lappend buffered $name
+    }
+    return $buffered
+}
