@@ -13,11 +13,11 @@ behind the ports is given in the Suriname-CTR Specification and the
 Suriname-CTR Interface Specification. This datasheet gives what the chip
 needs to place, connect, clock, power and time the block.
 
-Each figure names the run of the project's run table that made it. Both
-levels were rebuilt on the outline at the utilization target in R28, and the
-layout, timing and partition sign-off figures come from that run. No
-sign-off report of the top exists for R28, so the top's IR drops and
-workload power are still those of R24 and are marked so.
+Each figure names the run of the project's run table that made it. The
+layout, view and timing figures come from R31 (commit c8604fa), in which the
+top routes its signals on M2 to M7 and both levels are extracted with
+OpenROAD's extractor. Figures that only a sign-off run reports, the IR drops
+and the workload power, name the sign-off run that gave them.
 
 
 1 Block
@@ -33,20 +33,20 @@ The sizes are given below.
 ================================  ====================================  =====
 Item                              Size                                  Run
 ================================  ====================================  =====
-Die bounding box                  729.00 x 364.50 um                    R28
-Notch                             328.05 x 145.80 um, from x 400.95 um  R28
+Die bounding box                  729.00 x 364.50 um                    R31
+Notch                             328.05 x 145.80 um, from x 400.95 um  R31
                                   and y 218.70 um
-Die area inside the L             217,891 um2                           R28
-Core inset from the die edge      1.08 um                               R28
-Partition block                   112.86 x 167.40 um                    R28
-Partition core                    110.70 x 165.24 um                    R28
+Die area inside the L             217,891 um2                           R31
+Core inset from the die edge      1.08 um                               R31
+Partition block                   112.86 x 167.40 um                    R31
+Partition core                    110.70 x 165.24 um                    R31
 ================================  ====================================  =====
 
 The eight partitions stand in five columns, C0 to C4 from west to east, all in
 orientation R0. C0 to C2 hold two partitions each and fill the west arm,
 while C3 and C4 hold one each in the south row under the notch. Partition
 ``u_partP`` serves pipe P. Partitions route signals on M1 to M6 and the top
-on M1 to M7. M8 and M9 carry power only.
+on M2 to M7, leaving M1 to the cells' pins. M8 and M9 carry power only.
 
 1.2 Views
 ~~~~~~~~~
@@ -60,12 +60,14 @@ are listed below, with ``<level>`` standing for ``ctr_part`` or ``ctr_top``.
 File                         Content
 ===========================  =================================================
 ``<level>.gds``              Layout. The top's contains the partition's
+                             layout
 ``<level>.lef``              Abstract with pins, supplies and blockages
 ``<level>_SS.lib``,          Timing model at each corner (SS 0.63 V 100 C,
 ``_TT.lib``, ``_FF.lib``     TT, FF)
 ``<level>.v``                Netlist of logic cells, for timing and simulation
 ``<level>_lvs.v``            Netlist with supplies and physical cells, for LVS
-``<level>.spef``             Parasitics, one set for every corner
+``<level>.spef``             Parasitics by OpenROAD's extractor, one set
+                             for every corner
 ``<level>_func.sdc``,        Copies of the constraints of the functional, scan
 ``_shift.sdc``,              shift and memory test modes
 ``_bist.sdc``
@@ -82,15 +84,16 @@ worked out from the layout that they are read with (section 8).
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each Liberty file is written in a session of its own corner from the routed
-database, the extracted parasitics, propagated clocks and the functional
-constraints without port drivers. The top's model is timed with the
-partition's model of the same corner in place of each partition, so it is a
-model built on models, and the partitions show in it only through their own
-boundary arcs. The platform has one set of extraction rules, so wire RC is
-the same at every corner and only the cell libraries change.
+database, parasitics by OpenROAD's extractor from the routed DEF, propagated
+clocks and the functional constraints without port drivers. The top's model is
+timed with the partition's model of the same corner in place of each
+partition, so it is a model built on models, and the partitions show in it
+only through their own boundary arcs. The platform has one set of extraction
+rules, so wire RC is the same at every corner and only the cell libraries
+change.
 
 The figures in this section were read from the views written from the
-layouts of R28. The models were characterized without port drivers, so
+layouts of R31. The models were characterized without port drivers, so
 every arc is read at zero input transition and every output at 10 fF, as the
 worst of rise and fall and the late value where a model gives two.
 
@@ -108,8 +111,8 @@ Clock                              ``minimum_period``, ``min_pulse_width`` and
                                    min and max ``clock_tree_path`` per clock
 Electrical                         Pin capacitance, ``max_transition``,
                                    ``max_capacitance``
-Area                               Cell area (``ctr_top`` 96,842 um2,
-                                   ``ctr_part`` 11,060 um2 in R28), not the
+Area                               Cell area (``ctr_top`` 97,580 um2,
+                                   ``ctr_part`` 11,073 um2 in R31), not the
                                    footprint
 Power                              None, neither internal nor leakage
 =================================  ============================================
@@ -122,23 +125,23 @@ given below.
 =====================  ========  ========  ========  =====
 Clock                  SS (ps)   TT (ps)   FF (ps)   Run
 =====================  ========  ========  ========  =====
-``ctr_part`` clk       685.7     487.8     393.3     R28
-``ctr_top`` core_clk   680.0     491.2     391.1     R28
-``ctr_top`` pclk       1,314.9   888.2     649.8     R28
+``ctr_part`` clk       670.4     478.4     390.9     R31
+``ctr_top`` core_clk   680.5     494.2     394.7     R31
+``ctr_top`` pclk       1,726.3   1,166.7   847.0     R31
 =====================  ========  ========  ========  =====
 
-At SS the partition's internal worst slack is 4.3 ps, from the register that
-takes a counter macro's read data, through the SEC-DED syndrome logic, to
-``c_syndrome`` in the same lane (R28).
+At SS the partition's internal worst slack is 19.6 ps, from the operation
+register ``a_op[3]`` of counter lane 2 through the increment to its
+``a_value[45]`` (R31). Flat timing reads the same path at the same slack.
 
 2.3 Latency, derates and uncertainty
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every arc is measured from the clock port and therefore contains the level's
 whole clock insertion (section 4). The values look large for that reason. At
-SS ``core_clk`` to ``color0_valid`` is 744.4 ps, ``bist_ack`` 946.4 ps and
-``pclk`` to ``apb_pready`` 1,496.9 ps, and hold on ``upd0_valid`` is
-345.3 ps (R28). The constraints place each port budget against the mean
+SS ``core_clk`` to ``color0_valid`` is 793.5 ps, ``bist_ack`` 975.9 ps and
+``pclk`` to ``apb_pready`` 1,466.3 ps, and hold on ``upd0_valid`` is
+407.9 ps (R31). The constraints place each port budget against the mean
 clock arrival at the level's registers, and the model carries no such
 reference, so the chip's tree must be balanced against the
 ``clock_tree_path`` values.
@@ -146,12 +149,12 @@ reference, so the chip's tree must be balanced against the
 The 5 % OCV derate and the 10 % macro derate are built into the input setup
 and hold checks, ``minimum_period`` and ``min_pulse_width``, but not into the
 clock-to-output arcs or ``clock_tree_path``. With the derates set to 1.0 the
-partition's ``upd_valid`` setup falls from 50.1 to 24.9 ps and its hold from
-165.2 to 146.1 ps, and ``minimum_period`` from 685.7 to 637.3 ps, while its
-clock-to-output arcs and ``clock_tree_path`` stay as they are (R28). The 20 ps
-setup uncertainty is built into ``minimum_period`` only. An integrator who
-applies OCV on top of these models therefore counts it twice on input checks
-and once on output arcs.
+partition's ``upd_valid`` setup at SS falls from 51.8 to 26.5 ps and its hold
+from 161.5 to 142.1 ps, and ``minimum_period`` from 670.4 to 622.2 ps, while
+its clock-to-output arcs and ``clock_tree_path`` stay as they are (R31). The
+20 ps setup uncertainty is built into ``minimum_period`` only. An integrator
+who applies OCV on top of these models therefore counts it twice on input
+checks and once on output arcs.
 
 
 2.4 Exceptions and modes
@@ -160,20 +163,21 @@ and once on output arcs.
 The model writer drops exceptions given with ``-to`` or ``-through``. In the
 functional constraints these are the 690 ps bounds on ``bist_ack`` and
 ``scan_out`` and their hold false paths, so both carry plain ``core_clk``
-clock-to-output arcs, and ``bist_ack`` at 946.4 ps at SS (R28) is longer
+clock-to-output arcs, and ``bist_ack`` at 975.9 ps at SS (R31) is longer
 than a cycle. The chip must apply these two bounds again. Exceptions given with
 ``-from`` are kept, so ``core_rst_n``, ``presetn`` and ``bist_req`` have setup
 arcs and no hold arcs.
 
 The models describe functional mode only. ``test_mode``, ``scan_en`` and
 ``scan_clk`` are held by case analysis and have no arcs. The scan ports are
-left uneven, as listed below for the top model of R28.
+left uneven, as listed below for the top model of R31.
 
 =========================  ====================================================
 Ports                      Arcs in the top model
 =========================  ====================================================
 ``scan_in[109:0]``         None
-``scan_out[13:0]``         ``core_clk`` clock to output
+``scan_out[13:0]``         ``core_clk`` clock to output, but ``pclk`` at
+                           ``scan_out[8]``, whose chain is on the APB tree
 ``scan_out[109:14]``       None
 =========================  ====================================================
 
@@ -182,26 +186,30 @@ Liberty file and must come from the netlist, parasitics and the shift and
 bist constraints. The 56 constant bits ``spill_tdata[63:56]`` and
 ``spill_tdata[127:80]`` are driven low through buffers and have no arcs.
 
-The partition model keeps the setup and hold checks of its first scan flops
-as arcs from ``clk`` to ``scan_in``, because it serves the top's shift mode
-too. The top's functional and memory test constraints remove those arcs
-along with the scan input checks. A top timed with the partition models in
-functional mode without that removal shows a false hold miss. On R24, when
-the top's functional constraints still gave ``scan_in`` an arrival, it was
--430.6 ps at SS from ``scan_in[24]`` into ``u_part0/scan_in[10]``. Flat
-timing and sign-off do not see it because they time the scan input pins
-themselves. It was not measured again on R28.
+The partition model keeps the setup and hold checks of its first scan flops as
+arcs from ``clk`` to ``scan_in``, because it serves the top's shift mode too.
+The top's functional and memory test constraints remove those arcs along with
+the scan input checks. A top timed with the partition models in functional
+mode without that removal times void checks. On R24 they showed a false hold
+miss of -430.6 ps at SS from ``scan_in[24]`` into ``u_part0/scan_in[10]``. On
+R31, with the arcs kept and the arrival that the functional constraints now
+give ``scan_in``, the worst of their hold checks passes at +131.9 ps at SS
+and +66.7 ps at FF, the latter from ``scan_in[21]`` into
+``u_part0/scan_in[7]``. Their setup checks miss by up to 711.9 ps at SS, at
+``u_part7/scan_in[5]``. Flat timing and sign-off do not see these checks
+because they time the scan input pins themselves.
 
 2.5 Abstracts
 ~~~~~~~~~~~~~
 
-In R28 ``ctr_part.lef`` has 473 signal pins, VDD and VSS, and blocks M1 to M6
-and the implant layers over the whole block, leaving M7 and above free.
+In R31 ``ctr_part.lef`` has 473 signal pins, VDD and VSS on M6, and blocks M1
+to M6 and the implant layers over the whole block, leaving M7 and above free.
 ``ctr_top.lef`` has 896 signal pins and VDD and VSS on M9. It blocks every
-layer up to M9 and the pad layer over the L only, as two bands, so the notch
-stays free. The ASAP7 technology LEF has no overlap layer, so the abstract's
-SIZE is still the bounding box, and a placer that reads only SIZE will keep
-the notch empty. Neither abstract carries antenna data.
+layer up to M9, the pad layer, the device layers and the implants over the L
+only, as two bands, so the notch stays free. The ASAP7 technology LEF has no
+overlap layer, so the abstract's SIZE is still the bounding box, and a placer
+that reads only SIZE will keep the notch empty. Neither abstract carries
+antenna data.
 
 2.6 Estimates
 ~~~~~~~~~~~~~
@@ -215,11 +223,10 @@ on them are estimates, as listed below.
 View or figure                     Dependence on the placeholders
 =================================  ============================================
 Boundary arcs of ``ctr_part``      No worst path of any of the 343 outputs or
-                                   127 timed inputs passed a macro at SS in
-                                   R21 (not checked again on R28). Neither
-                                   minimum period of R28 is set by a path
-                                   through a macro. Macros enter through
-                                   their typical pin
+                                   127 timed inputs passes a macro at SS or
+                                   FF in R31. Neither minimum period of R31
+                                   is set by a path through a macro. Macros
+                                   enter through their typical pin
                                    capacitances on nets and clock trees, so
                                    ``clock_tree_path`` and the port register
                                    arcs are estimates to that extent.
@@ -227,10 +234,10 @@ Paths through a macro              Estimates at every corner. The read access
                                    does not scale with the corner, so setup at
                                    SS and hold at FF are optimistic, held back
                                    only by the 10 % macro derate. The worst
-                                   setup slack from a macro output is 384.0 ps
-                                   at SS and 380.4 ps at FF, and the worst
-                                   hold slack into a macro at FF is 28.4 ps
-                                   (R24).
+                                   setup slack from a macro output is 414.3 ps
+                                   at SS and 405.3 ps at FF, and the worst
+                                   hold slack into a macro at FF is 25.6 ps
+                                   (R31, partition timed alone).
 GDS, LVS netlists                  The three macro cells are empty in both GDS
                                    files. DRC and LVS of the macros are not
                                    possible, and LVS treats them as black
@@ -248,32 +255,32 @@ Netlists, SPEF                     Independent of the macro models
 ~~~~~~~
 
 The top's pins stand on three edges, as listed below with the positions
-measured on the routed top of R28. Edge positions are in um from the die's
+measured on the routed top of R31. Edge positions are in um from the die's
 south-west corner. Pipe p's update and color pins sit together under the
 column of ``u_partp``, the two pipes of a column side by side in pipe order.
 
 =====================================  =============  =====  ==============================  =====
 Ports                                  Edge           Layer  Position (um)                   Run
 =====================================  =============  =====  ==============================  =====
-``upd0_*``, ``color0_*``               South          M5     x 72.6 to 84.0                  R28
-``upd1_*``, ``color1_*``               South          M5     x 84.1 to 92.7                  R28
-``upd2_*``, ``color2_*``               South          M5     x 197.0 to 208.4                R28
-``upd3_*``, ``color3_*``               South          M5     x 208.5 to 215.3                R28
-``upd4_*``, ``color4_*``               South          M5     x 321.4 to 332.8                R28
-``upd5_*``, ``color5_*``               South          M5     x 332.9 to 339.7                R28
-``upd6_*``, ``color6_*``               South          M5     x 445.8 to 464.1                R28
-``upd7_*``, ``color7_*``               South          M5     x 570.3 to 588.6                R28
-``core_clk``, ``core_rst_n``           South          M5     x 389.4 and 389.5, C2 to C3     R28
+``upd0_*``, ``color0_*``               South          M5     x 72.7 to 84.0                  R31
+``upd1_*``, ``color1_*``               South          M5     x 84.1 to 92.9                  R31
+``upd2_*``, ``color2_*``               South          M5     x 197.1 to 208.4                R31
+``upd3_*``, ``color3_*``               South          M5     x 208.5 to 215.9                R31
+``upd4_*``, ``color4_*``               South          M5     x 321.4 to 332.8                R31
+``upd5_*``, ``color5_*``               South          M5     x 332.9 to 339.7                R31
+``upd6_*``, ``color6_*``               South          M5     x 445.9 to 464.1                R31
+``upd7_*``, ``color7_*``               South          M5     x 570.3 to 588.5                R31
+``core_clk``, ``core_rst_n``           South          M5     x 389.4 and 389.5, C2 to C3     R31
                                                              channel
-``spill_tdata``, ``spill_tvalid``,     Notch, south   M5     x 403.8 to 626.7 at y 218.7,    R28
+``spill_tdata``, ``spill_tvalid``,     Notch, south   M5     x 403.8 to 626.7 at y 218.7,    R31
 ``spill_tready``                       edge                  ready and valid at x 514.4
                                                              and 516.2
-``pclk``, ``scan_clk``, ``test_mode``  West           M4     y 20.4 to 20.7                  R28
-APB, ``presetn``, ``bist_req``,        West           M4     y 49.3 to 178.2                 R28
-``bist_ack``
-``scan_en``                            West           M4     y 248.7                         R28
-``scan_in``, ``scan_out``              West           M4     y 2.0 to 362.4                  R28
-VDD, VSS                               Bumps          M9     Section 9                       R28
+``bist_req``                           West           M4     y 19.5                          R31
+``pclk``, ``scan_clk``, ``test_mode``  West           M4     y 20.9 to 21.2                  R31
+APB, ``presetn``, ``bist_ack``         West           M4     y 41.2 to 116.3                 R31
+``scan_en``                            West           M4     y 248.7                         R31
+``scan_in``, ``scan_out``              West           M4     y 2.0 to 362.4                  R31
+VDD, VSS                               Bumps          M9     Section 9                       R31
 =====================================  =============  =====  ==============================  =====
 
 The 130 spill pins stand 1.728 um apart, a whole number of M5 track pairs,
@@ -284,7 +291,7 @@ edges carry no other pin.
 ~~~~~~~~~~~~~
 
 Each partition has its pins on three edges, as listed below with the
-positions measured on the routed partition of R28, in um from the block's
+positions measured on the routed partition of R31, in um from the block's
 south-west corner. The spill and ring pins face the channel east of the
 partition, where the top's first merge stage and the ring's channel register
 stand.
@@ -292,15 +299,15 @@ stand.
 =================================================  ======  =====  =======================  =====
 Pins                                               Edge    Layer  Position (um)            Run
 =================================================  ======  =====  =======================  =====
-``upd_*``, ``color_*``                             South   M5     x 45.9 to 64.0           R28
-``clk``, ``rst_n``                                 South   M5     x 61.0 and 66.5          R28
-``spill_*``                                        East    M6     y 59.7 to 146.4          R28
-``ring_in_*``, ``ring_out_*``                      East    M6     y 28.2 to 91.7           R28
-``bist_mode``, ``bist_start``, ``bist_done``       West    M6     y 39.7 to 51.3           R28
-``scan_in``                                        West    M6     y 2.2 to 165.1           R28
-``scan_out``                                       West    M6     y 115.5 to 116.9         R28
-``test_mode``, ``scan_en``                         West    M6     y 2.1 and 165.3          R28
-VDD, VSS                                           Straps  M6     5.4 um pitch per net     R28
+``upd_*``, ``color_*``                             South   M5     x 45.9 to 64.0           R31
+``clk``, ``rst_n``                                 South   M5     x 61.0 and 66.5          R31
+``spill_*``                                        East    M6     y 59.7 to 146.4          R31
+``ring_in_*``, ``ring_out_*``                      East    M6     y 28.2 to 91.7           R31
+``bist_mode``, ``bist_start``, ``bist_done``       West    M6     y 39.7 to 51.3           R31
+``scan_in``                                        West    M6     y 2.2 to 165.1           R31
+``scan_out``                                       West    M6     y 115.5 to 116.9         R31
+``test_mode``, ``scan_en``                         West    M6     y 2.1 and 165.3          R31
+VDD, VSS                                           Straps  M6     5.4 um pitch per net     R31
 =================================================  ======  =====  =======================  =====
 
 
@@ -325,30 +332,31 @@ Clock          Port        Period     Source        Loads
 
 The chip's trees must be balanced against the insertion below, from the clock
 port to the level's registers, with clock times taken midway between early
-and late. The figures come from the clock reports of the final top (R28).
+and late. The figures come from the clock reports of the final top, on
+parasitics by OpenROAD's extractor (R31).
 
 =================================  ========  ========  ========  =====
 Insertion from the port (ps)       SS        TT        FF        Run
 =================================  ========  ========  ========  =====
-``core_clk``, mean of 11,029       529.2     413.3     350.7     R28
+``core_clk``, mean of 11,029       556.2     436.6     371.2     R31
 registers
-``core_clk``, least and greatest   482.2,    377.2,    319.6,    R28
-                                   592.9     465.3     396.5
-``apb_clk``, mean of 96 registers  559.6     434.3     365.1     R28
-``apb_clk``, least and greatest    517.5,    401.5,    337.3,    R28
-                                   604.4     469.5     395.1
+``core_clk``, least and greatest   498.9,    390.9,    331.4,    R31
+                                   615.0     483.5     411.6
+``apb_clk``, mean of 96 registers  546.0     425.1     358.2     R31
+``apb_clk``, least and greatest    505.3,    394.3,    332.8,    R31
+                                   586.4     456.0     383.9
 =================================  ========  ========  ========  =====
 
-The 623 port registers of ``core_clk`` lie within 12.1 ps of its mean at SS,
-and the 94 of ``apb_clk`` within 7.6 ps. The mean register of each partition
-lies between -5.6 ps (``u_part3``) and +15.6 ps (``u_part1``) from the top's
-mean at SS (R28). Inside a partition the tree adds 265.3 ps at SS, 199.3 ps
-at TT and 164.2 ps at FF from the ``clk`` pin to the mean register, and the
-macro clock pins are reached 34.6 to 87.3 ps earlier than that mean at SS
-(R28). The Liberty ``clock_tree_path`` of ``core_clk`` in the top's SS model
-runs from 427.8 to 609.2 ps (266.5 to 411.9 at FF), that of ``pclk`` from
-544.7 to 630.5 ps, and that of the partition's ``clk`` from 174.9 to 305.9 ps,
-read at zero input transition (views of R28). No report measures the
+The 623 port registers of ``core_clk`` lie within 12.8 ps of its mean at SS,
+and the 94 of ``apb_clk`` within 5.3 ps. The mean register of each partition
+lies between -6.6 ps (``u_part3``) and +17.8 ps (``u_part6``) from the top's
+mean at SS (R31). Inside a partition the tree adds 265.3 ps at SS, 200.2 ps
+at TT and 165.5 ps at FF from the ``clk`` pin to the mean register, and the
+macro clock pins are reached 32.2 to 85.5 ps earlier than that mean at SS
+(R31). The Liberty ``clock_tree_path`` of ``core_clk`` in the top's SS model
+runs from 455.6 to 652.7 ps (292.3 to 433.9 at FF), that of ``pclk`` from
+531.9 to 614.7 ps, and that of the partition's ``clk`` from 176.8 to 307.8 ps,
+read at zero input transition (views of R31). No report measures the
 insertion of ``scan_clk``, which reaches the registers through the same trees
 behind the multiplexers.
 
@@ -455,17 +463,17 @@ must be 0. The chain lengths are given below.
 ==========================  ==========  ===================  =====
 Level                       Chains      Flops per chain      Run
 ==========================  ==========  ===================  =====
-Partition, each of eight    12          681 or 682           R28
-Top, core tree              13          848 or 849           R28
-Top, APB tree               1           92                   R28
-All                         110         76,535 in all        R28
+Partition, each of eight    12          681 or 682           R31
+Top, core tree              13          848 or 849           R31
+Top, APB tree               1           92                   R31
+All                         110         76,535 in all        R31
 ==========================  ==========  ===================  =====
 
 The scan flush simulation shifts a pattern through every chain of the final
 netlists at 10 ns. It passed on all 110 chains of the netlists of R24, in 961
-shift cycles for the same chain lengths (R22), and has not been run on the
-netlists of R28. In shift mode the scan ports carry 4 ns budgets at
-``scan_clk`` (section 8).
+shift cycles for the same chain lengths (R22), and on those of R29 in the CI
+run of e68a095. It has not been run on the netlists of R31 for these notes.
+In shift mode the scan ports carry 4 ns budgets at ``scan_clk`` (section 8).
 
 
 8 Port Timing Budgets
@@ -475,46 +483,47 @@ The port budgets are the time given to the chip outside the block, against the
 mean clock arrival at the block's registers, with 20 ps setup and 8 ps hold
 uncertainty. Every input is taken to be driven by a ``BUFx2_ASAP7_75t_R`` and
 every output loaded with 10 fF. The budgets and the worst margin measured at
-SS on the layout of R28 with its flat parasitics are given below. The whole
+SS on the layout of R31 with its flat parasitics are given below. The whole
 table, by mode and with the partition pins, is in the Suriname-CTR
 Specification, section 14.6.
 
 =====================================  ==========  ==================  ============  =====
 Ports                                  Clock       Budget              Margin (ps)   Run
 =====================================  ==========  ==================  ============  =====
-``upd*`` (input)                       core_clk    280 ps              -4.0          R28
-``spill_tready`` (input)               core_clk    280 ps              4.5           R28
-``color*`` (output)                    core_clk    276 ps              124.0         R28
-``spill_tvalid``, ``spill_tdata``      core_clk    250 ps              80.2          R28
-``apb_*`` inputs                       apb_clk     4 ns                4,677.5       R28
-``apb_*`` outputs                      apb_clk     4 ns                4,989.5       R28
-``scan_in``, ``scan_en`` (shift)       scan_clk    4 ns                4,759.7       R28
-``scan_out`` (shift)                   scan_clk    4 ns                4,512.9       R28
-``core_rst_n``, ``presetn``,           none        690 ps to the       347.0         R28
+``upd*`` (input)                       core_clk    280 ps              10.1          R31
+``spill_tready`` (input)               core_clk    280 ps              13.8          R31
+``color*`` (output)                    core_clk    276 ps              82.2          R31
+``spill_tvalid``, ``spill_tdata``      core_clk    250 ps              77.2          R31
+``apb_*`` inputs                       apb_clk     4 ns                4,885.7       R31
+``apb_*`` outputs                      apb_clk     4 ns                5,007.4       R31
+``scan_in``, ``scan_en`` (shift)       scan_clk    4 ns                4,861.6       R31
+``scan_out`` (shift)                   scan_clk    4 ns                4,702.8       R31
+``core_rst_n``, ``presetn``,           none        690 ps to the       288.5         R31
 ``bist_req``                                       synchronizer
-``bist_ack``                           none        690 ps from its     269.7         R28
+``bist_ack``                           none        690 ps from its     258.0         R31
                                                    register
-``scan_out`` (func, bist)              none        690 ps              159.5         R28
+``scan_out`` (func, bist)              none        690 ps              195.2         R31
 =====================================  ==========  ==================  ============  =====
 
-The update inputs miss their budget by 4.0 ps at ``upd4_data[27]`` in the
-functional and memory test modes (R28). The path holds nine hold buffers,
-about three more than hold at FF needs, and flat timing takes the mean clock
-arrival over every register, the partitions' included, which lies about
-17 ps later at SS than the top's own. The top timed alone reads the path at
-+12.6 ps. The miss is listed among the pending sign-off items.
+Every port meets its budget in R31. The least margin is 10.1 ps at
+``upd6_data[17]`` in the functional and memory test modes. Flat timing
+places the budgets against a partition register, whose clock path spreads
+further between its early and late arrival than a top register's, so the
+top's routed repair times the core clock's input ports 8 ps later for setup
+and every input 11 ps earlier for hold than the budgets above. The
+constraints handed over keep the budgets as given.
 
-In the functional and memory test modes ``scan_in`` has no timed path, since
-no scan flop selects its scan input while ``scan_en`` is 0.
+In the functional and memory test modes ``scan_in`` carries the update ports'
+budget so that every input has an arrival, but it has no timed path there,
+since no scan flop selects its scan input while ``scan_en`` is 0.
 
-Flat timing of R28 times the final top with the final netlist and
-parasitics of every partition, in all three modes at SS and FF. It passes 70
-of its 72 checks. The two misses are the update path above, at SS in the
-functional and memory test modes. The least setup slack elsewhere at SS is
-4.3 ps inside a partition and 10.6 ps from a partition to the top, and the
-least hold slack at FF is 3.0 ps at the ports in shift mode and 11.2 ps inside
-a partition, also in shift mode.
-
+Flat timing of R31 times the final top with the final netlist and
+parasitics of every partition, each extracted by OpenROAD's extractor, in
+all three modes at SS and FF. It passes all 72 of its checks. The least
+setup slack at SS is 10.1 ps at the update inputs and from a partition to the
+top, 11.1 ps inside the top, 16.6 ps between partitions and 19.6 ps inside a
+partition. The least hold slack at FF is 1.8 ps at ``spill_tready`` in shift
+mode and 6.6 ps inside a partition, also in shift mode.
 
 9 Power
 -------
@@ -537,12 +546,13 @@ M5, M6                       Top straps outside the partitions. The partitions' 
 M1, M2                       Rails on every row
 ===========================  ===========================================================
 
-On the die of R28 this gives 112 VDD and 107 VSS bumps, each feeding its two
+On the die of R31 this gives 112 VDD and 107 VSS bumps, each feeding its two
 M9 straps at three points, 672 and 642 feed points in all. The static IR drop
 limit of 3 % per rail is shared between the levels, 2.4 % (15.1 mV) to the top
 and 0.6 % (3.8 mV) to the partition. The measured drops are given below. The
-top's figures are those of R24, on the earlier and larger die, because no
-sign-off report of the top exists for R28.
+top's figures are still those of R24, on the earlier and larger die, and the
+partition's those of R28. Neither was measured on R31 for these notes,
+because only a sign-off run reports them.
 
 ==============  ==========  ======================  ======================  =====
 Level           Share       VDD                     VSS                     Run
@@ -567,7 +577,7 @@ placeholders.
 ~~~~~~~~~~
 
 The notch is outside the block. It spans x from 400.95 to 729.00 um and y from
-218.70 to 364.50 um (R28), and holds the host DMA engine. The abstract leaves
+218.70 to 364.50 um (R31), and holds the host DMA engine. The abstract leaves
 it free on every layer. The spill pins stand on its south edge above C3 and
 C4, and the top's final merge stage and output FIFO stand in the strip under
 them, so the registers that drive the link stand close to its pins.
@@ -609,24 +619,20 @@ only after the spill queues have emptied.
 
 The items below are open at the time of writing.
 
-* Flat timing of R28 misses at one update input, ``upd4_data[27]``, by
-  4.0 ps at SS in the functional and memory test modes (section 8). The miss
-  is listed among the pending sign-off items.
-* No sign-off report of the top exists for R28. The top's IR drops and
-  workload power in section 9 are those of R24 and must be taken again from
-  that report.
-* The scan flush simulation has not been run on the netlists of R28. The
-  check that no boundary path of the partition passes a macro (R21), the
-  slacks of paths through a macro (R24) and the false hold miss of section
-  2.4 (R24) were not measured again.
+* The IR drops and workload power of section 9 were not measured on R31,
+  because only a sign-off run reports them. The top's are those of R24 and
+  the partition's those of R28.
+* The scan flush simulation has not been run on the netlists of R31 for
+  these notes.
 * All timing through a macro, all power and IR figures, and the macro
   content of the GDS rest on placeholder memory views with a typical corner
   only, and remain estimates until real views at SS and FF replace them.
 * The timing models drop the bounds on ``bist_ack`` and ``scan_out``, which
   the chip must apply again, and model functional mode only.
 * The top's side takes more than its share of the cycle at several partition
-  pins, as the Suriname-CTR Specification, section 14.6, shows for R28.
-  Flat timing closes those paths because the partition's side takes less
-  than its own share, so a partition timed alone against its budgets does
-  not show the top's real demand.
+  pin classes, as the Suriname-CTR Specification, section 14.6, shows for
+  R31 (worst ring out, -94.9 ps of margin at SS). Flat timing closes those
+  paths because the partition's side takes less than its own share, so a
+  partition timed alone against its budgets does not show the top's real
+  demand.
 * The abstracts carry no antenna data.
