@@ -26,7 +26,7 @@ set shape_tolerance  0.005
 # much core, where the top's registers for those pins stand
 set facing_least     4.0
 set part_layers      {M1 M6}
-set top_layers       {M1 M7}
+set top_layers       {M2 M7}
 set top_supply       M9
 
 set part_sides {
