@@ -336,7 +336,7 @@ model. A test or run that does not exist yet is marked planned.
      - Medium
      - The top routes its signals from M2 to M7 (13.5).
      - Top sign-off DRC of R28 (one marker) and R30 (two in the sampled
-       windows); R31
+       windows); R31, no marker in the sampled windows
    * - C12
      - The flow's own extractor read the top's clock wires up to 19 ps
        faster than the sign-off run's, so a hold path that the flow passed
@@ -346,7 +346,8 @@ model. A test or run that does not exist yet is marked planned.
        views and clock reports, and flat timing extract with OpenROAD's
        extractor from the routed DEF, as the sign-off run does.
      - Top sign-off of R30 (failed); the same layout with the sign-off
-       parasitics in the flow's session (-11.3 ps); R31
+       parasitics in the flow's session (-11.3 ps); top sign-off of R31,
+       +9.7 ps setup and +11.0 ps hold against the flow's +5.1 and +9.1 ps
    * - C13
      - Flat timing places the port budgets against a partition register,
        whose late clock arrival at SS stood 21.2 ps after the top
@@ -356,4 +357,5 @@ model. A test or run that does not exist yet is marked planned.
      - The top's routed repair times the input ports 8 ps later for setup
        and 11 ps earlier for hold; sign-off, flat timing and the views keep
        the specification's budgets (14.4).
-     - Flat timing of R29 and R30 (70 of 72); trial g of R30 and R31
+     - Flat timing of R29 and R30 (70 of 72); trial g of R30 and R31 (72 of
+       72)

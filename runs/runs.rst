@@ -56,6 +56,11 @@ R28    ctr_top   sign-off   3a2b47f  0 (+5.0)   0          +10.8     0         9
 R29    ctr_part  final      7f60aaa  0 (+8.3)   0          +6.9      0         0      36,167       62 %
 R29    ctr_part  sign-off   5be1e7a  0 (+12.4)  0          +6.5      0         0      36,167       62 %
 R29    ctr_top   final      5be1e7a  0 (+18.1)  0          +7.1      0         0      56,660       61 % [1]_
+R30    ctr_part  sign-off   c56214c  0 (+12.4)  0          +6.5      0         0      36,167       62 %
+R30    ctr_top   sign-off   c56214c  0 (+1.9)   0          -4.2      0         2      56,660       61 % [1]_
+R31    ctr_part  sign-off   c8604fa  0 (+12.4)  0          +6.5      0         0      36,167       62 %
+R31    ctr_top   final      c8604fa  0 (+5.1)   0          +9.1      0         0      65,336       61 % [1]_
+R31    ctr_top   sign-off   c8604fa  0 (+9.7)   0          +11.0     0         0      65,336       61 % [1]_
 =====  ========  =========  =======  =========  =========  ========  ========  =====  ===========  ============
 
 .. [1] The top's figure counts the partitions as placed blocks; the share of
