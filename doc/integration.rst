@@ -405,7 +405,7 @@ reset.
 
 A run takes 4,051 core cycles from the first edge that sees ``bist_req`` high
 to the edge that raises ``bist_ack``, on the RTL bench and on both routed
-netlists (R27). While it lasts, updates return color 3 at the normal latency
+netlists (R27 and R31). While it lasts, updates return color 3 at the normal latency
 and memory accesses end with PSLVERR. The tables, profiles and buckets are
 zero after a run and must be loaded again by the host. Each partition tests at
 most eight macros at a time, which keeps macro power within the functional
@@ -430,7 +430,7 @@ STATUS                 0x0000, partition p    RO      [1] ``bist_mode`` seen by 
 BIST_STATUS            0x0008, top            RO      [0] ``bist_mode``, [1] ``bist_ack``, [2] BIST ran
                                                       since reset
 BIST_CYCLES            0x000C, top            RO      Core cycles of the last run, 5 fewer than the
-                                                      handshake count (4,046 in R27)
+                                                      handshake count (4,046 in R31)
 =====================  =====================  ======  ======================================================
 
 The macro number m of a partition is given below. A macro that a smaller
@@ -470,9 +470,9 @@ All                         110         76,535 in all        R31
 ==========================  ==========  ===================  =====
 
 The scan flush simulation shifts a pattern through every chain of the final
-netlists at 10 ns. It passed on all 110 chains of the netlists of R24, in 961
-shift cycles for the same chain lengths (R22), and on those of R29 in the CI
-run of e68a095. It has not been run on the netlists of R31 for these notes.
+netlists at 10 ns. On the netlists of R31 it passed on all 110 chains of the
+top with its partitions in 961 shift cycles, and on the 12 chains of the
+partition alone in 794.
 In shift mode the scan ports carry 4 ns budgets at ``scan_clk`` (section 8).
 
 
@@ -549,22 +549,19 @@ M1, M2                       Rails on every row
 On the die of R31 this gives 112 VDD and 107 VSS bumps, each feeding its two
 M9 straps at three points, 672 and 642 feed points in all. The static IR drop
 limit of 3 % per rail is shared between the levels, 2.4 % (15.1 mV) to the top
-and 0.6 % (3.8 mV) to the partition. The measured drops are given below. The
-top's figures are still those of R24, on the earlier and larger die, and the
-partition's those of R28. Neither was measured on R31 for these notes,
-because only a sign-off run reports them.
+and 0.6 % (3.8 mV) to the partition. The drops measured by the sign-off runs
+of R31 are given below.
 
 ==============  ==========  ======================  ======================  =====
 Level           Share       VDD                     VSS                     Run
 ==============  ==========  ======================  ======================  =====
-Top             2.4 %       1.86 %                  1.73 %                  R24
-Partition       0.6 %       0.48 %                  0.48 %                  R28
+Top             2.4 %       1.60 %                  1.64 %                  R31
+Partition       0.6 %       0.52 %                  0.48 %                  R31
 ==============  ==========  ======================  ======================  =====
 
-The worst top drop of R24 was at a clock buffer at (645.19, 59.67) um on
-that die. The workload power at TT was 463.1 mW for the whole block, 53.64 mW
-in each partition (R24). The partition's own sign-off of R28 gives 53.53 mW,
-30.51 mW of it in the macros. Macro power is
+The workload power at TT is 462.2 mW for the whole block (R31). The
+partition's own sign-off gives 53.58 mW, 30.51 mW of it in the macros (R31).
+Macro power is
 taken as 1.5 mW per two-port macro and 0.4 mW per 64x21 macro, so every power
 and IR figure is an estimate until real memory views replace the
 placeholders.
@@ -619,11 +616,6 @@ only after the spill queues have emptied.
 
 The items below are open at the time of writing.
 
-* The IR drops and workload power of section 9 were not measured on R31,
-  because only a sign-off run reports them. The top's are those of R24 and
-  the partition's those of R28.
-* The scan flush simulation has not been run on the netlists of R31 for
-  these notes.
 * All timing through a macro, all power and IR figures, and the macro
   content of the GDS rest on placeholder memory views with a typical corner
   only, and remain estimates until real views at SS and FF replace them.
