@@ -126,9 +126,13 @@ signoff-own:
 	if [ -n "$$failures" ]; then echo "own checks failed:$$failures"; fi; \
 	exit $$status
 
+# Both levels run even when the partition's bars fail, so that one release
+# run lists every blocker
 release: $(PART_DIR)/final.gds $(BUILD)/ctr_top_be/final.gds $(POWER_VIEWS)
-	signoff run signoff/ctr_part.toml --release -j $(THREADS)
-	signoff run signoff/ctr_top.toml --release -j $(THREADS)
+	status=0; \
+	signoff run signoff/ctr_part.toml --release -j $(THREADS) || status=1; \
+	signoff run signoff/ctr_top.toml --release -j $(THREADS) || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Hand-off views of both levels
