@@ -15,6 +15,7 @@ BENCH_JOBS     ?= 8
 BENCH_PACKAGE  := $(BENCH_ROOT)/rtl/ctr_pkg.sv
 BENCH_RTL      := $(BENCH_PACKAGE) $(filter-out $(BENCH_PACKAGE),$(sort $(wildcard $(BENCH_ROOT)/rtl/*.sv)))
 BENCH_MACROS   := $(sort $(wildcard $(BENCH_ROOT)/rtl/models/*.sv))
+BENCH_INCLUDES := $(wildcard $(BENCH_ROOT)/rtl/models/*.svh)
 BENCH_MODEL    := $(BENCH_ROOT)/model/ctr_model_pkg.sv
 BENCH_SOURCES  := $(BENCH_ROOT)/tb/ctr_tb.sv
 BENCH_FILES    := $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_MODEL) $(BENCH_SOURCES)
@@ -63,9 +64,9 @@ BENCH_ARGS_duty_over  := +test=duty +seed=11 +duty_stall=128000
 
 bench-build: $(BENCH_BUILD)/$(BENCH_TOP)
 
-$(BENCH_BUILD)/$(BENCH_TOP): $(BENCH_FILES)
+$(BENCH_BUILD)/$(BENCH_TOP): $(BENCH_FILES) $(BENCH_INCLUDES)
 	mkdir -p $(BENCH_BUILD)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -I$(BENCH_ROOT) \
 	  --top-module $(BENCH_TOP) --Mdir $(BENCH_BUILD) -o $(BENCH_TOP) -j $(BENCH_JOBS) \
 	  $(BENCH_FILES)
 
