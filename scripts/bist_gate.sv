@@ -171,9 +171,10 @@ module bist_gate;
   // --------------------------------------------------------------------------
   // Planted faults
   // --------------------------------------------------------------------------
-  // The macro models plant a fault where their instance path holds the
-  // plusarg's text, with brackets read as underscores and escapes and spaces
-  // left out, so the expected failures are found by the same rule.
+  // The macro models plant a fault where their instance path holds one of
+  // the plusarg's comma-separated texts, with brackets read as underscores
+  // and escapes and spaces left out, so the expected failures are found by
+  // the same rule.
   function automatic string plain_path(string path);
     string plain;
     plain = "";
@@ -187,17 +188,31 @@ module bist_gate;
     return plain;
   endfunction
 
-  function automatic bit path_contains(string path_text, string text_given);
-    string path;
-    string text;
-    path = plain_path(path_text);
-    text = plain_path(text_given);
+  function automatic bit path_holds(string path, string text);
     if (text.len() == 0 || text.len() > path.len()) begin
       return 1'b0;
     end
     for (int start = 0; start + text.len() <= path.len(); start++) begin
       if (path.substr(start, start + text.len() - 1) == text) begin
         return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit path_contains(string path_text, string text_given);
+    string path;
+    string text;
+    int    first;
+    path  = plain_path(path_text);
+    text  = plain_path(text_given);
+    first = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text[index] == ",") begin
+        if (index > first && path_holds(path, text.substr(first, index - 1))) begin
+          return 1'b1;
+        end
+        first = index + 1;
       end
     end
     return 1'b0;
@@ -231,32 +246,142 @@ module bist_gate;
   endfunction
 
   bit    planted [PIPES][MACROS];
+  int    first_address [PIPES][MACROS];
   int    planted_count;
-  string stuck_text;
-  string stuck_low_text;
-  int    stuck_bit;
 
-  task automatic find_planted();
+  // Each fault has its own first failing address under March C-. A macro
+  // with faults that disagree on it is held to its fail flag alone.
+  function automatic void plant(string text, int address);
     string path;
-    stuck_text     = "";
-    stuck_low_text = "";
-    stuck_bit      = -1;
-    void'($value$plusargs("stuck_macro=%s", stuck_text));
-    void'($value$plusargs("stuck_low_macro=%s", stuck_low_text));
-    void'($value$plusargs("stuck_bit=%d", stuck_bit));
-    planted_count = 0;
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       for (int macro = 0; macro < MACROS; macro++) begin
         path = $sformatf("bist_gate.dut.u_part%0d.%s", pipe, macro_instance(macro));
-        planted[pipe][macro] = path_contains(path, stuck_text) || path_contains(path, stuck_low_text);
-        planted_count += planted[pipe][macro];
+        if (path_contains(path, text)) begin
+          if (!planted[pipe][macro]) begin
+            first_address[pipe][macro] = address;
+          end else if (first_address[pipe][macro] != address) begin
+            first_address[pipe][macro] = -1;
+          end
+          planted[pipe][macro] = 1'b1;
+        end
       end
     end
+  endfunction
+
+  function automatic int named_count(string text, string other_text);
+    string path;
+    int    count;
+    count = 0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int macro = 0; macro < MACROS; macro++) begin
+        path = $sformatf("bist_gate.dut.u_part%0d.%s", pipe, macro_instance(macro));
+        count += path_contains(path, text) || path_contains(path, other_text);
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic string plusarg_text(string name);
+    string text;
+    text = "";
+    void'($value$plusargs({name, "=%s"}, text));
+    return text;
+  endfunction
+
+  function automatic int plusarg_number(string name);
+    int number;
+    number = -1;
+    void'($value$plusargs({name, "=%d"}, number));
+    return number;
+  endfunction
+
+  task automatic find_planted();
+    string stuck_text;
+    string stuck_low_text;
+    string no_rise_text;
+    string no_fall_text;
+    string coupling_text;
+    string alias_text;
+    string open_text;
+    int    stuck_bit;
+    int    transition_word;
+    int    victim_word;
+    int    decoder_word;
+    int    alias_word;
+    int    count;
+
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int macro = 0; macro < MACROS; macro++) begin
+        planted[pipe][macro]       = 1'b0;
+        first_address[pipe][macro] = -1;
+      end
+    end
+
+    // Stuck bits in every word
+    stuck_text     = plusarg_text("stuck_macro");
+    stuck_low_text = plusarg_text("stuck_low_macro");
+    stuck_bit      = plusarg_number("stuck_bit");
     if (stuck_bit >= 0 || stuck_text.len() > 0 || stuck_low_text.len() > 0) begin
+      plant(stuck_text, 0);
+      plant(stuck_low_text, 0);
+      count = named_count(stuck_text, stuck_low_text);
       $display("bist_gate: stuck bit %0d expected in %0d macros (stuck at 1 '%s', stuck at 0 '%s')",
-               stuck_bit, planted_count, stuck_text, stuck_low_text);
-      if (planted_count == 0) begin
+               stuck_bit, count, stuck_text, stuck_low_text);
+      if (count == 0) begin
         fail("the stuck texts name no macro");
+      end
+    end
+
+    // Transition faults, found where the cell is read after its failed write
+    no_rise_text    = plusarg_text("no_rise_macro");
+    no_fall_text    = plusarg_text("no_fall_macro");
+    transition_word = plusarg_number("transition_word");
+    if (no_rise_text.len() > 0 || no_fall_text.len() > 0) begin
+      plant(no_rise_text, transition_word);
+      plant(no_fall_text, transition_word);
+      count = named_count(no_rise_text, no_fall_text);
+      $display("bist_gate: transition fault at word %0d bit %0d expected in %0d macros (no rise '%s', no fall '%s')",
+               transition_word, plusarg_number("transition_bit"), count, no_rise_text, no_fall_text);
+      if (count == 0) begin
+        fail("the transition texts name no macro");
+      end
+    end
+
+    // Coupling faults, found at the victim
+    coupling_text = plusarg_text("coupling_macro");
+    victim_word   = plusarg_number("victim_word");
+    if (coupling_text.len() > 0) begin
+      plant(coupling_text, victim_word);
+      count = named_count(coupling_text, "");
+      $display("bist_gate: coupling fault from word %0d to word %0d at bit %0d expected in %0d macros ('%s')",
+               plusarg_number("aggressor_word"), victim_word, plusarg_number("coupling_bit"), count, coupling_text);
+      if (count == 0) begin
+        fail("the coupling text names no macro");
+      end
+    end
+
+    // Decoder faults. An open address fails on its first read, and an alias
+    // on the read of the higher of its two addresses that follows the first
+    // write of 1 through either.
+    alias_text   = plusarg_text("alias_macro");
+    open_text    = plusarg_text("open_macro");
+    decoder_word = plusarg_number("decoder_word");
+    alias_word   = plusarg_number("alias_word");
+    if (alias_text.len() > 0 || open_text.len() > 0) begin
+      plant(open_text, decoder_word);
+      plant(alias_text, decoder_word > alias_word ? decoder_word : alias_word);
+      count = named_count(alias_text, open_text);
+      $display("bist_gate: decoder fault at address %0d expected in %0d macros (alias of word %0d '%s', no word '%s')",
+               decoder_word, count, alias_word, alias_text, open_text);
+      if (count == 0) begin
+        fail("the decoder texts name no macro");
+      end
+    end
+
+    planted_count = 0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int macro = 0; macro < MACROS; macro++) begin
+        planted_count += planted[pipe][macro];
       end
     end
   endtask
@@ -359,8 +484,7 @@ module bist_gate;
       fail("bist_ack still high 100 cycles after bist_req fell");
     end
 
-    // Result of every macro. A stuck bit sits in every word, so the first
-    // failing address of a planted macro is 0.
+    // Result of every macro, with the first failing address in [6:0]
     passed   = 0;
     reported = 0;
     for (int pipe = 0; pipe < PIPES; pipe++) begin
@@ -369,7 +493,7 @@ module bist_gate;
         if (data === 32'h8000_0000) begin
           verdict = "pass";
           passed++;
-        end else if (data === 32'hC000_0000) begin
+        end else if ((data & 32'hFFFF_FF80) === 32'hC000_0000) begin
           verdict = "fail";
           reported++;
         end else begin
@@ -378,12 +502,16 @@ module bist_gate;
         $display("bist_gate: partition %0d macro %2d  BIST_RESULT %08h  %s  %s  %s", pipe, macro, data, verdict,
                  planted[pipe][macro] ? "planted" : "-      ", macro_label(macro));
         if (verdict == "bad") begin
-          fail($sformatf("partition %0d macro %0d: BIST_RESULT %08h is neither 80000000 nor c0000000",
+          fail($sformatf("partition %0d macro %0d: BIST_RESULT %08h is neither 80000000 nor c00000xx",
                          pipe, macro, data));
         end else if (planted[pipe][macro] && verdict != "fail") begin
           fail($sformatf("partition %0d macro %0d: planted fault missed", pipe, macro));
         end else if (!planted[pipe][macro] && verdict != "pass") begin
           fail($sformatf("partition %0d macro %0d: failure reported, none planted", pipe, macro));
+        end else if (planted[pipe][macro] && first_address[pipe][macro] >= 0 &&
+                     int'(data[6:0]) != first_address[pipe][macro]) begin
+          fail($sformatf("partition %0d macro %0d: first failing address %0d, expected %0d", pipe, macro,
+                         data[6:0], first_address[pipe][macro]));
         end
       end
     end
@@ -397,6 +525,19 @@ module bist_gate;
     $display("BIST GATE PASS: %0d cycles, %0d of %0d macros pass, %0d planted faults reported",
              port_cycles, passed, PIPES * MACROS, reported);
     $finish;
+  end
+
+  // --------------------------------------------------------------------------
+  // Start state
+  // --------------------------------------------------------------------------
+  // Registered outputs before the first clock edge. From an unknown start
+  // they are X and nothing is printed.
+  initial begin
+    #(CORE_PERIOD_NS / 4.0);
+    if (!$isunknown({spill_tdata, color_valid, spill_tvalid})) begin
+      $display("bist_gate: start state at the ports: spill_tdata %032h, spill_tvalid %b, color_valid %08b",
+               spill_tdata, spill_tvalid, color_valid);
+    end
   end
 
   // --------------------------------------------------------------------------
