@@ -69,8 +69,8 @@ BIST_GATE_DECODER_ARGS    ?= '+alias_macro=$(BIST_GATE_ALIAS)' '+open_macro=$(BI
 # ----------------------------------------------------------------------------
 
 # Every flip-flop and latch of both netlists starts from a drawn value. The
-# two-state mode (--two-state=random:N --two-state-module ctr_top) ran about
-# 150 times slower on these netlists, so the runs draw the cell tables'
+# two-state mode (--two-state=random:1 --two-state-module ctr_top) passed
+# too, but took 63 minutes against 10 s, so the runs draw the cell tables'
 # start instead.
 BIST_GATE_SEEDS ?= 1 2
 
