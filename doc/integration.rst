@@ -405,7 +405,7 @@ reset.
 
 A run takes 4,051 core cycles from the first edge that sees ``bist_req`` high
 to the edge that raises ``bist_ack``, on the RTL bench and on both routed
-netlists (R27 and R31). While it lasts, updates return color 3 at the normal latency
+netlists (R27, R31 and R33). While it lasts, updates return color 3 at the normal latency
 and memory accesses end with PSLVERR. The tables, profiles and buckets are
 zero after a run and must be loaded again by the host. Each partition tests at
 most eight macros at a time, which keeps macro power within the functional
@@ -444,6 +444,33 @@ Number m    Macro
 18          Profile macro
 19 to 23    Region tables of lanes 0 to 4
 ==========  ==============================================================
+
+6.3 Memory test simulations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memory test is simulated on the routed top with its eight routed
+partitions, without cell or macro delays, from reset to the reading of all
+192 result registers. The macro models can plant a stuck bit in every word,
+a transition fault of one cell, an inversion coupling fault between two
+words, and an address that selects another word or none, each in the macros
+that a plusarg names. A planted macro must report a failure at the first
+failing address that its fault gives under March C-, and every other macro
+must pass. The runs are listed below, with the results of R33 on the
+netlists of R31.
+
+========================  =============================================  ======  ==================
+Run                       Start state and planted faults                 Cycles  Result
+========================  =============================================  ======  ==================
+``bist-gate``             Unknown, none                                  4,051   192 pass
+``bist-gate-stuck``       Unknown, stuck bits in 88 macros               4,051   88 fail as planted
+``bist-gate-transition``  Unknown, transition faults in 6 macros         4,051   6 fail as planted
+``bist-gate-coupling``    Unknown, coupling faults in 6 macros           4,051   6 fail as planted
+``bist-gate-decoder``     Unknown, an alias or open address in 6 macros  4,051   6 fail as planted
+``bist-gate-random``      Random, seeds 1 and 2, none                    4,051   192 pass each
+========================  =============================================  ======  ==================
+
+The at-speed timing of the memory test mode is not simulated. It rests on
+the sign-off setup and hold checks in the bist mode at both levels.
 
 
 7 Scan
