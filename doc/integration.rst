@@ -405,7 +405,7 @@ reset.
 
 A run takes 4,051 core cycles from the first edge that sees ``bist_req`` high
 to the edge that raises ``bist_ack``, on the RTL bench and on both routed
-netlists (R27, R31 and R33). While it lasts, updates return color 3 at the normal latency
+netlists (R27, R31 and R34). While it lasts, updates return color 3 at the normal latency
 and memory accesses end with PSLVERR. The tables, profiles and buckets are
 zero after a run and must be loaded again by the host. Each partition tests at
 most eight macros at a time, which keeps macro power within the functional
@@ -455,7 +455,7 @@ a transition fault of one cell, an inversion coupling fault between two
 words, and an address that selects another word or none, each in the macros
 that a plusarg names. A planted macro must report a failure at the first
 failing address that its fault gives under March C-, and every other macro
-must pass. The runs are listed below, with the results of R33 on the
+must pass. The runs are listed below, with the results of R34 on the
 netlists of R31.
 
 ========================  =============================================  ======  ==================

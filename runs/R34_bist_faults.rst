@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. R33_bist_faults.rst
+.. R34_bist_faults.rst
 .. Memory test with cell faults and random start states
 .. ===========================================================================
 
-R33 Memory test with cell faults and random start states
+R34 Memory test with cell faults and random start states
 ========================================================
 
 R27 ran the memory test on both routed levels from an unknown start state,
