@@ -65,6 +65,8 @@ module ctr_tb;
   // The update and spill drivers draw at every core edge, so each has a
   // stream of its own. Sharing one with the test would make the draws
   // depend on the order in which a simulator runs processes of one edge.
+  // For the same reason every draw stands in a statement of its own: the
+  // order in which a call's arguments are evaluated is left open.
   ctr_random update_random;
   ctr_random sink_random;
   ctr_model  model;
@@ -1059,9 +1061,13 @@ module ctr_tb;
       for (int tenant_position = 0; tenant_position < tenants_per_pipe; tenant_position++) begin
         logic [20:0] entry;
         int bucket;
-        entry  = model.region_now(pipe, METER_LANE, tenant_pool[pipe][tenant_position]);
-        bucket = int'(entry[8:0]);
-        write_bucket(pipe, bucket, bucket_word(random.range(2000, 40000), random.range(20000, 60000), 5));
+        int committed;
+        int peak;
+        entry     = model.region_now(pipe, METER_LANE, tenant_pool[pipe][tenant_position]);
+        bucket    = int'(entry[8:0]);
+        committed = random.range(2000, 40000);
+        peak      = random.range(20000, 60000);
+        write_bucket(pipe, bucket, bucket_word(committed, peak, 5));
         bucket_pool[pipe].push_back(bucket);
         bucket_pool[pipe].push_back(bucket + 1);
       end
@@ -1161,8 +1167,15 @@ module ctr_tb;
       int ahead;
       ahead = model.last_index[0][0] + 2;
       for (int position = 0; position < 15; position++) begin
-        plan_update(0, make_update(0, random.below(64), random.below(8), (ahead + random.below(3)) % COUNTERS,
-                                   3, random.range(1, 60)));
+        int port;
+        int traffic_class;
+        int flow;
+        int length;
+        port          = random.below(64);
+        traffic_class = random.below(8);
+        flow          = (ahead + random.below(3)) % COUNTERS;
+        length        = random.range(1, 60);
+        plan_update(0, make_update(0, port, traffic_class, flow, 3, length));
       end
       plan_idle(0, 1);
       wait_cycles(16);
@@ -1181,8 +1194,20 @@ module ctr_tb;
     raw_write_counter(0, 0, 200, counter_word(20, BYTE_THRESHOLD - 500));
     for (int round = 0; round < 150; round++) begin
       for (int position = 0; position < 15; position++) begin
-        plan_update(0, make_update(0, random.below(64), random.below(8), (position % 3 == 0) ? 200 : random.below(512),
-                                   random.below(256), random.range(1, 60)));
+        int port;
+        int traffic_class;
+        int flow;
+        int meter;
+        int length;
+        port          = random.below(64);
+        traffic_class = random.below(8);
+        flow          = 200;
+        if (position % 3 != 0) begin
+          flow = random.below(512);
+        end
+        meter         = random.below(256);
+        length        = random.range(1, 60);
+        plan_update(0, make_update(0, port, traffic_class, flow, meter, length));
       end
       plan_idle(0, 1);
     end
@@ -1205,8 +1230,11 @@ module ctr_tb;
     for (int round = 0; round < 120; round++) begin
       estimate = int'((cycle - init_end_min) / REFILL_PERIOD) % BUCKETS;
       for (int position = 0; position < 15; position++) begin
-        plan_update(1, make_update(0, 0, 0, position, (estimate + random.range(-2, 3) + BUCKETS) % BUCKETS,
-                                   random.range(50, 400)));
+        int bucket;
+        int length;
+        bucket = (estimate + random.range(-2, 3) + BUCKETS) % BUCKETS;
+        length = random.range(50, 400);
+        plan_update(1, make_update(0, 0, 0, position, bucket, length));
       end
       plan_idle(1, 1);
       wait_cycles(16);
@@ -1323,8 +1351,19 @@ module ctr_tb;
     plan_update(pipe, make_update(63, 1, 1, 1, 1, 1));
     plan_idle(pipe, 1);
     for (int count = 0; count < 60; count++) begin
-      plan_update(pipe, make_update(1 + random.below(4), random.below(64), random.below(8), random.below(1024),
-                                    random.below(256), random.below(200)));
+      int tenant;
+      int port;
+      int traffic_class;
+      int flow;
+      int meter;
+      int length;
+      tenant        = 1 + random.below(4);
+      port          = random.below(64);
+      traffic_class = random.below(8);
+      flow          = random.below(1024);
+      meter         = random.below(256);
+      length        = random.below(200);
+      plan_update(pipe, make_update(tenant, port, traffic_class, flow, meter, length));
       if (count % 10 == 9) begin
         plan_idle(pipe, 1);
       end
@@ -1922,9 +1961,16 @@ module ctr_tb;
   task automatic check_clean(int pipe);
     logic [63:0] word;
     bit slave_error;
-    expect_read(region_address(pipe, random.below(lanes), random.below(TENANTS)), 32'h0, "region after reset");
+    int lane;
+    int tenant;
+    int index;
+    lane   = random.below(lanes);
+    tenant = random.below(TENANTS);
+    expect_read(region_address(pipe, lane, tenant), 32'h0, "region after reset");
     expect_read(region_address(pipe, METER_LANE, random.below(TENANTS)), 32'h0, "meter region after reset");
-    peek_counter(pipe, random.below(lanes), random.below(COUNTERS), word);
+    lane   = random.below(lanes);
+    index  = random.below(COUNTERS);
+    peek_counter(pipe, lane, index, word);
     if (word !== 64'h0) begin
       fail($sformatf("pipe %0d: counter after reset reads %016h", pipe, word));
     end
@@ -3123,8 +3169,11 @@ module ctr_tb;
     for (int round = 0; round < 200; round++) begin
       estimate = int'((cycle - init_end_min) / REFILL_PERIOD) % BUCKETS;
       for (int position = 0; position < 15; position++) begin
-        plan_update(pipe, make_update(0, 0, 0, 0, (estimate + random.range(-2, 2) + BUCKETS) % BUCKETS,
-                                      random.range(20, 300)));
+        int bucket;
+        int length;
+        bucket = (estimate + random.range(-2, 2) + BUCKETS) % BUCKETS;
+        length = random.range(20, 300);
+        plan_update(pipe, make_update(0, 0, 0, 0, bucket, length));
       end
       plan_idle(pipe, 1);
       if (round == 60) begin
