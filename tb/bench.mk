@@ -50,11 +50,13 @@ BENCH_LONG_RUNS := duty
 
 BENCH_ARGS_duty       := +test=duty +seed=11
 
-# A stall of 128,000 cycles per window lets the hot counter wrap before the
-# sweep reaches it, so this run must fail on its exact count. One cycle over
-# the duty (110,593) still passes, because the sweep paces that counter's
-# lane and not the merge.
-BENCH_ARGS_duty_over  := +test=duty +seed=11 +duty_stall=128000
+# A stall of 121,072 cycles per window leaves two ready periods of 10,000
+# cycles between the hot counter's threshold and its wrap. At 1/40 of
+# 20,000 beats its lane passes 500 records, fewer than the 505 due counters
+# that the sweep must clear first, so this run must fail on its exact count.
+# The run first fails at 120,971. The bound itself (110,592) keeps the
+# second window in reserve for read-and-clears, which this run does not post.
+BENCH_ARGS_duty_over  := +test=duty +seed=11 +duty_stall=121072
 
 # ----------------------------------------------------------------------------
 # Targets

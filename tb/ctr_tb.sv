@@ -237,6 +237,7 @@ module ctr_tb;
   slot_t       plan [PIPES][$];
   generator_t  generator [PIPES];
   int          idle_phase [PIPES];
+  int          idle_period [PIPES];
   int          run_length [PIPES];
   int          tenant_pool [PIPES][$];
   int          bucket_pool [PIPES][$];
@@ -308,7 +309,7 @@ module ctr_tb;
       if (plan[pipe].size() > 0) begin
         slot = plan[pipe].pop_front();
       end else if (generator[pipe] == GEN_RANDOM) begin
-        if ((cycle + idle_phase[pipe]) % 16 != 0) begin
+        if ((cycle + idle_phase[pipe]) % idle_period[pipe] != 0) begin
           slot.valid = 1'b1;
           slot.data  = random_update(pipe);
         end
@@ -521,6 +522,7 @@ module ctr_tb;
   int           tready_percent;
   bit           duty_host;
   longint       beats;
+  longint       lane_beats [PIPES][COUNTER_LANES];
   longint       last_beat_cycle;
   bit           held_valid;
   logic [127:0] held_data;
@@ -543,6 +545,7 @@ module ctr_tb;
         last_beat_cycle = now;
         model.spill_record(spill_tdata, now);
         if (int'(spill_tdata[74:73]) < COUNTER_LANES) begin
+          lane_beats[spill_tdata[77:75]][spill_tdata[74:73]]++;
           index_records[spill_tdata[77:75]][spill_tdata[74:73]][spill_tdata[72:64]][spill_tdata[79:78]]++;
           if (spill_tdata[79:78] == 2'(REASON_THRESHOLD)) begin
             threshold_value[spill_tdata[77:75]][spill_tdata[74:73]][spill_tdata[72:64]] = spill_tdata[55:0];
@@ -3235,7 +3238,8 @@ module ctr_tb;
   // --------------------------------------------------------------------------
   localparam int     DUTY_WINDOW      = 131072;
   localparam int     DUTY_BOUND       = 110592;
-  localparam longint DUTY_FILL_CYCLES = 838861;
+  localparam int     DUTY_HEADROOM    = 279620;
+  localparam longint DUTY_LEAD_CYCLES = 131072;
 
   int     duty_limit;
   bit     duty_counted [DUTY_WINDOW];
@@ -3287,66 +3291,74 @@ module ctr_tb;
     duty_host      = 1'b1;
   endtask
 
-  // One idle cycle in 16, the highest rate a pipe may offer
-  task automatic duty_feed(int pipe, logic [51:0] update);
+  // One idle cycle in 16, the highest rate a pipe may offer. Every update
+  // carries the hot flow, and tenant, port and class turn over so that
+  // lanes 1 to 3 spread the same updates over all their counters.
+  task automatic duty_feed(int pipe, int flow, int length);
+    int step;
+    step = 0;
     while (duty_feeding) begin
       if (plan[pipe].size() < 32) begin
         plan_idle(pipe, 1);
-        repeat (15) plan_update(pipe, update);
+        repeat (15) begin
+          plan_update(pipe, make_update(step % TENANTS, (step / 512) % 64, (step / 64) % 8, flow, 0, length));
+          step++;
+        end
         duty_fed += 15;
       end
       @(posedge core_clk);
     end
   endtask
 
-  // Restart the drain of every lane that has finished
-  task automatic duty_keep_draining(bit pipes [PIPES]);
-    logic [31:0] data;
+  // Pipes 6 and 7 alone form columns C3 and C4, and their lanes end a
+  // drain lap twice in a window. A DRAIN write to a lane that still drains
+  // is ignored, so the two are written in turn without a read, and each
+  // drain restarts within two writes (260 cycles) of its end.
+  task automatic duty_keep_draining();
     while (duty_draining) begin
-      for (int pipe = 0; pipe < PIPES; pipe++) begin
-        if (pipes[pipe] && duty_draining && !duty_drain_paused) begin
-          read_ok(partition_address(pipe, 'h14), data);
-          if (data[3:0] != 4'((1 << lanes) - 1)) begin
-            write_ok(partition_address(pipe, 'h14), 32'((1 << lanes) - 1));
-          end
-        end
+      if (!duty_drain_paused) begin
+        write_ok(partition_address(6, 'h14), 32'((1 << lanes) - 1));
+        write_ok(partition_address(7, 'h14), 32'((1 << lanes) - 1));
+      end else begin
+        @(posedge core_clk);
       end
-      wait_cycles(1000);
     end
   endtask
 
-  // Pipe 0 updates one counter in every lane at 15 in 16 cycles with 65,535
-  // bytes, so both fields of the lane 0 counter pass threshold within 12
-  // updates of each other. Pipes 1 to 7 carry random traffic and drain
-  // without pause, so their lanes compete in the merge whenever the host is
-  // ready. The host stalls as long as the duty allows, which from the first
-  // record on gives one stall of 110,592 cycles and 20,480 ready cycles in
-  // every window. One long stall is the worst placement because no record
-  // leaves for the longest time, and it is aligned so that the hot counter
-  // passes threshold early in stall 7, just after the sweep has passed it
-  // and stopped at a due counter. Every other counter of pipe 0 lane 0 is
-  // then raw-written past threshold, so the hot counter waits behind about
-  // 500 due counters while it keeps counting. Without spills its packets
-  // would wrap after 2^20 updates (1,118,482 cycles), so the run updates it
-  // for nine windows (1,179,648 cycles).
+  // Every merge source is busy with due records, so pipe 0 lane 0 gets
+  // 1/4 x 1/2 x 1/5 = 1/40 of the beats. The counters of every other lane
+  // are all non-zero and drain: pipes 1 to 7 carry random traffic of 64
+  // tenants with an idle every other cycle, and the updates of pipe 0
+  // spread over lanes 1 to 3. Pipes 0 to 5 start their drains in stall 2,
+  // so that a lap of 512 records at 1/40 of the beats lasts until the hot
+  // counter is spilled. Pipe 0 updates one lane 0 counter at 15 in 16
+  // cycles with 65,535 bytes, so both its fields pass threshold within 12
+  // updates of each other. The host stalls as long as the duty allows,
+  // which from the first record on gives one stall of 110,592 cycles and
+  // 20,480 ready cycles in every window. One long stall is the worst
+  // placement because no record leaves for the longest time, and the hot
+  // counter passes threshold 18,000 cycles into stall 2, just after the
+  // sweep has passed it and stopped at a due counter. Every other counter
+  // of lane 0 is then raw-written past threshold, so the hot counter waits
+  // behind about 500 due counters while it keeps counting. It starts one
+  // lead of updates below threshold and is updated until well past the
+  // cycle at which it would wrap without a spill.
   task automatic test_duty();
     localparam int PIPE   = 0;
     localparam int HOT    = 5;
-    localparam int PORT   = 3;
-    localparam int CLASS  = 2;
     localparam int FIRST  = 16;
-    localparam int TENANT_COUNT = 8;
     bit          pipes [PIPES];
-    bit          others [PIPES];
     int          stall;
-    int          windows;
-    int          hot_index [COUNTER_LANES];
+    longint unsigned start_packets;
+    longint      threshold_cycle;
     longint      hammer_start;
     longint      hammer_end;
     longint      backlog_start;
     longint      backlog_end;
     longint      backlog_stall;
-    logic [51:0] hot_update;
+    longint      clear_cycle;
+    longint      share_beats;
+    longint      share_records;
     logic [63:0] due_word;
     logic [31:0] data;
     bit          pushed [FIRST + 1];
@@ -3355,42 +3367,41 @@ module ctr_tb;
     int          cleared;
     longint unsigned hot_value;
 
-    stall   = DUTY_BOUND;
-    windows = 9;
+    stall = DUTY_BOUND;
     void'($value$plusargs("duty_stall=%d", stall));
-    void'($value$plusargs("duty_windows=%d", windows));
-    watchdog_cycles = cycle + longint'(windows + 10) * DUTY_WINDOW;
+    watchdog_cycles = cycle + 8 * longint'(DUTY_WINDOW);
     tready_percent  = 100;
-    hot_update = make_update(0, PORT, CLASS, HOT, 0, 65535);
-    for (int lane = 0; lane < lanes; lane++) begin
-      hot_index[lane] = raw_index(hot_update, lane);
-    end
 
-    // Regions: the meter lane stays disabled, so every color is 3
-    for (int lane = 0; lane < lanes; lane++) begin
-      set_region(PIPE, lane, 0, region_entry(0, COUNTERS - 1, 1'b1));
-    end
-    others = '{default: 1'b0};
-    for (int pipe = 1; pipe < PIPES; pipe++) begin
-      others[pipe] = 1'b1;
-      for (int tenant = 0; tenant < TENANT_COUNT; tenant++) begin
+    // Regions of all 64 tenants cover every counter of lanes 1 to 3, and
+    // lane 0 maps a flow to the same counter for every tenant. The meter
+    // lane stays disabled, so every color is 3.
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int tenant = 0; tenant < TENANTS; tenant++) begin
         set_region(pipe, 0, tenant, region_entry(0, COUNTERS - 1, 1'b1));
         if (lanes > 1) set_region(pipe, 1, tenant, region_entry(0, COUNTERS - 1, 1'b1));
-        if (lanes > 2) set_region(pipe, 2, tenant, region_entry(64 * tenant, 64 * tenant + 63, 1'b1));
+        if (lanes > 2) set_region(pipe, 2, tenant, region_entry(64 * (tenant % 8), 64 * (tenant % 8) + 63, 1'b1));
         if (lanes > 3) set_region(pipe, 3, tenant, region_entry(8 * tenant, 8 * tenant + 7, 1'b1));
       end
     end
 
+    // Hot counter one lead below threshold
+    start_packets = PACKET_THRESHOLD - DUTY_LEAD_CYCLES / 16 * 15;
+    raw_write_counter(PIPE, 0, HOT, counter_word(start_packets, start_packets * 65535));
+
     // Background load in pipes 1 to 7
+    for (int lane = 1; lane < lanes; lane++) begin
+      model.drain_open[PIPE][lane] = 1'b1;
+    end
     for (int pipe = 1; pipe < PIPES; pipe++) begin
       generator[pipe]      = GEN_RANDOM;
       idle_phase[pipe]     = random.below(16);
+      idle_period[pipe]    = 2;
       out_percent[pipe]    = 0;
       repeat_percent[pipe] = 0;
       length_low[pipe]     = 0;
       length_high[pipe]    = 1500;
       tenant_pool[pipe].delete();
-      for (int tenant = 0; tenant < TENANT_COUNT; tenant++) begin
+      for (int tenant = 0; tenant < TENANTS; tenant++) begin
         tenant_pool[pipe].push_back(tenant);
       end
       for (int lane = 0; lane < lanes; lane++) begin
@@ -3401,31 +3412,40 @@ module ctr_tb;
     duty_draining     = 1'b1;
     duty_drain_paused = 1'b0;
     fork
-      duty_keep_draining(others);
+      duty_keep_draining();
     join_none
     wait_cycles(2000);
 
-    // Host at the duty from here on; stall k starts near first + k windows
+    // Host at the duty from here on; stall k starts at first + k windows
     duty_host_start(stall);
     while (duty_first < 0) @(posedge core_clk);
     $display("duty: host stalls %0d of every %0d cycles from cycle %0d", stall, DUTY_WINDOW, duty_first);
 
-    // The hot counter passes threshold 18,000 cycles into stall 7
-    hammer_start = duty_first + 7 * longint'(DUTY_WINDOW) + 18000 - DUTY_FILL_CYCLES;
-    hammer_end   = hammer_start + longint'(windows) * DUTY_WINDOW;
+    // The hot counter passes threshold 18,000 cycles into stall 2
+    threshold_cycle = duty_first + 2 * longint'(DUTY_WINDOW) + 18000;
+    hammer_start    = threshold_cycle - DUTY_LEAD_CYCLES;
+    hammer_end      = threshold_cycle + 2 * longint'(DUTY_WINDOW) + DUTY_WINDOW / 4;
     while (cycle < hammer_start) @(posedge core_clk);
     duty_fed     = 0;
     duty_feeding = 1'b1;
     fork
-      duty_feed(PIPE, hot_update);
+      duty_feed(PIPE, HOT, 65535);
     join_none
 
     // Backlog: due counters just past the hot one, a lap for the sweep to
     // clear what fits and stop, then every remaining counter of the lane
-    while (duty_stall_starts.size() < 8) @(posedge core_clk);
-    backlog_stall = duty_stall_starts[7];
+    while (duty_stall_starts.size() < 3) @(posedge core_clk);
+    backlog_stall = duty_stall_starts[2];
     backlog_start = cycle;
     duty_drain_paused = 1'b1;
+
+    // Drains of pipes 0 to 5 fill their queues and the merge first, so
+    // that lane 0 clears only what its own queue and buffer hold
+    write_ok(partition_address(PIPE, 'h14), 32'(((1 << lanes) - 1) & ~1));
+    for (int pipe = 1; pipe < 6; pipe++) begin
+      write_ok(partition_address(pipe, 'h14), 32'((1 << lanes) - 1));
+    end
+    wait_cycles(200);
     due_word = counter_word(PACKET_THRESHOLD + 1, 'h123);
     write_ok(partition_address(PIPE, 'h0C), due_word[63:32]);
     for (int offset = 1; offset <= FIRST; offset++) begin
@@ -3462,14 +3482,35 @@ module ctr_tb;
     backlog_end = cycle;
     duty_drain_paused = 1'b0;
     ahead = (HOT - waiting + COUNTERS) % COUNTERS;
-    $display("duty: stall 7 from cycle %0d, hot counter due near cycle %0d, backlog written from %0d to %0d",
-             backlog_stall, hammer_start + DUTY_FILL_CYCLES, backlog_start, backlog_end);
+    $display("duty: stall 2 from cycle %0d, hot counter due near cycle %0d, backlog written from %0d to %0d",
+             backlog_stall, threshold_cycle, backlog_start, backlog_end);
     $display("duty: sweep waits at counter %0d, %0d due counters ahead of hot counter %0d", waiting, ahead, HOT);
     if (backlog_end >= backlog_stall + stall) begin
-      fail($sformatf("duty: backlog written after stall 7 ended (cycle %0d)", backlog_stall + stall));
+      fail($sformatf("duty: backlog written after stall 2 ended (cycle %0d)", backlog_stall + stall));
     end
 
-    // Traffic stops after the hammer windows; then the host releases
+    // Share of lane 0 while the hot counter waits. With every source busy
+    // the round robins give it exactly one beat in 40.
+    share_beats   = beats;
+    share_records = lane_beats[PIPE][0];
+    while (index_records[PIPE][0][HOT][REASON_THRESHOLD] == 0 && cycle < hammer_end) @(posedge core_clk);
+    clear_cycle   = cycle;
+    share_beats   = beats - share_beats;
+    share_records = lane_beats[PIPE][0] - share_records;
+    if (index_records[PIPE][0][HOT][REASON_THRESHOLD] == 0) begin
+      $display("duty: no record of the hot counter within %0d cycles of threshold", clear_cycle - threshold_cycle);
+    end else begin
+      $display("duty: hot counter record out %0d cycles after threshold, of the %0d before it wraps",
+               clear_cycle - threshold_cycle, DUTY_HEADROOM);
+    end
+    $display("duty: pipe %0d lane 0 sent %0d of %0d beats meanwhile, one in %0.2f", PIPE, share_records, share_beats,
+             (share_records == 0) ? 0.0 : real'(share_beats) / real'(share_records));
+    if (share_records > 0 && 100 * share_beats < 3950 * share_records) begin
+      fail($sformatf("duty: pipe %0d lane 0 took %0d of %0d beats, more than its 1/40 share", PIPE, share_records,
+                     share_beats));
+    end
+
+    // Traffic stops after the hammer; then the host releases
     while (cycle < hammer_end) @(posedge core_clk);
     duty_feeding = 1'b0;
     for (int pipe = 1; pipe < PIPES; pipe++) begin
@@ -3488,15 +3529,13 @@ module ctr_tb;
     // Exact counts in every lane of every pipe after a final drain
     pipes = '{default: 1'b1};
     drain_and_check(pipes);
-    for (int lane = 0; lane < lanes; lane++) begin
-      if (model.count_packets[PIPE][lane][hot_index[lane]] != longint'(duty_fed)) begin
-        fail($sformatf("duty: lane %0d hot counter %0d counted %0d of %0d updates", lane, hot_index[lane],
-                       model.count_packets[PIPE][lane][hot_index[lane]], duty_fed));
-      end
-      if (index_records[PIPE][lane][hot_index[lane]][REASON_THRESHOLD] != 1) begin
-        fail($sformatf("duty: lane %0d hot counter %0d has %0d threshold records", lane, hot_index[lane],
-                       index_records[PIPE][lane][hot_index[lane]][REASON_THRESHOLD]));
-      end
+    if (model.count_packets[PIPE][0][HOT] != start_packets + longint'(duty_fed)) begin
+      fail($sformatf("duty: hot counter %0d counted %0d packets, %0d written and %0d updates", HOT,
+                     model.count_packets[PIPE][0][HOT], start_packets, duty_fed));
+    end
+    if (index_records[PIPE][0][HOT][REASON_THRESHOLD] != 1) begin
+      fail($sformatf("duty: hot counter %0d has %0d threshold records", HOT,
+                     index_records[PIPE][0][HOT][REASON_THRESHOLD]));
     end
     hot_value = longint'(threshold_value[PIPE][0][HOT][19:0]);
     $display("duty: hot counter cleared at %0d packets, %0d below the wrap", hot_value, PACKET_MASK - hot_value);
@@ -3564,6 +3603,7 @@ module ctr_tb;
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       generator[pipe]      = GEN_IDLE;
       idle_phase[pipe]     = 0;
+      idle_period[pipe]    = 16;
       run_length[pipe]     = 0;
       out_percent[pipe]    = 100;
       repeat_percent[pipe] = 0;
