@@ -30,3 +30,28 @@ $(addprefix poppy-,$(BENCH_RUNS) $(BENCH_LONG_RUNS)): poppy-%: $(POPPY_FILELIST)
 	  grep -E '^BENCH (PASS|FAIL)' $(POPPY_BUILD)/$*.log | tail -n 1 | grep -qx 'BENCH PASS'
 
 poppy-bench: $(addprefix poppy-,$(BENCH_RUNS))
+
+# ----------------------------------------------------------------------------
+# Agreement with Verilator
+# ----------------------------------------------------------------------------
+# Both simulators must draw the same stimulus, so every run's FIGURE lines
+# and closing count of cycles, transfers and beats must match line for line
+POPPY_AGREE_LINES := grep -E '^(FIGURE |test .* core cycles)'
+
+.PHONY: poppy-agree
+
+poppy-agree: bench poppy-bench
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	  $(POPPY_AGREE_LINES) $(BENCH_BUILD)/$$run.log > $(POPPY_BUILD)/$$run.verilator.lines; \
+	  $(POPPY_AGREE_LINES) $(POPPY_BUILD)/$$run.log > $(POPPY_BUILD)/$$run.poppy.lines; \
+	  if test -s $(POPPY_BUILD)/$$run.poppy.lines && \
+	     cmp -s $(POPPY_BUILD)/$$run.verilator.lines $(POPPY_BUILD)/$$run.poppy.lines; then \
+	    echo "same       $$run: $$(tail -n 1 $(POPPY_BUILD)/$$run.poppy.lines)"; \
+	  else \
+	    echo "different  $$run"; \
+	    diff $(POPPY_BUILD)/$$run.verilator.lines $(POPPY_BUILD)/$$run.poppy.lines; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
