@@ -179,10 +179,11 @@ model. A test or run that does not exist yet is marked planned.
      - Bench run ``spill``: sixteen counters over the threshold fill a lane's
        queue, the sweep waits at the first it cannot spill, and every count
        stays exact. Bench run ``duty`` (make duty-bound): the host stalls
-       110,592 of every 131,072 cycles, a counter updated at 15 in 16 cycles
-       passes threshold behind 501 due counters, and after nine windows every
-       count is exact. At 128,000 stall cycles the counter wraps and the run
-       fails (make duty-over).
+       110,592 of every 131,072 cycles, every other merge source drains, so
+       that the lane gets one beat in 40 (39.85 measured), a counter updated
+       at 15 in 16 cycles passes threshold behind 505 due counters, and every
+       count is exact. The run first fails at 120,971 stall cycles, and at
+       121,072 the counter wraps and the run fails (make duty-over).
    * - S2
      - A refill just after a host bucket write used the old bucket's profile
        index.
@@ -281,14 +282,17 @@ model. A test or run that does not exist yet is marked planned.
      - Medium
      - APB inputs change 4 ns after the edge, BIST request and resets away
        from their sampling edges; the checks use fixed latencies.
-     - All ten bench runs in both simulators with equal cycle counts
+     - All ten bench runs in both simulators with equal figures and cycle
+       counts (run R33), each random draw in a statement of its own
    * - C5
      - The host duty bound on ``spill_tready`` had no run at the exact bound.
      - Medium
      - A bench run stalls exactly 110,592 of every 131,072 cycles with one
-       counter per lane at the highest rate (7.6).
-     - ``make duty-bound`` in ``make signoff``; 128,000 stall cycles a window
-       wrap the counter and fail the exact-count check
+       counter at the highest rate in a lane held to its 1/40 merge share
+       (7.3, 7.6).
+     - ``make duty-bound`` in ``make signoff``; 121,072 stall cycles a window
+       wrap the counter and fail the exact-count check (make duty-over), and
+       120,971 is the first that fails
    * - C6
      - The top's row channel overflowed where it meets the column channels,
        and detailed routing left 170 violations there.

@@ -604,11 +604,14 @@ Read-and-clears posted to one counter lane     At most 128 in any such window
 An engine that holds ``spill_tready`` high whenever ``spill_tvalid`` is high
 meets both bounds without counting. The bench run ``duty`` (``make
 duty-bound``) holds the engine to exactly 110,592 stall cycles in every window
-for nine windows, about 1.34 million cycles, while one counter passes its
-threshold behind 501 due counters, and every count stays exact. The same run
-at 128,000 stall cycles per window lets that counter wrap and fails, as it
-must (``make duty-over``). A stalled link also delays BIST, whose run ends
-only after the spill queues have emptied.
+while every spill source drains, so that one counter lane gets only its 1/40
+of the beats. A counter of that lane, updated at the highest rate, passes its
+threshold behind 505 due counters, and every count stays exact. The run posts
+no read-and-clears, so the sweep may use the reserve that the second bound
+keeps for them, and the run first fails at 120,971 stall cycles per window. At
+121,072 the counter wraps and the run fails, as it must (``make duty-over``).
+A stalled link also delays BIST, whose run ends only after the spill queues
+have emptied.
 
 
 11 Open Items
