@@ -178,12 +178,13 @@ model. A test or run that does not exist yet is marked planned.
        and window (6.2, 7.6).
      - Bench run ``spill``: sixteen counters over the threshold fill a lane's
        queue, the sweep waits at the first it cannot spill, and every count
-       stays exact. Bench run ``duty`` (make duty-bound): the host stalls
-       110,592 of every 131,072 cycles, every other merge source drains, so
-       that the lane gets one beat in 40 (39.85 measured), a counter updated
-       at 15 in 16 cycles passes threshold behind 505 due counters, and every
-       count is exact. The run first fails at 120,971 stall cycles, and at
-       121,072 the counter wraps and the run fails (make duty-over).
+       stays exact. Bench run ``duty`` (make duty-bound, run R33): the host
+       stalls 110,592 of every 131,072 cycles, every other merge source
+       drains, so that the lane gets one beat in 40 (39.85 measured), a
+       counter updated at 15 in 16 cycles passes threshold behind 505 due
+       counters, and every count is exact. The run first fails at 120,971
+       stall cycles, and at 121,072 the counter wraps and the run fails (make
+       duty-over).
    * - S2
      - A refill just after a host bucket write used the old bucket's profile
        index.
@@ -292,7 +293,7 @@ model. A test or run that does not exist yet is marked planned.
        (7.3, 7.6).
      - ``make duty-bound`` in ``make signoff``; 121,072 stall cycles a window
        wrap the counter and fail the exact-count check (make duty-over), and
-       120,971 is the first that fails
+       120,971 is the first that fails (R33)
    * - C6
      - The top's row channel overflowed where it meets the column channels,
        and detailed routing left 170 violations there.

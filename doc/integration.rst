@@ -603,7 +603,7 @@ Read-and-clears posted to one counter lane     At most 128 in any such window
 
 An engine that holds ``spill_tready`` high whenever ``spill_tvalid`` is high
 meets both bounds without counting. The bench run ``duty`` (``make
-duty-bound``) holds the engine to exactly 110,592 stall cycles in every window
+duty-bound``, run R33) holds the engine to exactly 110,592 stall cycles in every window
 while every spill source drains, so that one counter lane gets only its 1/40
 of the beats. A counter of that lane, updated at the highest rate, passes its
 threshold behind 505 due counters, and every count stays exact. The run posts
