@@ -125,7 +125,42 @@ Verilator time                   about 135 s (est.)      89.5 s
 The old run's share was not measured. Its time is estimated from its length
 at the speed of the new run, 6.9 us of simulated time a second.
 
-3. Open
+3. Sign-off function checks
+---------------------------
+
+The sign-off command's function checks ran on commit c563de8 for the
+partition (``--only design,bench,coverage,mutants``, four threads)::
+
+    PASS  bench        13 of 13 items passed, 294 s
+    PASS  coverage     3 of 3 items passed, 312 s
+    PASS  mutants      2 of 2 items passed, 589 s
+            note: survivor 90 (control): rtl/ctr_part.sv:562: '!bist_mode_q && !bist_start_q' stuck at 0, in the logic of sequence_active
+            note: survivor 99 (control): rtl/ctr_meter_lane.sv:791: 'c_op != OP_NONE' stuck at 0, in the logic of u_meter.busy
+
+The bench caught 30 of 30 mutants of the whole draw and 18 of 20 in control
+logic. The partition's earlier figures were not recorded, so the two
+survivors were planted in a build of the same mutated RTL with the
+testbench of 86cfa2d. All ten runs passed with either of them, as they do
+now, while a caught mutant (0) failed the profile run of that build, so
+neither is a regression. In the check's own build the ten runs took 38.7 s
+together.
+
+The same checks of the top ran on commit ec7055e::
+
+    PASS  bench        15 of 15 items passed, 255 s
+    PASS  coverage     3 of 3 items passed, 270 s
+    PASS  mutants      2 of 2 items passed, 1338 s
+            note: survivor 19 (all): rtl/ctr_spill_column.sv:107: ... head_valid stuck at 0 in '|head_valid', ...
+            note: survivor 96 (control): rtl/ctr_part_registers.sv:455: '!maint_enable' stuck at 1, ...
+
+The top's bench caught 29 of 30 mutants of the whole draw and 19 of 20 in
+control logic. The survivors are 19 and 96, which R26 proved equal to the
+design, and the mutants that R25 and R26 gave tests (15, 33, 94 and 97) are
+still caught, as in R26 (R24: 27 of 30 and 17 of 20). The top's ten runs
+took 47.6 s together in the check's build, while a build of the old testbench ran beside
+it for part of the time.
+
+4. Open
 -------
 
 The duty run posts no read-and-clears, so the second part of the host's
