@@ -61,6 +61,8 @@ R30    ctr_top   sign-off   c56214c  0 (+1.9)   0          -4.2      0         2
 R31    ctr_part  sign-off   c8604fa  0 (+12.4)  0          +6.5      0         0      36,167       62 %
 R31    ctr_top   final      c8604fa  0 (+5.1)   0          +9.1      0         0      65,336       61 % [1]_
 R31    ctr_top   sign-off   c8604fa  0 (+9.7)   0          +11.0     0         0      65,336       61 % [1]_
+R32    ctr_part  sign-off   86cfa2d  0 (+12.4)  0          +6.5      0         0      36,167       62 %
+R32    ctr_top   sign-off   86cfa2d  0 (+9.7)   0          +11.0     0         0      65,336       61 % [1]_
 R33    both      bench      79e5667  n/a        n/a        n/a       n/a       n/a    n/a          n/a
 R34    both      BIST       6dc0df3  n/a        n/a        n/a       n/a       n/a    n/a          n/a
 =====  ========  =========  =======  =========  =========  ========  ========  =====  ===========  ============
