@@ -63,7 +63,8 @@ notes this and does not fail it. The other own checks of ``make signoff``
 (floorplan, stage figures, clock report, SLVT share, scan flush, four-state
 reset and flat timing) were not repeated at f2dc2ae. Their inputs differ
 from R32 only in the macro models, which the scan flush and the reset check
-read, and CI runs both on the commit that follows. Two project rows stay in
+read. A CI dry run on a fresh clone of 308fbe6, which holds the code of
+f2dc2ae, ran both with the other CI steps and passed 13 of 13 in 29:48. Two project rows stay in
 ``signoff/pending``, outside the sign-off command's checks: the top's use of
 more than its share at five partition pin classes, and the duty-bound run,
 which does not post the host's own read-and-clears.
