@@ -166,3 +166,14 @@ it for part of the time.
 The duty run posts no read-and-clears, so the second part of the host's
 duty is not exercised, and one stall cycle over the bound still passes.
 This stays in ``signoff/pending`` as ``bench.duty_share``.
+
+A trial on top of ec7055e let the host post read-and-clears to the lane
+under test during the duty run, under a plusarg, and was run in the
+simulator only. Each read-and-clear costs an APB transfer of about 136 core
+cycles, and the drain rewrites that keep the other merge sources busy share
+the same bus, so the host posted only 49 a window of the 128 it asked for.
+The lane under test then drew one beat in 37.69, more than its 1/40 share,
+and the run failed its own share check at the bound, with every count exact
+and no overflow. The trial also moved every APB transfer into one process
+and was not run in Verilator or through the bench set, so it was not
+taken into the testbench.
