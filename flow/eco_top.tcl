@@ -185,7 +185,7 @@ write_balance $out_dir/eco_balance.txt
 # port's buffer from the clock tree stage on cost the global route stage its
 # setup repair, so the ports that lost theirs get new ones here.
 proc repair_round {limits {ports 0}} {
-    global slew_margin cap_margin eco_setup_margin hold_margin out_dir reroute_attempts_most
+    global slew_margin cap_margin eco_setup_margin eco_hold_margin hold_repair_options out_dir reroute_attempts_most
     global rerouted_repair drc_path
     set before [cell_states]
     global_route -start_incremental
@@ -198,7 +198,7 @@ proc repair_round {limits {ports 0}} {
         with_free_ports {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
     }
     repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin {*}$hold_repair_options
     detailed_placement
     check_placement -verbose
     incr rerouted_repair [reroute $before {} $out_dir/eco_drc.rpt $reroute_attempts_most]
@@ -217,7 +217,7 @@ set drc_path $out_dir/route_drc.rpt
 for {set round 0} {$round < $repair_rounds_most} {incr round} {
     lassign [worst_slacks] setup_slack hold_slack
     puts [format "ECO: repair round %d from setup %.4f ns, hold %.4f ns" $round $setup_slack $hold_slack]
-    if {$round > 0 && $setup_slack >= 0.0 && $hold_slack >= $hold_margin / 1000.0} {
+    if {$round > 0 && $setup_slack >= 0.0 && $hold_slack >= $eco_hold_margin / 1000.0} {
         break
     }
     repair_round 1 [expr {$round == 0}]
@@ -288,7 +288,7 @@ dict for {end buffers} $chains {
         expr {$ta < $tb ? -1 : ($ta > $tb ? 1 : 0)}
     }}} $buffers]] {
         set delay [min_delay $inst]
-        if {$hold - $delay < $hold_margin + $trim_hold_reserve} {
+        if {$hold - $delay < $eco_hold_margin + $trim_hold_reserve} {
             break
         }
         set hold [expr {$hold - $delay}]
@@ -333,7 +333,7 @@ if {[llength $removals]} {
 # net could also come out shorter than its estimate): one more repair of
 # setup and hold then runs.
 lassign [worst_slacks] setup_slack hold_slack
-if {$setup_slack < 0.0 || $hold_slack < $hold_margin / 1000.0} {
+if {$setup_slack < 0.0 || $hold_slack < $eco_hold_margin / 1000.0} {
     repair_round 0
     lassign [worst_slacks] setup_slack hold_slack
     puts [format "ECO: after the closing round, setup %.4f ns, hold %.4f ns" $setup_slack $hold_slack]

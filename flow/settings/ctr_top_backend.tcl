@@ -58,6 +58,13 @@ set pad_rounds_most            12
 set setup_margin               10.0
 set hold_margin                5.0
 
+# The routed repair aims further, since sign-off read hold 2.7 ps below it
+# (R30) and must show +5 ps. Hold repair pads only the ends that miss this
+# margin: padding every end that met it narrowly took 18,400 buffers in the
+# routed repair of R32 for 248 ends that missed (R37).
+set eco_hold_margin            9.0
+set hold_repair_options        {}
+
 # Later input arrival (ps) at the core clock's input ports in the routed
 # repair. Flat timing refers the port budgets to a partition register,
 # whose late clock arrival at SS stood 21.2 ps after that of the top
@@ -153,11 +160,12 @@ set reroute_attempts_most      3
 set marker_window              2.0
 set eco_setup_margin           10.0
 
-# Hold buffers from the estimated stages come off paths within this much of
-# their setup limit, keeping the hold margin and this reserve in every scene.
-# Flat timing reads the input port paths about 17 ps later than the top
-# alone (R28).
-set trim_setup_below           25.0
+# Hold buffers from the estimated stages come off every path whose setup
+# slack is under this bound, a whole cycle, where the extracted layout does
+# not need them, keeping the hold margin and this reserve in every scene.
+# The clock estimate of those stages put the partitions up to 90 ps early,
+# and their buffers had been taken off only within 25 ps of the setup limit.
+set trim_setup_below           690.0
 set trim_hold_reserve          2.0
 
 # ----------------------------------------------------------------------------
