@@ -218,6 +218,27 @@ congestion-picture: $(TOP_BE_DIR)/route.odb
 	    taskset -c $(CPUS) openroad -no_init -exit flow/congestion_picture.tcl > $(TOP_BE_DIR)/congestion_picture.log 2>&1
 
 # ----------------------------------------------------------------------------
+# Cell classes and hold buffers of both routed levels
+# ----------------------------------------------------------------------------
+
+# Each level is timed as its routed repair times it, with the parasitics
+# that its finish stage extracted. The counts never fail the report; an
+# input that it cannot read, a cell of no class or a sum that does not add
+# up does.
+CELL_REPORT_DIR ?= $(BUILD)/cell_report
+
+cell-report: $(PART_DIR)/final.odb $(TOP_BE_DIR)/final.odb scripts/cell_report.tcl flow/top_stage.tcl flow/scenes.tcl
+	mkdir -p $(CELL_REPORT_DIR)
+	$(PART_STAGE_ENV) FLOW_SPEF=$(PART_DIR)/final_clock_SS_rcx.spef CELL_REPORT_DIR=$(CELL_REPORT_DIR) \
+	    $(LAYOUT) scripts/cell_report.tcl > $(CELL_REPORT_DIR)/ctr_part.log 2>&1 \
+	    || { tail -20 $(CELL_REPORT_DIR)/ctr_part.log; exit 1; }
+	cat $(CELL_REPORT_DIR)/ctr_part_cell_report.txt
+	$(TOP_STAGE_ENV) FLOW_SPEF=$(TOP_BE_DIR)/final_rcx.spef CELL_REPORT_DIR=$(CELL_REPORT_DIR) \
+	    $(LAYOUT) scripts/cell_report.tcl > $(CELL_REPORT_DIR)/ctr_top.log 2>&1 \
+	    || { tail -20 $(CELL_REPORT_DIR)/ctr_top.log; exit 1; }
+	cat $(CELL_REPORT_DIR)/ctr_top_cell_report.txt
+
+# ----------------------------------------------------------------------------
 # Hand-off views of both levels
 # ----------------------------------------------------------------------------
 
