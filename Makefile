@@ -30,7 +30,7 @@ POWER_VIEWS := $(BUILD)/power/fakeregfile_128x64.lib
 .PHONY: all synth-part synth-top floorplan-part place-part floorplan-top place-top \
         views-part views power-views early early-part early-top lock clean \
         scan cts route finish gds signoff signoff-levels signoff-own release check-floorplan check-stage \
-        check-tools check-power-sources ci collar-timing pictures pictures-placed pictures-routed
+        cell-report check-tools check-power-sources ci collar-timing pictures pictures-placed pictures-routed
 
 all: place-part
 
@@ -96,7 +96,8 @@ finish gds: $(PART_DIR)/final.gds
 # the top's levels check reads the partition's run. The project's own
 # checks then measure what the command leaves out: utilization, channels
 # and chains of the floorplan, the stage figures, clock skew and insertion
-# delay, the SLVT share of both routed levels, the scan flush, the
+# delay, the SLVT share of both routed levels, their cells by class and
+# hold buffers by endpoint and scene, the scan flush, the
 # four-state reset check, flat timing across the levels, the bench run at
 # the spill duty bound, which is too long for the bench set, and the
 # memory test of all 192 macros on both routed netlists, clean from an
@@ -104,7 +105,7 @@ finish gds: $(PART_DIR)/final.gds
 # transition, coupling and address decoder faults. The color latency figure
 # is the bench's, which the command's goals check judges. Every check runs,
 # and any failure fails the target.
-OWN_CHECKS := check-floorplan check-stage clock-report vt-share scan-flush reset-x-check flat-timing \
+OWN_CHECKS := check-floorplan check-stage clock-report vt-share cell-report scan-flush reset-x-check flat-timing \
               duty-bound bist-gate bist-gate-stuck bist-gate-transition bist-gate-coupling bist-gate-decoder \
               bist-gate-random
 
@@ -304,7 +305,7 @@ ci-flow:
 	$(MAKE) place-part views-part place-top finish-top power-views
 
 ci-stage:
-	$(MAKE) $(CI_HOLD) check-stage
+	$(MAKE) $(CI_HOLD) check-stage cell-report
 
 ci-early-part:
 	taskset -c $(CPUS) signoff run signoff/ctr_part.toml --early $(PART_DIR)/place.def -j $(THREADS) --out $(CI_OUT)/early_part
