@@ -3,28 +3,38 @@
 # Partition and port budgets against flat timing
 # ============================================================================
 
-# One session for each mode at one corner, all from this file, told apart
-# by BUDGET_STEP, on the parasitics that the flat timing run wrote.
+# One session for each mode and check, setup at the slow corner and hold at
+# the fast one, all from this file, told apart by BUDGET_STEP, on the
+# parasitics that the flat timing run wrote.
 
-set out_dir      [expr {[info exists ::env(BUDGET_OUT)]        ? $::env(BUDGET_OUT)        : "build/budget"}]
-set doc_file     [expr {[info exists ::env(BUDGET_DOC)]        ? $::env(BUDGET_DOC)        : ""}]
-set run_name     [expr {[info exists ::env(BUDGET_RUN)]        ? $::env(BUDGET_RUN)        : ""}]
-set corner       [expr {[info exists ::env(BUDGET_CORNER)]     ? $::env(BUDGET_CORNER)     : "SS"}]
-set flat_dir     [expr {[info exists ::env(FLAT_OUT)]          ? $::env(FLAT_OUT)          : "build/flat"}]
-set part_dir     [expr {[info exists ::env(FLAT_PART_DIR)]     ? $::env(FLAT_PART_DIR)     : "build/ctr_part"}]
-set top_dir      [expr {[info exists ::env(FLAT_TOP_DIR)]      ? $::env(FLAT_TOP_DIR)      : "build/ctr_top_be"}]
-set part_netlist [expr {[info exists ::env(FLAT_PART_NETLIST)] ? $::env(FLAT_PART_NETLIST) : "$part_dir/final.v"}]
-set top_netlist  [expr {[info exists ::env(FLAT_TOP_NETLIST)]  ? $::env(FLAT_TOP_NETLIST)  : "$top_dir/final.v"}]
+set out_dir      [expr {[info exists ::env(BUDGET_OUT)]          ? $::env(BUDGET_OUT)          : "build/budget"}]
+set doc_file     [expr {[info exists ::env(BUDGET_DOC)]          ? $::env(BUDGET_DOC)          : ""}]
+set run_name     [expr {[info exists ::env(BUDGET_RUN)]          ? $::env(BUDGET_RUN)          : ""}]
+set check        [expr {[info exists ::env(BUDGET_CHECK)]        ? $::env(BUDGET_CHECK) eq "1" : 0}]
+set setup_corner [expr {[info exists ::env(BUDGET_CORNER)]       ? $::env(BUDGET_CORNER)       : "SS"}]
+set hold_corner  [expr {[info exists ::env(BUDGET_HOLD_CORNER)]  ? $::env(BUDGET_HOLD_CORNER)  : "FF"}]
+set part_sdc_dir [expr {[info exists ::env(BUDGET_PART_SDC_DIR)] ? $::env(BUDGET_PART_SDC_DIR) : "constraints"}]
+set flat_dir     [expr {[info exists ::env(FLAT_OUT)]            ? $::env(FLAT_OUT)            : "build/flat"}]
+set part_dir     [expr {[info exists ::env(FLAT_PART_DIR)]       ? $::env(FLAT_PART_DIR)       : "build/ctr_part"}]
+set top_dir      [expr {[info exists ::env(FLAT_TOP_DIR)]        ? $::env(FLAT_TOP_DIR)        : "build/ctr_top_be"}]
+set part_netlist [expr {[info exists ::env(FLAT_PART_NETLIST)]   ? $::env(FLAT_PART_NETLIST)   : "$part_dir/final.v"}]
+set top_netlist  [expr {[info exists ::env(FLAT_TOP_NETLIST)]    ? $::env(FLAT_TOP_NETLIST)    : "$top_dir/final.v"}]
 
 set modes       {func bist shift}
+set sides       {setup hold}
 set macro_names {fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x21}
 set part_spef   $flat_dir/ctr_part_final.spef
 set top_spef    $flat_dir/ctr_top_final.spef
 
 set step [expr {[info exists ::env(BUDGET_STEP)] ? $::env(BUDGET_STEP) : "run"}]
 
+proc fail {text} {
+    puts "budget: FAIL, $text"
+    exit 1
+}
+
 # Class names by the port patterns of the constraints
-set labels {
+set part_labels {
     {upd_valid upd_data[*]}                                     Updates
     {color_valid color_value[*]}                                Colors
     {spill_credit[*]}                                           "Spill credits"
@@ -35,22 +45,51 @@ set labels {
     {bist_done}                                                 "BIST done"
     {scan_in[*]}                                                "Scan in"
     {scan_out[*]}                                               "Scan out"
+}
+set top_labels {
     {upd*}                                                      Updates
     {color*}                                                    Colors
     {spill_tready}                                              "Spill ready"
     {spill_tvalid spill_tdata[*]}                               "Spill beats"
     {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]} "APB inputs"
     {apb_prdata[*] apb_pready apb_pslverr}                      "APB outputs"
+    {scan_in[*]}                                                "Scan in"
     {scan_in[*] scan_en}                                        "Scan in, scan enable"
+    {scan_out[*]}                                               "Scan out"
     {core_rst_n presetn bist_req}                               "Resets, BIST request"
     {bist_ack}                                                  "BIST acknowledge"
 }
 
-proc label {patterns} {
-    if {[dict exists $::labels $patterns]} {
-        return [dict get $::labels $patterns]
+# A port name without its bus index
+proc base_name {pattern} {
+    regsub {\[[^]]*\]$} $pattern "" base
+    return $base
+}
+
+proc group_name {labels pattern} {
+    foreach {group name} $labels {
+        foreach known $group {
+            if {[string match [base_name $known] [base_name $pattern]]} {
+                return $name
+            }
+        }
     }
-    return $patterns
+    return ""
+}
+
+# A class that splits a known group keeps the group's name and adds its own
+# ports, so that every row stays apart. Other classes are named by their
+# ports.
+proc label {labels patterns} {
+    if {[dict exists $labels $patterns]} {
+        return [dict get $labels $patterns]
+    }
+    set names [lsort -unique [lmap pattern $patterns {group_name $labels $pattern}]]
+    set ports [join [lmap pattern $patterns {string map {{[*]} {}} $pattern}] ", "]
+    if {[llength $names] == 1 && [lindex $names 0] ne ""} {
+        return "[lindex $names 0], $ports"
+    }
+    return $ports
 }
 
 # ============================================================================
@@ -59,7 +98,9 @@ proc label {patterns} {
 
 # The SDC is run in an interpreter of its own in which the timing commands
 # only record their words, so that its variables and expressions give the
-# figures without reading a design.
+# figures without reading a design. A port delay without -max or -min sets
+# both, as in the timer. Options that would make one line's value differ
+# by edge or add a second delay are refused rather than misread.
 proc sdc_budgets {path} {
     if {![file exists $path]} {
         error "no constraints file $path"
@@ -70,9 +111,16 @@ proc sdc_budgets {path} {
         proc unknown {args} {return ""}
         proc source {args} {}
         proc puts {args} {}
-        proc get_ports {args} {list ports [lindex $args end]}
         proc get_clocks {args} {list clocks [lindex $args end]}
         proc at_mean_arrival {clock} {list -clock $clock}
+        proc get_ports {args} {
+            foreach word [lrange $args 0 end-1] {
+                if {$word ni {-quiet -nocase}} {
+                    error "get_ports $word is not read here"
+                }
+            }
+            list ports [lindex $args end]
+        }
 
         # Options with a value, flags and then the plain words
         proc words {arguments valued} {
@@ -94,33 +142,72 @@ proc sdc_budgets {path} {
             list $options $plain
         }
 
+        proc number {value context} {
+            if {![string is double -strict $value]} {
+                error "$context gives \"$value\", not a number"
+            }
+            return $value
+        }
+
         proc create_clock {args} {
-            lassign [words $args {-name -period -waveform}] options plain
-            lappend ::records [list clock [dict get $options -name] [dict get $options -period]]
+            lassign [words $args {-name -period -waveform -comment}] options plain
+            set name [dict get $options -name]
+            set period [number [dict get $options -period] "the period of $name"]
+            lappend ::records [list clock $name $period [lindex $plain 0 1]]
         }
         proc set_clock_uncertainty {args} {
-            lassign [words $args {}] options plain
+            lassign [words $args {-from -to -rise_from -fall_from -rise_to -fall_to}] options plain
+            if {[llength [dict filter $options key -*from -*to]]} {
+                return
+            }
             lassign $plain value objects
-            if {[dict exists $options -setup]} {
-                foreach clock [lindex $objects 1] {
-                    lappend ::records [list uncertainty $clock $value]
+            set checks [lmap check {setup hold} {
+                if {![dict exists $options -$check]} continue
+                set check
+            }]
+            if {![llength $checks]} {
+                set checks {setup hold}
+            }
+            foreach clock [lindex $objects 1] {
+                foreach check $checks {
+                    lappend ::records [list uncertainty $check $clock [number $value "the $check uncertainty of $clock"]]
                 }
             }
         }
         proc port_delay {direction arguments} {
             lassign [words $arguments {-clock -reference_pin}] options plain
+            foreach option {-rise -fall -clock_fall -add_delay -network_latency_included -source_latency_included} {
+                if {[dict exists $options $option]} {
+                    error "set_${direction}_delay $option is not read here"
+                }
+            }
+            if {[llength $plain] != 2 || [lindex $plain 1 0] ne "ports"} {
+                error "set_${direction}_delay $arguments names no ports"
+            }
+            if {![dict exists $options -clock]} {
+                error "set_${direction}_delay $arguments names no clock"
+            }
             lassign $plain value objects
-            if {[dict exists $options -max] && [lindex $objects 0] eq "ports"} {
-                lappend ::records [list delay $direction [dict get $options -clock] $value [lindex $objects 1]]
+            set value [number $value "set_${direction}_delay on [lindex $objects 1]"]
+            set senses [lmap sense {max min} {
+                if {![dict exists $options -$sense]} continue
+                set sense
+            }]
+            if {![llength $senses]} {
+                set senses {max min}
+            }
+            foreach sense $senses {
+                lappend ::records [list delay $direction [dict get $options -clock] $sense $value [lindex $objects 1]]
             }
         }
         proc set_input_delay {args} {port_delay input $args}
         proc set_output_delay {args} {port_delay output $args}
         proc set_max_delay {args} {
             lassign [words $args {-from -to -through}] options plain
-            foreach {option direction} {-from input -to output} {
+            foreach option {-from -to} direction {input output} {
                 if {[dict exists $options $option] && [lindex [dict get $options $option] 0] eq "ports"} {
-                    lappend ::records [list bound $direction [lindex $plain 0] [lindex [dict get $options $option] 1]]
+                    set ports [lindex [dict get $options $option] 1]
+                    lappend ::records [list bound $direction [number [lindex $plain 0] "set_max_delay on $ports"] $ports]
                 }
             }
         }
@@ -128,7 +215,10 @@ proc sdc_budgets {path} {
     set channel [open $path]
     set text [read $channel]
     close $channel
-    $sdc eval $text
+    if {[catch {$sdc eval $text} message]} {
+        interp delete $sdc
+        error "$path: $message"
+    }
     set records [$sdc eval {set records}]
     interp delete $sdc
     if {![llength $records]} {
@@ -137,12 +227,59 @@ proc sdc_budgets {path} {
     return $records
 }
 
+# Classes by direction and ports, each with its clock and its -max and -min
+# values, in the order of the constraints
+proc delay_classes {records} {
+    set classes {}
+    foreach record $records {
+        switch [lindex $record 0] {
+            delay {
+                lassign $record kind direction clock sense value patterns
+            }
+            bound {
+                lassign $record kind direction value patterns
+                set clock none
+                set sense bound
+            }
+            default continue
+        }
+        set key [list $direction $patterns]
+        if {[dict exists $classes $key clock] && [dict get $classes $key clock] ne $clock} {
+            error "$patterns are timed against [dict get $classes $key clock] and $clock"
+        }
+        dict set classes $key clock $clock
+        dict set classes $key $sense $value
+    }
+    return $classes
+}
+
+proc clock_figures {records} {
+    set figures {}
+    foreach record $records {
+        switch [lindex $record 0] {
+            clock       {dict set figures period [lindex $record 1] [lindex $record 2]}
+            uncertainty {dict set figures [lindex $record 1] [lindex $record 2] [lindex $record 3]}
+        }
+    }
+    return $figures
+}
+
+proc clock_figure {figures kind clock} {
+    if {![dict exists $figures $kind $clock]} {
+        error "the constraints give no $kind for $clock"
+    }
+    dict get $figures $kind $clock
+}
+
 # ============================================================================
-# One mode
+# One mode and check
 # ============================================================================
 
 if {$step eq "mode"} {
-    set mode $::env(BUDGET_MODE)
+    set mode   $::env(BUDGET_MODE)
+    set side   $::env(BUDGET_SIDE)
+    set corner [expr {$side eq "setup" ? $setup_corner : $hold_corner}]
+    set sense  [expr {$side eq "setup" ? "max" : "min"}]
 
     # Timing views
     set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -162,8 +299,7 @@ if {$step eq "mode"} {
 
     set part_names [lmap cell [get_cells -filter "ref_name == ctr_part" *] {get_full_name $cell}]
     if {![llength $part_names]} {
-        puts "budget: FAIL, the top netlist holds no ctr_part instance"
-        exit 1
+        fail "the top netlist holds no ctr_part instance"
     }
 
     # Parasitics, the top's first as in flat timing
@@ -187,35 +323,35 @@ if {$step eq "mode"} {
         expr {$value ne "" && [string is double -strict $value] && abs($value) < 1e20}
     }
 
-    proc latest_arrival {object} {
-        set latest ""
+    # An input's arrival or an output's required time, the worst edge of
+    # those with a timed path: the latest arrival and earliest required
+    # time for setup, the earliest arrival and latest required time for
+    # hold.
+    proc pin_time {object sense direction} {
+        set worst ""
         foreach edge {rise fall} {
-            set arrival [get_property $object arrival_max_$edge]
-            set slack   [get_property $object slack_max_$edge]
-            if {[finite $arrival] && [finite $slack] && ($latest eq "" || $arrival > $latest)} {
-                set latest $arrival
+            set arrival [get_property $object arrival_${sense}_$edge]
+            set slack   [get_property $object slack_${sense}_$edge]
+            if {![finite $arrival] || ![finite $slack]} {
+                continue
+            }
+            if {$direction eq "input"} {
+                set time $arrival
+            } elseif {$sense eq "max"} {
+                set time [expr {$arrival + $slack}]
+            } else {
+                set time [expr {$arrival - $slack}]
+            }
+            set later [expr {($direction eq "input") == ($sense eq "max")}]
+            if {$worst eq "" || ($later ? $time > $worst : $time < $worst)} {
+                set worst $time
             }
         }
-        return $latest
+        return $worst
     }
 
-    proc earliest_required {object} {
-        set earliest ""
-        foreach edge {rise fall} {
-            set arrival [get_property $object arrival_max_$edge]
-            set slack   [get_property $object slack_max_$edge]
-            if {[finite $arrival] && [finite $slack]} {
-                set required [expr {$arrival + $slack}]
-                if {$earliest eq "" || $required < $earliest} {
-                    set earliest $required
-                }
-            }
-        }
-        return $earliest
-    }
-
-    proc worst_slack {object} {
-        set slack [get_property $object slack_max]
+    proc worst_slack {object sense} {
+        set slack [get_property $object slack_$sense]
         expr {[finite $slack] ? $slack : ""}
     }
 
@@ -254,8 +390,7 @@ if {$step eq "mode"} {
     foreach name $part_names {
         set pin_time [clock_time [get_pins $name/clk]]
         if {$pin_time eq "" || ![dict exists $register_times $name]} {
-            puts "budget: FAIL, no clock at $name/clk or its registers in $mode"
-            exit 1
+            fail "no clock at $name/clk or its registers in $mode at $corner"
         }
         set times [dict get $register_times $name]
         dict set clock_pin_time $name $pin_time
@@ -266,111 +401,205 @@ if {$step eq "mode"} {
     # Partition pins
     # ------------------------------------------------------------------------
 
-    # Used time is the partition constraint's own figure: an input's arrival
-    # after the partition's mean register edge, or the output delay that
-    # the top's side amounts to.
-    set part_records [sdc_budgets constraints/ctr_part_$mode.sdc]
-    set periods {}
-    set uncertainty {}
+    # Each figure is taken after the partition's mean register edge, in the
+    # terms of the partition's constraint. For an input that is its arrival.
+    # For an output it is the output delay that the top's side amounts to,
+    # for setup the cycle less the setup uncertainty less the required time,
+    # and for hold the earliest arrival that the top needs, the required time
+    # less the hold uncertainty. The uncertainty comes off because the
+    # partition's own checks already hold it.
+    if {[catch {
+        set part_records [sdc_budgets $part_sdc_dir/ctr_part_$mode.sdc]
+        set part_classes [delay_classes $part_records]
+        set part_clocks  [clock_figures $part_records]
+    } message]} {
+        fail $message
+    }
+
+    # A port set again by a later line takes that line's value, as in the
+    # timer, so each pin belongs to the last class of this check that
+    # names it. A class without a value for this check keeps only the
+    # pins that no other line sets, and shows them without a budget.
+    proc class_pins {name patterns} {
+        get_pins -quiet [lmap pattern $patterns {string cat $name / $pattern}]
+    }
+    set first_part [lindex $part_names 0]
+    dict for {key class} $part_classes {
+        foreach pattern [lindex $key 1] {
+            if {![llength [class_pins $first_part [list $pattern]]]} {
+                fail "$pattern of the partition's constraints matches no pin of $first_part"
+            }
+        }
+    }
+    set pin_class {}
     foreach record $part_records {
-        switch [lindex $record 0] {
-            clock       {dict set periods [lindex $record 1] [lindex $record 2]}
-            uncertainty {dict set uncertainty [lindex $record 1] [lindex $record 2]}
+        lassign $record kind direction clock record_sense value patterns
+        if {$kind ne "delay" || $record_sense ne $sense} {
+            continue
+        }
+        foreach name $part_names {
+            foreach pin [class_pins $name $patterns] {
+                dict set pin_class [get_full_name $pin] [list $direction $patterns]
+            }
         }
     }
 
     set rows {}
-    foreach record $part_records {
-        lassign $record kind direction clock budget patterns
-        if {$kind ne "delay"} {
+    dict for {key class} $part_classes {
+        lassign $key direction patterns
+        if {![dict exists $class max] && ![dict exists $class min]} {
             continue
         }
-        set period [dict get $periods $clock]
-        set margin_clock [dict get $uncertainty $clock]
+        set clock [dict get $class clock]
+        set budget [expr {[dict exists $class $sense] ? [dict get $class $sense] : "-"}]
+        set owner  [expr {$budget eq "-" ? "" : $key}]
+        if {[catch {
+            set period [clock_figure $part_clocks period $clock]
+            set margin_clock [clock_figure $part_clocks $side $clock]
+        } message]} {
+            fail $message
+        }
         set worst ""
         set count 0
         set found 0
         set slack_worst ""
         foreach name $part_names {
-            set pins [get_pins -quiet [lmap pattern $patterns {string cat $name / $pattern}]]
-            incr found [llength $pins]
-            foreach pin $pins {
-                if {$direction eq "input"} {
-                    set time [latest_arrival $pin]
-                } else {
-                    set time [earliest_required $pin]
+            foreach pin [class_pins $name $patterns] {
+                set pin_name [get_full_name $pin]
+                set pin_owner [expr {[dict exists $pin_class $pin_name] ? [dict get $pin_class $pin_name] : ""}]
+                if {$pin_owner ne $owner} {
+                    continue
                 }
+                incr found
+                set time [pin_time $pin $sense $direction]
                 if {$time eq ""} {
                     continue
                 }
                 incr count
                 set at_pin [expr {$time - [dict get $clock_pin_time $name]}]
                 set after_edge [expr {$at_pin - [dict get $insertion $name]}]
-                if {$direction eq "input"} {
-                    set used $after_edge
-                } else {
-                    set used [expr {$period - $margin_clock - $after_edge}]
+                switch $side,$direction {
+                    setup,input  {set figure $after_edge}
+                    setup,output {set figure [expr {$period - $margin_clock - $after_edge}]}
+                    hold,input   {set figure $after_edge}
+                    hold,output  {set figure [expr {$after_edge - $margin_clock}]}
                 }
-                if {$worst eq "" || $used > [lindex $worst 0]} {
-                    set worst [list $used $at_pin [dict get $insertion $name] [get_full_name $pin]]
+                # The earliest hold arrival of an input is its worst, the
+                # largest figure of every other kind
+                set severity [expr {$side eq "hold" && $direction eq "input" ? -$figure : $figure}]
+                if {$worst eq "" || $severity > [lindex $worst 0]} {
+                    set worst [list $severity $figure $at_pin [dict get $insertion $name] $pin_name]
                 }
-                set slack [worst_slack $pin]
+                set slack [worst_slack $pin $sense]
                 if {$slack ne "" && ($slack_worst eq "" || $slack < $slack_worst)} {
                     set slack_worst $slack
                 }
             }
         }
-        if {!$found} {
-            puts "budget: FAIL, no partition pin matches $patterns"
-            exit 1
-        }
-        if {$worst eq ""} {
-            lappend rows [list part $mode [label $patterns] $direction $clock $budget 0 - - - - - -]
+        if {!$found && $budget eq "-"} {
             continue
         }
-        lassign $worst used at_pin part_insertion worst_pin
-        lappend rows [list part $mode [label $patterns] $direction $clock $budget $count \
-            $at_pin $part_insertion $used [expr {$budget - $used}] $slack_worst $worst_pin]
+        if {!$found} {
+            fail "every pin of $patterns is set again by a later line for $side in $mode"
+        }
+        set row [dict create level part mode $mode side $side corner $corner direction $direction \
+            patterns $patterns label [label $::part_labels $patterns] clock $clock budget $budget \
+            pins $count at_pin - insertion - figure - margin - slack - pin -]
+        if {$worst ne ""} {
+            lassign $worst severity figure at_pin part_insertion worst_pin
+            if {$budget eq "-"} {
+                set margin -
+            } elseif {$side eq "setup"} {
+                set margin [expr {$budget - $figure}]
+            } elseif {$direction eq "input"} {
+                set margin [expr {$figure - $budget}]
+            } else {
+                set margin [expr {-$budget - $figure}]
+            }
+            dict set row at_pin $at_pin
+            dict set row insertion $part_insertion
+            dict set row figure $figure
+            dict set row margin $margin
+            dict set row slack [expr {$slack_worst eq "" ? "-" : $slack_worst}]
+            dict set row pin $worst_pin
+        }
+        lappend rows $row
+    }
+
+    # Pins that no line names, other than the clock, stand in rows of their
+    # own whenever a path runs through them
+    set named {}
+    foreach record $part_records {
+        switch [lindex $record 0] {
+            clock   {set patterns [lindex $record 3]}
+            delay   {set patterns [lindex $record 5]}
+            default continue
+        }
+        foreach name $part_names {
+            foreach pin [class_pins $name $patterns] {
+                dict set named [get_full_name $pin] 1
+            }
+        }
+    }
+    set unnamed {}
+    foreach name $part_names {
+        foreach pin [get_pins $name/*] {
+            set pin_name [get_full_name $pin]
+            set direction [get_property $pin direction]
+            if {[dict exists $named $pin_name] || [pin_time $pin $sense $direction] eq ""} {
+                continue
+            }
+            dict lappend unnamed $direction $pin_name
+        }
+    }
+    dict for {direction pins} $unnamed {
+        lappend rows [dict create level part mode $mode side $side corner $corner direction $direction \
+            patterns {} label "Pins of no class" clock - budget - pins [llength $pins] at_pin - \
+            insertion - figure - margin - slack - pin [lindex $pins 0]]
     }
 
     # ------------------------------------------------------------------------
     # Top ports
     # ------------------------------------------------------------------------
 
-    # The time left in the block is the cycle less the budget and the setup
-    # uncertainty, or the whole bound of a port without a clock.
-    set top_records [sdc_budgets constraints/ctr_top_$mode.sdc]
-    set periods {}
-    set uncertainty {}
-    foreach record $top_records {
-        switch [lindex $record 0] {
-            clock       {dict set periods [lindex $record 1] [lindex $record 2]}
-            uncertainty {dict set uncertainty [lindex $record 1] [lindex $record 2]}
-        }
+    # For setup the time left in the block is the cycle less the budget and
+    # the setup uncertainty, or the whole bound of a port without a clock.
+    # For hold the margin is the worst hold slack of the group's ports.
+    if {[catch {
+        set top_records [sdc_budgets constraints/ctr_top_$mode.sdc]
+        set top_classes [delay_classes $top_records]
+        set top_clocks  [clock_figures $top_records]
+    } message]} {
+        fail $message
     }
-    foreach record $top_records {
-        lassign $record kind direction
-        switch $kind {
-            delay {
-                lassign $record kind direction clock budget patterns
-                set left [expr {[dict get $periods $clock] - $budget - [dict get $uncertainty $clock]}]
+    dict for {key class} $top_classes {
+        lassign $key direction patterns
+        set clock [dict get $class clock]
+        if {![dict exists $class max] && ![dict exists $class bound]} {
+            continue
+        }
+        set left -
+        if {$side eq "hold"} {
+            set budget [expr {[dict exists $class min] ? [dict get $class min] : "-"}]
+        } elseif {[dict exists $class bound]} {
+            set budget [dict get $class bound]
+            set left $budget
+        } else {
+            set budget [dict get $class max]
+            if {[catch {
+                set left [expr {[clock_figure $top_clocks period $clock] - $budget - [clock_figure $top_clocks setup $clock]}]
+            } message]} {
+                fail $message
             }
-            bound {
-                lassign $record kind direction budget patterns
-                set clock none
-                set left $budget
-            }
-            default continue
         }
         set ports [get_ports -quiet $patterns]
         if {![llength $ports]} {
-            puts "budget: FAIL, no port matches $patterns"
-            exit 1
+            fail "no port matches $patterns"
         }
         set worst ""
         set count 0
         foreach port $ports {
-            set slack [worst_slack $port]
+            set slack [worst_slack $port $sense]
             if {$slack eq ""} {
                 continue
             }
@@ -379,16 +608,21 @@ if {$step eq "mode"} {
                 set worst [list $slack [get_full_name $port]]
             }
         }
-        if {$worst eq ""} {
-            lappend rows [list port $mode [label $patterns] $direction $clock $budget 0 $left - - -]
-            continue
+        set row [dict create level port mode $mode side $side corner $corner direction $direction \
+            patterns $patterns label [label $::top_labels $patterns] clock $clock budget $budget \
+            ports $count left $left used - margin - port -]
+        if {$worst ne ""} {
+            lassign $worst slack worst_port
+            if {$left ne "-"} {
+                dict set row used [expr {$left - $slack}]
+            }
+            dict set row margin $slack
+            dict set row port $worst_port
         }
-        lassign $worst slack worst_port
-        lappend rows [list port $mode [label $patterns] $direction $clock $budget $count \
-            $left [expr {$left - $slack}] $slack $worst_port]
+        lappend rows $row
     }
 
-    set channel [open $out_dir/budget_$mode.txt w]
+    set channel [open $out_dir/budget_${mode}_$side.txt w]
     puts $channel [join $rows "\n"]
     close $channel
     exit 0
@@ -398,12 +632,7 @@ if {$step eq "mode"} {
 # Whole run
 # ============================================================================
 
-proc fail {text} {
-    puts "budget: FAIL, $text"
-    exit 1
-}
-
-if {$run_name eq ""} {
+if {$doc_file ne "" && $run_name eq ""} {
     fail "BUDGET_RUN must name the run whose layout is measured, as R24"
 }
 foreach file [list $part_netlist $top_netlist $part_spef $top_spef $part_dir/final.odb $top_dir/final.odb] {
@@ -416,25 +645,44 @@ foreach {spef db} [list $part_spef $part_dir/final.odb $top_spef $top_dir/final.
         fail "$spef is older than $db; run the flat timing again"
     }
 }
+foreach mode $modes {
+    foreach file [list $part_sdc_dir/ctr_part_$mode.sdc constraints/ctr_top_$mode.sdc] {
+        if {![file exists $file]} {
+            fail "$file is missing"
+        }
+    }
+}
 file mkdir $out_dir
 
 set threads [ord::thread_count]
 set script  [file normalize [info script]]
 set rows {}
-foreach mode $modes {
-    set results $out_dir/budget_$mode.txt
-    file delete $results
-    set ::env(BUDGET_STEP) mode
-    set ::env(BUDGET_MODE) $mode
-    set log $out_dir/budget_$mode.log
-    if {[catch {exec [info nameofexecutable] -threads $threads -exit $script >& $log}] || ![file exists $results]} {
-        fail "the $mode session stopped, see $log"
+foreach side $sides {
+    foreach mode $modes {
+        set results $out_dir/budget_${mode}_$side.txt
+        file delete $results
+        set ::env(BUDGET_STEP) mode
+        set ::env(BUDGET_MODE) $mode
+        set ::env(BUDGET_SIDE) $side
+        set log $out_dir/budget_${mode}_$side.log
+        set start [clock seconds]
+        if {[catch {exec [info nameofexecutable] -threads $threads -exit $script >& $log}] || ![file exists $results]} {
+            fail "the $side session of $mode stopped, see $log"
+        }
+        puts [format "budget: %s %s in %d s" $mode $side [expr {[clock seconds] - $start}]]
+        set channel [open $results]
+        foreach line [split [string trim [read $channel]] "\n"] {
+            lappend rows $line
+        }
+        close $channel
     }
-    set channel [open $results]
-    foreach line [split [string trim [read $channel]] "\n"] {
-        lappend rows $line
+}
+
+proc rows_of {rows level side} {
+    lmap row $rows {
+        if {[dict get $row level] ne $level || [dict get $row side] ne $side} continue
+        set row
     }
-    close $channel
 }
 
 # ----------------------------------------------------------------------------
@@ -445,28 +693,37 @@ proc ps {value} {
     expr {$value eq "-" || $value eq "" ? "-" : [format %.1f $value]}
 }
 
+set run_words [expr {$run_name eq "" ? "" : "of $run_name "}]
+set part_format "%-5s %-28s %-6s %5s %8s %8s %8s %10s %8s %8s  %s"
 set text [open $out_dir/budget_table.txt w]
 foreach channel [list stdout $text] {
-    puts $channel "Partition pins of $run_name at $corner, worst of the eight partitions"
-    puts $channel [format "%-5s %-24s %-6s %5s %8s %8s %8s %8s %8s %8s  %s" \
-        mode class dir pins budget at_pin insert used margin slack "worst pin"]
-    foreach row $rows {
-        lassign $row level mode class direction clock budget count at_pin part_insertion used margin slack pin
-        if {$level eq "part"} {
-            puts $channel [format "%-5s %-24s %-6s %5d %8s %8s %8s %8s %8s %8s  %s" \
-                $mode $class $direction $count [ps $budget] [ps $at_pin] [ps $part_insertion] \
-                [ps $used] [ps $margin] [ps $slack] $pin]
+    foreach table_side $sides table_corner [list $setup_corner $hold_corner] heading {used early/need} {
+        puts $channel "Partition pins ${run_words}for $table_side at $table_corner, worst of the eight partitions"
+        puts $channel [format $part_format mode class dir pins budget at_pin insert $heading margin slack "worst pin"]
+        foreach row [rows_of $rows part $table_side] {
+            dict with row {
+                puts $channel [format $part_format $mode $label $direction $pins [ps $budget] [ps $at_pin] \
+                    [ps $insertion] [ps $figure] [ps $margin] [ps $slack] $pin]
+            }
+        }
+        puts $channel ""
+    }
+    puts $channel "Top ports ${run_words}for setup at $setup_corner"
+    set port_format "%-5s %-24s %-6s %-8s %5s %8s %8s %8s %8s  %s"
+    puts $channel [format $port_format mode group dir clock ports budget left used margin "worst port"]
+    foreach row [rows_of $rows port setup] {
+        dict with row {
+            puts $channel [format $port_format $mode $label $direction $clock $ports [ps $budget] [ps $left] \
+                [ps $used] [ps $margin] $port]
         }
     }
     puts $channel ""
-    puts $channel "Top ports of $run_name at $corner"
-    puts $channel [format "%-5s %-24s %-6s %-8s %5s %8s %8s %8s %8s  %s" \
-        mode group dir clock ports budget left used margin "worst port"]
-    foreach row $rows {
-        lassign $row level mode class direction clock budget count left used slack port
-        if {$level eq "port"} {
-            puts $channel [format "%-5s %-24s %-6s %-8s %5d %8s %8s %8s %8s  %s" \
-                $mode $class $direction $clock $count [ps $budget] [ps $left] [ps $used] [ps $slack] $port]
+    puts $channel "Top ports ${run_words}for hold at $hold_corner"
+    set port_format "%-5s %-24s %-6s %-8s %5s %8s %8s  %s"
+    puts $channel [format $port_format mode group dir clock ports budget margin "worst port"]
+    foreach row [rows_of $rows port hold] {
+        dict with row {
+            puts $channel [format $port_format $mode $label $direction $clock $ports [ps $budget] [ps $margin] $port]
         }
     }
 }
@@ -476,15 +733,14 @@ close $text
 # Document include
 # ----------------------------------------------------------------------------
 
-if {$doc_file eq ""} {
-    puts "budget: table in $out_dir/budget_table.txt"
-    exit 0
-}
-
-proc rst_table {widths header lines} {
+proc rst_table {header lines} {
+    set widths [lmap cell $header {string length $cell}]
+    foreach line $lines {
+        set widths [lmap width $widths cell $line {expr {max($width, [string length $cell])}}]
+    }
     set rule [join [lmap width $widths {string repeat = $width}] "  "]
     set out [list $rule]
-    foreach group [list [list $header] $lines] separator [list 1 0] {
+    foreach group [list [list $header] $lines] separator {1 0} {
         foreach line $group {
             set cells {}
             foreach cell $line width $widths {
@@ -500,42 +756,127 @@ proc rst_table {widths header lines} {
     join $out "\n"
 }
 
-set part_lines {}
-set port_lines {}
-foreach row $rows {
-    if {[lindex $row 0] eq "part"} {
-        lassign $row level mode class direction clock budget count at_pin part_insertion used margin slack pin
-        lappend part_lines [list $mode $class [expr {$direction eq "input" ? "in" : "out"}] $count \
-            [ps $budget] [ps $at_pin] [ps $part_insertion] [ps $used] [ps $margin] [ps $slack]]
-    } else {
-        lassign $row level mode class direction clock budget count left used slack port
-        set clock_name [expr {$clock eq "none" ? "bound" : $clock}]
-        lappend port_lines [list $mode $class [expr {$direction eq "input" ? "in" : "out"}] $clock_name $count \
-            [ps $budget] [ps $left] [ps $used] [ps $slack]]
-    }
+proc short_direction {direction} {
+    expr {$direction eq "input" ? "in" : "out"}
 }
 
-set doc [open $doc_file w]
-puts $doc [join [list \
-    ".. ===========================================================================" \
-    ".. [file tail $doc_file]" \
-    ".. Measured budgets, generated" \
-    ".. ===========================================================================" \
-    "" \
-    ".. Generated by scripts/budget_table.tcl (make budget-table BUDGET_RUN=$run_name)" \
-    ".. from the flat timing of run $run_name; rerun it instead of editing." \
-    "" \
-    "The partition pins of run $run_name measure as follows at $corner, each row" \
-    "the worst pin of its class over the eight partitions. Times are in ps." \
-    ""] "\n"]
-puts $doc [rst_table {5 23 4 5 7 7 9 7 7 7} \
-    {Mode Class Dir Pins Budget "At pin" Insertion Used Margin Slack} $part_lines]
-puts $doc ""
-puts $doc "The ports of the top measure as follows in the same run, each row the"
-puts $doc "worst port of its group. Times are in ps."
-puts $doc ""
-puts $doc [rst_table {5 22 4 8 5 7 7 7 7} \
-    {Mode Group Dir Clock Ports Budget Left Used Margin} $port_lines]
-close $doc
-puts "budget: table in $out_dir/budget_table.txt and $doc_file"
+if {$doc_file ne ""} {
+    set doc [open $doc_file w]
+    puts $doc [join [list \
+        ".. ===========================================================================" \
+        ".. [file tail $doc_file]" \
+        ".. Measured budgets, generated" \
+        ".. ===========================================================================" \
+        "" \
+        ".. Generated by scripts/budget_table.tcl (make budget-table BUDGET_RUN=$run_name)" \
+        ".. from the flat timing of run $run_name; rerun it instead of editing." \
+        ""] "\n"]
+
+    puts $doc "The partition pins of run $run_name measure as follows for setup at $setup_corner,"
+    puts $doc "each row the worst pin of its class over the eight partitions. Times are in ps."
+    puts $doc ""
+    set lines [lmap row [rows_of $rows part setup] {
+        dict with row {
+            list $mode $label [short_direction $direction] $pins [ps $budget] [ps $at_pin] \
+                [ps $insertion] [ps $figure] [ps $margin] [ps $slack]
+        }
+    }]
+    puts $doc [rst_table {Mode Class Dir Pins Budget "At pin" Insertion Used Margin Slack} $lines]
+    puts $doc ""
+
+    puts $doc "For hold at $hold_corner the same pins measure as follows. Times are in ps."
+    puts $doc ""
+    set lines [lmap row [rows_of $rows part hold] {
+        dict with row {
+            list $mode $label [short_direction $direction] $pins [ps $budget] [ps $at_pin] \
+                [ps $insertion] [ps $figure] [ps $margin] [ps $slack]
+        }
+    }]
+    puts $doc [rst_table {Mode Class Dir Pins Budget "At pin" Insertion "Earliest/needed" Margin Slack} $lines]
+    puts $doc ""
+
+    puts $doc "The ports of the top measure as follows for setup at $setup_corner in the same"
+    puts $doc "run, each row the worst port of its group. Times are in ps."
+    puts $doc ""
+    set lines [lmap row [rows_of $rows port setup] {
+        dict with row {
+            list $mode $label [short_direction $direction] [expr {$clock eq "none" ? "bound" : $clock}] \
+                $ports [ps $budget] [ps $left] [ps $used] [ps $margin]
+        }
+    }]
+    puts $doc [rst_table {Mode Group Dir Clock Ports Budget Left Used Margin} $lines]
+    puts $doc ""
+
+    puts $doc "For hold at $hold_corner the ports measure as follows. Times are in ps."
+    puts $doc ""
+    set lines [lmap row [rows_of $rows port hold] {
+        dict with row {
+            list $mode $label [short_direction $direction] [expr {$clock eq "none" ? "bound" : $clock}] \
+                $ports [ps $budget] [ps $margin]
+        }
+    }]
+    puts $doc [rst_table {Mode Group Dir Clock Ports Budget Margin} $lines]
+    close $doc
+    puts "budget: table in $out_dir/budget_table.txt and $doc_file"
+} else {
+    puts "budget: table in $out_dir/budget_table.txt"
+}
+
+# ============================================================================
+# Check against the partition budgets
+# ============================================================================
+
+if {!$check} {
+    exit 0
+}
+
+# Outside shift the top removes the scan flops' SI checks (port budgets in
+# the specification), so no path runs through the partitions' scan ports.
+set untimed_ports {func {scan_in scan_out} bist {scan_in scan_out}}
+
+set failures {}
+foreach row $rows {
+    if {[dict get $row level] ne "part"} {
+        continue
+    }
+    dict with row {
+        set name "$mode $label ($direction) $side at $corner"
+        if {$pins == 0} {
+            set expected [expr {[dict exists $untimed_ports $mode] ? [dict get $untimed_ports $mode] : {}}]
+            set known [lmap pattern $patterns {
+                if {[base_name $pattern] ni $expected} continue
+                set pattern
+            }]
+            if {[llength $known] != [llength $patterns]} {
+                lappend failures "$name: no pin of the class has a timed path"
+            }
+        } elseif {![llength $patterns]} {
+            lappend failures "$name: $pins pins with timed paths, as $pin, are named by no line of the partition's constraints"
+        } elseif {$budget eq "-"} {
+            lappend failures "$name: the partition's constraints give no -[expr {$side eq "setup" ? "max" : "min"}] value"
+        } elseif {$margin < 0} {
+            set term [expr {$side eq "setup" ? "used" : ($direction eq "input" ? "earliest" : "needed")}]
+            lappend failures [format "%s: margin %.1f ps, budget %.1f, %s %.1f at %s" \
+                $name $margin $budget $term $figure $pin]
+        }
+    }
+}
+foreach mode $modes {
+    foreach side $sides {
+        set timed [lmap row [rows_of $rows part $side] {
+            if {[dict get $row mode] ne $mode || [dict get $row pins] == 0} continue
+            set row
+        }]
+        if {![llength $timed]} {
+            lappend failures "$mode $side: no class of partition pins has a timed path"
+        }
+    }
+}
+foreach failure $failures {
+    puts "budget: FAIL $failure"
+}
+if {[llength $failures]} {
+    fail "[llength $failures] rows of partition pins outside their budgets or not measured"
+}
+puts "budget: PASS, every timed class of partition pins within its setup budget at $setup_corner and hold budget at $hold_corner"
 exit 0
