@@ -142,14 +142,26 @@ flat-timing: $(PART_DIR)/final.odb $(PART_DIR)/final.v $(FLAT_TOP_DIR)/$(FLAT_TO
 # ----------------------------------------------------------------------------
 
 # Reads the parasitics that flat timing wrote for the routed levels and
-# rewrites the specification's generated table. BUDGET_RUN names the run
-# whose layout is measured, as R24.
-BUDGET_RUN ?=
-BUDGET_DOC ?= doc/budget_table.inc
+# rewrites the specification's generated table, setup at SS and hold at FF.
+# BUDGET_RUN names the run whose layout is measured, as R24. budget-check
+# measures the same and fails where the top takes more than a partition's
+# budget; BUDGET_PART_SDC_DIR reads the partition's constraints from
+# another folder to try new budgets.
+BUDGET_RUN          ?=
+BUDGET_DOC          ?= doc/budget_table.inc
+BUDGET_PART_SDC_DIR ?= constraints
+BUDGET_CHECK        ?= 0
+BUDGET_INPUTS        = $(PART_DIR)/final.odb $(PART_DIR)/final.v $(BUILD)/ctr_top_be/final.odb scripts/budget_table.tcl
+BUDGET_ENV           = BUDGET_RUN=$(BUDGET_RUN) BUDGET_PART_SDC_DIR=$(BUDGET_PART_SDC_DIR) BUDGET_OUT=$(BUILD)/budget \
+                       FLAT_OUT=$(BUILD)/flat FLAT_TOP_DIR=$(BUILD)/ctr_top_be
 
-budget-table: $(PART_DIR)/final.odb $(PART_DIR)/final.v $(BUILD)/ctr_top_be/final.odb scripts/budget_table.tcl
-	BUDGET_RUN=$(BUDGET_RUN) BUDGET_DOC=$(BUDGET_DOC) BUDGET_OUT=$(BUILD)/budget FLAT_OUT=$(BUILD)/flat \
-	    FLAT_TOP_DIR=$(BUILD)/ctr_top_be $(LAYOUT) scripts/budget_table.tcl
+.PHONY: budget-table budget-check
+
+budget-table: $(BUDGET_INPUTS)
+	$(BUDGET_ENV) BUDGET_DOC=$(BUDGET_DOC) BUDGET_CHECK=$(BUDGET_CHECK) $(LAYOUT) scripts/budget_table.tcl
+
+budget-check: $(BUDGET_INPUTS)
+	$(BUDGET_ENV) BUDGET_DOC= BUDGET_CHECK=1 $(LAYOUT) scripts/budget_table.tcl
 
 # ----------------------------------------------------------------------------
 # Top clock tree, routing and finish
