@@ -67,21 +67,28 @@ set_input_delay  {*}$scan_outside -min $scan_input_min [get_ports {scan_in[*] sc
 set_output_delay {*}$scan_outside -max $port_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -min 0.0          [get_ports {scan_out[*]}]
 
+# The tester holds the functional inputs through shift and changes them
+# only at its input strobe, 4 ns after the scan clock edge. Timed from the
+# edge itself, their paths into the D pins of scan flops, which capture
+# nothing while scan_en is high, drew about 3,700 hold buffers onto the
+# update port registers (R37).
+set functional_input_min $port_budget
+
 # Updates and colors
 set_input_delay  {*}$scan_outside -max $port_budget [get_ports {upd*}]
-set_input_delay  {*}$scan_outside -min $scan_input_min [get_ports {upd*}]
+set_input_delay  {*}$scan_outside -min $functional_input_min [get_ports {upd*}]
 set_output_delay {*}$scan_outside -max $port_budget [get_ports {color*}]
 set_output_delay {*}$scan_outside -min 0.0          [get_ports {color*}]
 
 # Spill stream
 set_input_delay  {*}$scan_outside -max $port_budget [get_ports {spill_tready}]
-set_input_delay  {*}$scan_outside -min $scan_input_min [get_ports {spill_tready}]
+set_input_delay  {*}$scan_outside -min $functional_input_min [get_ports {spill_tready}]
 set_output_delay {*}$scan_outside -max $port_budget [get_ports {spill_tvalid spill_tdata[*]}]
 set_output_delay {*}$scan_outside -min 0.0          [get_ports {spill_tvalid spill_tdata[*]}]
 
 # APB
 set_input_delay  {*}$scan_outside -max $port_budget [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_input_delay  {*}$scan_outside -min 0.0          [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay  {*}$scan_outside -min $functional_input_min [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set_output_delay {*}$scan_outside -max $port_budget [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$scan_outside -min 0.0          [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
