@@ -52,6 +52,7 @@ dict for {layer rc} $mesh_layer_rc {
 if {$stage_repairs} {
     set_wire_rc -clock -layer $clock_layer
     set_dont_use $backend_dont_use
+    unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
     if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
         source $::env(FLOW_TOOL_SETTINGS)
     }
