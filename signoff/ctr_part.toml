@@ -31,14 +31,65 @@ sdc  = ["constraints/ctr_part_bist.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# The partition owns 45 % of the cycle on inputs and leaves 55 % to the top
-# on outputs, in every mode and on the clock of that mode.
+# Budgets by pin class (specification 14.3). The first entry is the
+# loosest: a least arrival of up to 3.7 % of the cycle at inputs, no hold
+# time beyond the edge at outputs, and 45 % of the cycle left to the top on
+# inputs and 55 % on outputs. Each class then tightens it in its modes.
 [[timing.port]]
 name       = "*"
-input_pct  = [0.0, 45.0]
+input_pct  = [3.7, 45.0]
 output_pct = [0.0, 55.0]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 10.0
+
+[[timing.port]]
+name     = ["upd_valid", "upd_data*", "spill_credit*", "rst_n", "bist_mode", "bist_start"]
+modes    = ["func", "bist"]
+input_ns = [0.025, 0.345]
+
+[[timing.port]]
+name     = "ring_in_*"
+modes    = ["func", "bist"]
+input_ns = [0.015, 0.414]
+
+[[timing.port]]
+name     = "scan_in*"
+input_ns = [-0.025, 0.31]
+
+[[timing.port]]
+name      = ["color_valid", "color_value*", "bist_done"]
+modes     = ["func", "bist"]
+output_ns = [0.0, 0.414]
+
+[[timing.port]]
+name      = ["spill_valid*", "spill_data*"]
+modes     = ["func", "bist"]
+output_ns = [-0.015, 0.427]
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["func", "bist"]
+output_ns = [0.0, 0.441]
+
+[[timing.port]]
+name     = ["upd_valid", "upd_data*", "spill_credit*", "rst_n", "bist_mode", "bist_start"]
+modes    = ["shift"]
+input_ns = [0.020, 4.5]
+
+[[timing.port]]
+name     = "ring_in_*"
+modes    = ["shift"]
+input_ns = [0.010, 4.5]
+
+[[timing.port]]
+name      = ["spill_valid*", "spill_data*"]
+modes     = ["shift"]
+output_ns = [-0.010, 5.5]
+
+[[timing.port]]
+name      = "bist_done"
+modes     = ["shift"]
+output_ns = [-0.005, 5.5]
 
 # ----------------------------------------------------------------------------
 # Macros
