@@ -56,17 +56,18 @@ proc partition_offsets {corner} {
     return [list $mean $offsets]
 }
 
-# The offsets averaged over the balance corners. The partitions' own trees
-# shrink more from SS to FF than the top's wire-heavy one, so a partition
-# balanced at SS alone came 15 to 40 ps early at FF; the average splits
-# that between setup at SS and hold at FF.
+# The offsets averaged over the balance corners, less the partition offset
+# that the budgets assume. The partitions' own trees shrink more from SS to
+# FF than the top's wire-heavy one, so a partition balanced at SS alone came
+# 15 to 40 ps early at FF; the average splits that between setup at SS and
+# hold at FF.
 proc balance_offsets {} {
-    global balance_corners
+    global balance_corners partition_offset_target
     set sums {}
     foreach corner $balance_corners {
         lassign [partition_offsets $corner] mean offsets
         dict for {name offset} $offsets {
-            set sum [expr {[dict exists $sums $name] ? [dict get $sums $name] : 0.0}]
+            set sum [expr {[dict exists $sums $name] ? [dict get $sums $name] : -$partition_offset_target}]
             dict set sums $name [expr {$sum + $offset / [llength $balance_corners]}]
         }
     }

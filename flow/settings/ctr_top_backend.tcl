@@ -47,6 +47,12 @@ set partition_insertion_report final_clock_%s.txt
 set balance_corners            {SS FF}
 set balance_tolerance          6.0
 
+# The partition registers are clocked this much after the top's, which
+# the partition budgets assume (specification 14.3): it moves part of the
+# cycle from the partition outputs, whose paths into the first spill stage
+# met hold by a few ps, to the partition inputs, which had time to spare.
+set partition_offset_target    20.0
+
 # Balance buffers: the delay assumed for the first, and the most rounds
 set pad_step_estimate          15.0
 set pad_rounds_most            12
