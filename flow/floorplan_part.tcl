@@ -99,6 +99,9 @@ set core_height [expr {max(sqrt($core_area * $core_aspect), $column_height + $re
 set core_height [snap $core_height $row_height]
 set core_width  [expr {max($core_area / $core_height, 2 * $side_width + $center_least)}]
 set core_width  [snap $core_width [expr {10 * $site_width}]]
+if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+}
 set margin      [snap $core_margin $row_height]
 
 initialize_floorplan \

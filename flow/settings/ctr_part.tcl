@@ -15,6 +15,12 @@
 set utilization     0.62
 set cell_growth     0.2515
 set core_aspect     1.40
+
+# The outline stays that of release 1.0, around which the top's die and
+# channels are drawn. Synthesis against the class budgets of release 1.1
+# gave 0.8 % more cell area, which the sizing above turns into a core
+# 0.54 um wider.
+set core_size       {110.70 165.24}
 set core_margin     1.08
 set site_name       asap7sc7p5t
 set signal_layers   {M1 M6}
