@@ -21,6 +21,9 @@ read_modes $sdc_files
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_layer
 set_dont_use $backend_dont_use
+if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
+    source $::env(FLOW_TOOL_SETTINGS)
+}
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -168,7 +171,7 @@ report_worst_slack -min
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 

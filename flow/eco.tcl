@@ -23,6 +23,9 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_layer
 set_dont_use $backend_dont_use
+if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
+    source $::env(FLOW_TOOL_SETTINGS)
+}
 
 source [file dirname [info script]]/reroute.tcl
 
@@ -48,7 +51,7 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0} {
     set before [cell_states]
     global_route -start_incremental
     repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin {*}$hold_repair_options
     detailed_placement
     check_placement -verbose
     set changed_nets [reroute $before {} $out_dir/eco_drc.rpt]

@@ -23,6 +23,9 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_layer
 set_dont_use $backend_dont_use
+if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
+    source $::env(FLOW_TOOL_SETTINGS)
+}
 
 # ----------------------------------------------------------------------------
 # Pin access at the macros
@@ -80,7 +83,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 

@@ -39,6 +39,7 @@ set macro_clock_level 2
 # which read 4 to 6 ps worse than the partition alone.
 set setup_margin    10.0
 set hold_margin     10.0
+set hold_repair_options {}
 set backend_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DHLx* DLLx*}
 
 # ----------------------------------------------------------------------------
