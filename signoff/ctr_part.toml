@@ -31,17 +31,10 @@ sdc  = ["constraints/ctr_part_bist.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Budgets by pin class (specification 14.3). The first entry is the
-# loosest: a least arrival of up to 3.7 % of the cycle at inputs, no hold
-# time beyond the edge at outputs, and 45 % of the cycle left to the top on
-# inputs and 55 % on outputs. Each class then tightens it in its modes.
-[[timing.port]]
-name       = "*"
-input_pct  = [3.7, 45.0]
-output_pct = [0.0, 55.0]
-driver     = "BUFx2_ASAP7_75t_R"
-load_ff    = 10.0
-
+# Budgets by pin class (specification 14.3), each binding the pins that it
+# names in its modes. The last entry gives the other pins 45 % of the cycle
+# left to the top on inputs and 55 % on outputs, with neither a least
+# arrival nor a hold time.
 [[timing.port]]
 name     = ["upd_valid", "upd_data*", "spill_credit*", "rst_n", "bist_mode", "bist_start"]
 modes    = ["func", "bist"]
@@ -54,12 +47,18 @@ input_ns = [0.015, 0.414]
 
 [[timing.port]]
 name     = "scan_in*"
+modes    = ["func", "bist"]
 input_ns = [-0.025, 0.31]
 
 [[timing.port]]
-name      = ["color_valid", "color_value*", "bist_done"]
+name      = ["color_valid", "color_value*"]
 modes     = ["func", "bist"]
 output_ns = [0.0, 0.414]
+
+[[timing.port]]
+name      = "bist_done"
+modes     = ["func", "bist"]
+output_ns = [-0.010, 0.414]
 
 [[timing.port]]
 name      = ["spill_valid*", "spill_data*"]
@@ -90,6 +89,18 @@ output_ns = [-0.010, 5.5]
 name      = "bist_done"
 modes     = ["shift"]
 output_ns = [-0.005, 5.5]
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["shift"]
+input_ns = [-0.025, 6.0]
+
+[[timing.port]]
+name       = "*"
+input_pct  = [0.0, 45.0]
+output_pct = [0.0, 55.0]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 10.0
 
 # ----------------------------------------------------------------------------
 # Macros
