@@ -8,8 +8,9 @@ those of the second review of the plan. Each was shown by a concrete case worked
 through the plan, and the plan was fixed before the RTL was written. Faults P1
 to P5 were found in the design during implementation and were fixed in the RTL
 and the flow. Findings C1 to C13 came from the closure of both levels after the
-RTL freeze and were fixed in the constraints, the testbench and the flow. No
-requirement was eased.
+RTL freeze and were fixed in the constraints, the testbench and the flow.
+Finding C14 came from the cell count of release 1.0 and was fixed in the
+constraints and the flow for release 1.1. No requirement was eased.
 
 
 1 Findings
@@ -364,3 +365,18 @@ model. A test or run that does not exist yet is marked planned.
        the specification's budgets (14.4).
      - Flat timing of R29 and R30 (70 of 72); trial g of R30 and R31 (72 of
        72)
+   * - C14
+     - The top carried 23,508 hold buffers, 36 % of its cells. The router's
+       hold repair padded every end that met hold narrowly, the first spill
+       stage's entries above all; the buffers of the estimated stages came
+       off only near the setup limit; and the update port registers took six
+       to eight small buffers a bit. The partition budgets gave every pin
+       class the same shares and no least arrival, so the top overran five
+       classes while their paths closed.
+     - Medium
+     - Hold repair pads only the ends that miss its margin, the routed repair
+       trims the estimated stages' buffers on every path, delay cells serve
+       hold at the top, and each partition pin class has its own setup share
+       and least arrival or hold time, with the partition registers clocked
+       20 ps after the top's (14.3).
+     - Cell report of R32 and R37; budget check of R39 (planned)
