@@ -48,7 +48,7 @@ MUTANT19_RUN   = $(MUTANT_DIR)/m19
 MUTANT19_RTL  := rtl/ctr_pkg.sv rtl/ctr_spill_buffer.sv rtl/ctr_round_robin.sv rtl/ctr_spill_link.sv \
                  rtl/ctr_spill_final.sv
 
-.PHONY: eqcheck-mutants eqcheck-mutant19 eqcheck-mutant96 mutant-equivalence
+.PHONY: eqcheck-mutants eqcheck-mutant19 eqcheck-mutant96 eqcheck-mutant90 eqcheck-mutant99 mutant-equivalence
 
 eqcheck-mutants: eqcheck-mutant19
 
@@ -94,3 +94,55 @@ eqcheck-mutant96: tools/eqcheck_mutant.yaml scripts/plant_mutant.tcl scripts/$(M
 	$(call mutant_synth,$(MUTANT96_TOP),$(MUTANT96_RUN)/inputs/mutant.v, \
 	    $(MUTANT96_RTL) $(MUTANT96_RUN)/source/ctr_part_registers.sv scripts/$(MUTANT96_TOP).sv)
 	$(call mutant_prove,$(MUTANT96_TOP),$(MUTANT96_RUN))
+
+# ----------------------------------------------------------------------------
+# Mutant 90 of the partition: quiesce exit of the BIST sequence
+# ----------------------------------------------------------------------------
+
+# The mutant differs from the design only once bist_mode has fallen in the
+# quiesce state, and only the top's order of bist_mode and bist_start hides
+# it, so it is compared inside the same sequencing as mutant 96. The search
+# ends without an answer (exit 2) after about 810 s, so this target stays
+# out of eqcheck-mutants, and the mutant is settled by the property proof
+# of the Makefile's formal-sequence-start target.
+MUTANT90_LINE := 562
+MUTANT90_OLD  ?= !bist_mode_q && !bist_start_q
+MUTANT90_NEW  ?= 1'b0
+MUTANT90_TOP  := ctr_part_bist_env
+MUTANT90_RUN   = $(MUTANT_DIR)/m90
+MUTANT90_RTL  := $(filter-out rtl/ctr_part.sv,$(PART_RTL)) rtl/ctr_bist_scheduler.sv rtl/ctr_sync.sv
+
+eqcheck-mutant90: tools/eqcheck_mutant.yaml scripts/plant_mutant.tcl scripts/$(MUTANT90_TOP).sv \
+                  rtl/ctr_part.sv $(MUTANT90_RTL)
+	rm -rf $(MUTANT90_RUN)/inputs
+	tclsh scripts/plant_mutant.tcl rtl/ctr_part.sv $(MUTANT90_LINE) "$(MUTANT90_OLD)" \
+	    "$(MUTANT90_NEW)" $(MUTANT90_RUN)/source/ctr_part.sv
+	$(call mutant_synth,$(MUTANT90_TOP),$(MUTANT90_RUN)/inputs/design.v, \
+	    $(MUTANT90_RTL) rtl/ctr_part.sv scripts/$(MUTANT90_TOP).sv)
+	$(call mutant_synth,$(MUTANT90_TOP),$(MUTANT90_RUN)/inputs/mutant.v, \
+	    $(MUTANT90_RTL) $(MUTANT90_RUN)/source/ctr_part.sv scripts/$(MUTANT90_TOP).sv)
+	$(call mutant_prove,$(MUTANT90_TOP),$(MUTANT90_RUN))
+
+# ----------------------------------------------------------------------------
+# Mutant 99 of the partition: meter lane busy without stage C
+# ----------------------------------------------------------------------------
+
+# The mutant lets the quiet flag rise for one cycle while a lone refill is
+# in stage C, which answers a withdrawn host access early, so it shows at
+# the ring port. The partition is compared whole with its pins free, the
+# checker finds a difference (exit 1), and this target stays out of
+# eqcheck-mutants.
+MUTANT99_LINE := 791
+MUTANT99_OLD  ?= (c_op != OP_NONE)
+MUTANT99_NEW  ?= 1'b0
+MUTANT99_RUN   = $(MUTANT_DIR)/m99
+MUTANT99_RTL  := $(filter-out rtl/ctr_meter_lane.sv,$(PART_RTL))
+
+eqcheck-mutant99: tools/eqcheck_mutant.yaml scripts/plant_mutant.tcl rtl/ctr_meter_lane.sv $(MUTANT99_RTL)
+	rm -rf $(MUTANT99_RUN)/inputs
+	tclsh scripts/plant_mutant.tcl rtl/ctr_meter_lane.sv $(MUTANT99_LINE) "$(MUTANT99_OLD)" \
+	    "$(MUTANT99_NEW)" $(MUTANT99_RUN)/source/ctr_meter_lane.sv
+	$(call mutant_synth,ctr_part,$(MUTANT99_RUN)/inputs/design.v,$(MUTANT99_RTL) rtl/ctr_meter_lane.sv)
+	$(call mutant_synth,ctr_part,$(MUTANT99_RUN)/inputs/mutant.v, \
+	    $(MUTANT99_RTL) $(MUTANT99_RUN)/source/ctr_meter_lane.sv)
+	$(call mutant_prove,ctr_part,$(MUTANT99_RUN))
