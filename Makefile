@@ -225,11 +225,17 @@ check-power-sources: $(TOP_DIR)/floorplan.odb
 # while the quiet flag and the maintenance enable are both high, which the
 # property proof below shows never happens inside the top's memory test
 # sequencing.
+#
+# Mutant 90 of the partition keeps its BIST sequence in the quiesce state
+# where the design returns to the functional one, after bist_mode falls.
+# The two states differ only if bist_start arrives in the functional one,
+# which the second property proof shows never happens, for the partitions
+# of every column.
 FORMAL_DIR := $(BUILD)/formal
 
-.PHONY: mutant-proofs formal-host-abort
+.PHONY: mutant-proofs formal-host-abort formal-sequence-start
 
-mutant-proofs: mutant-equivalence formal-host-abort
+mutant-proofs: mutant-equivalence formal-host-abort formal-sequence-start
 
 formal-host-abort: scripts/host_abort.sby scripts/ctr_part_bist_env.sv scripts/ctr_part_registers_check.sv \
                    scripts/macro_boxes.sv $(PART_RTL) rtl/ctr_bist_scheduler.sv rtl/ctr_sync.sv
@@ -238,6 +244,19 @@ formal-host-abort: scripts/host_abort.sby scripts/ctr_part_bist_env.sv scripts/c
 	    > $(abspath $(FORMAL_DIR))/host_abort.log 2>&1; \
 	  status=$$?; tail -n 2 $(abspath $(FORMAL_DIR))/host_abort.log; \
 	  test $$status -eq 0 && grep -q 'DONE (PASS' $(abspath $(FORMAL_DIR))/host_abort.log
+
+# SEQUENCE_START_TASKS=partition runs the proof on the partition alone,
+# where it must fail
+SEQUENCE_START_TASKS ?= column0 column1 column2 column3 column4
+
+formal-sequence-start: scripts/sequence_start.sby scripts/ctr_part_bist_env.sv scripts/ctr_part_sequence_check.sv \
+                       scripts/ctr_part_registers_check.sv scripts/macro_boxes.sv $(PART_RTL) \
+                       rtl/ctr_bist_scheduler.sv rtl/ctr_sync.sv
+	mkdir -p $(FORMAL_DIR)
+	cd scripts && taskset -c $(CPUS) sby -f -j 1 --prefix $(abspath $(FORMAL_DIR))/sequence_start sequence_start.sby \
+	    $(SEQUENCE_START_TASKS) > $(abspath $(FORMAL_DIR))/sequence_start.log 2>&1; \
+	  status=$$?; grep 'DONE (' $(abspath $(FORMAL_DIR))/sequence_start.log; \
+	  test $$status -eq 0 && test $$(grep -c 'DONE (PASS' $(abspath $(FORMAL_DIR))/sequence_start.log) -eq $(words $(SEQUENCE_START_TASKS))
 
 # ----------------------------------------------------------------------------
 # Continuous integration

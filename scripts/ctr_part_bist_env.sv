@@ -5,7 +5,11 @@
 
 module ctr_part_bist_env
   import ctr_pkg::*;
-(
+#(
+  // Column registers between the scheduler and the partition, 5 for the
+  // partitions of column C0 down to 1 for that of column C4
+  parameter int COLUMNS = 5
+) (
   input  logic                           clk,
   input  logic                           rst_n,
 
@@ -43,8 +47,6 @@ module ctr_part_bist_env
   output logic                           bist_ack
 );
 
-  localparam int COLUMNS = 5;
-
   logic               scheduler_bist_mode;
   logic               scheduler_bist_start;
   logic [COLUMNS-1:0] bist_mode_column;
@@ -66,7 +68,8 @@ module ctr_part_bist_env
     .bist_cycles (bist_cycles)
   );
 
-  // Column registers between the scheduler and column C0
+  // Column registers between the scheduler and the partition, shifted
+  // rather than sliced so that a single column also elaborates
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_mode_column  <= '0;
@@ -74,9 +77,9 @@ module ctr_part_bist_env
       done_column       <= '0;
     end
     else begin
-      bist_mode_column  <= {scheduler_bist_mode, bist_mode_column[COLUMNS-1:1]};
-      bist_start_column <= {scheduler_bist_start, bist_start_column[COLUMNS-1:1]};
-      done_column       <= {done_column[COLUMNS-2:0], bist_done};
+      bist_mode_column  <= COLUMNS'({scheduler_bist_mode, bist_mode_column} >> 1);
+      bist_start_column <= COLUMNS'({scheduler_bist_start, bist_start_column} >> 1);
+      done_column       <= COLUMNS'({done_column, bist_done});
     end
   end
 
