@@ -67,6 +67,7 @@ R33    both      bench      79e5667  n/a        n/a        n/a       n/a       n
 R34    both      BIST       6dc0df3  n/a        n/a        n/a       n/a       n/a    n/a          n/a
 R35    ctr_part  release    f2dc2ae  0 (+12.4)  0          +6.5      0         0      36,167       62 %
 R35    ctr_top   release    f2dc2ae  0 (+9.7)   0          +11.0     0         0      65,336       61 % [1]_
+R36    ctr_part  mutants    c21af14  n/a        n/a        n/a       n/a       n/a    n/a          n/a
 =====  ========  =========  =======  =========  =========  ========  ========  =====  ===========  ============
 
 .. [1] The top's figure counts the partitions as placed blocks; the share of
