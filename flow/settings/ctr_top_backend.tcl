@@ -145,8 +145,11 @@ set clock_route_layers         {M5 M7}
 # free tracks before. On the 729 um die of R28, M6 0.05 left seven edges
 # there a track short; with M6 at 0.00 global routing passed, but 170
 # violations stayed after detailed routing at the same corner, which the
-# wider row channel relieves instead.
-set route_adjust               {M2 0.00 M3 0.15 M4 0.00 M5 0.10 M6 0.05 M7 0.10}
+# wider row channel relieves instead. The partition of release 1.1 moved
+# its pins, and M6 0.05 left seven edges a track short in the row channel
+# between u_part4 and u_part5 at the first global route (R39); M6 now goes
+# without a reserve.
+set route_adjust               {M2 0.00 M3 0.15 M4 0.00 M5 0.10 M6 0.00 M7 0.10}
 set route_setup_margin         15.0
 
 # Rounds against overflow; given, the router also stops ending early
