@@ -134,7 +134,7 @@ FLAT_TOP_DIR   = $(if $(filter final,$(FLAT_TOP_STAGE)),$(BUILD)/ctr_top_be,$(TO
 
 flat-timing: $(PART_DIR)/final.odb $(PART_DIR)/final.v $(FLAT_TOP_DIR)/$(FLAT_TOP_STAGE).odb scripts/flat_timing.tcl \
              flow/parasitics.tcl flow/rcx.tcl
-	FLAT_TOP_STAGE=$(FLAT_TOP_STAGE) FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_OUT=$(BUILD)/flat \
+	FLAT_TOP_STAGE=$(FLAT_TOP_STAGE) FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_PART_DIR=$(PART_DIR) FLAT_OUT=$(BUILD)/flat \
 	    $(LAYOUT) scripts/flat_timing.tcl
 
 # ----------------------------------------------------------------------------
@@ -153,7 +153,7 @@ BUDGET_PART_SDC_DIR ?= constraints
 BUDGET_CHECK        ?= 0
 BUDGET_INPUTS        = $(PART_DIR)/final.odb $(PART_DIR)/final.v $(BUILD)/ctr_top_be/final.odb scripts/budget_table.tcl
 BUDGET_ENV           = BUDGET_RUN=$(BUDGET_RUN) BUDGET_PART_SDC_DIR=$(BUDGET_PART_SDC_DIR) BUDGET_OUT=$(BUILD)/budget \
-                       FLAT_OUT=$(BUILD)/flat FLAT_TOP_DIR=$(BUILD)/ctr_top_be
+                       FLAT_OUT=$(BUILD)/flat FLAT_TOP_DIR=$(BUILD)/ctr_top_be FLAT_PART_DIR=$(PART_DIR)
 
 .PHONY: budget-table budget-check
 
