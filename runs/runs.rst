@@ -68,6 +68,11 @@ R34    both      BIST       6dc0df3  n/a        n/a        n/a       n/a       n
 R35    ctr_part  release    f2dc2ae  0 (+12.4)  0          +6.5      0         0      36,167       62 %
 R35    ctr_top   release    f2dc2ae  0 (+9.7)   0          +11.0     0         0      65,336       61 % [1]_
 R36    ctr_part  mutants    c21af14  n/a        n/a        n/a       n/a       n/a    n/a          n/a
+R37    ctr_top   final      72e435b  0 (+3.6)   0          +9.1      0         0      46,874       60 % [1]_
+R37    ctr_top   final      a09cfb2  0 (+20.5)  0          +9.2      0         0      44,037       60 % [1]_
+R38    ctr_part  final      c42353b  0 (+14.0)  0          +12.6     0         0      35,991       62 %
+R39    ctr_part  final      4d22bd9  0 (+14.8)  0          +9.7      0         0      35,592       62 %
+R39    ctr_top   final      cb1292e  0 (+8.1)   0          +9.2      0         0      44,500       60 % [1]_
 =====  ========  =========  =======  =========  =========  ========  ========  =====  ===========  ============
 
 .. [1] The top's figure counts the partitions as placed blocks; the share of
