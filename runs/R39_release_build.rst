@@ -1,0 +1,81 @@
+.. ===========================================================================
+.. R39_release_build.rst
+.. Both levels built with the hold fixes and class budgets
+.. ===========================================================================
+
+R39 Both Levels With the Hold Fixes and Class Budgets
+=====================================================
+
+Both levels were built from synthesis with ``make place-part views-part
+place-top finish-top power-views`` at 8 threads: the partition at commit
+4d22bd9, against the class budgets of specification 14.3 and with its hold
+repair padding only the ends that miss, and the top around it with the fixes
+of R37 and the partitions balanced 20 ps after the top's registers.
+
+The top's route stage first stopped before detailed routing, with seven row
+channel edges a track short between ``u_part4`` and ``u_part5`` at the very
+first global route. The partition's pins had moved, since pin placement
+follows the new netlist. The stage was run again from its start with M6's
+routing reserve at 0.00, which commit cb1292e makes the setting, and it
+routed clean.
+
+Result
+------
+
+The flow's own figures of the final layouts are set against release 1.0
+below; the cell counts come from the cell report.
+
+==============================  ===============  ===============
+Figure                          R32              R39
+==============================  ===============  ===============
+Partition standard cells        36,167           35,592
+Partition hold buffers          1,144            312
+Partition utilization           61.99 %          61.66 %
+Partition setup / hold (flow)   +8.2 / +6.9 ps   +14.8 / +9.7 ps
+Top standard cells              65,336           44,500
+Top hold buffers                23,508           1,110
+Top cell area                   8,997.7 um2      7,389.0 um2
+Top repair buffers              7,468            8,693
+Top setup / hold (flow)         +5.1 / +9.1 ps   +8.1 / +9.2 ps
+Router violations               0 and 0          0 and 0
+==============================  ===============  ===============
+
+Of the top's 1,110 hold buffers, 876 end at the update port registers, 859
+of them binding in the functional and memory test modes at FF.
+
+Checks that fail
+----------------
+
+Flat timing passed 70 of its 72 checks. The two that fail are the input
+ports' setup at SS in the functional and memory test modes::
+
+    flat: ports         func   SS     setup     -38.4 ps  FAIL
+
+The path runs from ``upd6_data[39]`` through three delay cells (245 ps at SS)
+into ``update_data[6][39]``. Flat timing places the port budget against a
+partition register, which is now clocked after the top's registers, and the
+delay cells that hold needs at FF cost about three times their delay at SS.
+The top's own timing reads the same path at +8.1 ps.
+
+The budget check (``make budget-check``) fails on 20 rows. The update and
+reset inputs take 412.6 and 395.6 ps of their 345 ps at SS. At FF every input
+class arrives earlier than its least arrival (the update inputs at 2.2 ps,
+against 25 ps), and the color and ring outputs need 4.6 and 4.2 ps of hold
+beyond their 0 ps. The balance averages the offset over SS and FF, and the
+partition's own tree shrinks more between the corners than the top's, so the
+partitions came 24 to 44 ps late at SS and only 8 to 18 ps late at FF; the
+budgets of 14.3 assumed 13 to 27 ps at both. The partition's tree is also
+35 ps shorter at SS than release 1.0's (229.7 against 265.3 ps).
+
+The placed top reads -20.5 ps of setup with ideal clocks, on a path into
+``u_apb_bridge.u_core_half.response_data[0]``; the clock tree stage meets
+setup. It is listed as a stage miss, since the stage check in CI would fail
+on it, and the path has not been analysed.
+
+What was not run
+----------------
+
+Release 1.1 was not made from these layouts. The sign-off runs of both
+levels are recorded below as they came; the own checks of ``make signoff``
+other than flat timing, the budget check, the stage check and the cell
+report were not run on R39.
