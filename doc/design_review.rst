@@ -9,8 +9,9 @@ through the plan, and the plan was fixed before the RTL was written. Faults P1
 to P5 were found in the design during implementation and were fixed in the RTL
 and the flow. Findings C1 to C13 came from the closure of both levels after the
 RTL freeze and were fixed in the constraints, the testbench and the flow.
-Finding C14 came from the cell count of release 1.0 and was fixed in the
-constraints and the flow for release 1.1. No requirement was eased.
+Finding C14 came from the cell count of release 1.0. Its hold buffers are
+fixed in the constraints and the flow (R39), and its budgets are still open.
+No requirement was eased.
 
 
 1 Findings
@@ -379,4 +380,5 @@ model. A test or run that does not exist yet is marked planned.
        hold at the top, and each partition pin class has its own setup share
        and least arrival or hold time, with the partition registers clocked
        20 ps after the top's (14.3).
-     - Cell report of R32 and R37; budget check of R39 (planned)
+     - Cell report of R32, R37 and R39 (1,110 hold buffers at the top); the
+       budget check of R39 still fails, listed as pending
