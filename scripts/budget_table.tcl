@@ -772,27 +772,25 @@ if {$doc_file ne ""} {
         ".. from the flat timing of run $run_name; rerun it instead of editing." \
         ""] "\n"]
 
+    proc part_lines {rows side} {
+        lmap row [rows_of $rows part $side] {
+            dict with row {
+                list $mode $label [short_direction $direction] $pins [ps $budget] [ps $at_pin] \
+                    [ps $insertion] [ps $figure] [ps $margin] [ps $slack]
+            }
+        }
+    }
+
     puts $doc "The partition pins of run $run_name measure as follows for setup at $setup_corner,"
     puts $doc "each row the worst pin of its class over the eight partitions. Times are in ps."
     puts $doc ""
-    set lines [lmap row [rows_of $rows part setup] {
-        dict with row {
-            list $mode $label [short_direction $direction] $pins [ps $budget] [ps $at_pin] \
-                [ps $insertion] [ps $figure] [ps $margin] [ps $slack]
-        }
-    }]
-    puts $doc [rst_table {Mode Class Dir Pins Budget "At pin" Insertion Used Margin Slack} $lines]
+    puts $doc [rst_table {Mode Class Dir Pins Budget "At pin" Insertion Used Margin Slack} [part_lines $rows setup]]
     puts $doc ""
 
     puts $doc "For hold at $hold_corner the same pins measure as follows. Times are in ps."
     puts $doc ""
-    set lines [lmap row [rows_of $rows part hold] {
-        dict with row {
-            list $mode $label [short_direction $direction] $pins [ps $budget] [ps $at_pin] \
-                [ps $insertion] [ps $figure] [ps $margin] [ps $slack]
-        }
-    }]
-    puts $doc [rst_table {Mode Class Dir Pins Budget "At pin" Insertion "Earliest/needed" Margin Slack} $lines]
+    puts $doc [rst_table {Mode Class Dir Pins Budget "At pin" Insertion "Earliest/needed" Margin Slack} \
+        [part_lines $rows hold]]
     puts $doc ""
 
     puts $doc "The ports of the top measure as follows for setup at $setup_corner in the same"
