@@ -72,6 +72,36 @@ The placed top reads -20.5 ps of setup with ideal clocks, on a path into
 setup. It is listed as a stage miss, since the stage check in CI would fail
 on it, and the path has not been analysed.
 
+Trial R40: no partition offset
+------------------------------
+
+The top's back end was run again on the same partition with the partition
+offset at 0 ps (a settings override, not committed), to see how much of the
+misses the offset makes. The top came out at 44,810 cells with 1,433 hold
+buffers, and flow slack of +8.7 ps setup and +9.2 ps hold.
+
+==============================  ===============  ===============
+Check                           R39              R40
+==============================  ===============  ===============
+Flat timing, input port setup   -38.4 ps         -14.4 ps
+Flat timing checks passed       70 of 72         70 of 72
+Budget check rows failing       20               20
+Updates setup used (345 ps)     412.6 ps         385.0 ps
+Updates earliest (25 ps)        2.2 ps           15.3 ps
+Spill heads hold needed (15)    13.7 ps          25.6 ps
+==============================  ===============  ===============
+
+Without the offset the spill heads again need more hold than the partition
+keeps, and the input ports still miss flat timing, because the update port
+paths carry their hold delay at SS while flat timing places the port budget
+against a partition register about 21 ps later than the top's (finding C13).
+Offsetting whole partitions cannot serve setup at SS and hold at FF at once
+with these trees. The next attempt should make the first spill stage capture
+early, or the partition's spill output registers launch late, and derive the
+budgets at both corners from a layout built that way; the top's routed repair
+should also see the class budgets at the partition pins, since it now repairs
+against the partition's timing view alone.
+
 What was not run
 ----------------
 

@@ -73,6 +73,7 @@ R37    ctr_top   final      a09cfb2  0 (+20.5)  0          +9.2      0         0
 R38    ctr_part  final      c42353b  0 (+14.0)  0          +12.6     0         0      35,991       62 %
 R39    ctr_part  final      4d22bd9  0 (+14.8)  0          +9.7      0         0      35,592       62 %
 R39    ctr_top   final      cb1292e  0 (+8.1)   0          +9.2      0         0      44,500       60 % [1]_
+R40    ctr_top   final      5f854ac  0 (+8.7)   0          +9.2      0         0      44,810       60 % [1]_
 =====  ========  =========  =======  =========  =========  ========  ========  =====  ===========  ============
 
 .. [1] The top's figure counts the partitions as placed blocks; the share of
