@@ -172,7 +172,7 @@ report_worst_slack -min
 
 with_free_ports {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$hold_repair_options
+repair_hold $hold_margin $setup_margin
 detailed_placement
 check_placement -verbose
 

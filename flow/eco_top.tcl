@@ -185,7 +185,7 @@ write_balance $out_dir/eco_balance.txt
 # port's buffer from the clock tree stage on cost the global route stage its
 # setup repair, so the ports that lost theirs get new ones here.
 proc repair_round {limits {ports 0}} {
-    global slew_margin cap_margin eco_setup_margin eco_hold_margin hold_repair_options out_dir reroute_attempts_most
+    global slew_margin cap_margin eco_setup_margin eco_hold_margin out_dir reroute_attempts_most
     global rerouted_repair drc_path
     set before [cell_states]
     global_route -start_incremental
@@ -198,7 +198,7 @@ proc repair_round {limits {ports 0}} {
         with_free_ports {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
     }
     repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin {*}$hold_repair_options
+    repair_hold $eco_hold_margin $eco_setup_margin
     detailed_placement
     check_placement -verbose
     incr rerouted_repair [reroute $before {} $out_dir/eco_drc.rpt $reroute_attempts_most]

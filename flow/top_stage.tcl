@@ -52,7 +52,6 @@ dict for {layer rc} $mesh_layer_rc {
 if {$stage_repairs} {
     set_wire_rc -clock -layer $clock_layer
     set_dont_use $backend_dont_use
-    unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
     if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
         source $::env(FLOW_TOOL_SETTINGS)
     }
@@ -94,4 +93,19 @@ proc buffer_bare_ports {} {
         lappend buffered $name
     }
     return $buffered
+}
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# The delay cells serve hold repair alone: free for setup repair too, an
+# HB2xp67 drove the test_mode tree, which case analysis holds in every mode,
+# at 0.79 ns of slew in sign-off (R39).
+proc repair_hold {margin setup_margin} {
+    global hold_cells hold_repair_options
+    set cells [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin {*}$hold_repair_options
+    set_dont_use $cells
 }

@@ -110,8 +110,8 @@ set flow_free_ports            {shift scan_en 1}
 set port_buffer                BUFx4_ASAP7_75t_R
 set backend_dont_use           {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DHLx* DLLx*}
 
-# Delay cells for hold, which the list above bars with the other weak
-# cells. The update port registers need 60 to 90 ps at FF behind their
+# Delay cells for hold repair, which the list above bars with the other
+# weak cells. The update port registers need 60 to 90 ps at FF behind their
 # input ports, since the ports count from the early arrival of the mean
 # register and the registers capture late; BUFx2 gives 13 ps a cell and
 # HB4xp67 34 ps for 1.4 times its area (R37).
