@@ -40,11 +40,13 @@ name     = "scan_in"
 modes    = ["func", "bist"]
 input_ns = [0.0, 0.28]
 
-# Every port but the scan ports takes the scan budget in shift.
+# Every port but the scan ports takes the scan budget in shift. The tester
+# changes the functional inputs only at its input strobe, 4 ns after the
+# scan clock edge, so that is their least arrival too.
 [[timing.port]]
 name      = ["upd*", "color*", "spill_*", "apb_*"]
 modes     = ["shift"]
-input_ns  = [0.0, 4.0]
+input_ns  = [4.0, 4.0]
 output_ns = [0.0, 4.0]
 
 # ----------------------------------------------------------------------------
