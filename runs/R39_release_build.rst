@@ -102,10 +102,49 @@ budgets at both corners from a layout built that way; the top's routed repair
 should also see the class budgets at the partition pins, since it now repairs
 against the partition's timing view alone.
 
+Sign-off of R39
+---------------
+
+``make -k signoff-levels CPUS=0-7 THREADS=8`` ran both levels on the R39
+layouts at commit 0de8c10, without ``--record``. Neither level signed off::
+
+    SIGNOFF FAIL ctr_part (not signed off): 27 passed; failed: drc, record
+    SIGNOFF FAIL ctr_top (not signed off): 24 passed; failed: drc, slack, electrical, sdc, levels, record
+
+=====================  =========================================================
+Check                  Result
+=====================  =========================================================
+Partition drc          One V0.M1.AUX.3 marker at the OR2x2 ``_41204_`` (66.97,
+                       22.27 um), in 41 of the 204 windows sampled
+Partition record       Synthesis gave 31,185 cells against the recorded 30,562,
+                       since the netlist follows the new budgets
+Partition slack        Passed: setup +24.2 ps, hold +4.9 ps
+Top drc                Five V0.M1.AUX.3 markers, every one inside a partition
+                       (``u_part2``, ``u_part6``, ``u_part7``)
+Top slack              Setup -2.5 ps at ``upd6_data[39]`` into
+                       ``update_data[6][39]``, 17 endpoints; hold +9.3 ps
+Top electrical         An HB2xp67 that setup repair put on the ``test_mode``
+                       tree, which case analysis holds in every mode, drove
+                       it at 0.79 ns of slew at SS
+Top sdc                The shift mode's least arrival of 4 ns at the
+                       functional inputs against the top's port entry of 0 ns
+Top levels, record     Follow from the partition's failure and the new cell
+                       area
+=====================  =========================================================
+
+Every other check passed at both levels, the bench, coverage, mutants, IR,
+gate simulation, LVS and equivalence among them. The workload power was
+53.39 mW at the partition and 459.44 mW at the top, against 53.58 and
+462.21 mW recorded for release 1.0. The partition's hold slack of +4.9 ps is
+below the +5 ps that release 1.1 asks for.
+
+The delay cells now serve hold repair alone (de0ac10), and the top's port
+entry takes the 4 ns strobe (e385a35); trial R41 rebuilds the top with the
+first. The DRC markers were not mended.
+
 What was not run
 ----------------
 
-Release 1.1 was not made from these layouts. The sign-off runs of both
-levels are recorded below as they came; the own checks of ``make signoff``
-other than flat timing, the budget check, the stage check and the cell
-report were not run on R39.
+Release 1.1 was not made from these layouts. The own checks of
+``make signoff`` other than flat timing, the budget check, the stage check
+and the cell report were not run on R39.

@@ -73,7 +73,11 @@ R37    ctr_top   final      a09cfb2  0 (+20.5)  0          +9.2      0         0
 R38    ctr_part  final      c42353b  0 (+14.0)  0          +12.6     0         0      35,991       62 %
 R39    ctr_part  final      4d22bd9  0 (+14.8)  0          +9.7      0         0      35,592       62 %
 R39    ctr_top   final      cb1292e  0 (+8.1)   0          +9.2      0         0      44,500       60 % [1]_
+R39    ctr_part  sign-off   0de8c10  0 (+24.2)  0          +4.9      0         1      35,592       62 %
+R39    ctr_top   sign-off   0de8c10  -2.5       -26.0      +9.3      0         5      44,500       60 % [1]_
 R40    ctr_top   final      5f854ac  0 (+8.7)   0          +9.2      0         0      44,810       60 % [1]_
+R41    ctr_top   final      de0ac10  0 (+18.3)  0          +9.3      0         0      44,415       60 % [1]_
+R41    ctr_top   sign-off   e385a35  0 (+8.5)   0          +9.3      0         n/a    44,415       60 % [1]_
 =====  ========  =========  =======  =========  =========  ========  ========  =====  ===========  ============
 
 .. [1] The top's figure counts the partitions as placed blocks; the share of
