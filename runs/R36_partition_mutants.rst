@@ -57,8 +57,8 @@ the proof of mutant 96 is unchanged.
 
 The lines below are from ``make formal-sequence-start`` at commit c21af14::
 
-    SBY 17:22:03 [/work/h_mut2/build/formal/sequence_start_column0] DONE (PASS, rc=0)
-    SBY 17:22:04 [/work/h_mut2/build/formal/sequence_start_column4] DONE (PASS, rc=0)
+    SBY 17:22:03 [build/formal/sequence_start_column0] DONE (PASS, rc=0)
+    SBY 17:22:04 [build/formal/sequence_start_column4] DONE (PASS, rc=0)
 
 Two other routes gave no answer. The equivalence checker compared the
 design and the mutant inside the same environment (``make
