@@ -35,6 +35,9 @@ Sign-off electrical        21 pins over     passed
 Flat timing, port setup    -38.4 ps         -27.8 ps
 =========================  ===============  ===============
 
-Flat timing still fails the input ports' setup at SS in the functional and
-memory test modes, for the reasons given in R39. The budget check, the DRC,
+The floorplan and scan check, the scan flush through all 110 chains and the
+equivalence of both routed netlists with the RTL passed on this build
+(``make ci-floorplan ci-scan ci-equivalence``). Flat timing still fails the
+input ports' setup at SS in the functional and memory test modes, for the
+reasons given in R39. The budget check, the DRC,
 IR and the other sign-off checks were not run on R41.
