@@ -41,3 +41,10 @@ equivalence of both routed netlists with the RTL passed on this build
 input ports' setup at SS in the functional and memory test modes, for the
 reasons given in R39. The budget check, the DRC,
 IR and the other sign-off checks were not run on R41.
+
+CI dry run
+----------
+
+A fresh clone of commit 8cfa896 ran ``env -u HOME CI=true .ci/run`` into an
+empty build folder and passed 13 of 13 steps in 28:06, the flow step taking
+22:00. Its final DEFs are byte-identical to R41's top and R39's partition.
