@@ -61,8 +61,8 @@ The lines below are from ``make formal-sequence-start`` at commit c21af14::
     SBY 17:22:04 [build/formal/sequence_start_column4] DONE (PASS, rc=0)
 
 Two other routes gave no answer. The equivalence checker compared the
-design and the mutant inside the same environment (``make
-eqcheck-mutant90``) and stopped at its budget after 814 s, with
+design and the mutant inside the same environment (its make target is in
+``tools/``, listed in the tools README) and stopped at its budget after 814 s, with
 ``u_part1.sequence_state`` differing under a guessed pairing, which is the
 state difference described above. The same property without the cuts, over
 the whole partition, reached frame 111 of ABC's PDR in 1,210 s and was
@@ -97,7 +97,7 @@ every 32 phases::
     trials with a difference: 6 of 576
 
 The equivalence checker also finds a difference of the whole partition
-(``make eqcheck-mutant99``, 18 s) at the meter lane's region table in frame
+(the equivalence target of mutant 99 in ``tools/``, 18 s) at the meter lane's region table in frame
 350. Its last frame drives ``bist_start`` without ``bist_mode``, which the top
 never does, so that run shows only that the partition alone has no proof.
 The mutant is therefore not equal to the design at the ports, the design and
@@ -149,12 +149,12 @@ Target                     Mutant    Result   Wall time
 ``formal-host-abort``      96        PASS     173 s
 ``formal-sequence-start``  90        PASS     40 s
 ``mutant-proofs``          all       PASS     252 s
-``eqcheck-mutant90``       90        exit 2   13 min 40 s [1]_
-``eqcheck-mutant99``       99        exit 1   18 s
+Equivalence, tools/        90        exit 2   13 min 40 s [1]_
+Equivalence, tools/        99        exit 1   18 s
 =========================  ========  =======  =================
 
 .. [1] One thread, with synthesis of both sides; kept out of
-   ``mutant-proofs``, like ``eqcheck-mutant99``.
+   ``mutant-proofs``, like the equivalence run of mutant 99.
 
 The survivors of the partition's check before and after this run are
 compared below.
