@@ -68,33 +68,33 @@ set_load 10.0 [all_outputs]
 # its channel register. Each pin class has its own share of the cycle,
 # split from the paths measured across both levels, and a least arrival or
 # hold time after the mean register edge (specification 14.3). The top
-# clocks the partition registers 20 ps after its own, which that split
-# assumes.
+# balances the partition registers' mean clock arrival to its own and holds
+# its side of every pin to these budgets in its repair.
 set core_outside [at_mean_arrival core_clk]
 
 # Update and color
-set_input_delay  {*}$core_outside -max [expr {0.50 * $period}] [get_ports {upd_valid upd_data[*]}]
-set_input_delay  {*}$core_outside -min 25.0                    [get_ports {upd_valid upd_data[*]}]
+set_input_delay  {*}$core_outside -max [expr {0.58 * $period}] [get_ports {upd_valid upd_data[*]}]
+set_input_delay  {*}$core_outside -min 5.0                     [get_ports {upd_valid upd_data[*]}]
 set_output_delay {*}$core_outside -max [expr {0.60 * $period}] [get_ports {color_valid color_value[*]}]
-set_output_delay {*}$core_outside -min 0.0                     [get_ports {color_valid color_value[*]}]
+set_output_delay {*}$core_outside -min -25.0                   [get_ports {color_valid color_value[*]}]
 
 # Spill queue heads
 set_input_delay  {*}$core_outside -max [expr {0.50 * $period}] [get_ports {spill_credit[*]}]
-set_input_delay  {*}$core_outside -min 25.0                    [get_ports {spill_credit[*]}]
+set_input_delay  {*}$core_outside -min 10.0                    [get_ports {spill_credit[*]}]
 set_output_delay {*}$core_outside -max [expr {0.62 * $period}] [get_ports {spill_valid[*] spill_data[*]}]
-set_output_delay {*}$core_outside -min -15.0                   [get_ports {spill_valid[*] spill_data[*]}]
+set_output_delay {*}$core_outside -min -32.0                   [get_ports {spill_valid[*] spill_data[*]}]
 
 # Register ring
-set_input_delay  {*}$core_outside -max [expr {0.60 * $period}] [get_ports {ring_in_*}]
-set_input_delay  {*}$core_outside -min 15.0                    [get_ports {ring_in_*}]
-set_output_delay {*}$core_outside -max [expr {0.64 * $period}] [get_ports {ring_out_*}]
-set_output_delay {*}$core_outside -min 0.0                     [get_ports {ring_out_*}]
+set_input_delay  {*}$core_outside -max [expr {0.62 * $period}] [get_ports {ring_in_*}]
+set_input_delay  {*}$core_outside -min 5.0                     [get_ports {ring_in_*}]
+set_output_delay {*}$core_outside -max [expr {0.66 * $period}] [get_ports {ring_out_*}]
+set_output_delay {*}$core_outside -min -20.0                   [get_ports {ring_out_*}]
 
 # Reset and BIST control
-set_input_delay  {*}$core_outside -max [expr {0.50 * $period}] [get_ports {rst_n bist_mode bist_start}]
-set_input_delay  {*}$core_outside -min 25.0                    [get_ports {rst_n bist_mode bist_start}]
+set_input_delay  {*}$core_outside -max [expr {0.58 * $period}] [get_ports {rst_n bist_mode bist_start}]
+set_input_delay  {*}$core_outside -min 20.0                    [get_ports {rst_n bist_mode bist_start}]
 set_output_delay {*}$core_outside -max [expr {0.60 * $period}] [get_ports {bist_done}]
-set_output_delay {*}$core_outside -min -10.0                   [get_ports {bist_done}]
+set_output_delay {*}$core_outside -min -15.0                   [get_ports {bist_done}]
 
 # Scan chains, as in shift mode, since the timing view serves both
 set_input_delay  {*}$core_outside -max [expr {0.45 * $period}] [get_ports {scan_in[*]}]

@@ -52,7 +52,8 @@ set_load 10.0 [all_outputs]
 # the top on outputs. A scan input leaves 60 % to the top, whose chains
 # reach it from the scan input port's 4 ns budget. Least arrivals and hold
 # times count after the mean register edge (specification 14.3); the scan
-# clock's longer path to the registers takes 5 ps more of them.
+# clock's longer path to both levels' registers moves the top's side about
+# 9 ps earlier at FF than in the functional modes (R39).
 set scan_outside  [at_mean_arrival scan_clk]
 set input_budget  [expr {0.45 * $period}]
 set output_budget [expr {0.55 * $period}]
@@ -65,24 +66,24 @@ set_output_delay {*}$scan_outside -min 0.0            [get_ports {scan_out[*]}]
 
 # Update and color
 set_input_delay  {*}$scan_outside -max $input_budget  [get_ports {upd_valid upd_data[*]}]
-set_input_delay  {*}$scan_outside -min 20.0           [get_ports {upd_valid upd_data[*]}]
+set_input_delay  {*}$scan_outside -min -5.0           [get_ports {upd_valid upd_data[*]}]
 set_output_delay {*}$scan_outside -max $output_budget [get_ports {color_valid color_value[*]}]
-set_output_delay {*}$scan_outside -min 0.0            [get_ports {color_valid color_value[*]}]
+set_output_delay {*}$scan_outside -min -18.0          [get_ports {color_valid color_value[*]}]
 
 # Spill queue heads
 set_input_delay  {*}$scan_outside -max $input_budget  [get_ports {spill_credit[*]}]
-set_input_delay  {*}$scan_outside -min 20.0           [get_ports {spill_credit[*]}]
+set_input_delay  {*}$scan_outside -min 0.0            [get_ports {spill_credit[*]}]
 set_output_delay {*}$scan_outside -max $output_budget [get_ports {spill_valid[*] spill_data[*]}]
-set_output_delay {*}$scan_outside -min -10.0          [get_ports {spill_valid[*] spill_data[*]}]
+set_output_delay {*}$scan_outside -min -25.0          [get_ports {spill_valid[*] spill_data[*]}]
 
 # Register ring
 set_input_delay  {*}$scan_outside -max $input_budget  [get_ports {ring_in_*}]
-set_input_delay  {*}$scan_outside -min 10.0           [get_ports {ring_in_*}]
+set_input_delay  {*}$scan_outside -min -5.0           [get_ports {ring_in_*}]
 set_output_delay {*}$scan_outside -max $output_budget [get_ports {ring_out_*}]
-set_output_delay {*}$scan_outside -min 0.0            [get_ports {ring_out_*}]
+set_output_delay {*}$scan_outside -min -12.0          [get_ports {ring_out_*}]
 
 # Reset and BIST control
 set_input_delay  {*}$scan_outside -max $input_budget  [get_ports {rst_n bist_mode bist_start}]
-set_input_delay  {*}$scan_outside -min 20.0           [get_ports {rst_n bist_mode bist_start}]
+set_input_delay  {*}$scan_outside -min 10.0           [get_ports {rst_n bist_mode bist_start}]
 set_output_delay {*}$scan_outside -max $output_budget [get_ports {bist_done}]
-set_output_delay {*}$scan_outside -min -5.0           [get_ports {bist_done}]
+set_output_delay {*}$scan_outside -min -8.0           [get_ports {bist_done}]

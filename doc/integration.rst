@@ -536,7 +536,7 @@ Every port meets its budget in R31. The least margin is 10.1 ps at
 ``upd6_data[17]`` in the functional and memory test modes. Flat timing
 places the budgets against a partition register, whose clock path spreads
 further between its early and late arrival than a top register's, so the
-top's routed repair times the core clock's input ports 8 ps later for setup
+top's routed repair times the core clock's input ports 15 ps later for setup
 and every input 11 ps earlier for hold than the budgets above. The
 constraints handed over keep the budgets as given.
 

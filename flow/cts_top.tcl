@@ -159,6 +159,7 @@ write_balance $out_dir/cts_balance.txt
 # stands, so every mode's constraints are read again.
 read_modes $sdc_files
 set_propagated_clock [all_clocks]
+read_partition_budgets
 estimate_parasitics -placement
 
 report_clock_skew > $out_dir/cts_skew_before_repair.txt

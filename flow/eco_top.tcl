@@ -231,7 +231,11 @@ for {set round 0} {$round < $repair_rounds_most} {incr round} {
 # wires, and their buffers stay. On a path within trim_setup_below of its
 # setup limit, the hold buffers that the extracted layout does not need come
 # out again, nearest the endpoint first, while the endpoint keeps the hold
-# margin and trim_hold_reserve in every scene.
+# margin and trim_hold_reserve in every scene. A chain runs through buffers
+# and the HB delay cells that hold repair also uses; with the delay cells
+# left out, each chain of them ended at its next cell, and the trim took
+# nothing off the update port registers' inputs, which kept 46.6 ps of hold
+# slack at FF and 5.0 ps of setup at SS (R41).
 proc hold_chain_end {inst} {
     while {1} {
         set loads {}
@@ -246,7 +250,7 @@ proc hold_chain_end {inst} {
         }
         set load [lindex $loads 0]
         set next [$load getInst]
-        if {![string match BUF* [[$next getMaster] getName]]} {
+        if {![regexp {^(BUF|HB[0-9])} [[$next getMaster] getName]]} {
             return "[$next getName]/[[$load getMTerm] getName]"
         }
         set inst $next

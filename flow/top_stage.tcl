@@ -42,6 +42,37 @@ if {$stage_input ne "place"} {
     set_propagated_clock [all_clocks]
 }
 
+# Partition pins held to their class budgets in every mode, once the tree
+# stands and only where the stage repairs (flow/partition_budgets.tcl); the
+# scan pins only in shift mode, the one mode in which the scan flops take
+# their scan inputs
+source [file dirname [info script]]/partition_budgets.tcl
+proc read_partition_budgets {} {
+    global sdc_files view_dir partition_insertion_report repair_corners
+    set insertions {}
+    foreach corner $repair_corners {
+        set path $view_dir/[format $partition_insertion_report $corner]
+        set channel [open $path]
+        set text [read $channel]
+        close $channel
+        if {![regexp -line {^insertion_mean_ps\s+(-?[0-9.]+)\s*$} $text -> value]} {
+            error "no insertion_mean_ps in $path"
+        }
+        dict set insertions $corner $value
+    }
+    foreach sdc $sdc_files {
+        regexp {_([a-z]+)\.sdc$} [file tail $sdc] -> mode
+        set skipped [expr {$mode eq "shift" ? {} : {scan_in[*] scan_out[*]}}]
+        set_mode $mode
+        set pins [hold_partition_budgets [file dirname $sdc]/ctr_part_$mode.sdc $insertions $skipped]
+        puts "Budgets: $pins partition pin budgets held in mode $mode"
+    }
+    set_mode $::first_mode
+}
+if {$stage_input ne "place" && $stage_repairs} {
+    read_partition_budgets
+}
+
 # Parasitics, with the power mesh layers' own values
 source $platform_dir/setRC.tcl
 dict for {layer rc} $mesh_layer_rc {

@@ -36,14 +36,24 @@ sdc  = ["constraints/ctr_part_bist.sdc"]
 # left to the top on inputs and 55 % on outputs, with neither a least
 # arrival nor a hold time.
 [[timing.port]]
-name     = ["upd_valid", "upd_data*", "spill_credit*", "rst_n", "bist_mode", "bist_start"]
+name     = ["upd_valid", "upd_data*"]
 modes    = ["func", "bist"]
-input_ns = [0.025, 0.345]
+input_ns = [0.005, 0.400]
+
+[[timing.port]]
+name     = "spill_credit*"
+modes    = ["func", "bist"]
+input_ns = [0.010, 0.345]
+
+[[timing.port]]
+name     = ["rst_n", "bist_mode", "bist_start"]
+modes    = ["func", "bist"]
+input_ns = [0.020, 0.400]
 
 [[timing.port]]
 name     = "ring_in_*"
 modes    = ["func", "bist"]
-input_ns = [0.015, 0.414]
+input_ns = [0.005, 0.427]
 
 [[timing.port]]
 name     = "scan_in*"
@@ -53,42 +63,57 @@ input_ns = [-0.025, 0.31]
 [[timing.port]]
 name      = ["color_valid", "color_value*"]
 modes     = ["func", "bist"]
-output_ns = [0.0, 0.414]
+output_ns = [-0.025, 0.414]
 
 [[timing.port]]
 name      = "bist_done"
 modes     = ["func", "bist"]
-output_ns = [-0.010, 0.414]
+output_ns = [-0.015, 0.414]
 
 [[timing.port]]
 name      = ["spill_valid*", "spill_data*"]
 modes     = ["func", "bist"]
-output_ns = [-0.015, 0.427]
+output_ns = [-0.032, 0.427]
 
 [[timing.port]]
 name      = "ring_out_*"
 modes     = ["func", "bist"]
-output_ns = [0.0, 0.441]
+output_ns = [-0.020, 0.455]
 
 [[timing.port]]
-name     = ["upd_valid", "upd_data*", "spill_credit*", "rst_n", "bist_mode", "bist_start"]
+name     = ["upd_valid", "upd_data*", "ring_in_*"]
 modes    = ["shift"]
-input_ns = [0.020, 4.5]
+input_ns = [-0.005, 4.5]
 
 [[timing.port]]
-name     = "ring_in_*"
+name     = "spill_credit*"
+modes    = ["shift"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name     = ["rst_n", "bist_mode", "bist_start"]
 modes    = ["shift"]
 input_ns = [0.010, 4.5]
 
 [[timing.port]]
+name      = ["color_valid", "color_value*"]
+modes     = ["shift"]
+output_ns = [-0.018, 5.5]
+
+[[timing.port]]
 name      = ["spill_valid*", "spill_data*"]
 modes     = ["shift"]
-output_ns = [-0.010, 5.5]
+output_ns = [-0.025, 5.5]
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["shift"]
+output_ns = [-0.012, 5.5]
 
 [[timing.port]]
 name      = "bist_done"
 modes     = ["shift"]
-output_ns = [-0.005, 5.5]
+output_ns = [-0.008, 5.5]
 
 [[timing.port]]
 name     = "scan_in*"

@@ -36,9 +36,12 @@ set macro_clock_level 2
 # ----------------------------------------------------------------------------
 
 # Hold margin covers the flat timing of the partition inside the top,
-# which read 4 to 6 ps worse than the partition alone.
+# which read 4 to 6 ps worse than the partition alone, and sign-off, which
+# read the routed partition's hold at +4.9 ps where its routed repair stage
+# read +9.7 ps with a margin of 10 ps (R39, ring_in_addr[8] in shift mode
+# at FF).
 set setup_margin    10.0
-set hold_margin     10.0
+set hold_margin     13.0
 set hold_repair_options {}
 set backend_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DHLx* DLLx*}
 

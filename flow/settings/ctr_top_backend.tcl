@@ -47,11 +47,14 @@ set partition_insertion_report final_clock_%s.txt
 set balance_corners            {SS FF}
 set balance_tolerance          6.0
 
-# The partition registers are clocked this much after the top's, which
-# the partition budgets assume (specification 14.3): it moves part of the
-# cycle from the partition outputs, whose paths into the first spill stage
-# met hold by a few ps, to the partition inputs, which had time to spare.
-set partition_offset_target    20.0
+# The partition registers are clocked this much after the top's. An offset
+# of 20 ps, averaged over SS and FF, came out at 24 to 44 ps at SS and 8 to
+# 18 ps at FF (R39), since the partition's own tree shrinks more between
+# the corners than the top's, and it moved the flat timing's port reference
+# later at SS (input ports -27.8 ps, R41). The class budgets of
+# specification 14.3 take the partitions balanced to the top's registers,
+# and the repair holds each pin to its budget (flow/partition_budgets.tcl).
+set partition_offset_target    0.0
 
 # Balance buffers: the delay assumed for the first, and the most rounds
 set pad_step_estimate          15.0
@@ -78,7 +81,10 @@ set hold_repair_options        {}
 # spill_tready -> u_spill_final.fifo_head[8] missed by 3.1 ps). With both
 # levels extracted alike, flat timing read the port paths about 4 ps below
 # the top's own timing (R30 trial, 15 ps: ports +21.0 ps in flat timing).
-set port_setup_allowance       8.0
+# With the partitions balanced to the top's registers on average over SS
+# and FF they stood 8.5 ps late at SS on average and up to 20.8 ps (R40),
+# where flat timing read the update ports at -14.4 ps with 8 ps.
+set port_setup_allowance       15.0
 
 # Earlier input arrival (ps) for hold in the routed repair. The early clock
 # arrival of the flat reference register stood 8.8 ps before the top's at
