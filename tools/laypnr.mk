@@ -173,7 +173,9 @@ TOP_BE_DIR    := $(BUILD)/ctr_top_be
 TOP_VIEWS     := $(TOP_BE_DIR)/views
 TOP_SDC_MODES := constraints/ctr_top_bist.sdc constraints/ctr_top_shift.sdc
 TOP_BACKEND   := flow/top_stage.tcl flow/scenes.tcl flow/reroute.tcl flow/clock_balance_top.tcl \
-                 flow/parasitics.tcl flow/rcx.tcl flow/settings/ctr_top.tcl flow/settings/ctr_top_backend.tcl
+                 flow/parasitics.tcl flow/rcx.tcl flow/settings/ctr_top.tcl flow/settings/ctr_top_backend.tcl \
+                 flow/partition_budgets.tcl constraints/ctr_part_func.sdc constraints/ctr_part_bist.sdc \
+                 constraints/ctr_part_shift.sdc
 TOP_STAGE_ENV  = FLOW_DESIGN=ctr_top FLOW_SDC=$(TOP_SDC_FUNC) FLOW_SDC_MODES="$(TOP_SDC_MODES)" \
                  FLOW_OUT=$(TOP_BE_DIR) FLOW_VIEWS=$(TOP_VIEWS) FLOW_PART_GDS=$(TOP_VIEWS)/ctr_part.gds
 
