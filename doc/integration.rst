@@ -537,7 +537,7 @@ Every port meets its budget in R31. The least margin is 10.1 ps at
 places the budgets against a partition register, whose clock path spreads
 further between its early and late arrival than a top register's, so the
 top's routed repair times the core clock's input ports 15 ps later for setup
-and every input 11 ps earlier for hold than the budgets above. The
+and every input 8 ps earlier for hold than the budgets above. The
 constraints handed over keep the budgets as given.
 
 In the functional and memory test modes ``scan_in`` carries the update ports'

@@ -276,9 +276,26 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Where the next buffer's removal would take the end below the margin and
+# it is a delay cell, the next smaller delay cell replaces it if the end
+# keeps the margin: three HB3 cells on upd6_data[36], of which the trim
+# could take none, held 39.9 ps of hold in flat timing at FF and -0.6 ps of
+# setup at SS (R43), and an HB2 in place of the last gives back about 7 ps
+# at FF and 24 ps at SS.
+proc smaller_delay_cell {master} {
+    global hold_cells
+    set index [lsearch -exact $hold_cells $master]
+    if {$index < 1} {
+        return ""
+    }
+    return [lindex $hold_cells [expr {$index - 1}]]
+}
+
+set trim_states [cell_states]
 set removals {}
 set downstream {}
 set trimmed_ends 0
+set resized 0
 dict for {end buffers} $chains {
     set pin [get_pins $end]
     if {[get_property $pin slack_max] >= $trim_setup_below} {
@@ -293,6 +310,20 @@ dict for {end buffers} $chains {
     }}} $buffers]] {
         set delay [min_delay $inst]
         if {$hold - $delay < $eco_hold_margin + $trim_hold_reserve} {
+            set master  [[$inst getMaster] getName]
+            set smaller [smaller_delay_cell $master]
+            if {$smaller ne ""} {
+                set cell [get_cells [$inst getName]]
+                replace_cell $cell [lindex [get_lib_cells */$smaller] 0]
+                set saved [expr {$delay - [min_delay $inst]}]
+                if {$saved > 0.0 && $hold - $saved >= $eco_hold_margin + $trim_hold_reserve} {
+                    set hold [expr {$hold - $saved}]
+                    incr resized
+                    incr taken
+                } else {
+                    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+                }
+            }
             break
         }
         set hold [expr {$hold - $delay}]
@@ -308,11 +339,13 @@ dict for {end buffers} $chains {
         incr trimmed_ends
     }
 }
-puts "ECO: hold trim takes [llength $removals] buffers off $trimmed_ends endpoints"
-if {[llength $removals]} {
-    set before [cell_states]
+puts "ECO: hold trim takes [llength $removals] buffers off $trimmed_ends endpoints and gives $resized delay cells a smaller one"
+if {[llength $removals] || $resized} {
+    set before $trim_states
     global_route -start_incremental
-    remove_buffers {*}$removals
+    if {[llength $removals]} {
+        remove_buffers {*}$removals
+    }
     set nets {}
     foreach entry $downstream {
         lassign $entry inst_name pin_name

@@ -96,7 +96,12 @@ set port_setup_allowance       15.0
 # mends hold on estimated clocks, and with the allowances it drew hold
 # buffers onto the spill_tready paths until the repair of the global route
 # stage was taken back (R30 trials).
-set port_hold_allowance        11.0
+#
+# With the partitions balanced to the top's registers, the flat reference
+# stood 7.6 ps before the top's at FF (R42), and 11 ps kept three delay
+# cells on upd6_data[36], which the trim could not take one of by 2.1 ps:
+# 39.9 ps of hold in flat timing and -0.6 ps of setup at SS.
+set port_hold_allowance        8.0
 
 # Shares (%) of the slew and load limits kept in hand. The sign-off
 # extraction read the scan enable leaves at the top's port registers 12 %
