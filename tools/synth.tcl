@@ -55,12 +55,15 @@ flow_source $platform/setRC.tcl
 
 # Fractional drives crowd the pins, scan flops and clock gates are placed by
 # the flow, and flops without a scan twin (Q-output x4, falling x4) or
-# latches would stop the scan swap.
+# latches would stop the scan swap. The router's M1 patch on an OR2x2 pin
+# widened the M1 over the cell's own V0, which breaks V0.M1.AUX.3 (the only
+# rule that the partition's sign-off DRC failed, R39 and R42).
 set_dont_use [list \
     *x1p*_ASAP7* *xp*_ASAP7* \
     SDF* ICG* \
     DFFHQx4_* DFFLQx4_* \
-    DHLx* DLLx*]
+    DHLx* DLLx* \
+    OR2x2_ASAP7_75t_*]
 
 # ----------------------------------------------------------------------------
 # Registers
