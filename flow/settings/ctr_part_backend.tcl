@@ -43,7 +43,9 @@ set macro_clock_level 2
 set setup_margin    10.0
 set hold_margin     13.0
 set hold_repair_options {}
-set backend_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DHLx* DLLx*}
+# Synthesis's cells left out here too; OR2x2 for the V0.M1.AUX.3 markers on
+# its pins (R39, R42)
+set backend_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DHLx* DLLx* OR2x2_ASAP7_75t_*}
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -117,4 +117,6 @@ set bump_pad            16.0
 # ----------------------------------------------------------------------------
 
 set place_density       0.60
-set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DHLx* DLLx*}
+# Synthesis's cells left out here too; OR2x2 for the V0.M1.AUX.3 markers on
+# its pins (R39, R42)
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DHLx* DLLx* OR2x2_ASAP7_75t_*}

@@ -119,7 +119,9 @@ set flow_free_ports            {shift scan_en 1}
 
 # Buffer of a data port that placement left unbuffered
 set port_buffer                BUFx4_ASAP7_75t_R
-set backend_dont_use           {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DHLx* DLLx*}
+# Synthesis's cells left out here too; OR2x2 for the V0.M1.AUX.3 markers on
+# its pins (R39, R42)
+set backend_dont_use           {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DHLx* DLLx* OR2x2_ASAP7_75t_*}
 
 # Delay cells for hold repair, which the list above bars with the other
 # weak cells. The update port registers need 60 to 90 ps at FF behind their
