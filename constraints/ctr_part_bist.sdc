@@ -81,13 +81,13 @@ set_output_delay {*}$core_outside -min -25.0                   [get_ports {color
 # Spill queue heads
 set_input_delay  {*}$core_outside -max [expr {0.50 * $period}] [get_ports {spill_credit[*]}]
 set_input_delay  {*}$core_outside -min 10.0                    [get_ports {spill_credit[*]}]
-set_output_delay {*}$core_outside -max [expr {0.62 * $period}] [get_ports {spill_valid[*] spill_data[*]}]
+set_output_delay {*}$core_outside -max [expr {0.58 * $period}] [get_ports {spill_valid[*] spill_data[*]}]
 set_output_delay {*}$core_outside -min -32.0                   [get_ports {spill_valid[*] spill_data[*]}]
 
 # Register ring
 set_input_delay  {*}$core_outside -max [expr {0.62 * $period}] [get_ports {ring_in_*}]
 set_input_delay  {*}$core_outside -min 5.0                     [get_ports {ring_in_*}]
-set_output_delay {*}$core_outside -max [expr {0.66 * $period}] [get_ports {ring_out_*}]
+set_output_delay {*}$core_outside -max [expr {0.60 * $period}] [get_ports {ring_out_*}]
 set_output_delay {*}$core_outside -min -20.0                   [get_ports {ring_out_*}]
 
 # Reset and BIST control

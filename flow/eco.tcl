@@ -47,7 +47,7 @@ puts [format "ECO: routed slack setup %.4f ns, hold %.4f ns" $setup_slack $hold_
 # parasitics. Cells that repair resizes or moves lose their wires, and the
 # router then connects them and the new buffers anew.
 set changed_nets 0
-if {$setup_slack < 0.0 || $hold_slack < 0.0} {
+if {$setup_slack < $eco_setup_floor / 1000.0 || $hold_slack < $eco_hold_floor / 1000.0} {
     set before [cell_states]
     global_route -start_incremental
     repair_timing -setup -setup_margin $eco_setup_margin

@@ -73,12 +73,12 @@ output_ns = [-0.015, 0.414]
 [[timing.port]]
 name      = ["spill_valid*", "spill_data*"]
 modes     = ["func", "bist"]
-output_ns = [-0.032, 0.427]
+output_ns = [-0.032, 0.400]
 
 [[timing.port]]
 name      = "ring_out_*"
 modes     = ["func", "bist"]
-output_ns = [-0.020, 0.455]
+output_ns = [-0.020, 0.414]
 
 [[timing.port]]
 name     = ["upd_valid", "upd_data*", "ring_in_*"]

@@ -59,6 +59,13 @@ set route_setup_margin 15.0
 # Repair on the routed layout aims this far past zero, in ps
 set eco_setup_margin   10.0
 
+# The routed repair runs where the extracted layout falls below these (ps),
+# and not only where it misses: sign-off asks +5 ps of each level, and with
+# OR2x2 left out an SRAM read path into c_syndrome came out at +4.6 ps (R45
+# trial), where the routed repair had run only for the misses.
+set eco_setup_floor    8.0
+set eco_hold_floor     8.0
+
 # Depth (um) of the V4 keep-out along a macro's pin edge; its supply
 # stripes start 0.048 inside
 set macro_via_keepout  0.10
