@@ -76,7 +76,7 @@ set core_outside [at_mean_arrival core_clk]
 set_input_delay  {*}$core_outside -max [expr {0.58 * $period}] [get_ports {upd_valid upd_data[*]}]
 set_input_delay  {*}$core_outside -min 5.0                     [get_ports {upd_valid upd_data[*]}]
 set_output_delay {*}$core_outside -max [expr {0.60 * $period}] [get_ports {color_valid color_value[*]}]
-set_output_delay {*}$core_outside -min -25.0                   [get_ports {color_valid color_value[*]}]
+set_output_delay {*}$core_outside -min -35.0                   [get_ports {color_valid color_value[*]}]
 
 # Spill queue heads
 set_input_delay  {*}$core_outside -max [expr {0.50 * $period}] [get_ports {spill_credit[*]}]
@@ -88,7 +88,7 @@ set_output_delay {*}$core_outside -min -32.0                   [get_ports {spill
 set_input_delay  {*}$core_outside -max [expr {0.62 * $period}] [get_ports {ring_in_*}]
 set_input_delay  {*}$core_outside -min 5.0                     [get_ports {ring_in_*}]
 set_output_delay {*}$core_outside -max [expr {0.60 * $period}] [get_ports {ring_out_*}]
-set_output_delay {*}$core_outside -min -20.0                   [get_ports {ring_out_*}]
+set_output_delay {*}$core_outside -min -24.0                   [get_ports {ring_out_*}]
 
 # Reset and BIST control
 set_input_delay  {*}$core_outside -max [expr {0.58 * $period}] [get_ports {rst_n bist_mode bist_start}]

@@ -68,7 +68,7 @@ set_output_delay {*}$scan_outside -min 0.0            [get_ports {scan_out[*]}]
 set_input_delay  {*}$scan_outside -max $input_budget  [get_ports {upd_valid upd_data[*]}]
 set_input_delay  {*}$scan_outside -min -5.0           [get_ports {upd_valid upd_data[*]}]
 set_output_delay {*}$scan_outside -max $output_budget [get_ports {color_valid color_value[*]}]
-set_output_delay {*}$scan_outside -min -18.0          [get_ports {color_valid color_value[*]}]
+set_output_delay {*}$scan_outside -min -28.0          [get_ports {color_valid color_value[*]}]
 
 # Spill queue heads
 set_input_delay  {*}$scan_outside -max $input_budget  [get_ports {spill_credit[*]}]
@@ -80,7 +80,7 @@ set_output_delay {*}$scan_outside -min -25.0          [get_ports {spill_valid[*]
 set_input_delay  {*}$scan_outside -max $input_budget  [get_ports {ring_in_*}]
 set_input_delay  {*}$scan_outside -min -5.0           [get_ports {ring_in_*}]
 set_output_delay {*}$scan_outside -max $output_budget [get_ports {ring_out_*}]
-set_output_delay {*}$scan_outside -min -12.0          [get_ports {ring_out_*}]
+set_output_delay {*}$scan_outside -min -16.0          [get_ports {ring_out_*}]
 
 # Reset and BIST control
 set_input_delay  {*}$scan_outside -max $input_budget  [get_ports {rst_n bist_mode bist_start}]

@@ -276,12 +276,15 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# Where the next buffer's removal would take the end below the margin and
-# it is a delay cell, the next smaller delay cell replaces it if the end
-# keeps the margin: three HB3 cells on upd6_data[36], of which the trim
-# could take none, held 39.9 ps of hold in flat timing at FF and -0.6 ps of
-# setup at SS (R43), and an HB2 in place of the last gives back about 7 ps
-# at FF and 24 ps at SS.
+# Where a buffer's removal would take the end below the margin and it is a
+# delay cell, the next smaller delay cell replaces it if the end keeps the
+# margin: three HB3 cells on upd6_data[36], of which the trim could take
+# none, held 39.9 ps of hold in flat timing at FF and -0.6 ps of setup at SS
+# (R43), and an HB2 in place of the last gives back about 7 ps at FF and
+# 24 ps at SS. The trim then goes on along the chain: stopping at the first
+# buffer that stays left two HB3 cells behind an HB2 on upd1_data[23], with
+# 28.9 ps of hold against the margin's 11 and -8.3 ps of setup in flat
+# timing (R45).
 proc smaller_delay_cell {master} {
     global hold_cells
     set index [lsearch -exact $hold_cells $master]
@@ -324,7 +327,7 @@ dict for {end buffers} $chains {
                     replace_cell $cell [lindex [get_lib_cells */$master] 0]
                 }
             }
-            break
+            continue
         }
         set hold [expr {$hold - $delay}]
         lappend removals [$inst getName]

@@ -63,7 +63,7 @@ input_ns = [-0.025, 0.31]
 [[timing.port]]
 name      = ["color_valid", "color_value*"]
 modes     = ["func", "bist"]
-output_ns = [-0.025, 0.414]
+output_ns = [-0.035, 0.414]
 
 [[timing.port]]
 name      = "bist_done"
@@ -78,7 +78,7 @@ output_ns = [-0.032, 0.400]
 [[timing.port]]
 name      = "ring_out_*"
 modes     = ["func", "bist"]
-output_ns = [-0.020, 0.414]
+output_ns = [-0.024, 0.414]
 
 [[timing.port]]
 name     = ["upd_valid", "upd_data*", "ring_in_*"]
@@ -98,7 +98,7 @@ input_ns = [0.010, 4.5]
 [[timing.port]]
 name      = ["color_valid", "color_value*"]
 modes     = ["shift"]
-output_ns = [-0.018, 5.5]
+output_ns = [-0.028, 5.5]
 
 [[timing.port]]
 name      = ["spill_valid*", "spill_data*"]
@@ -108,7 +108,7 @@ output_ns = [-0.025, 5.5]
 [[timing.port]]
 name      = "ring_out_*"
 modes     = ["shift"]
-output_ns = [-0.012, 5.5]
+output_ns = [-0.016, 5.5]
 
 [[timing.port]]
 name      = "bist_done"
