@@ -301,10 +301,16 @@ set trimmed_ends 0
 set resized 0
 dict for {end buffers} $chains {
     set pin [get_pins $end]
-    if {[get_property $pin slack_max] >= $trim_setup_below} {
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack >= $trim_setup_below} {
         continue
     }
     set hold [get_property $pin slack_min]
+    # An end that misses setup keeps the hold margin alone, without the
+    # reserve: upd3_data[1] kept two HB4 cells at -5.1 ps of setup with the
+    # port allowance, its hold 0.2 ps short of margin and reserve after an
+    # HB3 in place of one (R46; -3.3 ps in flat timing)
+    set hold_floor [expr {$eco_hold_margin + ($setup_slack < 0.0 ? 0.0 : $trim_hold_reserve)}]
     set taken 0
     foreach inst [lreverse [lsort -command {apply {{a b} {
         set ta [get_property [get_pins [$a getName]/Y] arrival_min_rise]
@@ -312,14 +318,14 @@ dict for {end buffers} $chains {
         expr {$ta < $tb ? -1 : ($ta > $tb ? 1 : 0)}
     }}} $buffers]] {
         set delay [min_delay $inst]
-        if {$hold - $delay < $eco_hold_margin + $trim_hold_reserve} {
+        if {$hold - $delay < $hold_floor} {
             set master  [[$inst getMaster] getName]
             set smaller [smaller_delay_cell $master]
             if {$smaller ne ""} {
                 set cell [get_cells [$inst getName]]
                 replace_cell $cell [lindex [get_lib_cells */$smaller] 0]
                 set saved [expr {$delay - [min_delay $inst]}]
-                if {$saved > 0.0 && $hold - $saved >= $eco_hold_margin + $trim_hold_reserve} {
+                if {$saved > 0.0 && $hold - $saved >= $hold_floor} {
                     set hold [expr {$hold - $saved}]
                     incr resized
                     incr taken
