@@ -1,9 +1,9 @@
 .. ===========================================================================
 .. R42_budgets_held.rst
-.. Partition budgets held in the top's repair; R42 to R46
+.. Partition budgets held in the top's repair; R42 to R48
 .. ===========================================================================
 
-R42 to R46 Partition Budgets Held in the Top's Repair
+R42 to R48 Partition Budgets Held in the Top's Repair
 =====================================================
 
 Cause
@@ -153,3 +153,60 @@ repair now runs wherever setup or hold is below 8 ps.
   The new partition's tree is deeper, 262.6 ps at SS and 162.7 ps at FF
   against 235.7 and 143.3 in R42. Every other row kept a margin, the ring
   outputs' hold the least at +1.3 ps.
+
+R46 (commit a9f4ef6)
+--------------------
+
+The trim now goes on along a chain past a buffer that it must keep, and the
+colors' and ring outputs' hold times rose to 35 and 24 ps (shift mode 28 and
+16 ps).
+
+- Partition: 35,929 cells, 61.68 %, +8.6/+13.0 ps in the flow.
+- Top: 44,523 cells, +19.1/+9.0 ps in the flow.
+- ``make budget-check`` passed: every partition pin class within its budgets
+  in every mode. The least margins are the spill heads' hold at FF (+1.3 ps
+  functional, +1.8 ps shift) and the ring outputs' (+3.1 to +3.5 ps).
+- Flat timing 70 of 72: ``upd3_data[1]`` at -3.3 ps of setup at SS, behind
+  two HB4 cells. Its hold in flat timing at FF was 21.6 ps and in the top's
+  own timing 27.2 ps; its setup in the top's own timing +9.9 ps, where flat
+  timing's reference stood 13.2 ps later.
+
+R47 (commit 2cb4f36)
+--------------------
+
+An end that misses setup keeps only the hold margin in the trim, without the
+reserve. No end of the routed repair missed setup with the 15 ps allowance:
+it read the port path about 9 ps better than the final extraction, and the
+layout came out equal to R46's (the same 31 buffers taken off and 42 delay
+cells made smaller).
+
+R48
+---
+
+The ports' setup allowance rose from 15 to 25 ps, flat timing's lead of
+13.2 ps at SS and the routed repair's 9 ps of optimism on the port paths.
+Only the routed repair and the finish stage were run again; the setting is
+read by no other stage, so the clock tree and global route stages of R46
+were kept (their databases were marked current by date).
+
+The routed repair then ended at -9.2 ps of setup in its own view, and the
+final layout read +15.8/+9.1 ps (44,541 cells). Flat timing still failed 2 of
+72 checks, now at ``spill_tready`` into ``u_spill_final.fifo_head[32]``
+(-5.9 ps at SS), with the update ports' hold at FF at +10.2 ps. The
+allowance was set back to 15 ps, and R47 was built again at commit 2cb4f36
+for the sign-off run (R49); its final DEF equals R46's.
+
+What limits the input ports
+---------------------------
+
+The update and spill-ready port registers sit on branches of the top's tree
+that are mostly wire, whose delay does not scale between the corners. They
+are clocked about 26 ps before the top's mean at SS and 40 ps after it at FF
+(R45), and flat timing's reference, a partition register, 13 ps later still
+at SS and 6 to 8 ps earlier at FF. A port path must therefore carry about
+40 ps of delay cells at FF for hold, which cost about three times that at
+SS, against the port's 280 ps budget. Three attempts on the trim and the
+allowances (R43, R45 to R48) moved the worst port between -8.3 and +10.1 ps;
+R44 passed 72 of 72. A lasting cure is in the top's tree: leaves of the port
+registers driven through buffers rather than long wires, so that they scale
+with the rest.
