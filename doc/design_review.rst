@@ -361,11 +361,12 @@ model. A test or run that does not exist yet is marked planned.
        register's that the top's own timing uses, so an input port path
        missed by 3.1 ps in flat timing only.
      - Medium
-     - The top's routed repair times the input ports 8 ps later for setup
-       and 11 ps earlier for hold; sign-off, flat timing and the views keep
+     - The top's routed repair times the input ports 15 ps later for setup
+       and 8 ps earlier for hold; sign-off, flat timing and the views keep
        the specification's budgets (14.4).
      - Flat timing of R29 and R30 (70 of 72); trial g of R30 and R31 (72 of
-       72)
+       72); R44 (72 of 72); R46 and R49 (70 of 72, an update port at -3.3 ps,
+       listed as pending)
    * - C14
      - The top carried 23,508 hold buffers, 36 % of its cells. The router's
        hold repair padded every end that met hold narrowly, the first spill
@@ -376,9 +377,12 @@ model. A test or run that does not exist yet is marked planned.
        classes while their paths closed.
      - Medium
      - Hold repair pads only the ends that miss its margin, the routed repair
-       trims the estimated stages' buffers on every path, delay cells serve
-       hold at the top, and each partition pin class has its own setup share
-       and least arrival or hold time, with the partition registers clocked
-       20 ps after the top's (14.3).
+       trims the estimated stages' buffers on every path, along chains of
+       delay cells too, and gives a delay cell a smaller one where it cannot
+       take it off; delay cells serve hold at the top. Each partition pin
+       class has its own setup share and least arrival or hold time (14.3),
+       the partitions are balanced to the top's registers, and the top's
+       repair holds its side of every partition pin to its class's budget.
      - Cell report of R32, R37 and R39 (1,110 hold buffers at the top); the
-       budget check of R39 still fails, listed as pending
+       budget check of R39 failed on 20 rows, those of R42 and R46 pass, as
+       does that of the sign-off run R49

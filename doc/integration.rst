@@ -14,9 +14,12 @@ Suriname-CTR Interface Specification. This datasheet gives what the chip
 needs to place, connect, clock, power and time the block.
 
 Each figure names the run of the project's run table that made it. The
-layout, view and timing figures come from R31 (commit c8604fa), in which the
-top routes its signals on M2 to M7 and both levels are extracted with
-OpenROAD's extractor. Figures that only a sign-off run reports, the IR drops
+outline, pin, view and model figures come from R31 (commit c8604fa), in which
+the top routes its signals on M2 to M7 and both levels are extracted with
+OpenROAD's extractor. Release 1.1 keeps the outline; its pin positions and
+views were not measured again, and the partition's pins have moved since. The
+clock insertion, port budget margins and cell figures come from R49, the
+sign-off run of release 1.1's layouts. Figures that only a sign-off run reports, the IR drops
 and the workload power, name the sign-off run that gave them.
 
 
@@ -333,32 +336,36 @@ Clock          Port        Period     Source        Loads
 The chip's trees must be balanced against the insertion below, from the clock
 port to the level's registers, with clock times taken midway between early
 and late. The figures come from the clock reports of the final top, on
-parasitics by OpenROAD's extractor (R31).
+parasitics by OpenROAD's extractor (R49, the layouts of release 1.1's
+sign-off run).
 
 =================================  ========  ========  ========  =====
 Insertion from the port (ps)       SS        TT        FF        Run
 =================================  ========  ========  ========  =====
-``core_clk``, mean of 11,029       556.2     436.6     371.2     R31
+``core_clk``, mean of 11,029       563.9     443.8     378.5     R49
 registers
-``core_clk``, least and greatest   498.9,    390.9,    331.4,    R31
-                                   615.0     483.5     411.6
-``apb_clk``, mean of 96 registers  546.0     425.1     358.2     R31
-``apb_clk``, least and greatest    505.3,    394.3,    332.8,    R31
-                                   586.4     456.0     383.9
+``core_clk``, least and greatest   508.4,    400.6,    341.2,    R49
+                                   634.3     500.0     427.5
+``apb_clk``, mean of 96 registers  555.2     433.1     365.4     R49
+``apb_clk``, least and greatest    515.9,    401.5,    338.3,    R49
+                                   597.2     465.2     392.2
 =================================  ========  ========  ========  =====
 
-The 623 port registers of ``core_clk`` lie within 12.8 ps of its mean at SS,
-and the 94 of ``apb_clk`` within 5.3 ps. The mean register of each partition
-lies between -6.6 ps (``u_part3``) and +17.8 ps (``u_part6``) from the top's
-mean at SS (R31). Inside a partition the tree adds 265.3 ps at SS, 200.2 ps
-at TT and 165.5 ps at FF from the ``clk`` pin to the mean register, and the
-macro clock pins are reached 32.2 to 85.5 ps earlier than that mean at SS
-(R31). The Liberty ``clock_tree_path`` of ``core_clk`` in the top's SS model
-runs from 455.6 to 652.7 ps (292.3 to 433.9 at FF), that of ``pclk`` from
-531.9 to 614.7 ps, and that of the partition's ``clk`` from 176.8 to 307.8 ps,
-read at zero input transition (views of R31). No report measures the
-insertion of ``scan_clk``, which reaches the registers through the same trees
-behind the multiplexers.
+The 622 port registers of ``core_clk`` lie within 27.5 ps of its mean at SS,
+and the 94 of ``apb_clk`` within 5.4 ps. The partitions are balanced to the
+top's registers on average over SS and FF: the mean register of each
+partition lies between -4.7 ps (``u_part1``) and +16.6 ps (``u_part0``) from
+the top's mean at SS, and between -17.2 ps (``u_part4``) and -2.0 ps
+(``u_part0``) at FF (R49). Inside a partition the tree adds 262.6 ps at SS,
+198.1 ps at TT and 163.6 ps at FF from the ``clk`` pin to the mean register,
+and the macro clock pins are reached 29.1 to 75.7 ps earlier than that mean
+at SS (R49). In the views of R31 the Liberty ``clock_tree_path`` of
+``core_clk`` in the top's SS model runs from 455.6 to 652.7 ps (292.3 to
+433.9 at FF), that of ``pclk`` from 531.9 to 614.7 ps, and that of the
+partition's ``clk`` from 176.8 to 307.8 ps, read at zero input transition;
+the views were not written again from the layouts of R49. No report
+measures the insertion of ``scan_clk``, which reaches the registers through
+the same trees behind the multiplexers.
 
 
 
@@ -510,47 +517,54 @@ The port budgets are the time given to the chip outside the block, against the
 mean clock arrival at the block's registers, with 20 ps setup and 8 ps hold
 uncertainty. Every input is taken to be driven by a ``BUFx2_ASAP7_75t_R`` and
 every output loaded with 10 fF. The budgets and the worst margin measured at
-SS on the layout of R31 with its flat parasitics are given below. The whole
-table, by mode and with the partition pins, is in the Suriname-CTR
-Specification, section 14.6.
+SS in flat timing of both levels, on the layouts of R49 with their extracted
+parasitics, are given below. The whole table, by mode and with the partition
+pins, is in the Suriname-CTR Specification, section 14.6.
 
 =====================================  ==========  ==================  ============  =====
 Ports                                  Clock       Budget              Margin (ps)   Run
 =====================================  ==========  ==================  ============  =====
-``upd*`` (input)                       core_clk    280 ps              10.1          R31
-``spill_tready`` (input)               core_clk    280 ps              13.8          R31
-``color*`` (output)                    core_clk    276 ps              82.2          R31
-``spill_tvalid``, ``spill_tdata``      core_clk    250 ps              77.2          R31
-``apb_*`` inputs                       apb_clk     4 ns                4,885.7       R31
-``apb_*`` outputs                      apb_clk     4 ns                5,007.4       R31
-``scan_in``, ``scan_en`` (shift)       scan_clk    4 ns                4,861.6       R31
-``scan_out`` (shift)                   scan_clk    4 ns                4,702.8       R31
-``core_rst_n``, ``presetn``,           none        690 ps to the       288.5         R31
+``upd*`` (input)                       core_clk    280 ps              -3.3          R49
+``spill_tready`` (input)               core_clk    280 ps              3.9           R49
+``color*`` (output)                    core_clk    276 ps              114.9         R49
+``spill_tvalid``, ``spill_tdata``      core_clk    250 ps              75.6          R49
+``apb_*`` inputs                       apb_clk     4 ns                4,416.4       R49
+``apb_*`` outputs                      apb_clk     4 ns                4,901.4       R49
+``scan_in``, ``scan_en`` (shift)       scan_clk    4 ns                4,963.3       R49
+``scan_out`` (shift)                   scan_clk    4 ns                4,992.6       R49
+``core_rst_n``, ``presetn``,           none        690 ps to the       294.6         R49
 ``bist_req``                                       synchronizer
-``bist_ack``                           none        690 ps from its     258.0         R31
+``bist_ack``                           none        690 ps from its     248.7         R49
                                                    register
-``scan_out`` (func, bist)              none        690 ps              195.2         R31
+``scan_out`` (func, bist)              none        690 ps              201.2         R49
 =====================================  ==========  ==================  ============  =====
 
-Every port meets its budget in R31. The least margin is 10.1 ps at
-``upd6_data[17]`` in the functional and memory test modes. Flat timing
-places the budgets against a partition register, whose clock path spreads
-further between its early and late arrival than a top register's, so the
-top's routed repair times the core clock's input ports 15 ps later for setup
-and every input 8 ps earlier for hold than the budgets above. The
-constraints handed over keep the budgets as given.
+In R49 the update inputs miss their budget by 3.3 ps at ``upd3_data[1]`` in
+the functional and memory test modes, in flat timing only: the top's own
+timing, against its own mean register, meets it, as its sign-off run does.
+The port registers sit on wire-heavy branches of the top's tree and need
+about 40 ps of delay cells at FF for hold against flat timing's reference,
+which cost about three times that at SS. This miss is listed among the
+pending sign-off items. Flat timing places the budgets against a partition
+register, whose clock path spreads further between its early and late
+arrival than a top register's, so the top's routed repair times the core
+clock's input ports 15 ps later for setup and every input 8 ps earlier for
+hold than the budgets above. The constraints handed over keep the budgets as
+given.
 
 In the functional and memory test modes ``scan_in`` carries the update ports'
 budget so that every input has an arrival, but it has no timed path there,
 since no scan flop selects its scan input while ``scan_en`` is 0.
 
-Flat timing of R31 times the final top with the final netlist and
+Flat timing of R49 times the final top with the final netlist and
 parasitics of every partition, each extracted by OpenROAD's extractor, in
-all three modes at SS and FF. It passes all 72 of its checks. The least
-setup slack at SS is 10.1 ps at the update inputs and from a partition to the
-top, 11.1 ps inside the top, 16.6 ps between partitions and 19.6 ps inside a
-partition. The least hold slack at FF is 1.8 ps at ``spill_tready`` in shift
-mode and 6.6 ps inside a partition, also in shift mode.
+all three modes at SS and FF. It passes 70 of its 72 checks; the two that
+fail are the input ports' setup above. The least setup slack at SS is
+17.3 ps inside a partition, 33.1 ps inside the top, 117.6 ps between
+partitions, 120.6 ps from the top to a partition and 149.9 ps from a
+partition to the top. The least hold slack at FF is 9.2 ps inside the top,
+9.9 ps at the ports, 10.2 ps between partitions, 10.7 ps from a partition to
+the top and 11.6 ps inside a partition.
 
 9 Power
 -------
