@@ -183,7 +183,8 @@ cells made smaller).
 R48
 ---
 
-The ports' setup allowance rose from 15 to 25 ps, flat timing's lead of
+A trial on top of commit 2cb4f36, not committed: the ports' setup
+allowance rose from 15 to 25 ps, flat timing's lead of
 13.2 ps at SS and the routed repair's 9 ps of optimism on the port paths.
 Only the routed repair and the finish stage were run again; the setting is
 read by no other stage, so the clock tree and global route stages of R46

@@ -78,6 +78,22 @@ R39    ctr_top   sign-off   0de8c10  -2.5       -26.0      +9.3      0         5
 R40    ctr_top   final      5f854ac  0 (+8.7)   0          +9.2      0         0      44,810       60 % [1]_
 R41    ctr_top   final      de0ac10  0 (+18.3)  0          +9.3      0         0      44,415       60 % [1]_
 R41    ctr_top   sign-off   e385a35  0 (+8.5)   0          +9.3      0         n/a    44,415       60 % [1]_
+R42    ctr_part  final      b4e9837  0 (+13.3)  0          +13.1     0         0      35,514       62 %
+R42    ctr_top   final      b4e9837  0 (+16.0)  0          +9.2      0         0      44,539       60 % [1]_
+R42    ctr_part  sign-off   b4e9837  0 (+13.3)  0          +12.7     0         1      35,514       62 %
+R43    ctr_top   final      5c90952  0 (+16.1)  0          +9.2      0         0      44,445       60 % [1]_
+R44    ctr_top   final      5c90952  0 (+26.7)  0          +9.2      0         0      44,445       60 % [1]_
+R45    ctr_part  final      b990c3d  0 (+9.6)   0          +13.1     0         0      35,958       62 %
+R45    ctr_part  sign-off   b990c3d  0 (+10.1)  0          +12.0     0         0      35,958       62 %
+R45    ctr_top   final      b990c3d  0 (+15.4)  0          +9.2      0         0      44,365       60 % [1]_
+R46    ctr_part  final      a9f4ef6  0 (+8.6)   0          +13.0     0         0      35,929       62 %
+R46    ctr_top   final      a9f4ef6  0 (+19.1)  0          +9.0      0         0      44,523       60 % [1]_
+R48    ctr_top   trial      2cb4f36  0 (+15.8)  0          +9.1      0         0      44,541       60 % [1]_
+R49    ctr_part  sign-off   7c13ac6  0 (+4.6)   0          +9.6      0         0      35,929       62 %
+R49    ctr_top   sign-off   7c13ac6  0 (+13.6)  0          +9.2      0         0      44,523       60 % [1]_
+R50    ctr_part  release    9b942a2  0 (+4.6)   0          +9.6      0         0      35,929       62 %
+R50    ctr_top   release    9b942a2  0 (+13.6)  0          +9.2      0         0      44,523       60 % [1]_
+R51    ctr_part  trial      9b942a2  0 (+8.3)   0          +10.2     0         n/a    35,719       62 %
 =====  ========  =========  =======  =========  =========  ========  ========  =====  ===========  ============
 
 .. [1] The top's figure counts the partitions as placed blocks; the share of
