@@ -96,3 +96,11 @@ therefore not taken. Closing both rows needs the top's repair to hold the
 output hold times at the fast corner alone, for instance with a scene of
 its own for the fast corner's budgets, and the port registers' leaves
 driven through buffers rather than long wires.
+
+CI dry run
+----------
+
+A fresh clone of commit 7cea0b0 ran ``env -u HOME CI=true .ci/run`` into an
+empty build folder and passed 13 of 13 steps in 31:29, the flow step taking
+27:33. Its final DEFs of both levels are byte-identical to those that R49
+and R50 signed off.
