@@ -104,3 +104,28 @@ A fresh clone of commit 7cea0b0 ran ``env -u HOME CI=true .ci/run`` into an
 empty build folder and passed 13 of 13 steps in 31:29, the flow step taking
 27:33. Its final DEFs of both levels are byte-identical to those that R49
 and R50 signed off.
+
+Report excerpts (R50)
+---------------------
+
+From the release run's log, both levels::
+
+    ctr_part  PASS  slack   54 of 54 items    PASS  drc  3 of 3 items
+              PASS  ir       2 of 2 items     PASS  record  17 of 17 items
+              figures: setup_slack_ns=0.004628 hold_slack_ns=0.009577 power_mw=53.454
+    ctr_top   PASS  slack   66 of 66 items    PASS  drc  3 of 3 items (541 of 2,701 windows)
+              PASS  ir       2 of 2 items     PASS  record  18 of 18 items
+              figures: setup_slack_ns=0.013595 hold_slack_ns=0.009165 power_mw=459.76
+
+The partition's worst setup path, from its functional report at SS::
+
+    Startpoint: ring_in_data[4] (input port clocked by core_clk)
+    Endpoint: u_ring.in_data[4]$_DFF_P_
+      input3898 (BUFx3), hold7727 to hold7730 (BUFx2), hold8498 (BUFx4)
+                                            0.0046   slack (MET)
+
+Flat timing of R49 (``make flat-timing``)::
+
+    flat: ports         func   SS     setup      -3.3 ps  FAIL
+    flat: ports         bist   SS     setup      -3.3 ps  FAIL
+    flat: FAIL, 2 of 72 checks fail (stage final)
