@@ -118,6 +118,48 @@ foreach clock {core_clk apb_clk} {
     puts $figures [format "%s_port_register_spread_ps %.1f" $clock $port_spread]
     if {$clock eq "core_clk"} {
         set core_mean $average
+        set core_middles $middles
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Register classes of the core clock
+# ----------------------------------------------------------------------------
+
+# First match wins; the ring head sits inside the APB bridge's core half
+set register_classes {
+    update_port {^update_(data|valid)\[}
+    color_port  {^color_(value|valid)\[}
+    spill       {^(g_spill_first|g_spill_column|u_spill_link|u_spill_final)}
+    ring        {^(ring_part_in|ring_return|u_apb_bridge\.u_core_half\.u_ring_head\.)}
+    apb         {^u_apb_bridge\.}
+    control     {^(u_bist_scheduler\.|status_stage|reset_column_n|bist_|any_done|all_done)}
+}
+set class_offsets {}
+dict for {name entry} $core_middles {
+    set cell [file dirname $name]
+    set class other
+    foreach {candidate pattern} $register_classes {
+        if {[regexp $pattern $cell]} {
+            set class $candidate
+            break
+        }
+    }
+    dict lappend class_offsets $class [expr {[lindex $entry 0] - $core_mean}]
+}
+
+proc write_class {channel class offsets} {
+    puts $channel [format "class_%s_registers %d" $class [llength $offsets]]
+    puts $channel [format "class_%s_mean_offset_ps %.1f" $class [mean $offsets]]
+    puts $channel [format "class_%s_min_offset_ps %.1f" $class [tcl::mathfunc::min {*}$offsets]]
+    puts $channel [format "class_%s_max_offset_ps %.1f" $class [tcl::mathfunc::max {*}$offsets]]
+    puts $channel [format "class_%s_spread_ps %.1f" $class \
+        [expr {[tcl::mathfunc::max {*}$offsets] - [tcl::mathfunc::min {*}$offsets]}]]
+}
+
+foreach {class pattern} [concat $register_classes other {}] {
+    if {[dict exists $class_offsets $class]} {
+        write_class $figures $class [dict get $class_offsets $class]
     }
 }
 
@@ -133,6 +175,7 @@ foreach inst [$block getInsts] {
     lappend offsets $offset
     puts $figures [format "%s_register_offset_ps %.1f" [$inst getName] $offset]
 }
+write_class $figures partition $offsets
 puts $figures [format "partition_insertion_ps %.1f" $partition_insertion]
 puts $figures [format "partition_offset_min_ps %.1f" [tcl::mathfunc::min {*}$offsets]]
 puts $figures [format "partition_offset_max_ps %.1f" [tcl::mathfunc::max {*}$offsets]]
