@@ -21,10 +21,9 @@
 # which each binds. The other corner's check at a partition input is then
 # looser than the budget, and at a partition output's setup stricter by the
 # difference of the insertions (89 ps, R39), which the fast corner's setup
-# slack of over 300 ps absorbs. A partition output's hold time is not held
-# here, since its check at the slow corner would be that much stricter: the
-# partition keeps its outputs to it by its own constraints, and the budget
-# check measures the top's side.
+# slack of over 300 ps absorbs. A partition output's hold time is held only
+# in a twin of each mode that has the fast corner alone, since its check at
+# the slow corner would be that much stricter.
 # Sign-off, flat timing and the delivered views do not read this file: they
 # time the real paths through both levels.
 
@@ -106,9 +105,10 @@ proc partition_budget_records {path} {
 
 # Holds every partition instance's pins to the budgets of one mode, in the
 # current mode. insertions gives the partition's mean insertion (ps) by
-# corner; a class whose first pattern is in skipped is left out. Returns the
-# number of pins constrained.
-proc hold_partition_budgets {part_sdc insertions skipped} {
+# corner; a class whose first pattern is in skipped is left out, and only
+# the {direction side} pairs in kinds are held. Returns the number of pins
+# constrained.
+proc hold_partition_budgets {part_sdc insertions skipped kinds} {
     lassign [partition_budget_records $part_sdc] period clock uncertainty records
     set setup_unc [dict get $uncertainty setup]
     set hold_unc  [dict get $uncertainty hold]
@@ -124,7 +124,7 @@ proc hold_partition_budgets {part_sdc insertions skipped} {
         set reference [get_pins $name/clk]
         foreach record $records {
             lassign $record direction side value patterns
-            if {[lindex $patterns 0] in $skipped} {
+            if {[lindex $patterns 0] in $skipped || [list $direction $side] ni $kinds} {
                 continue
             }
             set pins {}
@@ -148,10 +148,11 @@ proc hold_partition_budgets {part_sdc insertions skipped} {
                 set delay [expr {$slow + $period - $setup_unc - $value}]
                 set_input_delay -clock $clock -reference_pin $reference -max $delay $pins
             } else {
-                # Not held: an arrival from the fast corner's insertion put
-                # the pin 89 ps early in the slow corner's hold check, and
-                # one clock with two corners takes a single input delay
-                continue
+                # The partition keeps the pin for its hold time, the
+                # negated minimum output delay of its constraints: held
+                # only in a mode whose one corner is the fast one
+                set delay [expr {$fast - $value + $hold_unc}]
+                set_input_delay -clock $clock -reference_pin $reference -min $delay $pins
             }
             incr count [llength $pins]
         }

@@ -64,8 +64,29 @@ proc read_partition_budgets {} {
         regexp {_([a-z]+)\.sdc$} [file tail $sdc] -> mode
         set skipped [expr {$mode eq "shift" ? {} : {scan_in[*] scan_out[*]}}]
         set_mode $mode
-        set pins [hold_partition_budgets [file dirname $sdc]/ctr_part_$mode.sdc $insertions $skipped]
+        set pins [hold_partition_budgets [file dirname $sdc]/ctr_part_$mode.sdc $insertions $skipped \
+            {{input max} {input min} {output max}}]
         puts "Budgets: $pins partition pin budgets held in mode $mode"
+    }
+
+    # A partition output's hold time counts from the fast corner's
+    # insertion, which one input delay for both corners would also put on
+    # the slow corner's check, 89 ps too early. Each mode therefore has a
+    # twin with the fast corner alone, whose only change is that hold time.
+    global corner_libs
+    foreach sdc $sdc_files {
+        regexp {_([a-z]+)\.sdc$} [file tail $sdc] -> mode
+        set skipped [expr {$mode eq "shift" ? {} : {scan_in[*] scan_out[*]}}]
+        set twin ${mode}_hold_budget
+        set scenes [lmap scene [sta::scenes] {$scene name}]
+        set_mode $twin
+        if {"${twin}_FF" ni $scenes} {
+            define_scene ${twin}_FF -mode $twin -liberty [dict get $corner_libs FF]
+        }
+        read_sdc -mode $twin $sdc
+        set_propagated_clock [all_clocks]
+        set pins [hold_partition_budgets [file dirname $sdc]/ctr_part_$mode.sdc $insertions $skipped {{output min}}]
+        puts "Budgets: $pins partition output hold times held in mode $twin"
     }
     set_mode $::first_mode
 }
