@@ -1,6 +1,6 @@
 # ============================================================================
 # clock_balance_top.tcl
-# Partition and APB clock balance by measure
+# Tap, partition and APB clock balance by measure
 # ============================================================================
 
 proc read_figure {path name} {
@@ -43,37 +43,6 @@ proc pin_arrival {pin scene} {
     expr {($early + $late) / 2.0}
 }
 
-# Partition registers' mean arrival less the top's at one corner, by
-# partition clock pin
-proc partition_offsets {corner} {
-    global partition_pins partition_insertions
-    set mean [mean_clock_arrival core_clk $corner]
-    set offsets {}
-    foreach iterm $partition_pins {
-        set name [pin_name $iterm]
-        dict set offsets $name [expr {[pin_arrival $name $corner] + [dict get $partition_insertions $corner] - $mean}]
-    }
-    return [list $mean $offsets]
-}
-
-# The offsets averaged over the balance corners, less the partition offset
-# that the budgets assume. The partitions' own trees shrink more from SS to
-# FF than the top's wire-heavy one, so a partition balanced at SS alone came
-# 15 to 40 ps early at FF; the average splits that between setup at SS and
-# hold at FF.
-proc balance_offsets {} {
-    global balance_corners partition_offset_target
-    set sums {}
-    foreach corner $balance_corners {
-        lassign [partition_offsets $corner] mean offsets
-        dict for {name offset} $offsets {
-            set sum [expr {[dict exists $sums $name] ? [dict get $sums $name] : -$partition_offset_target}]
-            dict set sums $name [expr {$sum + $offset / [llength $balance_corners]}]
-        }
-    }
-    return $sums
-}
-
 proc apb_gap {} {
     global balance_corners
     set gap 0.0
@@ -95,67 +64,222 @@ proc pad_pin {iterm name} {
 }
 
 # ----------------------------------------------------------------------------
-# Balance
+# Register groups and their arrivals
 # ----------------------------------------------------------------------------
 
-# Partitions that come late are met by buffers at the register root; then
-# each early partition gets buffers at its own pin, and the APB tree at its
-# root, until each is within the tolerance of the top's core registers. A
-# buffer is added only where it brings the offset nearer to zero, by the
-# step that the last one gave. Buffers are only ever added, so a balance
-# on later parasitics can follow one on earlier.
-proc balance_clocks {estimate} {
-    global partition_pins register_root apb_mux clock_buffer
-    global balance_tolerance pad_step_estimate pad_rounds_most
-
-    set step $pad_step_estimate
-    set last ""
-    for {set round 0} {$round < $pad_rounds_most} {incr round} {
-        {*}$estimate
-        set offsets [balance_offsets]
-        set latest [tcl::mathfunc::max {*}[dict values $offsets]]
-        if {$last ne ""} {
-            set step [expr {max(5.0, $last - $latest)}]
-        }
-        puts [format "Clock: register root round %d, latest partition %+.1f ps from the top's registers" $round $latest]
-        if {$latest <= $balance_tolerance || abs($latest - $step) >= abs($latest)} {
-            break
-        }
-        pad_pin [input_iterm $register_root] register_clock_pad
-        set last $latest
-    }
-
-    set steps {}
-    set padded_at {}
-    for {set round 0} {$round < 4 * $pad_rounds_most} {incr round} {
-        {*}$estimate
-        set offsets [balance_offsets]
-        set added 0
-        foreach iterm $partition_pins {
-            set name [pin_name $iterm]
-            set offset [dict get $offsets $name]
-            if {[dict exists $padded_at $name]} {
-                dict set steps $name [expr {max(5.0, $offset - [dict get $padded_at $name])}]
-                dict unset padded_at $name
+# Register clock pins below a clock buffer, through the buffers of its tree
+proc tree_sinks {inst} {
+    set sinks {}
+    set queue [list $inst]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach iterm [[[output_iterm $current] getNet] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
             }
-            set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : $pad_step_estimate}]
-            if {$offset < -$balance_tolerance && abs($offset + $step) < abs($offset)} {
-                pad_pin $iterm partition_clock_pin_pad
-                dict set padded_at $name $offset
-                incr added
+            set load [$iterm getInst]
+            if {[[$load getMaster] isSequential]} {
+                lappend sinks [pin_name $iterm]
+            } elseif {[regexp {^BUF} [[$load getMaster] getName]]} {
+                lappend queue $load
             }
         }
-        puts "Clock: partition pin round $round, $added buffers added"
-        if {$added == 0} {
-            break
+    }
+    return $sinks
+}
+
+# Mean rising clock arrival (ps) over a group's register clock pins, by
+# corner. Every arrival is one report, so a large group is sampled evenly,
+# which moves its mean by well under a picosecond.
+proc group_means {pins} {
+    global balance_corners group_sample_most
+    set every [expr {max(1, [llength $pins] / $group_sample_most)}]
+    set means {}
+    foreach corner $balance_corners {
+        set sum 0.0
+        set count 0
+        for {set index 0} {$index < [llength $pins]} {incr index $every} {
+            set sum [expr {$sum + [pin_arrival [lindex $pins $index] $corner]}]
+            incr count
+        }
+        dict set means $corner [expr {$sum / $count}]
+    }
+    return $means
+}
+
+# Each tap's two branches, averaged over the balance corners: the partition
+# registers' mean arrival (pin arrival plus the partition's own insertion)
+# and the mean arrival at the top registers of its group
+proc tap_arrivals {} {
+    global partition_pins group_roots group_sinks partition_insertions balance_corners
+    set arrivals {}
+    foreach iterm $partition_pins {
+        set name [pin_name $iterm]
+        set means [group_means [dict get $group_sinks $name]]
+        set partition 0.0
+        set group 0.0
+        foreach corner $balance_corners {
+            set partition [expr {$partition + ([pin_arrival $name $corner] \
+                + [dict get $partition_insertions $corner]) / [llength $balance_corners]}]
+            set group [expr {$group + [dict get $means $corner] / [llength $balance_corners]}]
+        }
+        dict set arrivals $name [list $partition $group]
+    }
+    return $arrivals
+}
+
+# ----------------------------------------------------------------------------
+# Pads
+# ----------------------------------------------------------------------------
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
         }
     }
+    return ""
+}
 
-    # In shift mode the scan clock runs through both multiplexers, and the
-    # paths between the APB and core registers are timed on it. The APB
-    # tree therefore gets buffers at its root until it is as late as the
-    # core tree, which costs nothing in the other modes, where the two
-    # clocks are asynchronous.
+# Pads in front of an input pin, the nearest first
+proc branch_pads {iterm prefix} {
+    set pads {}
+    set net [$iterm getNet]
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match $prefix* [$driver getName]]} {
+            break
+        }
+        lappend pads $driver
+        set net [[input_iterm $driver] getNet]
+    }
+    return $pads
+}
+
+# Delay of one buffer from input to output, averaged over the balance corners
+proc pad_delay {inst} {
+    global balance_corners
+    set in_pin  [pin_name [input_iterm $inst]]
+    set out_pin [pin_name [output_iterm $inst]]
+    set sum 0.0
+    foreach corner $balance_corners {
+        set sum [expr {$sum + [pin_arrival $out_pin $corner] - [pin_arrival $in_pin $corner]}]
+    }
+    expr {$sum / [llength $balance_corners]}
+}
+
+# The buffer's loads go to its input net, and it goes
+proc remove_pad {inst} {
+    set input_net  [[input_iterm $inst] getNet]
+    set output     [output_iterm $inst]
+    set output_net [$output getNet]
+    foreach iterm [$output_net getITerms] {
+        if {$iterm ne $output} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+}
+
+# ----------------------------------------------------------------------------
+# Tap balance
+# ----------------------------------------------------------------------------
+
+# Whole pads for a need counted in pads. A branch keeps its pads while
+# they lie within three quarters of a pad of the need, so that a need near
+# a half does not move a pad to and fro between rounds.
+proc settled_count {need have} {
+    if {abs($need - $have) <= 0.75} {
+        return $have
+    }
+    expr {max(0, int(round($need)))}
+}
+
+# One round of the tap balance. Each tap has three branches of pads: in
+# front of the tap, which moves the partition and its group together, in
+# front of the partition pin, and in front of the group root. With every
+# pad's measured delay taken off, the latest partition or group sets the
+# target; each tap is padded so that its later side meets it, and the
+# earlier side is padded on its own branch. A branch gets the whole number
+# of pads of the mean measured delay nearest to what it needs, and loses
+# pads, nearest first, only where removal is allowed. Returns the nets
+# whose pads were taken off and the number of pads changed.
+proc trim_taps {{removal 1}} {
+    global partition_pins group_roots group_taps balance_tolerance pad_step_estimate
+    set arrivals [tap_arrivals]
+
+    set taps {}
+    set all_delays {}
+    foreach iterm $partition_pins {
+        set name [pin_name $iterm]
+        set branches {}
+        foreach {kind load prefix} [list \
+                tap   [input_iterm [dict get $group_taps $name]] clock_tap_pad \
+                pin   $iterm partition_clock_pin_pad \
+                group [input_iterm [dict get $group_roots $name]] group_clock_pad] {
+            set pads [branch_pads $load $prefix]
+            set delays [lmap inst $pads {pad_delay $inst}]
+            lappend all_delays {*}$delays
+            dict set branches $kind [list $load $prefix $pads $delays \
+                [expr {[llength $delays] ? [tcl::mathop::+ {*}$delays] : 0.0}]]
+        }
+        lassign [dict get $arrivals $name] partition group
+        set tap_delay [lindex [dict get $branches tap] 4]
+        set partition_natural [expr {$partition - $tap_delay - [lindex [dict get $branches pin] 4]}]
+        set group_natural [expr {$group - $tap_delay - [lindex [dict get $branches group] 4]}]
+        dict set taps $name [list $branches $partition $group $partition_natural $group_natural]
+    }
+    set step [expr {[llength $all_delays] ? [tcl::mathop::+ {*}$all_delays] / [llength $all_delays] : $pad_step_estimate}]
+    set target [tcl::mathfunc::max {*}[lmap {name entry} $taps {
+        expr {max([lindex $entry 3], [lindex $entry 4])}
+    }]]
+
+    set nets {}
+    set changed 0
+    set worst 0.0
+    dict for {name entry} $taps {
+        lassign $entry branches partition group partition_natural group_natural
+        set worst [expr {max($worst, abs($partition - $target), abs($group - $target))}]
+        set tap_need [expr {($target - max($partition_natural, $group_natural)) / $step}]
+        set tap_count [settled_count $tap_need [llength [lindex [dict get $branches tap] 2]]]
+        set wants [list tap $tap_count \
+            pin   [settled_count [expr {($target - $partition_natural) / $step - $tap_count}] \
+                       [llength [lindex [dict get $branches pin] 2]]] \
+            group [settled_count [expr {($target - $group_natural) / $step - $tap_count}] \
+                       [llength [lindex [dict get $branches group] 2]]]]
+        puts [format "Clock: %s partition %+.1f ps and group %+.1f ps from the target, pads %s" $name \
+            [expr {$partition - $target}] [expr {$group - $target}] \
+            [join [lmap {kind count} $wants {format "%s %d of %d" $kind [llength [lindex [dict get $branches $kind] 2]] [expr {max(0, $count)}]}] ", "]]
+        foreach {kind count} $wants {
+            lassign [dict get $branches $kind] load prefix pads
+            set count [expr {max(0, $count)}]
+            if {$removal && $count < [llength $pads]} {
+                foreach inst [lrange $pads 0 end-$count] {
+                    remove_pad $inst
+                    incr changed
+                }
+                lappend nets [$load getNet]
+            }
+            for {set index [llength $pads]} {$index < $count} {incr index} {
+                pad_pin $load $prefix
+                incr changed
+            }
+        }
+    }
+    puts [format "Clock: tap balance target %.1f ps, worst branch %.1f ps away, pad step %.1f ps, %d pads changed" \
+        $target $worst $step $changed]
+    return [list $nets $changed]
+}
+
+# In shift mode the scan clock runs through both multiplexers, and the
+# paths between the APB and core registers are timed on it. The APB tree
+# therefore gets buffers at its root until it is as late as the core tree,
+# which costs nothing in the other modes, where the two clocks are
+# asynchronous.
+proc balance_apb {estimate} {
+    global apb_mux clock_buffer balance_tolerance pad_step_estimate pad_rounds_most
     set step $pad_step_estimate
     set last ""
     for {set round 0} {$round < 4 * $pad_rounds_most} {incr round} {
@@ -176,14 +300,19 @@ proc balance_clocks {estimate} {
 
 # Balance at every corner, as a figures file and in the log
 proc write_balance {path} {
-    global repair_corners partition_insertions
+    global repair_corners partition_insertions partition_pins group_sinks
     set channel [open $path w]
     foreach corner $repair_corners {
-        lassign [partition_offsets $corner] top_mean offsets
+        set top_mean [mean_clock_arrival core_clk $corner]
         puts $channel [format "%s top_mean_ps %.1f partition_insertion_ps %.1f apb_mean_ps %.1f" $corner $top_mean \
             [dict get $partition_insertions $corner] [mean_clock_arrival apb_clk $corner]]
-        dict for {name offset} $offsets {
-            puts $channel [format "%s %s offset_ps %+.1f pin_ps %.1f" $corner $name $offset [pin_arrival $name $corner]]
+        foreach iterm $partition_pins {
+            set name [pin_name $iterm]
+            set pin [pin_arrival $name $corner]
+            set offset [expr {$pin + [dict get $partition_insertions $corner] - $top_mean}]
+            set group [dict get [group_means [dict get $group_sinks $name]] $corner]
+            puts $channel [format "%s %s offset_ps %+.1f pin_ps %.1f group_offset_ps %+.1f group_registers %d" \
+                $corner $name $offset $pin [expr {$group - $top_mean}] [llength [dict get $group_sinks $name]]]
         }
     }
     close $channel
@@ -194,21 +323,49 @@ proc write_balance {path} {
     close $channel
 }
 
-# Clock nets and cells of the balance, found again in a later stage
+# Partition pins, group roots and group registers, found again in a later
+# stage: each pin's pads lead back to its tap, and the tap's other branch
+# leads through the group's pads to its root
 proc find_balance_objects {} {
-    global partition_pins register_root apb_mux partition_master partition_clock_pin apb_clock_port
+    global partition_pins group_roots group_taps group_sinks apb_mux partition_master partition_clock_pin apb_clock_port
     set block [ord::get_db_block]
     set partition_pins {}
-    set register_root ""
+    set group_roots {}
+    set group_taps {}
+    set group_sinks {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq $partition_master} {
             lappend partition_pins [$inst findITerm $partition_clock_pin]
-        } elseif {[string match register_clock_root* [$inst getName]]} {
-            set register_root $inst
         }
     }
-    if {$register_root eq ""} {
-        error "no register clock root in the design"
+    foreach iterm $partition_pins {
+        set pads [branch_pads $iterm partition_clock_pin_pad]
+        set first [expr {[llength $pads] ? [input_iterm [lindex $pads end]] : $iterm}]
+        set tap [net_driver [$first getNet]]
+        if {$tap eq "" || ![string match clock_tap* [$tap getName]]} {
+            error "no clock tap in front of [pin_name $iterm]"
+        }
+        set root ""
+        set queue [list $tap]
+        while {$root eq "" && [llength $queue]} {
+            set queue [lassign $queue current]
+            foreach load [[[output_iterm $current] getNet] getITerms] {
+                set inst [$load getInst]
+                if {![$load isInputSignal]} {
+                    continue
+                } elseif {[string match group_clock_root* [$inst getName]]} {
+                    set root $inst
+                } elseif {[string match group_clock_pad* [$inst getName]]} {
+                    lappend queue $inst
+                }
+            }
+        }
+        if {$root eq ""} {
+            error "no group clock root behind the tap of [pin_name $iterm]"
+        }
+        dict set group_roots [pin_name $iterm] $root
+        dict set group_taps [pin_name $iterm] $tap
+        dict set group_sinks [pin_name $iterm] [tree_sinks $root]
     }
     set apb_mux [port_load $apb_clock_port]
 }

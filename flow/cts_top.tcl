@@ -74,58 +74,68 @@ puts [format "Clock: multiplexer %s at %.2f %.2f" [$clock_mux getName] \
     [expr {[$mux_box xMin] / double($dbu)}] [expr {[$mux_box yMin] / double($dbu)}]]
 
 # ----------------------------------------------------------------------------
-# Partition branch
+# Trunk lines, taps and register groups
 # ----------------------------------------------------------------------------
 
-# Left to itself the tree builder puts the partitions on a tree of their
-# own, balanced by its estimate of their insertion, which clocked their
-# registers well apart from the top's. Each partition gets a buffered wire
-# of its own from the multiplexer instead, balanced by measure. One tree
-# for all eight came 130 ps later, since it waits for the farthest, and a
-# tap deeper in the register tree, which would share more clock path, is
-# reached too late and too far from the partition pins.
-set partition_names [lmap iterm $partition_pins {pin_name $iterm}]
-set mux_location [list [expr {[$mux_box xMin] / double($dbu)}] [expr {[$mux_box yMax] / double($dbu) + 1.0}]]
-set register_root [insert_buffer -buffer_cell $clock_buffer -net [$core_net getName] -location $mux_location \
-    -buffer_name register_clock_root -net_name register_clock]
-set register_root [$block findInst [get_full_name $register_root]]
+# Specification 12.5: each partition gets a trunk line from the multiplexer
+# to a tap beside its clock pin. The tap drives the pin and the root of a
+# group: the top registers nearer that pin than any other.
+source [file dirname [info script]]/clock_trunk_top.tcl
+
 set core_net [[output_iterm $clock_mux] getNet]
-set partition_roots {}
-foreach name $partition_names {
-    set root [insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $name] -location $mux_location \
-        -buffer_name partition_clock_root -net_name partition_clock]
+set groups [register_groups $core_net $partition_pins]
+set mux_point [list [microns [$mux_box xCenter]] [microns [$mux_box yMax]]]
+set group_roots {}
+foreach iterm $partition_pins {
+    set name  [pin_name $iterm]
+    set route [trunk_route $mux_point $iterm]
+    set root [insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [dict get $groups $name]] \
+        -location [lindex $route end] -buffer_name group_clock_root -net_name group_clock]
     set root [$block findInst [get_full_name $root]]
-    [input_iterm $root] connect $core_net
-    lappend partition_roots $root
+    dict set group_roots $name $root
+    lassign [build_trunk_line $route [list $name [pin_name [input_iterm $root]]]] tap repeaters length
+    puts [format "Clock: %s trunk line %.1f um, %d repeaters, tap %s, group of %d registers" \
+        $name $length $repeaters [$tap getName] [llength [dict get $groups $name]]]
+}
+set stray [lmap iterm [$core_net getITerms] {
+    if {![$iterm isInputSignal] || [string match clock_t* [[$iterm getInst] getName]]} continue
+    pin_name $iterm
+}]
+if {[llength $stray]} {
+    error "loads left on the multiplexer's net beside the trunk lines: [lrange $stray 0 4]"
 }
 
+# The multiplexer drives the lines' first repeaters through one buffer
+# beside it: driving all eight, it took 44 to 60 ps at SS.
+insert_buffer -buffer_cell $clock_buffer -net [$core_net getName] -location $mux_point \
+    -buffer_name clock_trunk_root -net_name clock_trunk_root
+detailed_placement
+
 # ----------------------------------------------------------------------------
-# Trees
+# Local trees
 # ----------------------------------------------------------------------------
 
-# The trees are built on the nets behind the multiplexers and on the clock
-# ports' wires to them. Built from the clock sources instead, the scan
-# clock's tree delays one multiplexer input by nanoseconds to balance the
-# core tree against the APB tree, which share no path.
-set tree_nets [list [[output_iterm $register_root] getNet]]
-foreach root $partition_roots {
-    lappend tree_nets [[output_iterm $root] getNet]
-}
+# The stock builder makes a tree under each group root, and on the clock
+# ports' wires to the multiplexers. Built from the clock sources instead,
+# the scan clock's tree delays one multiplexer input by nanoseconds to
+# balance the core tree against the APB tree, which share no path. The
+# trunk lines are left out of the list, so they are not buffered again.
+set tree_nets [lmap root [dict values $group_roots] {[[output_iterm $root] getNet] getName}]
 foreach port $tree_ports {
     set net [[$block findBTerm $port] getNet]
-    lappend tree_nets $net
+    lappend tree_nets [$net getName]
     set first [[lindex [$net getITerms] 0] getInst]
     if {[llength [$net getITerms]] == 1 && [string match port_buffer* [$first getName]]} {
         set net [[output_iterm $first] getNet]
-        lappend tree_nets $net
+        lappend tree_nets [$net getName]
     }
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [$iterm getInst] ne $clock_mux} {
-            lappend tree_nets [[output_iterm [$iterm getInst]] getNet]
+            lappend tree_nets [[[output_iterm [$iterm getInst]] getNet] getName]
         }
     }
 }
-set tree_nets [lsort -unique [lmap net $tree_nets {$net getName}]]
+set tree_nets [lsort -unique $tree_nets]
 puts "Clock: trees on [join $tree_nets {, }]"
 
 estimate_parasitics -placement
@@ -135,6 +145,9 @@ clock_tree_synthesis \
     -buf_list  $clock_buffer \
     -max_skew  $clock_max_skew \
     -max_slew  $clock_max_slew \
+    -sink_clustering_enable \
+    -sink_clustering_size $local_cluster_size \
+    -sink_clustering_max_diameter $local_cluster_diameter \
     -no_insertion_delay
 report_cts -out_file $out_dir/cts_tree.txt
 
@@ -142,11 +155,20 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
-# Partition and APB balance
+# Tap and APB balance
 # ----------------------------------------------------------------------------
 
-set apb_mux [port_load $apb_clock_port]
-balance_clocks {estimate_parasitics -placement}
+find_balance_objects
+for {set round 0} {$round < $pad_rounds_most} {incr round} {
+    estimate_parasitics -placement
+    lassign [trim_taps] nets changed
+    puts "Clock: tap balance round $round, $changed pads changed"
+    if {$changed == 0} {
+        break
+    }
+    detailed_placement
+}
+balance_apb {estimate_parasitics -placement}
 detailed_placement
 estimate_parasitics -placement
 write_balance $out_dir/cts_balance.txt

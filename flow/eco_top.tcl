@@ -36,61 +36,6 @@ proc worst_slacks {} {
 }
 
 # ----------------------------------------------------------------------------
-# Balance pads
-# ----------------------------------------------------------------------------
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
-# Pads in front of a partition clock pin, the nearest first
-proc pin_pads {iterm} {
-    set pads {}
-    set net [$iterm getNet]
-    while {1} {
-        set driver [net_driver $net]
-        if {$driver eq "" || ![string match partition_clock_pin_pad* [$driver getName]]} {
-            break
-        }
-        lappend pads $driver
-        set net [[input_iterm $driver] getNet]
-    }
-    return $pads
-}
-
-# Delay of one buffer from input to output, averaged over the balance corners
-proc pad_delay {inst} {
-    global balance_corners
-    set in_pin  [pin_name [input_iterm $inst]]
-    set out_pin [pin_name [output_iterm $inst]]
-    set sum 0.0
-    foreach corner $balance_corners {
-        set sum [expr {$sum + [pin_arrival $out_pin $corner] - [pin_arrival $in_pin $corner]}]
-    }
-    expr {$sum / [llength $balance_corners]}
-}
-
-# The buffer's loads go to its input net, and it goes
-proc remove_pad {inst} {
-    set input_net  [[input_iterm $inst] getNet]
-    set output     [output_iterm $inst]
-    set output_net [$output getNet]
-    foreach iterm [$output_net getITerms] {
-        if {$iterm ne $output} {
-            $iterm disconnect
-            $iterm connect $input_net
-        }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output_net
-}
-
-# ----------------------------------------------------------------------------
 # Routed balance
 # ----------------------------------------------------------------------------
 
@@ -99,76 +44,22 @@ lassign [worst_slacks] setup_slack hold_slack
 puts [format "ECO: routed slack setup %.4f ns, hold %.4f ns" $setup_slack $hold_slack]
 write_balance $out_dir/eco_balance_before.txt
 
-# The estimates that the tree was balanced on put the top's tree 55 to 100
-# ps away from its extracted delay, so the partitions are trimmed here.
-# A late partition loses pads at its pin, nearest first, and an early one
-# gains pads of the mean measured delay. Where a late partition has too few
-# pads, the top's register root is padded first.
+# The tree was balanced on placement estimates, which put long clock wires
+# later than extraction does, so each tap's branches are trimmed again here
+# on the routed and extracted layout.
 for {set round 0} {$round < $trim_rounds_most} {incr round} {
-    set offsets [balance_offsets]
-    set pads {}
-    set delays {}
-    set removable {}
-    set all_delays {}
-    foreach iterm $partition_pins {
-        set name [pin_name $iterm]
-        set chain [pin_pads $iterm]
-        set chain_delays [lmap inst $chain {pad_delay $inst}]
-        dict set pads $name $chain
-        dict set delays $name $chain_delays
-        dict set removable $name [expr {[llength $chain_delays] ? [tcl::mathop::+ {*}$chain_delays] : 0.0}]
-        lappend all_delays {*}$chain_delays
-    }
-    set step [expr {[llength $all_delays] ? [tcl::mathop::+ {*}$all_delays] / [llength $all_delays] : $pad_step_estimate}]
-    set worst [tcl::mathfunc::max {*}[lmap value [dict values $offsets] {expr {abs($value)}}]]
-    puts [format "ECO: trim round %d, partition offsets %s ps, pad step %.1f ps" $round \
-        [join [lmap {name value} $offsets {format "%s %+.1f" $name $value}] ", "] $step]
-    if {$worst <= $balance_tolerance} {
+    set before [cell_states]
+    global_route -start_incremental
+    lassign [trim_taps] nets changed
+    puts "ECO: trim round $round, $changed pads changed"
+    if {$changed == 0} {
+        global_route -end_incremental
         break
     }
-
-    set before [cell_states]
-    set nets {}
-    global_route -start_incremental
-
-    set shortfall [tcl::mathfunc::max 0.0 {*}[lmap {name value} $offsets {
-        expr {$value - [dict get $removable $name]}
-    }]]
-    set root_pads [expr {$shortfall > $balance_tolerance ? int(ceil(($shortfall - $balance_tolerance) / $step)) : 0}]
-    for {set count 0} {$count < $root_pads} {incr count} {
-        pad_pin [input_iterm $register_root] register_clock_pad
-    }
-
-    set removed_all 0
-    set added 0
-    foreach iterm $partition_pins {
-        set removed 0
-        set name [pin_name $iterm]
-        set offset [expr {[dict get $offsets $name] - $root_pads * $step}]
-        foreach inst [dict get $pads $name] delay [dict get $delays $name] {
-            if {$offset <= $balance_tolerance || abs($offset - $delay) >= abs($offset)} {
-                break
-            }
-            remove_pad $inst
-            set offset [expr {$offset - $delay}]
-            incr removed
-        }
-        if {$removed} {
-            lappend nets [$iterm getNet]
-        }
-        while {$offset < -$balance_tolerance && abs($offset + $step) < abs($offset)} {
-            pad_pin $iterm partition_clock_pin_pad
-            set offset [expr {$offset + $step}]
-            incr added
-        }
-        incr removed_all $removed
-    }
-    puts "ECO: trim round $round, $root_pads register root pads, $removed_all partition pads removed, $added added"
     detailed_placement
     check_placement -verbose
     set rerouted [reroute $before $nets $out_dir/eco_drc.rpt $reroute_attempts_most]
     puts "ECO: trim round $round, $rerouted nets rerouted"
-    set trimmed 1
     find_balance_objects
     extract
 }

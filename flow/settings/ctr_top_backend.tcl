@@ -27,6 +27,18 @@ set clock_layer                M5
 set clock_max_skew             25.0
 set clock_max_slew             60.0
 
+# Trunk lines (specification 12.5): a repeater every pitch (um) of route,
+# along a rail this far above the core's south edge; leaf clusters of the
+# local trees, registers and diameter (um). At a 60 um pitch the routed
+# line took 0.51 ps/um at SS, most of it in the repeaters.
+set trunk_pitch                100.0
+set trunk_rail_offset          8.0
+set local_cluster_size         16
+set local_cluster_diameter     40.0
+
+# Registers of a group timed for its mean arrival in the balance, at most
+set group_sample_most          200
+
 # The placer leaves the core clock multiplexer between its select and scan
 # clock pins on the west edge, a die's width from core_clk. It is moved
 # next to the core_clk pin, where the tree's root belongs.
