@@ -172,7 +172,7 @@ budget-check: $(BUDGET_INPUTS)
 TOP_BE_DIR    := $(BUILD)/ctr_top_be
 TOP_VIEWS     := $(TOP_BE_DIR)/views
 TOP_SDC_MODES := constraints/ctr_top_bist.sdc constraints/ctr_top_shift.sdc
-TOP_BACKEND   := flow/top_stage.tcl flow/scenes.tcl flow/reroute.tcl flow/clock_balance_top.tcl \
+TOP_BACKEND   := flow/top_stage.tcl flow/scenes.tcl flow/reroute.tcl flow/clock_balance_top.tcl flow/clock_trunk_top.tcl \
                  flow/parasitics.tcl flow/rcx.tcl flow/settings/ctr_top.tcl flow/settings/ctr_top_backend.tcl \
                  flow/partition_budgets.tcl constraints/ctr_part_func.sdc constraints/ctr_part_bist.sdc \
                  constraints/ctr_part_shift.sdc
