@@ -28,12 +28,13 @@ if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
 }
 
 source [file dirname [info script]]/reroute.tcl
+source [file dirname [info script]]/parasitics.tcl
 
 # ----------------------------------------------------------------------------
 # Routed slack
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_rcx $out_dir eco {}
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold_slack  [expr {[sta::worst_slack_cmd min] * 1e9}]
 puts [format "ECO: routed slack setup %.4f ns, hold %.4f ns" $setup_slack $hold_slack]
@@ -70,7 +71,7 @@ if {$setup_slack < $eco_setup_floor / 1000.0 || $hold_slack < $eco_hold_floor / 
 write_db  $out_dir/eco.odb
 write_def $out_dir/eco.def
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_rcx $out_dir eco {}
 report_checks -path_delay max -group_path_count 10 -format end > $out_dir/eco_setup_ends.txt
 report_checks -path_delay min -group_path_count 10 -format end > $out_dir/eco_hold_ends.txt
 puts "ECO: after repair"

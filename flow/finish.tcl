@@ -50,7 +50,8 @@ write_verilog -remove_cells $filler_cells $out_dir/final.v
 # Final timing
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+source [file dirname [info script]]/parasitics.tcl
+extract_rcx $out_dir final {}
 report_checks -path_delay max -group_path_count 10 -format end  > $out_dir/final_setup_ends.txt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $out_dir/final_setup.txt
 report_checks -path_delay min -group_path_count 10 -format end  > $out_dir/final_hold_ends.txt

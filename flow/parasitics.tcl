@@ -3,11 +3,12 @@
 # Routed parasitics by OpenROAD's extractor
 # ============================================================================
 
-# The top's routed stages, its final reports and flat timing take their
-# parasitics from OpenROAD's extractor, the one that the sign-off run uses,
-# through rcx.tcl. The timer's own extraction read the top's clock wires
-# up to 19 ps faster at FF on the same layout, which hid a hold miss of
-# 4.2 ps at ring_part_in[7][3] (R30).
+# The routed stages of both levels, their final reports and flat timing
+# take their parasitics from OpenROAD's extractor, the one that the
+# sign-off run uses, through rcx.tcl. The timer's own extraction read the
+# top's clock wires up to 19 ps faster at FF on the same layout, which hid
+# a hold miss of 4.2 ps at ring_part_in[7][3] (R30), and the partition's
+# macro inputs 1.7 ps better at FF (R52).
 
 set rcx_script [file join [file dirname [info script]] rcx.tcl]
 
