@@ -18,8 +18,6 @@ set sdc_files [concat $::env(FLOW_SDC) [expr {[info exists ::env(FLOW_SDC_MODES)
 
 read_db $out_dir/route.odb
 set ::clock_tree_built 1
-read_modes $sdc_files
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_layer
 set_dont_use $backend_dont_use
@@ -34,7 +32,12 @@ source [file dirname [info script]]/parasitics.tcl
 # Routed slack
 # ----------------------------------------------------------------------------
 
-extract_rcx $out_dir eco {}
+# Constraints once the layout is extracted (flow/parasitics.tcl)
+define_mode_scenes $sdc_files
+extract_then_constrain $out_dir eco {} {
+    read_modes $sdc_files
+    set_propagated_clock [all_clocks]
+}
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold_slack  [expr {[sta::worst_slack_cmd min] * 1e9}]
 puts [format "ECO: routed slack setup %.4f ns, hold %.4f ns" $setup_slack $hold_slack]

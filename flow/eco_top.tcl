@@ -3,9 +3,10 @@
 # Top clock trim and timing repair on the routed layout
 # ============================================================================
 
-set stage_input           route
-set stage_repairs         1
-set stage_port_allowances 1
+set stage_input                 route
+set stage_repairs               1
+set stage_port_allowances       1
+set stage_extracted_constraints 1
 source [file dirname [info script]]/top_stage.tcl
 
 set block [ord::get_db_block]
@@ -94,7 +95,7 @@ proc remove_pad {inst} {
 # Routed balance
 # ----------------------------------------------------------------------------
 
-extract
+extract_then_constrain $out_dir eco [list $view_dir/ctr_part.lef] read_stage_constraints
 lassign [worst_slacks] setup_slack hold_slack
 puts [format "ECO: routed slack setup %.4f ns, hold %.4f ns" $setup_slack $hold_slack]
 write_balance $out_dir/eco_balance_before.txt

@@ -19,8 +19,6 @@ set sdc_files [concat $::env(FLOW_SDC) [expr {[info exists ::env(FLOW_SDC_MODES)
 
 read_db $out_dir/eco.odb
 set ::clock_tree_built 1
-read_modes $sdc_files
-set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -50,8 +48,13 @@ write_verilog -remove_cells $filler_cells $out_dir/final.v
 # Final timing
 # ----------------------------------------------------------------------------
 
+# Constraints once the layout is extracted (flow/parasitics.tcl)
+define_mode_scenes $sdc_files
 source [file dirname [info script]]/parasitics.tcl
-extract_rcx $out_dir final {}
+extract_then_constrain $out_dir final {} {
+    read_modes $sdc_files
+    set_propagated_clock [all_clocks]
+}
 report_checks -path_delay max -group_path_count 10 -format end  > $out_dir/final_setup_ends.txt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $out_dir/final_setup.txt
 report_checks -path_delay min -group_path_count 10 -format end  > $out_dir/final_hold_ends.txt

@@ -3,8 +3,9 @@
 # Top fill, final views and GDS with the partitions
 # ============================================================================
 
-set stage_input   eco
-set stage_repairs 0
+set stage_input                 eco
+set stage_repairs               0
+set stage_extracted_constraints 1
 source [file dirname [info script]]/top_stage.tcl
 
 # ----------------------------------------------------------------------------
@@ -36,7 +37,7 @@ write_verilog -remove_cells $filler_cells $out_dir/final.v
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/parasitics.tcl
-extract_rcx $out_dir final [list $view_dir/ctr_part.lef]
+extract_then_constrain $out_dir final [list $view_dir/ctr_part.lef] read_stage_constraints
 report_checks -path_delay max -group_path_count 10 -format end  > $out_dir/final_setup_ends.txt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $out_dir/final_setup.txt
 report_checks -path_delay min -group_path_count 10 -format end  > $out_dir/final_hold_ends.txt

@@ -33,3 +33,14 @@ proc extract_rcx {dir tag lefs} {
     rcx_spef $def $dir/${tag}_rcx.spef $lefs $dir/${tag}_rcx.log
     read_spef $dir/${tag}_rcx.spef
 }
+
+# Parasitics, then the constraints, then the same parasitics again. The
+# constraints choose the register that the port budgets count from by its
+# extracted clock arrival. The second read follows sign-off, since a port
+# load set after parasitics can be timed on the net's earlier model; on the
+# layouts of R49 it changed no figure (R52).
+proc extract_then_constrain {dir tag lefs constrain} {
+    extract_rcx $dir $tag $lefs
+    uplevel 1 $constrain
+    read_spef $dir/${tag}_rcx.spef
+}

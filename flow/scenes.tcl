@@ -40,29 +40,35 @@ dict for {corner files} $corner_libs {
 
 # Each constraint file is a mode named by its last word (ctr_part_bist.sdc
 # is bist). The first mode takes the corners' own scenes, the others get a
-# scene a corner, made before their constraints are read because port
-# delays after the tree ask the mode's own scenes for the clock arrivals.
-# Reading a mode again adds to its constraints.
-proc read_modes {sdc_files} {
+# scene a corner, made before any constraints are read because port delays
+# after the tree ask every scene for the clock arrivals. A stage that reads
+# parasitics before the constraints makes the scenes first, since a scene
+# made later has none when its constraints ask. Reading a mode again adds
+# to its constraints.
+proc define_mode_scenes {sdc_files} {
     global corner_libs
-    set first_mode ""
-    foreach sdc $sdc_files {
-        regexp {_([a-z]+)\.sdc$} [file tail $sdc] -> mode
-        if {$first_mode eq ""} {
-            set first_mode $mode
-        } else {
-            set scenes [lmap scene [sta::scenes] {$scene name}]
-            set_mode $mode
-            dict for {corner files} $corner_libs {
-                if {"${mode}_$corner" ni $scenes} {
-                    define_scene ${mode}_$corner -mode $mode -liberty $files
-                }
+    set modes [lmap sdc $sdc_files {regsub {^.*_([a-z]+)\.sdc$} $sdc {\1}}]
+    set_mode [lindex $modes 0]
+    foreach mode [lrange $modes 1 end] {
+        set scenes [lmap scene [sta::scenes] {$scene name}]
+        set_mode $mode
+        dict for {corner files} $corner_libs {
+            if {"${mode}_$corner" ni $scenes} {
+                define_scene ${mode}_$corner -mode $mode -liberty $files
             }
         }
+    }
+    set_mode [lindex $modes 0]
+    set ::first_mode [lindex $modes 0]
+}
+
+proc read_modes {sdc_files} {
+    define_mode_scenes $sdc_files
+    foreach sdc $sdc_files {
+        regexp {_([a-z]+)\.sdc$} [file tail $sdc] -> mode
         read_sdc -mode $mode $sdc
     }
-    set_mode $first_mode
-    set ::first_mode $first_mode
+    set_mode $::first_mode
 }
 
 # Ports that a mode holds by case analysis but whose trees the electrical

@@ -4,8 +4,10 @@
 # ============================================================================
 
 # The stage names its input database in stage_input, and sets stage_repairs
-# to 1 where it resizes or buffers cells, and stage_port_allowances to 1
-# where it repairs the routed layout with the ports' allowances.
+# to 1 where it resizes or buffers cells, stage_port_allowances to 1 where
+# it repairs the routed layout with the ports' allowances, and
+# stage_extracted_constraints to 1 where it reads the constraints itself,
+# once the layout is extracted (read_stage_constraints).
 set design $::env(FLOW_DESIGN)
 source [file dirname [info script]]/settings/$design.tcl
 source [file dirname [info script]]/settings/${design}_backend.tcl
@@ -37,10 +39,6 @@ if {[info exists stage_port_allowances] && $stage_port_allowances} {
     set ::port_flow_margin      $port_setup_allowance
     set ::port_flow_hold_margin $port_hold_allowance
 }
-read_modes $sdc_files
-if {$stage_input ne "place"} {
-    set_propagated_clock [all_clocks]
-}
 
 # Partition pins held to their class budgets in every mode, once the tree
 # stands and only where the stage repairs (flow/partition_budgets.tcl); the
@@ -69,8 +67,30 @@ proc read_partition_budgets {} {
     }
     set_mode $::first_mode
 }
-if {$stage_input ne "place" && $stage_repairs} {
-    read_partition_budgets
+
+# Constraints of every mode, and the partition budgets where the stage
+# repairs
+proc read_stage_constraints {} {
+    global sdc_files stage_input stage_repairs
+    read_modes $sdc_files
+    if {$stage_input ne "place"} {
+        set_propagated_clock [all_clocks]
+    }
+    if {$stage_input ne "place" && $stage_repairs} {
+        read_partition_budgets
+    }
+}
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints choose from the arrivals as they stand when read.
+# On a routed layout without parasitics that was a register 7 ps early at
+# SS, and the routed stages read the input ports 5.6 ps better than
+# sign-off (R52). Those stages therefore read the constraints after their
+# first extraction.
+if {[info exists stage_extracted_constraints] && $stage_extracted_constraints} {
+    define_mode_scenes $sdc_files
+} else {
+    read_stage_constraints
 }
 
 # Parasitics, with the power mesh layers' own values
