@@ -53,7 +53,8 @@ $(TOP_DIR)/place.def $(TOP_DIR)/place.v: $(TOP_DIR)/place.odb
 # ----------------------------------------------------------------------------
 
 PART_SDC_MODES := constraints/ctr_part_bist.sdc constraints/ctr_part_shift.sdc
-PART_BACKEND   := flow/scenes.tcl flow/reroute.tcl flow/settings/ctr_part.tcl flow/settings/ctr_part_backend.tcl
+PART_BACKEND   := flow/scenes.tcl flow/reroute.tcl flow/parasitics.tcl flow/rcx.tcl flow/settings/ctr_part.tcl \
+                  flow/settings/ctr_part_backend.tcl
 PART_STAGE_ENV  = FLOW_DESIGN=ctr_part FLOW_SDC=$(PART_SDC_FUNC) FLOW_SDC_MODES="$(PART_SDC_MODES)" FLOW_OUT=$(PART_DIR)
 
 # Skew and insertion delay, one corner per session
