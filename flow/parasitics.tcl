@@ -3,11 +3,12 @@
 # Routed parasitics by OpenROAD's extractor
 # ============================================================================
 
-# The top's routed stages, its final reports and flat timing take their
-# parasitics from OpenROAD's extractor, the one that the sign-off run uses,
-# through rcx.tcl. The timer's own extraction read the top's clock wires
-# up to 19 ps faster at FF on the same layout, which hid a hold miss of
-# 4.2 ps at ring_part_in[7][3] (R30).
+# The routed stages of both levels, their final reports and flat timing
+# take their parasitics from OpenROAD's extractor, the one that the
+# sign-off run uses, through rcx.tcl. The timer's own extraction read the
+# top's clock wires up to 19 ps faster at FF on the same layout, which hid
+# a hold miss of 4.2 ps at ring_part_in[7][3] (R30), and the partition's
+# macro inputs 1.7 ps better at FF (R52).
 
 set rcx_script [file join [file dirname [info script]] rcx.tcl]
 
@@ -30,5 +31,16 @@ proc extract_rcx {dir tag lefs} {
     set def $dir/${tag}_rcx.def
     write_def $def
     rcx_spef $def $dir/${tag}_rcx.spef $lefs $dir/${tag}_rcx.log
+    read_spef $dir/${tag}_rcx.spef
+}
+
+# Parasitics, then the constraints, then the same parasitics again. The
+# constraints choose the register that the port budgets count from by its
+# extracted clock arrival. The second read follows sign-off, since a port
+# load set after parasitics can be timed on the net's earlier model; on the
+# layouts of R49 it changed no figure (R52).
+proc extract_then_constrain {dir tag lefs constrain} {
+    extract_rcx $dir $tag $lefs
+    uplevel 1 $constrain
     read_spef $dir/${tag}_rcx.spef
 }
