@@ -102,6 +102,7 @@ puts "Clock: [llength $leaves] register leaves"
 # Each macro's pins join a net of the nearest leaf's branch, then get a
 # buffer of the leaf's kind right at the pins. Level 1 is the leaf's input
 # net, level 2 the net one buffer further up.
+set macro_groups {}
 dict for {name pins} $macro_clocks {
     set inst [$block findInst $name]
     set iterms [lmap pin $pins {$inst findITerm [lindex $pin 0]}]
@@ -119,6 +120,7 @@ dict for {name pins} $macro_clocks {
         }
     }
     set parent [$block findNet $best]
+    set branch ""
     for {set level 1} {$level < $macro_clock_level} {incr level} {
         set driver ""
         foreach iterm [$parent getITerms] {
@@ -134,6 +136,7 @@ dict for {name pins} $macro_clocks {
                 set parent [$iterm getNet]
             }
         }
+        set branch [$driver getName]
     }
     foreach iterm $iterms {
         $iterm connect $parent
@@ -143,10 +146,26 @@ dict for {name pins} $macro_clocks {
     set orient [$inst getOrient]
     set step [expr {($orient eq "MY" ? 1 : -1) * 2.0}]
     set location [list [expr {$x / double($dbu) + $step}] [expr {$y / double($dbu)}]]
-    insert_buffer -buffer_cell $clock_buffer -load_pins $load_pins -location $location \
-        -buffer_name macro_clkbuf -net_name macro_clknet
+    set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins $load_pins -location $location \
+        -buffer_name macro_clkbuf -net_name macro_clknet]
+    if {$branch ne ""} {
+        dict lappend macro_groups $branch [get_pins [get_full_name $buffer]/A]
+    }
 }
 puts "Clock: [dict size $macro_clocks] macros on register leaves"
+
+# Above level 1 the macro buffers of a branch share one buffer beside the
+# branch's own, so that their wires load neither the parent net nor the
+# registers below it. Hung straight on a four-level tree's trunk, the 24
+# macro buffers and their wires held the registers 55 ps later at SS and
+# spread them over 46 ps (R45 to R50, R53).
+dict for {branch inputs} $macro_groups {
+    set box [[$block findInst $branch] getBBox]
+    set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu) + 0.27}]]
+    insert_buffer -buffer_cell $clock_buffer -load_pins $inputs -location $location \
+        -buffer_name macro_clkgroup -net_name macro_clkgroup_net
+}
+puts "Clock: [dict size $macro_groups] macro groups beside their branch buffers"
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -25,9 +25,9 @@ set clock_max_slew  60.0
 # Macro clock pins are left out of the tree and then driven by a buffer of
 # their own from the nearest register leaf's branch. Taken from the leaf's
 # input net, the 50 fF of a macro's two pins put it 30 to 45 ps behind its
-# registers and doubled the hold buffers. One level further up it runs 15
-# to 70 ps ahead of them, which eases hold at its inputs, and its outputs
-# have time to spare.
+# registers and doubled the hold buffers. One level further up, through a
+# buffer that the branch's macros share, it runs 3 to 30 ps ahead of them
+# at SS, which eases hold at its inputs (R53).
 set macro_clock_pins  {rclk wclk clk}
 set macro_clock_level 2
 
