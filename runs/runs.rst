@@ -94,6 +94,8 @@ R49    ctr_top   sign-off   7c13ac6  0 (+13.6)  0          +9.2      0         0
 R50    ctr_part  release    9b942a2  0 (+4.6)   0          +9.6      0         0      35,929       62 %
 R50    ctr_top   release    9b942a2  0 (+13.6)  0          +9.2      0         0      44,523       60 % [1]_
 R51    ctr_part  trial      9b942a2  0 (+8.3)   0          +10.2     0         n/a    35,719       62 %
+R53    ctr_part  final      9a56542  0 (+11.3)  0          +13.1     0         0      35,667       62 %
+R53    ctr_part  sign-off   9a56542  0 (+21.9)  0          +6.7      0         n/a    35,667       62 %
 =====  ========  =========  =======  =========  =========  ========  ========  =====  ===========  ============
 
 .. [1] The top's figure counts the partitions as placed blocks; the share of
