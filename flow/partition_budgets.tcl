@@ -103,6 +103,37 @@ proc partition_budget_records {path} {
     return $result
 }
 
+# The hold budgets count from the partition's clock pin, whose early
+# arrival takes the early derate over the whole path from the clock root,
+# while the register at the top's end takes the late one. The two share
+# the path as far as the partition's tap (specification 12.5), where flat
+# timing takes back the difference. A hold budget is therefore eased by
+# the spread between the late and early arrival at the tap's output at FF.
+# Without it the routed repair drew 3,018 hold buffers for about 20 ps of
+# pessimism (R57). Returns 0 where the pin has no tap in front of it.
+proc partition_hold_credit {instance} {
+    set pin [get_pins $instance/clk]
+    while {1} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {![llength $driver]} {
+            return 0.0
+        }
+        set cell [get_cells -of_objects $driver]
+        if {![string match partition_clock_pin_pad* [get_full_name $cell]]} {
+            break
+        }
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
+    }
+    if {![string match clock_tap* [get_full_name $cell]]} {
+        return 0.0
+    }
+    with_output_to_variable text {report_arrival -scene FF -digits 3 $driver}
+    if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $driver]"
+    }
+    expr {$late - $early}
+}
+
 # Holds every partition instance's pins to the budgets of one mode, in the
 # current mode. insertions gives the partition's mean insertion (ps) by
 # corner; a class whose first pattern is in skipped is left out, and only
@@ -122,6 +153,7 @@ proc hold_partition_budgets {part_sdc insertions skipped kinds} {
     foreach instance $instances {
         set name [get_full_name $instance]
         set reference [get_pins $name/clk]
+        set credit [partition_hold_credit $name]
         foreach record $records {
             lassign $record direction side value patterns
             if {[lindex $patterns 0] in $skipped || [list $direction $side] ni $kinds} {
@@ -140,7 +172,7 @@ proc hold_partition_budgets {part_sdc insertions skipped kinds} {
                 if {$side eq "max"} {
                     set delay [expr {$period - $setup_unc - $slow - $value}]
                 } else {
-                    set delay [expr {$hold_unc - $fast - $value}]
+                    set delay [expr {$hold_unc - $fast - $value + $credit}]
                 }
                 set_output_delay -clock $clock -reference_pin $reference -$side $delay $pins
             } elseif {$side eq "max"} {
@@ -151,7 +183,7 @@ proc hold_partition_budgets {part_sdc insertions skipped kinds} {
                 # The partition keeps the pin for its hold time, the
                 # negated minimum output delay of its constraints: held
                 # only in a mode whose one corner is the fast one
-                set delay [expr {$fast - $value + $hold_unc}]
+                set delay [expr {$fast - $value + $hold_unc + $credit}]
                 set_input_delay -clock $clock -reference_pin $reference -min $delay $pins
             }
             incr count [llength $pins]

@@ -5,9 +5,10 @@
 
 # The stage names its input database in stage_input, and sets stage_repairs
 # to 1 where it resizes or buffers cells, stage_port_allowances to 1 where
-# it repairs the routed layout with the ports' allowances, and
+# it repairs the routed layout with the ports' allowances,
 # stage_extracted_constraints to 1 where it reads the constraints itself,
-# once the layout is extracted (read_stage_constraints).
+# once the layout is extracted (read_stage_constraints), and
+# stage_hold_budgets to 1 where it holds the partition outputs' hold times.
 set design $::env(FLOW_DESIGN)
 source [file dirname [info script]]/settings/$design.tcl
 source [file dirname [info script]]/settings/${design}_backend.tcl
@@ -71,7 +72,13 @@ proc read_partition_budgets {} {
     # insertion, which one input delay for both corners would also put on
     # the slow corner's check, 89 ps too early. Each mode therefore has a
     # twin with the fast corner alone, whose only change is that hold time.
-    global corner_libs
+    # Only the routed repair reads them: on the tree stage's estimated
+    # clocks they drew 4,329 hold buffers, against 1,503 without (R56).
+    global corner_libs stage_hold_budgets
+    if {![info exists stage_hold_budgets] || !$stage_hold_budgets} {
+        set_mode $::first_mode
+        return
+    }
     foreach sdc $sdc_files {
         regexp {_([a-z]+)\.sdc$} [file tail $sdc] -> mode
         set skipped [expr {$mode eq "shift" ? {} : {scan_in[*] scan_out[*]}}]
