@@ -107,23 +107,28 @@ proc group_means {pins} {
     return $means
 }
 
-# Each tap's two branches, averaged over the balance corners: the partition
-# registers' mean arrival (pin arrival plus the partition's own insertion)
-# and the mean arrival at the top registers of its group
+# Each tap's sides, averaged over the balance corners: the partition
+# registers' mean arrival (pin arrival plus the partition's own insertion),
+# and the mean arrival at the top registers of each of its groups
 proc tap_arrivals {} {
-    global partition_pins group_roots group_sinks partition_insertions balance_corners
+    global partition_pins tap_roots root_sinks partition_insertions balance_corners
     set arrivals {}
     foreach iterm $partition_pins {
         set name [pin_name $iterm]
-        set means [group_means [dict get $group_sinks $name]]
         set partition 0.0
-        set group 0.0
         foreach corner $balance_corners {
             set partition [expr {$partition + ([pin_arrival $name $corner] \
                 + [dict get $partition_insertions $corner]) / [llength $balance_corners]}]
-            set group [expr {$group + [dict get $means $corner] / [llength $balance_corners]}]
         }
-        dict set arrivals $name [list $partition $group]
+        dict set arrivals $name partition $partition
+        dict for {kind sinks} [dict get $root_sinks $name] {
+            set means [group_means $sinks]
+            set group 0.0
+            foreach corner $balance_corners {
+                set group [expr {$group + [dict get $means $corner] / [llength $balance_corners]}]
+            }
+            dict set arrivals $name $kind $group
+        }
     }
     return $arrivals
 }
@@ -188,69 +193,78 @@ proc remove_pad {inst} {
 # ----------------------------------------------------------------------------
 
 # Whole pads for a need counted in pads. A branch keeps its pads while
-# they lie within three quarters of a pad of the need, so that a need near
+# they lie within 0.6 of a pad of the need, so that a need near
 # a half does not move a pad to and fro between rounds.
 proc settled_count {need have} {
-    if {abs($need - $have) <= 0.75} {
+    if {abs($need - $have) <= 0.6} {
         return $have
     }
     expr {max(0, int(round($need)))}
 }
 
-# One round of the tap balance. Each tap has three branches of pads: in
-# front of the tap, which moves the partition and its group together, in
-# front of the partition pin, and in front of the group root. With every
-# pad's measured delay taken off, the latest partition or group sets the
-# target; each tap is padded so that its later side meets it, and the
-# earlier side is padded on its own branch. A branch gets the whole number
-# of pads of the mean measured delay nearest to what it needs, and loses
-# pads, nearest first, only where removal is allowed. Returns the nets
-# whose pads were taken off and the number of pads changed.
+# One round of the tap balance. Each tap has a branch of pads in front of
+# it, which moves all of its sides together, and one in front of each
+# side: the partition pin and the roots of its group, port group and
+# bridge group. With
+# every pad's measured delay taken off, the latest side of any tap sets the
+# target; each tap is padded so that its latest side meets it, and every
+# other side is padded on its own branch. A branch gets the whole number of
+# pads of the mean measured delay nearest to what it needs, and loses pads,
+# nearest first, only where removal is allowed. Returns the nets whose pads
+# were taken off and the number of pads changed.
 proc trim_taps {{removal 1}} {
-    global partition_pins group_roots group_taps balance_tolerance pad_step_estimate
+    global partition_pins tap_roots group_taps pad_step_estimate
     set arrivals [tap_arrivals]
+    set prefixes {partition partition_clock_pin_pad group group_clock_pad ports port_clock_pad bridge bridge_clock_pad}
 
     set taps {}
     set all_delays {}
     foreach iterm $partition_pins {
         set name [pin_name $iterm]
+        set loads [dict create tap [input_iterm [dict get $group_taps $name]] partition $iterm]
+        dict for {kind root} [dict get $tap_roots $name] {
+            dict set loads $kind [input_iterm $root]
+        }
         set branches {}
-        foreach {kind load prefix} [list \
-                tap   [input_iterm [dict get $group_taps $name]] clock_tap_pad \
-                pin   $iterm partition_clock_pin_pad \
-                group [input_iterm [dict get $group_roots $name]] group_clock_pad] {
+        dict for {kind load} $loads {
+            set prefix [expr {$kind eq "tap" ? "clock_tap_pad" : [dict get $prefixes $kind]}]
             set pads [branch_pads $load $prefix]
             set delays [lmap inst $pads {pad_delay $inst}]
             lappend all_delays {*}$delays
-            dict set branches $kind [list $load $prefix $pads $delays \
+            dict set branches $kind [list $load $prefix $pads \
                 [expr {[llength $delays] ? [tcl::mathop::+ {*}$delays] : 0.0}]]
         }
-        lassign [dict get $arrivals $name] partition group
-        set tap_delay [lindex [dict get $branches tap] 4]
-        set partition_natural [expr {$partition - $tap_delay - [lindex [dict get $branches pin] 4]}]
-        set group_natural [expr {$group - $tap_delay - [lindex [dict get $branches group] 4]}]
-        dict set taps $name [list $branches $partition $group $partition_natural $group_natural]
+        set tap_delay [lindex [dict get $branches tap] 3]
+        set naturals {}
+        dict for {kind arrival} [dict get $arrivals $name] {
+            dict set naturals $kind [expr {$arrival - $tap_delay - [lindex [dict get $branches $kind] 3]}]
+        }
+        dict set taps $name [list $branches [dict get $arrivals $name] $naturals]
     }
     set step [expr {[llength $all_delays] ? [tcl::mathop::+ {*}$all_delays] / [llength $all_delays] : $pad_step_estimate}]
     set target [tcl::mathfunc::max {*}[lmap {name entry} $taps {
-        expr {max([lindex $entry 3], [lindex $entry 4])}
+        tcl::mathfunc::max {*}[dict values [lindex $entry 2]]
     }]]
 
     set nets {}
     set changed 0
     set worst 0.0
     dict for {name entry} $taps {
-        lassign $entry branches partition group partition_natural group_natural
-        set worst [expr {max($worst, abs($partition - $target), abs($group - $target))}]
-        set tap_need [expr {($target - max($partition_natural, $group_natural)) / $step}]
-        set tap_count [settled_count $tap_need [llength [lindex [dict get $branches tap] 2]]]
-        set wants [list tap $tap_count \
-            pin   [settled_count [expr {($target - $partition_natural) / $step - $tap_count}] \
-                       [llength [lindex [dict get $branches pin] 2]]] \
-            group [settled_count [expr {($target - $group_natural) / $step - $tap_count}] \
-                       [llength [lindex [dict get $branches group] 2]]]]
-        puts [format "Clock: %s partition %+.1f ps and group %+.1f ps from the target, pads %s" $name \
-            [expr {$partition - $target}] [expr {$group - $target}] \
+        lassign $entry branches arrivals naturals
+        set latest [tcl::mathfunc::max {*}[dict values $naturals]]
+        set tap_count [settled_count [expr {($target - $latest) / $step}] \
+            [llength [lindex [dict get $branches tap] 2]]]
+        set wants [list tap $tap_count]
+        dict for {kind natural} $naturals {
+            lappend wants $kind [settled_count [expr {($target - $natural) / $step - $tap_count}] \
+                [llength [lindex [dict get $branches $kind] 2]]]
+        }
+        set sides {}
+        dict for {kind arrival} $arrivals {
+            set worst [expr {max($worst, abs($arrival - $target))}]
+            lappend sides [format "%s %+.1f" $kind [expr {$arrival - $target}]]
+        }
+        puts [format "Clock: %s from the target: %s; pads %s" $name [join $sides ", "] \
             [join [lmap {kind count} $wants {format "%s %d of %d" $kind [llength [lindex [dict get $branches $kind] 2]] [expr {max(0, $count)}]}] ", "]]
         foreach {kind count} $wants {
             lassign [dict get $branches $kind] load prefix pads
@@ -268,7 +282,7 @@ proc trim_taps {{removal 1}} {
             }
         }
     }
-    puts [format "Clock: tap balance target %.1f ps, worst branch %.1f ps away, pad step %.1f ps, %d pads changed" \
+    puts [format "Clock: tap balance target %.1f ps, worst side %.1f ps away, pad step %.1f ps, %d pads changed" \
         $target $worst $step $changed]
     return [list $nets $changed]
 }
@@ -298,9 +312,50 @@ proc balance_apb {estimate} {
     puts [format "Clock: APB registers %.1f ps ahead of the core's after %d buffers" $gap $round]
 }
 
+# The APB tree's pads on the routed layout: added or taken off, nearest
+# the multiplexer first, until its mean arrival is within half a pad of
+# the core tree's. Returns the nets whose pads were taken off and the
+# number of pads changed.
+proc trim_apb {} {
+    global apb_mux clock_buffer pad_step_estimate
+    set pads {}
+    set net [[output_iterm $apb_mux] getNet]
+    while {1} {
+        set loads [lmap iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }]
+        if {[llength $loads] != 1 || ![string match apb_clock_pad* [[[lindex $loads 0] getInst] getName]]} {
+            break
+        }
+        set pad [[lindex $loads 0] getInst]
+        lappend pads $pad
+        set net [[output_iterm $pad] getNet]
+    }
+    set delays [lmap inst $pads {pad_delay $inst}]
+    set step [expr {[llength $delays] ? [tcl::mathop::+ {*}$delays] / [llength $delays] : $pad_step_estimate}]
+    set gap [apb_gap]
+    set count [settled_count [expr {[llength $pads] + $gap / $step}] [llength $pads]]
+    puts [format "Clock: APB registers %.1f ps ahead of the core's, %d pads of %d" $gap [llength $pads] $count]
+    set nets {}
+    set changed 0
+    foreach inst [lrange $pads 0 end-$count] {
+        set input_net [[input_iterm $inst] getNet]
+        remove_pad $inst
+        lappend nets $input_net
+        incr changed
+    }
+    for {set index [llength $pads]} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $clock_buffer -net [[output_iterm $apb_mux] getNet] \
+            -buffer_name apb_clock_pad -net_name apb_clock_pad
+        incr changed
+    }
+    return [list [lsort -unique $nets] $changed]
+}
+
 # Balance at every corner, as a figures file and in the log
 proc write_balance {path} {
-    global repair_corners partition_insertions partition_pins group_sinks
+    global repair_corners partition_insertions partition_pins root_sinks
     set channel [open $path w]
     foreach corner $repair_corners {
         set top_mean [mean_clock_arrival core_clk $corner]
@@ -309,10 +364,13 @@ proc write_balance {path} {
         foreach iterm $partition_pins {
             set name [pin_name $iterm]
             set pin [pin_arrival $name $corner]
-            set offset [expr {$pin + [dict get $partition_insertions $corner] - $top_mean}]
-            set group [dict get [group_means [dict get $group_sinks $name]] $corner]
-            puts $channel [format "%s %s offset_ps %+.1f pin_ps %.1f group_offset_ps %+.1f group_registers %d" \
-                $corner $name $offset $pin [expr {$group - $top_mean}] [llength [dict get $group_sinks $name]]]
+            set line [format "%s %s offset_ps %+.1f pin_ps %.1f" $corner $name \
+                [expr {$pin + [dict get $partition_insertions $corner] - $top_mean}] $pin]
+            dict for {kind sinks} [dict get $root_sinks $name] {
+                set mean [dict get [group_means $sinks] $corner]
+                append line [format " %s_offset_ps %+.1f %s_registers %d" $kind [expr {$mean - $top_mean}] $kind [llength $sinks]]
+            }
+            puts $channel $line
         }
     }
     close $channel
@@ -323,49 +381,51 @@ proc write_balance {path} {
     close $channel
 }
 
-# Partition pins, group roots and group registers, found again in a later
-# stage: each pin's pads lead back to its tap, and the tap's other branch
-# leads through the group's pads to its root
+# Partition pins, taps, group roots and their registers, found again in a
+# later stage: each pin's pads lead back to its tap, and the tap's other
+# loads lead through their pads to the roots of its groups
 proc find_balance_objects {} {
-    global partition_pins group_roots group_taps group_sinks apb_mux partition_master partition_clock_pin apb_clock_port
+    global partition_pins tap_roots root_sinks group_taps apb_mux partition_master partition_clock_pin apb_clock_port
     set block [ord::get_db_block]
     set partition_pins {}
-    set group_roots {}
+    set tap_roots {}
+    set root_sinks {}
     set group_taps {}
-    set group_sinks {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq $partition_master} {
             lappend partition_pins [$inst findITerm $partition_clock_pin]
         }
     }
     foreach iterm $partition_pins {
+        set name [pin_name $iterm]
         set pads [branch_pads $iterm partition_clock_pin_pad]
         set first [expr {[llength $pads] ? [input_iterm [lindex $pads end]] : $iterm}]
         set tap [net_driver [$first getNet]]
         if {$tap eq "" || ![string match clock_tap* [$tap getName]]} {
-            error "no clock tap in front of [pin_name $iterm]"
+            error "no clock tap in front of $name"
         }
-        set root ""
+        dict set group_taps $name $tap
         set queue [list $tap]
-        while {$root eq "" && [llength $queue]} {
+        while {[llength $queue]} {
             set queue [lassign $queue current]
             foreach load [[[output_iterm $current] getNet] getITerms] {
                 set inst [$load getInst]
                 if {![$load isInputSignal]} {
                     continue
-                } elseif {[string match group_clock_root* [$inst getName]]} {
-                    set root $inst
-                } elseif {[string match group_clock_pad* [$inst getName]]} {
-                    lappend queue $inst
+                }
+                foreach {kind prefix} {group group_clock ports port_clock bridge bridge_clock} {
+                    if {[string match ${prefix}_root* [$inst getName]]} {
+                        dict set tap_roots $name $kind $inst
+                        dict set root_sinks $name $kind [tree_sinks $inst]
+                    } elseif {[string match ${prefix}_pad* [$inst getName]]} {
+                        lappend queue $inst
+                    }
                 }
             }
         }
-        if {$root eq ""} {
-            error "no group clock root behind the tap of [pin_name $iterm]"
+        if {![dict exists $tap_roots $name group]} {
+            error "no group clock root behind the tap of $name"
         }
-        dict set group_roots [pin_name $iterm] $root
-        dict set group_taps [pin_name $iterm] $tap
-        dict set group_sinks [pin_name $iterm] [tree_sinks $root]
     }
     set apb_mux [port_load $apb_clock_port]
 }

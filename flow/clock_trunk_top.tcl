@@ -17,12 +17,21 @@ proc pin_point {iterm} {
 # ----------------------------------------------------------------------------
 
 # A register that launches into a partition's pins joins that partition's
-# group, and otherwise one that captures from its pins, so that every path
-# across the boundary parts from its partition's clock at the tap. A ring
-# register between two partitions goes with the one that it feeds. The
-# rest, the column and final merge stages and the controls, join the group
-# of the nearest partition clock pin by Manhattan distance. Anything else
-# on the net stops the stage.
+# groups, and otherwise one that captures from its pins, so that every
+# path across the boundary parts from its partition's clock at the tap. A
+# ring register between two partitions goes with the one that it feeds.
+# The rest, the column and final merge stages and the controls, join the
+# groups of the nearest partition clock pin by Manhattan distance. The
+# registers that launch to or capture from the top's data ports form port
+# groups of their own, which the sign-off's clock check holds close to the
+# mean. They stand in the south margin and join the nearest pin's port
+# group: fed from the north partitions' taps, 190 um away, the north
+# pipes' port groups were the latest branches of the tree and set its
+# insertion (R57). The APB bridge's core-clock registers, a small cluster
+# in the west margin that stood 12 ps before the top's mean at the end of
+# a large group's tree (R57), form a bridge group of the nearest pin.
+# Anything else on the net stops the stage. Returns
+# {pin {group pins ports pins bridge pins}}.
 proc register_groups {net partition_pins} {
     set points {}
     set feeds {}
@@ -42,7 +51,18 @@ proc register_groups {net partition_pins} {
         }
     }
 
-    set groups [dict map {name point} $points {list}]
+    set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
+    set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] \
+        "^([join $clock_ports |])\$"]
+    set on_ports {}
+    foreach cell [concat \
+            [get_fanout -from [get_ports $data_inputs] -endpoints_only -only_cells] \
+            [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+        dict set on_ports [get_full_name $cell] 1
+    }
+
+    global bridge_cells
+    set groups [dict map {name point} $points {dict create group {} ports {} bridge {}}]
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] || $iterm in $partition_pins} {
             continue
@@ -52,7 +72,13 @@ proc register_groups {net partition_pins} {
             error "[pin_name $iterm] on the core clock net is not a register clock pin"
         }
         set cell [get_full_name [get_cells [$inst getName]]]
-        if {[dict exists $feeds $cell]} {
+        set kind [expr {[dict exists $on_ports $cell] ? "ports" : "group"}]
+        if {$kind eq "group" && [string match $bridge_cells $cell]} {
+            set kind bridge
+        }
+        if {$kind ne "group"} {
+            set candidates [dict keys $points]
+        } elseif {[dict exists $feeds $cell]} {
             set candidates [lsort -unique [dict get $feeds $cell]]
         } elseif {[dict exists $taps_from $cell]} {
             set candidates [lsort -unique [dict get $taps_from $cell]]
@@ -69,7 +95,7 @@ proc register_groups {net partition_pins} {
                 set best $distance
             }
         }
-        dict lappend groups $nearest [pin_name $iterm]
+        dict set groups $nearest $kind [concat [dict get $groups $nearest $kind] [list [pin_name $iterm]]]
     }
     return $groups
 }

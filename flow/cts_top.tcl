@@ -89,13 +89,23 @@ set group_roots {}
 foreach iterm $partition_pins {
     set name  [pin_name $iterm]
     set route [trunk_route $mux_point $iterm]
-    set root [insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [dict get $groups $name]] \
-        -location [lindex $route end] -buffer_name group_clock_root -net_name group_clock]
-    set root [$block findInst [get_full_name $root]]
-    dict set group_roots $name $root
-    lassign [build_trunk_line $route [list $name [pin_name [input_iterm $root]]]] tap repeaters length
-    puts [format "Clock: %s trunk line %.1f um, %d repeaters, tap %s, group of %d registers" \
-        $name $length $repeaters [$tap getName] [llength [dict get $groups $name]]]
+    set loads [list $name]
+    set sizes {}
+    foreach {kind prefix} {group group_clock ports port_clock bridge bridge_clock} {
+        set pins [dict get $groups $name $kind]
+        lappend sizes [llength $pins]
+        if {![llength $pins]} {
+            continue
+        }
+        set root [insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $pins] \
+            -location [lindex $route end] -buffer_name ${prefix}_root -net_name $prefix]
+        set root [$block findInst [get_full_name $root]]
+        lappend group_roots $root
+        lappend loads [pin_name [input_iterm $root]]
+    }
+    lassign [build_trunk_line $route $loads] tap repeaters length
+    puts [format "Clock: %s trunk line %.1f um, %d repeaters, tap %s, groups of %d, %d port and %d bridge registers" \
+        $name $length $repeaters [$tap getName] {*}$sizes]
 }
 set stray [lmap iterm [$core_net getITerms] {
     if {![$iterm isInputSignal] || [string match clock_t* [[$iterm getInst] getName]]} continue
@@ -120,7 +130,7 @@ detailed_placement
 # the scan clock's tree delays one multiplexer input by nanoseconds to
 # balance the core tree against the APB tree, which share no path. The
 # trunk lines are left out of the list, so they are not buffered again.
-set tree_nets [lmap root [dict values $group_roots] {[[output_iterm $root] getNet] getName}]
+set tree_nets [lmap root $group_roots {[[output_iterm $root] getNet] getName}]
 foreach port $tree_ports {
     set net [[$block findBTerm $port] getNet]
     lappend tree_nets [$net getName]

@@ -7,6 +7,7 @@ set stage_input                 route
 set stage_repairs               1
 set stage_port_allowances       1
 set stage_extracted_constraints 1
+set stage_hold_budgets          1
 source [file dirname [info script]]/top_stage.tcl
 
 set block [ord::get_db_block]
@@ -52,6 +53,9 @@ for {set round 0} {$round < $trim_rounds_most} {incr round} {
     set before [cell_states]
     global_route -start_incremental
     lassign [trim_taps] nets changed
+    lassign [trim_apb] apb_nets apb_changed
+    lappend nets {*}$apb_nets
+    incr changed $apb_changed
     puts "ECO: trim round $round, $changed pads changed"
     if {$changed == 0} {
         global_route -end_incremental

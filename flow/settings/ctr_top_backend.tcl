@@ -30,11 +30,17 @@ set clock_max_slew             60.0
 # Trunk lines (specification 12.5): a repeater every pitch (um) of route,
 # along a rail this far above the core's south edge; leaf clusters of the
 # local trees, registers and diameter (um). At a 60 um pitch the routed
-# line took 0.51 ps/um at SS, most of it in the repeaters.
+# line took 0.51 ps/um at SS, most of it in the repeaters. Clusters of 16
+# within 40 um took 907 clock buffers, against 344 for the stock tree of
+# release 1.1.
 set trunk_pitch                100.0
 set trunk_rail_offset          8.0
-set local_cluster_size         16
-set local_cluster_diameter     40.0
+set local_cluster_size         24
+set local_cluster_diameter     50.0
+
+# Registers with a group of their own beside the ports': the APB bridge's
+# core half
+set bridge_cells               {u_apb_bridge.*}
 
 # Registers of a group timed for its mean arrival in the balance, at most
 set group_sample_most          200
