@@ -10,8 +10,11 @@ to P5 were found in the design during implementation and were fixed in the RTL
 and the flow. Findings C1 to C13 came from the closure of both levels after the
 RTL freeze and were fixed in the constraints, the testbench and the flow.
 Finding C14 came from the cell count of release 1.0. Its hold buffers are
-fixed in the constraints and the flow (R39), and its budgets are still open.
-No requirement was eased.
+fixed in the constraints and the flow (R39), and its budgets in the
+constraints (R42 to R49). Findings C15 to C27 came from a review of the
+top's clock tree design (specification, Top clock tree) before it was
+built, by working cases through it against the floorplan and the
+partition budgets. No requirement was eased.
 
 
 1 Findings
@@ -386,3 +389,105 @@ model. A test or run that does not exist yet is marked planned.
      - Cell report of R32, R37 and R39 (1,110 hold buffers at the top); the
        budget check of R39 failed on 20 rows, those of R42 and R46 pass, as
        does that of the sign-off run R49
+   * - C15
+     - The top's clock tree design (specification 12.5) put the balance
+       pads of each partition pin after its tap, so that only the latest
+       partition shared its clock path with its group as far as the tap;
+       the others kept 2 x 315 to 2 x 442 ps of uncommon path at SS.
+     - High
+     - Pads in front of each tap move the partition and its groups
+       together; a side gets pads of its own only for its difference.
+     - Clock tree stage of R56 and later (tap pads 0 to 10, pin pads 0 to
+       4 a partition)
+   * - C16
+     - A tolerance of 6 ps on the average of SS and FF cannot be met with
+       whole pads of about 16 ps there.
+     - High
+     - Each branch takes the whole number of pads nearest to its need and
+       keeps them within 0.6 of a pad, about 10 ps (12.5).
+     - Tap balance of R58 (worst side within 10 ps after the routed trim)
+   * - C17
+     - Balancing on the average of SS and FF leaves a pad-heavy tap late at
+       SS and early at FF against a wire-heavy one, by up to about 15 ps,
+       which adds to every path between groups.
+     - Medium
+     - Not removed; the clock report gives every register class's mean
+       and spread at SS and at FF, and 12.5 states the size of the effect.
+     - Clock reports of R57 and R58 (partition offsets from -17 to +15 ps
+       between the corners)
+   * - C18
+     - Grouping by the nearest partition clock pin cut the column channels
+       at their middle and put half of a partition's first merge stage,
+       and every row-channel register, in another partition's group.
+     - Medium
+     - A register joins the group of the partition that it launches into,
+       or else of the one that it captures from; only registers that touch
+       no partition go by distance.
+     - Group sizes of R57 and R58 (each partition's first stage in its own
+       group)
+   * - C19
+     - Short paths across a group border carry the derate of a clock path
+       that parts at the multiplexer.
+     - Low
+     - Fewer such paths through C18; the rest are repaired for hold as
+       before.
+     - Hold buffers of R58
+   * - C20
+     - The north pipes' port registers joined the south partition's group,
+       so their paths to their own partition still parted at the
+       multiplexer.
+     - Medium
+     - Tried as proposed (R57): fed from the north partition's tap, 190 um
+       away, the north pipes' port group was the tree's latest branch and
+       set its insertion. The port registers form port groups at the
+       nearest tap instead, and their paths part at the multiplexer, as
+       in release 1.1.
+     - Clock tree stage of R57 (target 498.6 ps) against R58 (454.2 ps)
+   * - C21
+     - Groups of very different size: u_part5's holds about 4,200 registers
+       over 200 um, the smallest about 600.
+     - Low
+     - Not changed; each group's mean is balanced by measure, and the
+       clock report gives each class's spread.
+     - Clock reports of R57 and R58
+   * - C22
+     - The scan clock's path, the APB multiplexer's place and the clock
+       that the APB tree is balanced to were not stated.
+     - Medium
+     - 12.5 states that the APB tree is padded to the core tree's mean of
+       ``core_clk``; the routed stage now pads it again or takes pads off,
+       since R56 left it 75 ps early after the routed trim.
+     - ECO trim of R57 and R58 (APB within 2 ps of the core's mean)
+   * - C23
+     - Trunk lines that run together are built as separate lines.
+     - Low
+     - Not changed; noted in 12.5 for a later release.
+     - None
+   * - C24
+     - The layers of the trunk runs and the per-um delay were stated for M5
+       alone.
+     - Low
+     - 12.5 gives the layers and the routed delay per um at both pitches
+       tried.
+     - Routed lines of R55 and R56
+   * - C25
+     - The bound of 60 um of wire behind a leaf buffer does not follow from
+       16 registers within 40 um, and no clock slew limit was stated.
+     - Low
+     - The claim is removed; 12.5 states the builder's 60 ps slew limit and
+       cluster size, which sign-off's clock checks measure.
+     - Sign-off clock checks of the release run
+   * - C26
+     - The partition's insertion at FF was given as 163.6 ps in 12.5 and
+       162.7 ps in 14.3.
+     - Low
+     - The first is release 1.1's partition (R49), the second R45's; both
+       are replaced by the partition of release 1.2 in the balance, which
+       reads the partition's own clock report.
+     - Clock reports of R57 and R58
+   * - C27
+     - Several figures of 12.5 did not follow from its numbers (repeater
+       counts, the shortest line, the uncommon path of release 1.1).
+     - Low
+     - Corrected in 12.5.
+     - None
