@@ -98,6 +98,12 @@ R52    ctr_part  finish     6453270  0 (+5.2)   0          +10.0     0         0
 R52    ctr_top   finish     6453270  0 (+10.4)  0          +9.2      0         0      44,523       60 % [1]_
 R53    ctr_part  final      9a56542  0 (+11.3)  0          +13.1     0         0      35,667       62 %
 R53    ctr_part  sign-off   9a56542  0 (+21.9)  0          +6.7      0         n/a    35,667       62 %
+R54    ctr_top   trial      56c8efd  n/a        n/a        n/a       0         n/a    n/a          60 % [1]_
+R55    ctr_top   trial      56c8efd  n/a        n/a        n/a       0         n/a    n/a          60 % [1]_
+R56    ctr_top   trial      508d7b0  0 (+21.4)  0          +9.2      0         0      49,075       61 % [1]_
+R57    ctr_part  final      afa9da3  0 (+20.9)  0          +12.7     0         0      35,724       62 %
+R57    ctr_top   final      afa9da3  0 (+38.4)  0          +9.3      0         0      47,774       61 % [1]_
+R58    ctr_top   final      d0cf11d  0 (+31.4)  0          +9.4      0         0      45,952       60 % [1]_
 =====  ========  =========  =======  =========  =========  ========  ========  =====  ===========  ============
 
 .. [1] The top's figure counts the partitions as placed blocks; the share of
