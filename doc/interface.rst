@@ -455,7 +455,10 @@ is free.
      - Ends with PSLVERR and has no effect. This includes an access received
        but not yet issued when ``bist_mode`` rose, and a CLEAR or DRAIN write
        that meets the first cycle of ``bist_mode`` (specification, section
-       8.3).
+       8.3). The cycle in which an access withdrawn at BIST entry ends is
+       free. The partition answers it once its lanes are quiet, which
+       depends on the refills and sweep visits still in the lanes, and only
+       the error and the absence of an effect are specified.
    * - CLEAR with four read-and-clears waiting in the lane
      - Ends with PSLVERR and has no effect. POSTED shows 4 for the lane.
    * - Read-and-clears waiting at BIST entry

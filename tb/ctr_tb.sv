@@ -2694,6 +2694,81 @@ module ctr_tb;
     end
   endtask
 
+  // A BUCKET read of partition 0 decided a few cycles before the refusal
+  // edge, after a core reset and with every pipe idle, so that the refill
+  // timer, the slot parity and the sweeps all run from the reset. In the
+  // phase chosen the read waits for a host slot, the last refill takes the
+  // final cycle with maintenance enabled and is alone in the lanes, and the
+  // read is never issued. It must end with PSLVERR. The cycle at which it
+  // ends is printed, since the interface leaves it free.
+  localparam int WITHDRAW_PHASE  = 5;
+  localparam int WITHDRAW_OFFSET = 1;
+
+  task automatic withdrawn_at_entry(int phase, int offset);
+    longint      reference;
+    longint      access_cycle;
+    longint      decide_cycle;
+    longint      refusal_cycle;
+    longint      raise_at;
+    longint      ack_cycle;
+    logic [31:0] data;
+    bit          slave_error;
+    int          edges;
+
+    all_idle();
+    wait_cycles(40);
+    core_reset_pulse();
+    reference = reset_release_cycle;
+    wait_init(0);
+
+    // Access edge whose decision falls offset edges before a refusal edge
+    // of the wanted phase
+    edges = 0;
+    do begin
+      @(posedge pclk);
+      access_cycle  = cycle_after(3.0 * APB_PERIOD_NS);
+      decide_cycle  = access_cycle + APB_DECIDE_EDGES;
+      refusal_cycle = decide_cycle + offset;
+      edges++;
+    end while ((refusal_cycle - reference) % REFILL_PERIOD != phase && edges < 200);
+    raise_at = refusal_cycle - BIST_REFUSAL_EDGES - 1;
+
+    fork
+      reg_read(bucket_address(0, 9), data, slave_error);
+      begin
+        do begin
+          @(posedge core_clk);
+          #(core_period_ns * 0.37);
+        end while (cycle < raise_at);
+        bist_req = 1'b1;
+      end
+    join
+    if (edges >= 200 || access_cycle != apb_access_cycle) begin
+      fail($sformatf("withdrawn access: access edge predicted at %0d, seen at %0d", access_cycle, apb_access_cycle));
+    end
+    $display("BIST entry: BUCKET read decided %0d edges before the refusal edge in refill phase %0d, PSLVERR %0d, ended %0d edges after it",
+             offset, phase, slave_error, apb_end_cycle - refusal_cycle);
+    if (!slave_error) begin
+      fail($sformatf("BUCKET read decided %0d edges before BIST entry: no PSLVERR", offset));
+    end
+
+    while (bist_ack !== 1'b1 && cycle < refusal_cycle + 60000) begin
+      @(posedge core_clk);
+    end
+    ack_cycle = cycle;
+    if (bist_ack !== 1'b1) begin
+      fail("bist_ack never rose");
+    end
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      model.bist_wipe(pipe, ack_cycle - 40);
+    end
+    drop_bist_req();
+    while (bist_ack !== 1'b0) begin
+      @(posedge core_clk);
+    end
+    expect_read(partition_address(0, 'h00), 32'h0, "STATUS after the withdrawn access");
+  endtask
+
   task automatic test_bist();
     longint raise_cycle;
     longint mode_low;
@@ -2877,6 +2952,7 @@ module ctr_tb;
       check_events(0, 1'b0);
       check_events(7, 1'b1);
       bist_entry_races();
+      withdrawn_at_entry(WITHDRAW_PHASE, WITHDRAW_OFFSET);
     end
   endtask
 
