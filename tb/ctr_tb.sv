@@ -1709,6 +1709,7 @@ module ctr_tb;
     longint unsigned oor_seen [REGION_LANES];
     bit          oor_read [REGION_LANES];
     bit          slave_error;
+    bit          pipes [PIPES];
 
     // Lanes 0 and 1 take flow 43 and {5, 3}, lane 2 port 5, lane 3 class 3
     index_a = '{43, 43, 5, 3};
@@ -1761,23 +1762,21 @@ module ctr_tb;
     wait_spill_quiet(64);
 
     // Single errors in data bits 7p to 7p + 6 of every lane in pipe p, so
-    // that each data bit is corrected in some partition. A sweep visit within
-    // five cycles of the raw write takes its data forwarded, error included,
-    // and writes it back as a codeword, so the peek may also find the flipped
-    // value, which is then not counted as corrected.
+    // that each data bit is corrected in some partition. One drain of every
+    // pipe then reads them all back. A sweep visit within five cycles of the
+    // raw write takes its data forwarded, error included, and writes it
+    // back as a codeword, so a record may also carry the flipped value,
+    // which is then not counted as corrected.
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       logic [31:0] high_word;
       bit          high_written;
       high_written = 1'b0;
       for (int offset = 0; offset < 7; offset++) begin
         logic [55:0] data_c;
-        logic [55:0] flipped;
         logic [63:0] word_c;
-        logic [63:0] word_read;
-        data_c  = counter_data(300 + offset, 36'h0_0000_4000 + offset);
-        flipped = data_c ^ (56'h1 << (7 * pipe + offset));
-        word_c  = encode(data_c);
-        word_c[55:0] = flipped;
+        data_c = counter_data(300 + offset, 36'h0_0000_4000 + offset);
+        word_c = encode(data_c);
+        word_c[55:0] = data_c ^ (56'h1 << (7 * pipe + offset));
         if (!high_written || word_c[63:32] != high_word) begin
           write_ok(partition_address(pipe, 'h0C), word_c[63:32]);
           high_word    = word_c[63:32];
@@ -1787,17 +1786,35 @@ module ctr_tb;
           write_ok(counter_address(pipe, lane, 200 + offset), word_c[31:0]);
           model.raw_write_counter(pipe, lane, 200 + offset, word_c, model.narrow_packets(pipe, lane, 200 + offset),
                                   model.narrow_bytes(pipe, lane, 200 + offset));
-          peek_counter(pipe, lane, 200 + offset, word_read);
-          if (word_read === encode(data_c)) begin
-            model.corrected_expected[pipe][lane]++;
-          end else if (word_read === encode(flipped)) begin
-            model.raw_write_counter(pipe, lane, 200 + offset, word_read, model.narrow_packets(pipe, lane, 200 + offset),
-                                    model.narrow_bytes(pipe, lane, 200 + offset));
-          end else begin
-            fail($sformatf("pipe %0d lane %0d counter %0d with data bit %0d flipped: peek %016h, expected %016h",
-                           pipe, lane, 200 + offset, 7 * pipe + offset, word_read, encode(data_c)));
+          model.corrected_expected[pipe][lane]++;
+        end
+      end
+    end
+    pipes = '{default: 1'b1};
+    start_drains(pipes);
+    wait_drains(pipes);
+    wait_spill_quiet(64);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int lane = 0; lane < lanes; lane++) begin
+        for (int offset = 0; offset < 7; offset++) begin
+          int          index;
+          logic [55:0] data_c;
+          logic [55:0] flipped;
+          logic [55:0] record;
+          index   = 200 + offset;
+          data_c  = counter_data(300 + offset, 36'h0_0000_4000 + offset);
+          flipped = data_c ^ (56'h1 << (7 * pipe + offset));
+          record  = {36'(model.host_bytes[pipe][lane][index]), 20'(model.host_packets[pipe][lane][index])};
+          if (record == flipped) begin
+            model.raw_write_counter(pipe, lane, index, encode(flipped), model.count_packets[pipe][lane][index],
+                                    model.count_bytes[pipe][lane][index]);
+            model.corrected_expected[pipe][lane]--;
+          end else if (record != data_c) begin
+            fail($sformatf("pipe %0d lane %0d counter %0d with data bit %0d flipped: drained %014h, expected %014h",
+                           pipe, lane, index, 7 * pipe + offset, record, data_c));
           end
         end
+        model.drain_open[pipe][lane] = 1'b0;
       end
     end
 
