@@ -51,13 +51,15 @@ BENCH_LONG_RUNS := duty
 
 BENCH_ARGS_duty       := +test=duty +seed=11
 
-# A stall of 121,072 cycles per window leaves two ready periods of 10,000
-# cycles between the hot counter's threshold and its wrap. At 1/40 of
-# 20,000 beats its lane passes 500 records, fewer than the 505 due counters
-# that the sweep must clear first, so this run must fail on its exact count.
-# The run first fails at 120,971. The bound itself (110,592) keeps the
-# second window in reserve for read-and-clears, which this run does not post.
-BENCH_ARGS_duty_over  := +test=duty +seed=11 +duty_stall=121072
+# The host posts 128 read-and-clears a window to the lane under test, so
+# the hot counter waits behind about 170 of them and 505 due counters. A
+# stall of 117,800 cycles per window leaves two ready periods of 13,272
+# cycles before its wrap, which at 1/40 pass only 663 of the lane's
+# records, so this run must fail on its exact count. The count stays exact
+# up to 117,700, and the run passes at 110,593. The specification's bound
+# keeps that margin, since it rounds its window down to a power of two and
+# reserves 389 of the 512 records that a window passes.
+BENCH_ARGS_duty_over  := +test=duty +seed=11 +duty_stall=117800
 
 # ----------------------------------------------------------------------------
 # Targets

@@ -550,6 +550,9 @@ module ctr_tb;
           if (spill_tdata[79:78] == 2'(REASON_THRESHOLD)) begin
             threshold_value[spill_tdata[77:75]][spill_tdata[74:73]][spill_tdata[72:64]] = spill_tdata[55:0];
           end
+          if (spill_tdata[79:78] == 2'(REASON_DRAIN)) begin
+            duty_lap_record(int'(spill_tdata[77:75]), int'(spill_tdata[74:73]), int'(spill_tdata[72:64]));
+          end
         end
       end else if (spill_tvalid !== 1'b0 && spill_tvalid !== 1'b1) begin
         fail($sformatf("spill_tvalid is %b", spill_tvalid));
@@ -3333,6 +3336,7 @@ module ctr_tb;
   localparam int     DUTY_BOUND       = 110592;
   localparam int     DUTY_HEADROOM    = 279620;
   localparam longint DUTY_LEAD_CYCLES = 131072;
+  localparam int     DUTY_CLEARS      = 128;
 
   int     duty_limit;
   bit     duty_counted [DUTY_WINDOW];
@@ -3344,8 +3348,24 @@ module ctr_tb;
   longint duty_stall_starts [$];
   bit     duty_feeding;
   longint duty_fed;
-  bit     duty_draining;
-  bit     duty_drain_paused;
+
+  // Drain laps of the merge sources
+  bit     duty_bus_on;
+  bit     duty_lap_on [PIPES][COUNTER_LANES];
+  bit     duty_lap_ended [PIPES][COUNTER_LANES];
+  int     duty_lap_first [PIPES][COUNTER_LANES];
+  int     duty_lap_records [PIPES][COUNTER_LANES];
+  longint duty_lap_beat [PIPES][COUNTER_LANES];
+  longint duty_restarts;
+
+  // Host read-and-clears of the lane under test
+  bit     duty_clearing;
+  int     duty_clear_index;
+  longint duty_clear_ends [$];
+  longint duty_clears_posted;
+  longint duty_clears_refused;
+  longint duty_clears_seen_at_refusal;
+  longint duty_clear_log [$];
 
   // The host keeps spill_tready low whenever one more counted stall cycle
   // (spill_tvalid high, spill_tready low) leaves every window of
@@ -3403,15 +3423,142 @@ module ctr_tb;
     end
   endtask
 
-  // Pipes 6 and 7 alone form columns C3 and C4, and their lanes end a
-  // drain lap twice in a window. A DRAIN write to a lane that still drains
-  // is ignored, so the two are written in turn without a read, and each
-  // drain restarts within two writes (260 cycles) of its end.
-  task automatic duty_keep_draining();
-    while (duty_draining) begin
-      if (!duty_drain_paused) begin
-        write_ok(partition_address(6, 'h14), 32'((1 << lanes) - 1));
-        write_ok(partition_address(7, 'h14), 32'((1 << lanes) - 1));
+  // Every counter of a loaded lane is non-zero at its visit, so a drain lap
+  // has 512 records. At least six of them wait in the lane queue and the
+  // first merge stage while the lane is busy, so the lap has ended when its
+  // 507th record is taken, and a DRAIN write then restarts the lane before
+  // its records run out. The record just before the lap's first, or 1,200
+  // beats without a record, also end it, in case a zero counter shortened
+  // the lap.
+  function automatic void duty_lap_record(int pipe, int lane, int index);
+    if (!duty_lap_on[pipe][lane]) begin
+      return;
+    end
+    duty_lap_records[pipe][lane]++;
+    duty_lap_beat[pipe][lane] = beats;
+    if (duty_lap_records[pipe][lane] <= 0) begin
+      return;
+    end
+    if (duty_lap_first[pipe][lane] < 0) begin
+      duty_lap_first[pipe][lane] = index;
+    end
+    if (index == (duty_lap_first[pipe][lane] + COUNTERS - 1) % COUNTERS || duty_lap_records[pipe][lane] >= COUNTERS - 5) begin
+      duty_lap_on[pipe][lane]    = 1'b0;
+      duty_lap_ended[pipe][lane] = 1'b1;
+    end
+  endfunction
+
+  // Records of the last lap still to come are counted off first
+  function automatic void duty_lap_start(int pipe, int lane);
+    int left;
+    left = (duty_lap_ended[pipe][lane] && duty_lap_records[pipe][lane] > 0) ?
+           COUNTERS - duty_lap_records[pipe][lane] : 0;
+    if (left < 0 || left > 5) begin
+      left = 0;
+    end
+    duty_lap_on[pipe][lane]      = 1'b1;
+    duty_lap_ended[pipe][lane]   = 1'b0;
+    duty_lap_first[pipe][lane]   = -1;
+    duty_lap_records[pipe][lane] = -left;
+    duty_lap_beat[pipe][lane]    = beats;
+  endfunction
+
+  // Lanes of a pipe whose lap has ended
+  function automatic int duty_lap_mask(int pipe);
+    int mask;
+    mask = 0;
+    for (int lane = 0; lane < lanes; lane++) begin
+      if (duty_lap_on[pipe][lane] && beats - duty_lap_beat[pipe][lane] > 1200) begin
+        duty_lap_on[pipe][lane]    = 1'b0;
+        duty_lap_ended[pipe][lane] = 1'b1;
+      end
+      if (duty_lap_ended[pipe][lane]) begin
+        mask |= 1 << lane;
+      end
+    end
+    return mask;
+  endfunction
+
+  // The host's clears must stay within 128 in any window. A clear refused
+  // for want of a place waits for the next host-clear record of the lane.
+  function automatic bit duty_clear_allowed(int pipe);
+    longint seen;
+    seen = index_records[pipe][0][duty_clear_index][REASON_HOST_CLEAR];
+    while (duty_clear_ends.size() > 0 && duty_clear_ends[0] <= cycle - DUTY_WINDOW) begin
+      void'(duty_clear_ends.pop_front());
+    end
+    if (!duty_clearing || duty_clear_ends.size() >= DUTY_CLEARS) begin
+      return 1'b0;
+    end
+    if (duty_clears_refused > 0 && seen == duty_clears_seen_at_refusal) begin
+      return 1'b0;
+    end
+    return duty_clears_posted - seen < 8;
+  endfunction
+
+  // Most clears posted in any window, against the duty's 128. Past the
+  // bound the ready cycles of a window hold fewer transfers than that.
+  function automatic void duty_clear_report();
+    int peak;
+    int first;
+    peak  = 0;
+    first = 0;
+    foreach (duty_clear_log[last]) begin
+      while (duty_clear_log[last] - duty_clear_log[first] >= DUTY_WINDOW) begin
+        first++;
+      end
+      if (last - first + 1 > peak) begin
+        peak = last - first + 1;
+      end
+    end
+    $display("duty: %0d clears of counter %0d posted, %0d refused, at most %0d in a window; %0d drain restarts",
+             duty_clears_posted, duty_clear_index, duty_clears_refused, peak, duty_restarts);
+    if (peak > DUTY_CLEARS) begin
+      fail($sformatf("duty: host posted %0d clears in a window, more than %0d", peak, DUTY_CLEARS));
+    end
+    if (duty_limit <= DUTY_BOUND && peak < DUTY_CLEARS) begin
+      fail($sformatf("duty: host posted at most %0d clears in a window, not the %0d of the duty", peak, DUTY_CLEARS));
+    end
+  endfunction
+
+  // One process owns the bus while the duty runs. A DRAIN write goes out
+  // only when a lap has ended, because blind rewrites of pipes 6 and 7 took
+  // two transfers in three and left the clears 49 a window. Clears can only
+  // be taken in the ready cycles of a window, 20,480 at the bound, which is
+  // room for about 150 transfers.
+  task automatic duty_bus(int clear_pipe);
+    bit slave_error;
+    while (duty_bus_on) begin
+      int pipe_found;
+      int mask;
+      pipe_found = -1;
+      mask       = 0;
+      for (int pipe = 0; pipe < PIPES && pipe_found < 0; pipe++) begin
+        mask = duty_lap_mask(pipe);
+        if (mask != 0) begin
+          pipe_found = pipe;
+        end
+      end
+      if (pipe_found >= 0) begin
+        for (int lane = 0; lane < lanes; lane++) begin
+          if (mask[lane]) begin
+            duty_lap_start(pipe_found, lane);
+          end
+        end
+        write_ok(partition_address(pipe_found, 'h14), 32'(mask));
+        duty_restarts++;
+      end else if (duty_clear_allowed(clear_pipe)) begin
+        longint seen;
+        seen = index_records[clear_pipe][0][duty_clear_index][REASON_HOST_CLEAR];
+        post_clear(clear_pipe, 0, duty_clear_index, slave_error);
+        if (slave_error) begin
+          duty_clears_refused++;
+          duty_clears_seen_at_refusal = seen;
+        end else begin
+          duty_clears_posted++;
+          duty_clear_ends.push_back(apb_end_cycle);
+          duty_clear_log.push_back(apb_end_cycle);
+        end
       end else begin
         @(posedge core_clk);
       end
@@ -3422,9 +3569,9 @@ module ctr_tb;
   // 1/4 x 1/2 x 1/5 = 1/40 of the beats. The counters of every other lane
   // are all non-zero and drain: pipes 1 to 7 carry random traffic of 64
   // tenants with an idle every other cycle, and the updates of pipe 0
-  // spread over lanes 1 to 3. Pipes 0 to 5 start their drains in stall 2,
-  // so that a lap of 512 records at 1/40 of the beats lasts until the hot
-  // counter is spilled. Pipe 0 updates one lane 0 counter at 15 in 16
+  // spread over lanes 1 to 3. Pipes 6 and 7 drain from the start and pipes
+  // 0 to 5 from stall 2, and every lane is restarted as its lap ends, until
+  // the hot counter is spilled. Pipe 0 updates one lane 0 counter at 15 in 16
   // cycles with 65,535 bytes, so both its fields pass threshold within 12
   // updates of each other. The host stalls as long as the duty allows,
   // which from the first record on gives one stall of 110,592 cycles and
@@ -3433,9 +3580,11 @@ module ctr_tb;
   // counter passes threshold 18,000 cycles into stall 2, just after the
   // sweep has passed it and stopped at a due counter. Every other counter
   // of lane 0 is then raw-written past threshold, so the hot counter waits
-  // behind about 500 due counters while it keeps counting. It starts one
-  // lead of updates below threshold and is updated until well past the
-  // cycle at which it would wrap without a spill.
+  // behind about 500 due counters while it keeps counting. From then on the
+  // host also posts read-and-clears to lane 0, up to the duty's 128 in any
+  // window, which take their queue places ahead of the sweep. The hot
+  // counter starts one lead of updates below threshold and is updated until
+  // well past the cycle at which it would wrap without a spill.
   task automatic test_duty();
     localparam int PIPE   = 0;
     localparam int HOT    = 5;
@@ -3459,6 +3608,8 @@ module ctr_tb;
     int          ahead;
     int          cleared;
     longint unsigned hot_value;
+    longint      window_beats_at [2];
+    longint      window_lane_at [2];
 
     stall = DUTY_BOUND;
     void'($value$plusargs("duty_stall=%d", stall));
@@ -3502,10 +3653,21 @@ module ctr_tb;
       end
     end
     wait_cycles(2000);
-    duty_draining     = 1'b1;
-    duty_drain_paused = 1'b0;
+    duty_restarts = 0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int lane = 0; lane < lanes; lane++) begin
+        duty_lap_on[pipe][lane]    = 1'b0;
+        duty_lap_ended[pipe][lane] = (pipe >= 6);
+      end
+    end
+    duty_clearing       = 1'b0;
+    duty_clears_posted  = 0;
+    duty_clears_refused = 0;
+    duty_clear_ends.delete();
+    duty_clear_log.delete();
+    duty_bus_on = 1'b1;
     fork
-      duty_keep_draining();
+      duty_bus(PIPE);
     join_none
     wait_cycles(2000);
 
@@ -3530,12 +3692,28 @@ module ctr_tb;
     while (duty_stall_starts.size() < 3) @(posedge core_clk);
     backlog_stall = duty_stall_starts[2];
     backlog_start = cycle;
-    duty_drain_paused = 1'b1;
+    fork
+      begin
+        while (cycle < backlog_stall) @(posedge core_clk);
+        window_beats_at[0] = beats;
+        window_lane_at[0]  = lane_beats[PIPE][0];
+        while (cycle < backlog_stall + DUTY_WINDOW) @(posedge core_clk);
+        window_beats_at[1] = beats;
+        window_lane_at[1]  = lane_beats[PIPE][0];
+      end
+    join_none
 
     // Drains of pipes 0 to 5 fill their queues and the merge first, so
-    // that lane 0 clears only what its own queue and buffer hold
+    // that lane 0 clears only what its own queue and buffer hold. From
+    // here on every lane but the one under test drains without a break.
+    for (int lane = 1; lane < lanes; lane++) begin
+      duty_lap_start(PIPE, lane);
+    end
     write_ok(partition_address(PIPE, 'h14), 32'(((1 << lanes) - 1) & ~1));
     for (int pipe = 1; pipe < 6; pipe++) begin
+      for (int lane = 0; lane < lanes; lane++) begin
+        duty_lap_start(pipe, lane);
+      end
       write_ok(partition_address(pipe, 'h14), 32'((1 << lanes) - 1));
     end
     wait_cycles(200);
@@ -3573,8 +3751,17 @@ module ctr_tb;
                               model.narrow_bytes(PIPE, 0, index));
     end
     backlog_end = cycle;
-    duty_drain_paused = 1'b0;
     ahead = (HOT - waiting + COUNTERS) % COUNTERS;
+
+    // The host's own clears go to a counter that the sweep has already
+    // cleared, so that none of them takes a sweep record away
+    duty_clear_index = -1;
+    for (int offset = 1; offset <= FIRST; offset++) begin
+      if (pushed[offset] && duty_clear_index < 0) begin
+        duty_clear_index = (HOT + offset) % COUNTERS;
+      end
+    end
+    duty_clearing = (duty_clear_index >= 0);
     $display("duty: stall 2 from cycle %0d, hot counter due near cycle %0d, backlog written from %0d to %0d",
              backlog_stall, threshold_cycle, backlog_start, backlog_end);
     $display("duty: sweep waits at counter %0d, %0d due counters ahead of hot counter %0d", waiting, ahead, HOT);
@@ -3603,15 +3790,23 @@ module ctr_tb;
                      share_beats));
     end
 
+    // Lane 0 in the window that holds ready period 2
+    if (clear_cycle >= backlog_stall + DUTY_WINDOW) begin
+      $display("duty: pipe %0d lane 0 sent %0d of %0d beats in the window of stall 2", PIPE,
+               window_lane_at[1] - window_lane_at[0], window_beats_at[1] - window_beats_at[0]);
+    end
+
     // Traffic stops after the hammer; then the host releases
     while (cycle < hammer_end) @(posedge core_clk);
     duty_feeding = 1'b0;
+    duty_clearing = 1'b0;
     for (int pipe = 1; pipe < PIPES; pipe++) begin
       generator[pipe] = GEN_IDLE;
     end
     wait_plans();
-    duty_draining = 1'b0;
+    duty_bus_on = 1'b0;
     wait_cycles(2000);
+    duty_clear_report();
     $display("duty: %0d hot updates, host stall peak %0d in a window of %0d, %0d stalls", duty_fed, duty_peak,
              DUTY_WINDOW, duty_stall_starts.size());
     if (duty_peak != stall) begin
