@@ -14,13 +14,14 @@ Suriname-CTR Interface Specification. This datasheet gives what the chip
 needs to place, connect, clock, power and time the block.
 
 Each figure names the run of the project's run table that made it. The
-outline, pin, view and model figures come from R31 (commit c8604fa), in which
-the top routes its signals on M2 to M7 and both levels are extracted with
-OpenROAD's extractor. Release 1.1 keeps the outline; its pin positions and
-views were not measured again, and the partition's pins have moved since. The
-clock insertion, port budget margins and cell figures come from R49, the
-sign-off run of release 1.1's layouts. Figures that only a sign-off run reports, the IR drops
-and the workload power, name the sign-off run that gave them.
+outline, pin, view, model and clock insertion figures come from R59, the
+``make signoff`` build of release 1.2 (commit 61f6f6f), with the partition
+tree of R53 and the top clock tree of R58. They were measured on its final
+layouts, its clock reports and the views that ``make views`` wrote from
+them. The port budget margins come from R58, whose final layouts of both
+levels R59 rebuilt byte for byte from the same scripts. Figures that only a
+sign-off run reports, the slacks, IR drops, workload power and the
+simulations on the routed netlists, name the sign-off run that gives them.
 
 
 1 Block
@@ -36,13 +37,13 @@ The sizes are given below.
 ================================  ====================================  =====
 Item                              Size                                  Run
 ================================  ====================================  =====
-Die bounding box                  729.00 x 364.50 um                    R31
-Notch                             328.05 x 145.80 um, from x 400.95 um  R31
+Die bounding box                  729.00 x 364.50 um                    R59
+Notch                             328.05 x 145.80 um, from x 400.95 um  R59
                                   and y 218.70 um
-Die area inside the L             217,891 um2                           R31
-Core inset from the die edge      1.08 um                               R31
-Partition block                   112.86 x 167.40 um                    R31
-Partition core                    110.70 x 165.24 um                    R31
+Die area inside the L             217,891 um2                           R59
+Core inset from the die edge      1.08 um                               R59
+Partition block                   112.86 x 167.40 um                    R59
+Partition core                    110.70 x 165.24 um                    R59
 ================================  ====================================  =====
 
 The eight partitions stand in five columns, C0 to C4 from west to east, all in
@@ -95,10 +96,11 @@ only through their own boundary arcs. The platform has one set of extraction
 rules, so wire RC is the same at every corner and only the cell libraries
 change.
 
-The figures in this section were read from the views written from the
-layouts of R31. The models were characterized without port drivers, so
-every arc is read at zero input transition and every output at 10 fF, as the
-worst of rise and fall and the late value where a model gives two.
+The figures in this section were read from the views that ``make views``
+wrote from the layouts of R59. The models were characterized without port
+drivers, so every arc is read at zero input transition and every output at
+10 fF, as the worst of rise and fall and the late value where a model gives
+two.
 
 2.2 What they contain
 ~~~~~~~~~~~~~~~~~~~~~
@@ -114,8 +116,8 @@ Clock                              ``minimum_period``, ``min_pulse_width`` and
                                    min and max ``clock_tree_path`` per clock
 Electrical                         Pin capacitance, ``max_transition``,
                                    ``max_capacitance``
-Area                               Cell area (``ctr_top`` 97,580 um2,
-                                   ``ctr_part`` 11,073 um2 in R31), not the
+Area                               Cell area (``ctr_top`` 95,610 um2,
+                                   ``ctr_part`` 11,000 um2 in R59), not the
                                    footprint
 Power                              None, neither internal nor leakage
 =================================  ============================================
@@ -128,23 +130,24 @@ given below.
 =====================  ========  ========  ========  =====
 Clock                  SS (ps)   TT (ps)   FF (ps)   Run
 =====================  ========  ========  ========  =====
-``ctr_part`` clk       670.4     478.4     390.9     R31
-``ctr_top`` core_clk   680.5     494.2     394.7     R31
-``ctr_top`` pclk       1,726.3   1,166.7   847.0     R31
+``ctr_part`` clk       667.2     475.2     387.1     R59
+``ctr_top`` core_clk   633.2     452.3     367.8     R59
+``ctr_top`` pclk       1,604.6   1,081.1   783.6     R59
 =====================  ========  ========  ========  =====
 
-At SS the partition's internal worst slack is 19.6 ps, from the operation
-register ``a_op[3]`` of counter lane 2 through the increment to its
-``a_value[45]`` (R31). Flat timing reads the same path at the same slack.
+The partition's minimum period at SS is set by its worst path between
+registers, 22.8 ps of slack in the session that writes the view, from the
+register that takes read data from macro 3 of counter lane 2 through the
+SEC-DED syndrome logic to that lane's ``c_syndrome[2]`` (R59).
 
 2.3 Latency, derates and uncertainty
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every arc is measured from the clock port and therefore contains the level's
 whole clock insertion (section 4). The values look large for that reason. At
-SS ``core_clk`` to ``color0_valid`` is 793.5 ps, ``bist_ack`` 975.9 ps and
-``pclk`` to ``apb_pready`` 1,466.3 ps, and hold on ``upd0_valid`` is
-407.9 ps (R31). The constraints place each port budget against the mean
+SS ``core_clk`` to ``color0_valid`` is 676.1 ps, ``bist_ack`` 931.8 ps and
+``pclk`` to ``apb_pready`` 1,423.1 ps, and hold on ``upd0_valid`` is
+401.8 ps (R59). The constraints place each port budget against the mean
 clock arrival at the level's registers, and the model carries no such
 reference, so the chip's tree must be balanced against the
 ``clock_tree_path`` values.
@@ -152,12 +155,12 @@ reference, so the chip's tree must be balanced against the
 The 5 % OCV derate and the 10 % macro derate are built into the input setup
 and hold checks, ``minimum_period`` and ``min_pulse_width``, but not into the
 clock-to-output arcs or ``clock_tree_path``. With the derates set to 1.0 the
-partition's ``upd_valid`` setup at SS falls from 51.8 to 26.5 ps and its hold
-from 161.5 to 142.1 ps, and ``minimum_period`` from 670.4 to 622.2 ps, while
-its clock-to-output arcs and ``clock_tree_path`` stay as they are (R31). The
-20 ps setup uncertainty is built into ``minimum_period`` only. An integrator
-who applies OCV on top of these models therefore counts it twice on input
-checks and once on output arcs.
+partition's ``upd_valid`` setup at SS falls from -11.4 to -28.4 ps and its
+hold from 151.2 to 136.9 ps, and ``minimum_period`` from 667.2 to 626.8 ps,
+while its clock-to-output arcs and ``clock_tree_path`` stay as they are
+(R59). The 20 ps setup uncertainty is built into ``minimum_period`` only. An
+integrator who applies OCV on top of these models therefore counts it twice
+on input checks and once on output arcs.
 
 
 2.4 Exceptions and modes
@@ -166,14 +169,14 @@ checks and once on output arcs.
 The model writer drops exceptions given with ``-to`` or ``-through``. In the
 functional constraints these are the 690 ps bounds on ``bist_ack`` and
 ``scan_out`` and their hold false paths, so both carry plain ``core_clk``
-clock-to-output arcs, and ``bist_ack`` at 975.9 ps at SS (R31) is longer
+clock-to-output arcs, and ``bist_ack`` at 931.8 ps at SS (R59) is longer
 than a cycle. The chip must apply these two bounds again. Exceptions given with
 ``-from`` are kept, so ``core_rst_n``, ``presetn`` and ``bist_req`` have setup
 arcs and no hold arcs.
 
 The models describe functional mode only. ``test_mode``, ``scan_en`` and
 ``scan_clk`` are held by case analysis and have no arcs. The scan ports are
-left uneven, as listed below for the top model of R31.
+left uneven, as listed below for the top model of R59.
 
 =========================  ====================================================
 Ports                      Arcs in the top model
@@ -195,17 +198,17 @@ The top's functional and memory test constraints remove those arcs along with
 the scan input checks. A top timed with the partition models in functional
 mode without that removal times void checks. On R24 they showed a false hold
 miss of -430.6 ps at SS from ``scan_in[24]`` into ``u_part0/scan_in[10]``. On
-R31, with the arcs kept and the arrival that the functional constraints now
-give ``scan_in``, the worst of their hold checks passes at +131.9 ps at SS
-and +66.7 ps at FF, the latter from ``scan_in[21]`` into
-``u_part0/scan_in[7]``. Their setup checks miss by up to 711.9 ps at SS, at
-``u_part7/scan_in[5]``. Flat timing and sign-off do not see these checks
-because they time the scan input pins themselves.
+R59, with the arcs kept and the arrival that the functional constraints now
+give ``scan_in``, the worst of their hold checks passes at +87.5 ps at SS
+and +33.9 ps at FF, the latter from ``scan_in[35]`` into
+``u_part1/scan_in[9]``. Their setup checks miss by up to 557.2 ps at SS,
+from ``scan_in[100]`` into ``u_part7/scan_in[2]``. Flat timing and sign-off
+do not see these checks because they time the scan input pins themselves.
 
 2.5 Abstracts
 ~~~~~~~~~~~~~
 
-In R31 ``ctr_part.lef`` has 473 signal pins, VDD and VSS on M6, and blocks M1
+In R59 ``ctr_part.lef`` has 473 signal pins, VDD and VSS on M6, and blocks M1
 to M6 and the implant layers over the whole block, leaving M7 and above free.
 ``ctr_top.lef`` has 896 signal pins and VDD and VSS on M9. It blocks every
 layer up to M9, the pad layer, the device layers and the implants over the L
@@ -227,7 +230,7 @@ View or figure                     Dependence on the placeholders
 =================================  ============================================
 Boundary arcs of ``ctr_part``      No worst path of any of the 343 outputs or
                                    127 timed inputs passes a macro at SS or
-                                   FF in R31. Neither minimum period of R31
+                                   FF in R59. Neither minimum period of R59
                                    is set by a path through a macro. Macros
                                    enter through their typical pin
                                    capacitances on nets and clock trees, so
@@ -237,10 +240,10 @@ Paths through a macro              Estimates at every corner. The read access
                                    does not scale with the corner, so setup at
                                    SS and hold at FF are optimistic, held back
                                    only by the 10 % macro derate. The worst
-                                   setup slack from a macro output is 414.3 ps
-                                   at SS and 405.3 ps at FF, and the worst
-                                   hold slack into a macro at FF is 25.6 ps
-                                   (R31, partition timed alone).
+                                   setup slack from a macro output is 385.0 ps
+                                   at SS and 396.8 ps at FF, and the worst
+                                   hold slack into a macro at FF is 16.1 ps
+                                   (R59, partition timed alone).
 GDS, LVS netlists                  The three macro cells are empty in both GDS
                                    files. DRC and LVS of the macros are not
                                    possible, and LVS treats them as black
@@ -258,32 +261,33 @@ Netlists, SPEF                     Independent of the macro models
 ~~~~~~~
 
 The top's pins stand on three edges, as listed below with the positions
-measured on the routed top of R31. Edge positions are in um from the die's
-south-west corner. Pipe p's update and color pins sit together under the
-column of ``u_partp``, the two pipes of a column side by side in pipe order.
+measured on the routed top of R59 by ``scripts/pin_figures.tcl``. Positions
+are those of the pin centres, in um from the die's south-west corner. Pipe
+p's update and color pins sit together under the column of ``u_partp``, the
+two pipes of a column side by side in pipe order.
 
 =====================================  =============  =====  ==============================  =====
 Ports                                  Edge           Layer  Position (um)                   Run
 =====================================  =============  =====  ==============================  =====
-``upd0_*``, ``color0_*``               South          M5     x 72.7 to 84.0                  R31
-``upd1_*``, ``color1_*``               South          M5     x 84.1 to 92.9                  R31
-``upd2_*``, ``color2_*``               South          M5     x 197.1 to 208.4                R31
-``upd3_*``, ``color3_*``               South          M5     x 208.5 to 215.9                R31
-``upd4_*``, ``color4_*``               South          M5     x 321.4 to 332.8                R31
-``upd5_*``, ``color5_*``               South          M5     x 332.9 to 339.7                R31
-``upd6_*``, ``color6_*``               South          M5     x 445.9 to 464.1                R31
-``upd7_*``, ``color7_*``               South          M5     x 570.3 to 588.5                R31
-``core_clk``, ``core_rst_n``           South          M5     x 389.4 and 389.5, C2 to C3     R31
+``upd0_*``, ``color0_*``               South          M5     x 72.6 to 84.0                  R59
+``upd1_*``, ``color1_*``               South          M5     x 84.1 to 99.4                  R59
+``upd2_*``, ``color2_*``               South          M5     x 197.0 to 208.4                R59
+``upd3_*``, ``color3_*``               South          M5     x 208.5 to 215.2                R59
+``upd4_*``, ``color4_*``               South          M5     x 321.4 to 332.8                R59
+``upd5_*``, ``color5_*``               South          M5     x 332.9 to 339.7                R59
+``upd6_*``, ``color6_*``               South          M5     x 445.8 to 464.0                R59
+``upd7_*``, ``color7_*``               South          M5     x 570.3 to 588.4                R59
+``core_clk``, ``core_rst_n``           South          M5     x 389.4 and 389.5, C2 to C3     R59
                                                              channel
-``spill_tdata``, ``spill_tvalid``,     Notch, south   M5     x 403.8 to 626.7 at y 218.7,    R31
+``spill_tdata``, ``spill_tvalid``,     Notch, south   M5     x 403.8 to 626.7 at y 218.7,    R59
 ``spill_tready``                       edge                  ready and valid at x 514.4
                                                              and 516.2
-``bist_req``                           West           M4     y 19.5                          R31
-``pclk``, ``scan_clk``, ``test_mode``  West           M4     y 20.9 to 21.2                  R31
-APB, ``presetn``, ``bist_ack``         West           M4     y 41.2 to 116.3                 R31
-``scan_en``                            West           M4     y 248.7                         R31
-``scan_in``, ``scan_out``              West           M4     y 2.0 to 362.4                  R31
-VDD, VSS                               Bumps          M9     Section 9                       R31
+``bist_req``                           West           M4     y 41.1                          R59
+``pclk``, ``scan_clk``, ``test_mode``  West           M4     y 20.2 to 20.5                  R59
+APB, ``presetn``, ``bist_ack``         West           M4     y 30.0 to 118.0                 R59
+``scan_en``                            West           M4     y 248.7                         R59
+``scan_in``, ``scan_out``              West           M4     y 2.0 to 362.4                  R59
+VDD, VSS                               Bumps          M9     Section 9                       R59
 =====================================  =============  =====  ==============================  =====
 
 The 130 spill pins stand 1.728 um apart, a whole number of M5 track pairs,
@@ -294,23 +298,23 @@ edges carry no other pin.
 ~~~~~~~~~~~~~
 
 Each partition has its pins on three edges, as listed below with the
-positions measured on the routed partition of R31, in um from the block's
-south-west corner. The spill and ring pins face the channel east of the
-partition, where the top's first merge stage and the ring's channel register
-stand.
+positions measured on the routed partition of R59 by the same script, in um
+from the block's south-west corner. The spill and ring pins face the channel
+east of the partition, where the top's first merge stage and the ring's
+channel register stand.
 
 =================================================  ======  =====  =======================  =====
 Pins                                               Edge    Layer  Position (um)            Run
 =================================================  ======  =====  =======================  =====
-``upd_*``, ``color_*``                             South   M5     x 45.9 to 64.0           R31
-``clk``, ``rst_n``                                 South   M5     x 61.0 and 66.5          R31
-``spill_*``                                        East    M6     y 59.7 to 146.4          R31
-``ring_in_*``, ``ring_out_*``                      East    M6     y 28.2 to 91.7           R31
-``bist_mode``, ``bist_start``, ``bist_done``       West    M6     y 39.7 to 51.3           R31
-``scan_in``                                        West    M6     y 2.2 to 165.1           R31
-``scan_out``                                       West    M6     y 115.5 to 116.9         R31
-``test_mode``, ``scan_en``                         West    M6     y 2.1 and 165.3          R31
-VDD, VSS                                           Straps  M6     5.4 um pitch per net     R31
+``upd_*``, ``color_*``                             South   M5     x 45.9 to 64.0           R59
+``rst_n``, ``clk``                                 South   M5     x 46.3 and 61.3          R59
+``spill_*``                                        East    M6     y 60.6 to 146.3          R59
+``ring_in_*``, ``ring_out_*``                      East    M6     y 29.2 to 91.9           R59
+``bist_mode``, ``bist_start``, ``bist_done``       West    M6     y 44.8 to 48.4           R59
+``scan_in``                                        West    M6     y 2.2 to 165.1           R59
+``scan_out``                                       West    M6     y 115.5 to 116.9         R59
+``test_mode``, ``scan_en``                         West    M6     y 2.1 and 165.3          R59
+VDD, VSS                                           Straps  M6     5.4 um pitch per net     R59
 =================================================  ======  =====  =======================  =====
 
 
@@ -333,40 +337,61 @@ Clock          Port        Period     Source        Loads
                                       controller
 =============  ==========  =========  ============  ============================================
 
+The core tree gives every partition a repeated trunk line from the clock
+multiplexer to a tap beside its ``clk`` pin. The tap drives the partition's
+pin and the roots of the top's register groups that exchange data with that
+partition, so the two share their clock path as far as the tap (Suriname-CTR
+Specification, section 12.5). The APB tree is padded at its root to the core
+tree's mean arrival.
+
 The chip's trees must be balanced against the insertion below, from the clock
 port to the level's registers, with clock times taken midway between early
-and late. The figures come from the clock reports of the final top, on
-parasitics by OpenROAD's extractor (R49, the layouts of release 1.1's
-sign-off run).
+and late. The figures come from the clock reports of the final top of R59,
+on parasitics by OpenROAD's extractor.
 
 =================================  ========  ========  ========  =====
 Insertion from the port (ps)       SS        TT        FF        Run
 =================================  ========  ========  ========  =====
-``core_clk``, mean of 11,029       563.9     443.8     378.5     R49
+``core_clk``, mean of 11,029       514.9     405.1     344.7     R59
 registers
-``core_clk``, least and greatest   508.4,    400.6,    341.2,    R49
-                                   634.3     500.0     427.5
-``apb_clk``, mean of 96 registers  555.2     433.1     365.4     R49
-``apb_clk``, least and greatest    515.9,    401.5,    338.3,    R49
-                                   597.2     465.2     392.2
+``core_clk``, least and greatest   462.0,    364.2,    308.9,    R59
+                                   562.7     448.1     387.6
+``apb_clk``, mean of 96 registers  520.3     404.0     340.0     R59
+``apb_clk``, least and greatest    481.3,    375.1,    316.3,    R59
+                                   556.4     431.8     364.0
 =================================  ========  ========  ========  =====
 
-The 622 port registers of ``core_clk`` lie within 27.5 ps of its mean at SS,
-and the 94 of ``apb_clk`` within 5.4 ps. The partitions are balanced to the
-top's registers on average over SS and FF: the mean register of each
-partition lies between -4.7 ps (``u_part1``) and +16.6 ps (``u_part0``) from
-the top's mean at SS, and between -17.2 ps (``u_part4``) and -2.0 ps
-(``u_part0``) at FF (R49). Inside a partition the tree adds 262.6 ps at SS,
-198.1 ps at TT and 163.6 ps at FF from the ``clk`` pin to the mean register,
-and the macro clock pins are reached 29.1 to 75.7 ps earlier than that mean
-at SS (R49). In the views of R31 the Liberty ``clock_tree_path`` of
-``core_clk`` in the top's SS model runs from 455.6 to 652.7 ps (292.3 to
-433.9 at FF), that of ``pclk`` from 531.9 to 614.7 ps, and that of the
-partition's ``clk`` from 176.8 to 307.8 ps, read at zero input transition;
-the views were not written again from the layouts of R49. No report
-measures the insertion of ``scan_clk``, which reaches the registers through
-the same trees behind the multiplexers.
+The mean arrival of each class of the top's ``core_clk`` registers, from the
+mean of all 11,029, is given below for the same layout. The port classes are
+those that launch to or capture from the block's data ports.
 
+=================================  =========  ========  ========  ========  =====
+Class (ps from the mean)           Registers  SS        TT        FF        Run
+=================================  =========  ========  ========  ========  =====
+Update ports                       424        -7.8      -8.3      -9.1      R59
+Color ports                        24         -7.7      -8.3      -9.0      R59
+Spill merge stages and link        9,596      +0.7      +0.8      +0.9      R59
+Register ring                      635        -2.6      -2.4      -2.3      R59
+APB bridge                         39         -8.6      -8.0      -7.9      R59
+Controls                           306        -2.6      -5.6      -7.5      R59
+Others                             5          -3.3      -6.0      -8.0      R59
+Partitions, mean register of each  8          +7.3      -1.1      -6.0      R59
+=================================  =========  ========  ========  ========  =====
+
+The 622 port registers of ``core_clk`` spread over 20.7 ps at SS, and the 94
+of ``apb_clk`` over 5.1 ps. The partitions are balanced to the top's
+registers on average over SS and FF: the mean register of each partition
+lies between -4.4 ps (``u_part0``) and +16.4 ps (``u_part2``) from the top's
+mean at SS, and between -13.8 ps (``u_part0``) and -0.2 ps (``u_part5``) at
+FF (R59). Inside a partition the tree adds 206.0 ps at SS, 154.8 ps at TT
+and 126.5 ps at FF from the ``clk`` pin to the mean register, and the macro
+clock pins are reached 4.0 to 29.5 ps earlier than that mean at SS (R59).
+In the views of R59 the Liberty ``clock_tree_path`` of ``core_clk`` in the
+top's SS model runs from 475.8 to 596.3 ps (309.4 to 383.8 at FF), that of
+``pclk`` from 506.6 to 583.4 ps, and that of the partition's ``clk`` from
+173.8 to 230.4 ps, read at zero input transition. No report measures the
+insertion of ``scan_clk``, which reaches the registers through the same
+trees behind the multiplexers.
 
 
 5 Resets
@@ -411,8 +436,9 @@ the scheduler is idle and sees ``bist_req`` high, including after a core
 reset.
 
 A run takes 4,051 core cycles from the first edge that sees ``bist_req`` high
-to the edge that raises ``bist_ack``, on the RTL bench and on both routed
-netlists (R27, R31 and R34). While it lasts, updates return color 3 at the normal latency
+to the edge that raises ``bist_ack``, on the RTL bench (R27) and on both
+routed netlists of release 1.0 (R34). On the routed netlists of R59 the count
+is TBD(R59). While it lasts, updates return color 3 at the normal latency
 and memory accesses end with PSLVERR. The tables, profiles and buckets are
 zero after a run and must be loaded again by the host. Each partition tests at
 most eight macros at a time, which keeps macro power within the functional
@@ -437,7 +463,7 @@ STATUS                 0x0000, partition p    RO      [1] ``bist_mode`` seen by 
 BIST_STATUS            0x0008, top            RO      [0] ``bist_mode``, [1] ``bist_ack``, [2] BIST ran
                                                       since reset
 BIST_CYCLES            0x000C, top            RO      Core cycles of the last run, 5 fewer than the
-                                                      handshake count (4,046 in R31)
+                                                      handshake count (4,046 in R34)
 =====================  =====================  ======  ======================================================
 
 The macro number m of a partition is given below. A macro that a smaller
@@ -462,19 +488,19 @@ a transition fault of one cell, an inversion coupling fault between two
 words, and an address that selects another word or none, each in the macros
 that a plusarg names. A planted macro must report a failure at the first
 failing address that its fault gives under March C-, and every other macro
-must pass. The runs are listed below, with the results of R34 on the
-netlists of R31.
+must pass. The runs are listed below with the outcome that each must give.
+On the netlists of release 1.0 every run gave it in 4,051 cycles (R34).
 
-========================  =============================================  ======  ==================
-Run                       Start state and planted faults                 Cycles  Result
-========================  =============================================  ======  ==================
-``bist-gate``             Unknown, none                                  4,051   192 pass
-``bist-gate-stuck``       Unknown, stuck bits in 88 macros               4,051   88 fail as planted
-``bist-gate-transition``  Unknown, transition faults in 6 macros         4,051   6 fail as planted
-``bist-gate-coupling``    Unknown, coupling faults in 6 macros           4,051   6 fail as planted
-``bist-gate-decoder``     Unknown, an alias or open address in 6 macros  4,051   6 fail as planted
-``bist-gate-random``      Random, seeds 1 and 2, none                    4,051   192 pass each
-========================  =============================================  ======  ==================
+========================  =============================================  ==================  ========
+Run                       Start state and planted faults                 Outcome             R59
+========================  =============================================  ==================  ========
+``bist-gate``             Unknown, none                                  192 pass            TBD(R59)
+``bist-gate-stuck``       Unknown, stuck bits in 88 macros               88 fail as planted  TBD(R59)
+``bist-gate-transition``  Unknown, transition faults in 6 macros         6 fail as planted   TBD(R59)
+``bist-gate-coupling``    Unknown, coupling faults in 6 macros           6 fail as planted   TBD(R59)
+``bist-gate-decoder``     Unknown, an alias or open address in 6 macros  6 fail as planted   TBD(R59)
+``bist-gate-random``      Random, seeds 1 and 2, none                    192 pass each       TBD(R59)
+========================  =============================================  ==================  ========
 
 The at-speed timing of the memory test mode is not simulated. It rests on
 the sign-off setup and hold checks in the bist mode at both levels.
@@ -497,16 +523,14 @@ must be 0. The chain lengths are given below.
 ==========================  ==========  ===================  =====
 Level                       Chains      Flops per chain      Run
 ==========================  ==========  ===================  =====
-Partition, each of eight    12          681 or 682           R31
-Top, core tree              13          848 or 849           R31
-Top, APB tree               1           92                   R31
-All                         110         76,535 in all        R31
+Partition, each of eight    12          681 or 682           R59
+Top, core tree              13          848 or 849           R59
+Top, APB tree               1           92                   R59
+All                         110         76,535 in all        R59
 ==========================  ==========  ===================  =====
 
 The scan flush simulation shifts a pattern through every chain of the final
-netlists at 10 ns. On the netlists of R31 it passed on all 110 chains of the
-top with its partitions in 961 shift cycles, and on the 12 chains of the
-partition alone in 794.
+netlists at 10 ns. On the netlists of R59 its result is TBD(R59).
 In shift mode the scan ports carry 4 ns budgets at ``scan_clk`` (section 8).
 
 
@@ -516,55 +540,54 @@ In shift mode the scan ports carry 4 ns budgets at ``scan_clk`` (section 8).
 The port budgets are the time given to the chip outside the block, against the
 mean clock arrival at the block's registers, with 20 ps setup and 8 ps hold
 uncertainty. Every input is taken to be driven by a ``BUFx2_ASAP7_75t_R`` and
-every output loaded with 10 fF. The budgets and the worst margin measured at
-SS in flat timing of both levels, on the layouts of R49 with their extracted
-parasitics, are given below. The whole table, by mode and with the partition
-pins, is in the Suriname-CTR Specification, section 14.6.
+every output loaded with 10 fF. The budgets and the worst margins measured in
+flat timing of both levels, setup at SS and hold at FF, are given below. They
+come from ``make budget-check`` on the final layouts of R58 with parasitics
+by OpenROAD's extractor, which R59 rebuilt unchanged. The whole table, by
+mode and with the partition pins, is in the Suriname-CTR Specification,
+section 14.6.
 
-=====================================  ==========  ==================  ============  =====
-Ports                                  Clock       Budget              Margin (ps)   Run
-=====================================  ==========  ==================  ============  =====
-``upd*`` (input)                       core_clk    280 ps              -3.3          R49
-``spill_tready`` (input)               core_clk    280 ps              3.9           R49
-``color*`` (output)                    core_clk    276 ps              114.9         R49
-``spill_tvalid``, ``spill_tdata``      core_clk    250 ps              75.6          R49
-``apb_*`` inputs                       apb_clk     4 ns                4,416.4       R49
-``apb_*`` outputs                      apb_clk     4 ns                4,901.4       R49
-``scan_in``, ``scan_en`` (shift)       scan_clk    4 ns                4,963.3       R49
-``scan_out`` (shift)                   scan_clk    4 ns                4,992.6       R49
-``core_rst_n``, ``presetn``,           none        690 ps to the       294.6         R49
+=====================================  ==========  ==================  ==========  ==========  =====
+Ports                                  Clock       Budget              Setup       Hold        Run
+                                                                       margin      margin
+                                                                       (ps)        (ps)
+=====================================  ==========  ==================  ==========  ==========  =====
+``upd*`` (input)                       core_clk    280 ps              67.1        15.1        R58
+``spill_tready`` (input)               core_clk    280 ps              19.6        13.8        R58
+``color*`` (output)                    core_clk    276 ps              168.5       14.2        R58
+``spill_tvalid``, ``spill_tdata``      core_clk    250 ps              94.2        36.5        R58
+``apb_*`` inputs                       apb_clk     4 ns                4,857.5     33.3        R58
+``apb_*`` outputs                      apb_clk     4 ns                5,032.8     220.9       R58
+``scan_in``, ``scan_en`` (shift)       scan_clk    4 ns                4,972.7     15.7        R58
+``scan_out`` (shift)                   scan_clk    4 ns                4,914.6     62.4        R58
+``core_rst_n``, ``presetn``,           none        690 ps to the       212.0       none        R58
 ``bist_req``                                       synchronizer
-``bist_ack``                           none        690 ps from its     248.7         R49
+``bist_ack``                           none        690 ps from its     259.7       none        R58
                                                    register
-``scan_out`` (func, bist)              none        690 ps              201.2         R49
-=====================================  ==========  ==================  ============  =====
+``scan_out`` (func, bist)              none        690 ps              194.7       none        R58
+=====================================  ==========  ==================  ==========  ==========  =====
 
-In R49 the update inputs miss their budget by 3.3 ps at ``upd3_data[1]`` in
-the functional and memory test modes, in flat timing only: the top's own
-timing, against its own mean register, meets it, as its sign-off run does.
-The port registers sit on wire-heavy branches of the top's tree and need
-about 40 ps of delay cells at FF for hold against flat timing's reference,
-which cost about three times that at SS. This miss is listed among the
-pending sign-off items. Flat timing places the budgets against a partition
-register, whose clock path spreads further between its early and late
-arrival than a top register's, so the top's routed repair times the core
-clock's input ports 15 ps later for setup and every input 8 ps earlier for
-hold than the budgets above. The constraints handed over keep the budgets as
-given.
+Every port meets its budget in R58. ``spill_tready`` has the least margin
+for setup and for hold, and the update ports, which missed setup by 3.3 ps
+in release 1.1, keep 67.1 ps. Every class of partition pins lies within its
+setup budget at SS and its hold budget at FF in the same run, the least
+margin being 7.4 ps, for hold at the reset and BIST control pins.
+
+Flat timing places the budgets against a partition register, whose clock
+path spreads further between its early and late arrival than a top
+register's, so the top's routed repair times the core clock's input ports
+15 ps later for setup and every input 8 ps earlier for hold than the budgets
+above. The constraints handed over keep the budgets as given.
 
 In the functional and memory test modes ``scan_in`` carries the update ports'
 budget so that every input has an arrival, but it has no timed path there,
 since no scan flop selects its scan input while ``scan_en`` is 0.
 
-Flat timing of R49 times the final top with the final netlist and
-parasitics of every partition, each extracted by OpenROAD's extractor, in
-all three modes at SS and FF. It passes 70 of its 72 checks; the two that
-fail are the input ports' setup above. The least setup slack at SS is
-17.3 ps inside a partition, 33.1 ps inside the top, 117.6 ps between
-partitions, 120.6 ps from the top to a partition and 149.9 ps from a
-partition to the top. The least hold slack at FF is 9.2 ps inside the top,
-9.9 ps at the ports, 10.2 ps between partitions, 10.7 ps from a partition to
-the top and 11.6 ps inside a partition.
+Flat timing times the final top with the final netlist and parasitics of
+every partition, each extracted by OpenROAD's extractor, in all three modes
+at SS and FF, in 72 checks. On the layouts of R59 it passes TBD(R59) of
+them, with the least setup slack at SS TBD(R59) and the least hold slack at
+FF TBD(R59).
 
 9 Power
 -------
@@ -587,25 +610,24 @@ M5, M6                       Top straps outside the partitions. The partitions' 
 M1, M2                       Rails on every row
 ===========================  ===========================================================
 
-On the die of R31 this gives 112 VDD and 107 VSS bumps, each feeding its two
+On the die of R59 this gives 112 VDD and 107 VSS bumps, each feeding its two
 M9 straps at three points, 672 and 642 feed points in all. The static IR drop
 limit of 3 % per rail is shared between the levels, 2.4 % (15.1 mV) to the top
 and 0.6 % (3.8 mV) to the partition. The drops measured by the sign-off runs
-of R31 are given below.
+of R59 are given below.
 
 ==============  ==========  ======================  ======================  =====
 Level           Share       VDD                     VSS                     Run
 ==============  ==========  ======================  ======================  =====
-Top             2.4 %       1.60 %                  1.64 %                  R31
-Partition       0.6 %       0.52 %                  0.48 %                  R31
+Top             2.4 %       TBD(R59)                TBD(R59)                R59
+Partition       0.6 %       TBD(R59)                TBD(R59)                R59
 ==============  ==========  ======================  ======================  =====
 
-The workload power at TT is 462.2 mW for the whole block (R31). The
-partition's own sign-off gives 53.58 mW, 30.51 mW of it in the macros (R31).
-Macro power is
-taken as 1.5 mW per two-port macro and 0.4 mW per 64x21 macro, so every power
-and IR figure is an estimate until real memory views replace the
-placeholders.
+The workload power at TT is TBD(R59) for the whole block, and the
+partition's own sign-off gives TBD(R59), of which TBD(R59) is in the macros
+(R59). Macro power is taken as 1.5 mW per two-port macro and 0.4 mW per
+64x21 macro, so every power and IR figure is an estimate until real memory
+views replace the placeholders.
 
 
 10 Notch and Spill Link
@@ -615,7 +637,7 @@ placeholders.
 ~~~~~~~~~~
 
 The notch is outside the block. It spans x from 400.95 to 729.00 um and y from
-218.70 to 364.50 um (R31), and holds the host DMA engine. The abstract leaves
+218.70 to 364.50 um (R59), and holds the host DMA engine. The abstract leaves
 it free on every layer. The spill pins stand on its south edge above C3 and
 C4, and the top's final merge stage and output FIFO stand in the strip under
 them, so the registers that drive the link stand close to its pins.
@@ -665,10 +687,4 @@ The items below are open at the time of writing.
   only, and remain estimates until real views at SS and FF replace them.
 * The timing models drop the bounds on ``bist_ack`` and ``scan_out``, which
   the chip must apply again, and model functional mode only.
-* The top's side takes more than its share of the cycle at several partition
-  pin classes, as the Suriname-CTR Specification, section 14.6, shows for
-  R31 (worst ring out, -94.9 ps of margin at SS). Flat timing closes those
-  paths because the partition's side takes less than its own share, so a
-  partition timed alone against its budgets does not show the top's real
-  demand.
 * The abstracts carry no antenna data.
