@@ -74,7 +74,7 @@ set core_outside [at_mean_arrival core_clk]
 
 # Update and color
 set_input_delay  {*}$core_outside -max [expr {0.58 * $period}] [get_ports {upd_valid upd_data[*]}]
-set_input_delay  {*}$core_outside -min 8.0                     [get_ports {upd_valid upd_data[*]}]
+set_input_delay  {*}$core_outside -min 5.0                     [get_ports {upd_valid upd_data[*]}]
 set_output_delay {*}$core_outside -max [expr {0.60 * $period}] [get_ports {color_valid color_value[*]}]
 set_output_delay {*}$core_outside -min -35.0                   [get_ports {color_valid color_value[*]}]
 
@@ -86,7 +86,7 @@ set_output_delay {*}$core_outside -min -32.0                   [get_ports {spill
 
 # Register ring
 set_input_delay  {*}$core_outside -max [expr {0.62 * $period}] [get_ports {ring_in_*}]
-set_input_delay  {*}$core_outside -min 8.0                     [get_ports {ring_in_*}]
+set_input_delay  {*}$core_outside -min 5.0                     [get_ports {ring_in_*}]
 set_output_delay {*}$core_outside -max [expr {0.60 * $period}] [get_ports {ring_out_*}]
 set_output_delay {*}$core_outside -min -24.0                   [get_ports {ring_out_*}]
 

@@ -66,7 +66,7 @@ set_output_delay {*}$scan_outside -min 0.0            [get_ports {scan_out[*]}]
 
 # Update and color
 set_input_delay  {*}$scan_outside -max $input_budget  [get_ports {upd_valid upd_data[*]}]
-set_input_delay  {*}$scan_outside -min 0.0            [get_ports {upd_valid upd_data[*]}]
+set_input_delay  {*}$scan_outside -min -5.0           [get_ports {upd_valid upd_data[*]}]
 set_output_delay {*}$scan_outside -max $output_budget [get_ports {color_valid color_value[*]}]
 set_output_delay {*}$scan_outside -min -28.0          [get_ports {color_valid color_value[*]}]
 
@@ -78,7 +78,7 @@ set_output_delay {*}$scan_outside -min -25.0          [get_ports {spill_valid[*]
 
 # Register ring
 set_input_delay  {*}$scan_outside -max $input_budget  [get_ports {ring_in_*}]
-set_input_delay  {*}$scan_outside -min 0.0            [get_ports {ring_in_*}]
+set_input_delay  {*}$scan_outside -min -5.0           [get_ports {ring_in_*}]
 set_output_delay {*}$scan_outside -max $output_budget [get_ports {ring_out_*}]
 set_output_delay {*}$scan_outside -min -16.0          [get_ports {ring_out_*}]
 
