@@ -132,8 +132,10 @@ set cap_margin                 10.0
 # (R28). The electrical repair and report release it in shift mode, which
 # holds it at 1, and time no path from it. Released for the whole stage, it
 # drew 1,422 hold buffers (R28) and 6,442 (R30 trial), since the scan
-# flops' data checks then stand in shift mode.
-set flow_free_ports            {shift scan_en 1}
+# flops' data checks then stand in shift mode. test_mode, held in every
+# mode too, went the same way: a chain of INVx1 repair buffers drove its
+# net to the partitions at 0.37 ns, which sign-off failed (R60).
+set flow_free_ports            {shift scan_en 1 shift test_mode 1}
 
 # Buffer of a data port that placement left unbuffered
 set port_buffer                BUFx4_ASAP7_75t_R
