@@ -14,14 +14,16 @@ Suriname-CTR Interface Specification. This datasheet gives what the chip
 needs to place, connect, clock, power and time the block.
 
 Each figure names the run of the project's run table that made it. The
-outline, pin, view, model and clock insertion figures come from R59, the
-``make signoff`` build of release 1.2 (commit 61f6f6f), with the partition
-tree of R53 and the top clock tree of R58. They were measured on its final
-layouts, its clock reports and the views that ``make views`` wrote from
-them. The port budget margins come from R58, whose final layouts of both
-levels R59 rebuilt byte for byte from the same scripts. Figures that only a
-sign-off run reports, the slacks, IR drops, workload power and the
-simulations on the routed netlists, name the sign-off run that gives them.
+outline, pin, view, model and clock insertion figures come from R60, the
+build of release 1.2 at commit 1fe3585, with the partition tree of R53 and
+the top clock tree of R58. R60 rebuilt both levels with the least arrivals
+at the update and ring inputs set back to 5 ps (-5 ps in shift mode). They
+were measured on its final layouts, its clock reports and the views that
+``make views`` wrote from them. The port budget margins still come from
+R58, whose layouts were built with least arrivals of 8 ps, because they
+have not been measured on the layouts of R60. Figures that only a sign-off
+run reports, the slacks, IR drops, workload power and the simulations on
+the routed netlists, name the sign-off run that gives them.
 
 
 1 Block
@@ -37,13 +39,13 @@ The sizes are given below.
 ================================  ====================================  =====
 Item                              Size                                  Run
 ================================  ====================================  =====
-Die bounding box                  729.00 x 364.50 um                    R59
-Notch                             328.05 x 145.80 um, from x 400.95 um  R59
+Die bounding box                  729.00 x 364.50 um                    R60
+Notch                             328.05 x 145.80 um, from x 400.95 um  R60
                                   and y 218.70 um
-Die area inside the L             217,891 um2                           R59
-Core inset from the die edge      1.08 um                               R59
-Partition block                   112.86 x 167.40 um                    R59
-Partition core                    110.70 x 165.24 um                    R59
+Die area inside the L             217,891 um2                           R60
+Core inset from the die edge      1.08 um                               R60
+Partition block                   112.86 x 167.40 um                    R60
+Partition core                    110.70 x 165.24 um                    R60
 ================================  ====================================  =====
 
 The eight partitions stand in five columns, C0 to C4 from west to east, all in
@@ -97,7 +99,7 @@ rules, so wire RC is the same at every corner and only the cell libraries
 change.
 
 The figures in this section were read from the views that ``make views``
-wrote from the layouts of R59. The models were characterized without port
+wrote from the layouts of R60. The models were characterized without port
 drivers, so every arc is read at zero input transition and every output at
 10 fF, as the worst of rise and fall and the late value where a model gives
 two.
@@ -116,8 +118,8 @@ Clock                              ``minimum_period``, ``min_pulse_width`` and
                                    min and max ``clock_tree_path`` per clock
 Electrical                         Pin capacitance, ``max_transition``,
                                    ``max_capacitance``
-Area                               Cell area (``ctr_top`` 95,610 um2,
-                                   ``ctr_part`` 11,000 um2 in R59), not the
+Area                               Cell area (``ctr_top`` 95,612 um2,
+                                   ``ctr_part`` 10,997 um2 in R60), not the
                                    footprint
 Power                              None, neither internal nor leakage
 =================================  ============================================
@@ -130,24 +132,25 @@ given below.
 =====================  ========  ========  ========  =====
 Clock                  SS (ps)   TT (ps)   FF (ps)   Run
 =====================  ========  ========  ========  =====
-``ctr_part`` clk       667.2     475.2     387.1     R59
-``ctr_top`` core_clk   633.2     452.3     367.8     R59
-``ctr_top`` pclk       1,604.6   1,081.1   783.6     R59
+``ctr_part`` clk       675.2     488.2     398.0     R60
+``ctr_top`` core_clk   636.5     450.6     353.8     R60
+``ctr_top`` pclk       1,530.5   1,031.8   751.3     R60
 =====================  ========  ========  ========  =====
 
 The partition's minimum period at SS is set by its worst path between
-registers, 22.8 ps of slack in the session that writes the view, from the
-register that takes read data from macro 3 of counter lane 2 through the
-SEC-DED syndrome logic to that lane's ``c_syndrome[2]`` (R59).
+registers, 14.8 ps of slack in the session that writes the view. It is the
+increment-and-forward loop of counter lane 1, from the stage A operation
+register through the forwarding select and the byte adder back to
+``a_value[47]`` (R60).
 
 2.3 Latency, derates and uncertainty
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every arc is measured from the clock port and therefore contains the level's
 whole clock insertion (section 4). The values look large for that reason. At
-SS ``core_clk`` to ``color0_valid`` is 676.1 ps, ``bist_ack`` 931.8 ps and
-``pclk`` to ``apb_pready`` 1,423.1 ps, and hold on ``upd0_valid`` is
-401.8 ps (R59). The constraints place each port budget against the mean
+SS ``core_clk`` to ``color0_valid`` is 690.5 ps, ``bist_ack`` 950.5 ps and
+``pclk`` to ``apb_pready`` 1,352.8 ps, and hold on ``upd0_valid`` is
+401.2 ps (R60). The constraints place each port budget against the mean
 clock arrival at the level's registers, and the model carries no such
 reference, so the chip's tree must be balanced against the
 ``clock_tree_path`` values.
@@ -155,10 +158,10 @@ reference, so the chip's tree must be balanced against the
 The 5 % OCV derate and the 10 % macro derate are built into the input setup
 and hold checks, ``minimum_period`` and ``min_pulse_width``, but not into the
 clock-to-output arcs or ``clock_tree_path``. With the derates set to 1.0 the
-partition's ``upd_valid`` setup at SS falls from -11.4 to -28.4 ps and its
-hold from 151.2 to 136.9 ps, and ``minimum_period`` from 667.2 to 626.8 ps,
+partition's ``upd_valid`` setup at SS falls from 2.0 to -16.1 ps and its
+hold from 145.1 to 130.4 ps, and ``minimum_period`` from 675.2 to 640.0 ps,
 while its clock-to-output arcs and ``clock_tree_path`` stay as they are
-(R59). The 20 ps setup uncertainty is built into ``minimum_period`` only. An
+(R60). The 20 ps setup uncertainty is built into ``minimum_period`` only. An
 integrator who applies OCV on top of these models therefore counts it twice
 on input checks and once on output arcs.
 
@@ -169,14 +172,14 @@ on input checks and once on output arcs.
 The model writer drops exceptions given with ``-to`` or ``-through``. In the
 functional constraints these are the 690 ps bounds on ``bist_ack`` and
 ``scan_out`` and their hold false paths, so both carry plain ``core_clk``
-clock-to-output arcs, and ``bist_ack`` at 931.8 ps at SS (R59) is longer
+clock-to-output arcs, and ``bist_ack`` at 950.5 ps at SS (R60) is longer
 than a cycle. The chip must apply these two bounds again. Exceptions given with
 ``-from`` are kept, so ``core_rst_n``, ``presetn`` and ``bist_req`` have setup
 arcs and no hold arcs.
 
 The models describe functional mode only. ``test_mode``, ``scan_en`` and
 ``scan_clk`` are held by case analysis and have no arcs. The scan ports are
-left uneven, as listed below for the top model of R59.
+left uneven, as listed below for the top model of R60.
 
 =========================  ====================================================
 Ports                      Arcs in the top model
@@ -198,17 +201,17 @@ The top's functional and memory test constraints remove those arcs along with
 the scan input checks. A top timed with the partition models in functional
 mode without that removal times void checks. On R24 they showed a false hold
 miss of -430.6 ps at SS from ``scan_in[24]`` into ``u_part0/scan_in[10]``. On
-R59, with the arcs kept and the arrival that the functional constraints now
-give ``scan_in``, the worst of their hold checks passes at +87.5 ps at SS
-and +33.9 ps at FF, the latter from ``scan_in[35]`` into
-``u_part1/scan_in[9]``. Their setup checks miss by up to 557.2 ps at SS,
-from ``scan_in[100]`` into ``u_part7/scan_in[2]``. Flat timing and sign-off
+R60, with the arcs kept and the arrival that the functional constraints now
+give ``scan_in``, the worst of their hold checks passes at +93.8 ps at SS
+and +40.9 ps at FF, the latter from ``scan_in[22]`` into
+``u_part0/scan_in[8]``. Their setup checks miss by up to 611.9 ps at SS,
+from ``scan_in[99]`` into ``u_part7/scan_in[1]``. Flat timing and sign-off
 do not see these checks because they time the scan input pins themselves.
 
 2.5 Abstracts
 ~~~~~~~~~~~~~
 
-In R59 ``ctr_part.lef`` has 473 signal pins, VDD and VSS on M6, and blocks M1
+In R60 ``ctr_part.lef`` has 473 signal pins, VDD and VSS on M6, and blocks M1
 to M6 and the implant layers over the whole block, leaving M7 and above free.
 ``ctr_top.lef`` has 896 signal pins and VDD and VSS on M9. It blocks every
 layer up to M9, the pad layer, the device layers and the implants over the L
@@ -230,7 +233,7 @@ View or figure                     Dependence on the placeholders
 =================================  ============================================
 Boundary arcs of ``ctr_part``      No worst path of any of the 343 outputs or
                                    127 timed inputs passes a macro at SS or
-                                   FF in R59. Neither minimum period of R59
+                                   FF in R60. Neither minimum period of R60
                                    is set by a path through a macro. Macros
                                    enter through their typical pin
                                    capacitances on nets and clock trees, so
@@ -240,10 +243,10 @@ Paths through a macro              Estimates at every corner. The read access
                                    does not scale with the corner, so setup at
                                    SS and hold at FF are optimistic, held back
                                    only by the 10 % macro derate. The worst
-                                   setup slack from a macro output is 385.0 ps
-                                   at SS and 396.8 ps at FF, and the worst
-                                   hold slack into a macro at FF is 16.1 ps
-                                   (R59, partition timed alone).
+                                   setup slack from a macro output is 384.7 ps
+                                   at SS and 398.7 ps at FF, and the worst
+                                   hold slack into a macro at FF is 17.1 ps
+                                   (R60, partition timed alone).
 GDS, LVS netlists                  The three macro cells are empty in both GDS
                                    files. DRC and LVS of the macros are not
                                    possible, and LVS treats them as black
@@ -261,7 +264,7 @@ Netlists, SPEF                     Independent of the macro models
 ~~~~~~~
 
 The top's pins stand on three edges, as listed below with the positions
-measured on the routed top of R59 by ``scripts/pin_figures.tcl``. Positions
+measured on the routed top of R60 by ``scripts/pin_figures.tcl``. Positions
 are those of the pin centres, in um from the die's south-west corner. Pipe
 p's update and color pins sit together under the column of ``u_partp``, the
 two pipes of a column side by side in pipe order.
@@ -269,25 +272,25 @@ two pipes of a column side by side in pipe order.
 =====================================  =============  =====  ==============================  =====
 Ports                                  Edge           Layer  Position (um)                   Run
 =====================================  =============  =====  ==============================  =====
-``upd0_*``, ``color0_*``               South          M5     x 72.6 to 84.0                  R59
-``upd1_*``, ``color1_*``               South          M5     x 84.1 to 99.4                  R59
-``upd2_*``, ``color2_*``               South          M5     x 197.0 to 208.4                R59
-``upd3_*``, ``color3_*``               South          M5     x 208.5 to 215.2                R59
-``upd4_*``, ``color4_*``               South          M5     x 321.4 to 332.8                R59
-``upd5_*``, ``color5_*``               South          M5     x 332.9 to 339.7                R59
-``upd6_*``, ``color6_*``               South          M5     x 445.8 to 464.0                R59
-``upd7_*``, ``color7_*``               South          M5     x 570.3 to 588.4                R59
-``core_clk``, ``core_rst_n``           South          M5     x 389.4 and 389.5, C2 to C3     R59
+``upd0_*``, ``color0_*``               South          M5     x 72.7 to 84.0                  R60
+``upd1_*``, ``color1_*``               South          M5     x 84.1 to 99.9                  R60
+``upd2_*``, ``color2_*``               South          M5     x 197.1 to 208.4                R60
+``upd3_*``, ``color3_*``               South          M5     x 208.5 to 215.3                R60
+``upd4_*``, ``color4_*``               South          M5     x 321.4 to 332.8                R60
+``upd5_*``, ``color5_*``               South          M5     x 332.9 to 339.8                R60
+``upd6_*``, ``color6_*``               South          M5     x 445.8 to 464.0                R60
+``upd7_*``, ``color7_*``               South          M5     x 570.3 to 588.4                R60
+``core_clk``, ``core_rst_n``           South          M5     x 389.4 and 389.5, C2 to C3     R60
                                                              channel
-``spill_tdata``, ``spill_tvalid``,     Notch, south   M5     x 403.8 to 626.7 at y 218.7,    R59
+``spill_tdata``, ``spill_tvalid``,     Notch, south   M5     x 403.8 to 626.7 at y 218.7,    R60
 ``spill_tready``                       edge                  ready and valid at x 514.4
                                                              and 516.2
-``bist_req``                           West           M4     y 41.1                          R59
-``pclk``, ``scan_clk``, ``test_mode``  West           M4     y 20.2 to 20.5                  R59
-APB, ``presetn``, ``bist_ack``         West           M4     y 30.0 to 118.0                 R59
-``scan_en``                            West           M4     y 248.7                         R59
-``scan_in``, ``scan_out``              West           M4     y 2.0 to 362.4                  R59
-VDD, VSS                               Bumps          M9     Section 9                       R59
+``bist_req``                           West           M4     y 36.1                          R60
+``pclk``, ``scan_clk``, ``test_mode``  West           M4     y 21.8 to 22.1                  R60
+APB, ``presetn``, ``bist_ack``         West           M4     y 28.3 to 106.0                 R60
+``scan_en``                            West           M4     y 248.7                         R60
+``scan_in``, ``scan_out``              West           M4     y 2.0 to 362.4                  R60
+VDD, VSS                               Bumps          M9     Section 9                       R60
 =====================================  =============  =====  ==============================  =====
 
 The 130 spill pins stand 1.728 um apart, a whole number of M5 track pairs,
@@ -298,7 +301,7 @@ edges carry no other pin.
 ~~~~~~~~~~~~~
 
 Each partition has its pins on three edges, as listed below with the
-positions measured on the routed partition of R59 by the same script, in um
+positions measured on the routed partition of R60 by the same script, in um
 from the block's south-west corner. The spill and ring pins face the channel
 east of the partition, where the top's first merge stage and the ring's
 channel register stand.
@@ -306,15 +309,15 @@ channel register stand.
 =================================================  ======  =====  =======================  =====
 Pins                                               Edge    Layer  Position (um)            Run
 =================================================  ======  =====  =======================  =====
-``upd_*``, ``color_*``                             South   M5     x 45.9 to 64.0           R59
-``rst_n``, ``clk``                                 South   M5     x 46.3 and 61.3          R59
-``spill_*``                                        East    M6     y 60.6 to 146.3          R59
-``ring_in_*``, ``ring_out_*``                      East    M6     y 29.2 to 91.9           R59
-``bist_mode``, ``bist_start``, ``bist_done``       West    M6     y 44.8 to 48.4           R59
-``scan_in``                                        West    M6     y 2.2 to 165.1           R59
-``scan_out``                                       West    M6     y 115.5 to 116.9         R59
-``test_mode``, ``scan_en``                         West    M6     y 2.1 and 165.3          R59
-VDD, VSS                                           Straps  M6     5.4 um pitch per net     R59
+``upd_*``, ``color_*``                             South   M5     x 45.9 to 64.0           R60
+``rst_n``, ``clk``                                 South   M5     x 46.3 and 61.3          R60
+``spill_*``                                        East    M6     y 60.6 to 146.3          R60
+``ring_in_*``, ``ring_out_*``                      East    M6     y 29.2 to 91.9           R60
+``bist_mode``, ``bist_start``, ``bist_done``       West    M6     y 44.8 to 48.4           R60
+``scan_in``                                        West    M6     y 2.2 to 165.1           R60
+``scan_out``                                       West    M6     y 115.5 to 116.9         R60
+``test_mode``, ``scan_en``                         West    M6     y 2.1 and 165.3          R60
+VDD, VSS                                           Straps  M6     5.4 um pitch per net     R60
 =================================================  ======  =====  =======================  =====
 
 
@@ -346,19 +349,19 @@ tree's mean arrival.
 
 The chip's trees must be balanced against the insertion below, from the clock
 port to the level's registers, with clock times taken midway between early
-and late. The figures come from the clock reports of the final top of R59,
+and late. The figures come from the clock reports of the final top of R60,
 on parasitics by OpenROAD's extractor.
 
 =================================  ========  ========  ========  =====
 Insertion from the port (ps)       SS        TT        FF        Run
 =================================  ========  ========  ========  =====
-``core_clk``, mean of 11,029       514.9     405.1     344.7     R59
+``core_clk``, mean of 11,029       526.1     413.7     351.8     R60
 registers
-``core_clk``, least and greatest   462.0,    364.2,    308.9,    R59
-                                   562.7     448.1     387.6
-``apb_clk``, mean of 96 registers  520.3     404.0     340.0     R59
-``apb_clk``, least and greatest    481.3,    375.1,    316.3,    R59
-                                   556.4     431.8     364.0
+``core_clk``, least and greatest   468.0,    366.4,    310.1,    R60
+                                   576.2     452.4     386.9
+``apb_clk``, mean of 96 registers  539.7     418.8     352.1     R60
+``apb_clk``, least and greatest    498.7,    386.7,    324.8,    R60
+                                   578.3     449.0     377.3
 =================================  ========  ========  ========  =====
 
 The mean arrival of each class of the top's ``core_clk`` registers, from the
@@ -368,28 +371,36 @@ those that launch to or capture from the block's data ports.
 =================================  =========  ========  ========  ========  =====
 Class (ps from the mean)           Registers  SS        TT        FF        Run
 =================================  =========  ========  ========  ========  =====
-Update ports                       424        -7.8      -8.3      -9.1      R59
-Color ports                        24         -7.7      -8.3      -9.0      R59
-Spill merge stages and link        9,596      +0.7      +0.8      +0.9      R59
-Register ring                      635        -2.6      -2.4      -2.3      R59
-APB bridge                         39         -8.6      -8.0      -7.9      R59
-Controls                           306        -2.6      -5.6      -7.5      R59
-Others                             5          -3.3      -6.0      -8.0      R59
-Partitions, mean register of each  8          +7.3      -1.1      -6.0      R59
+Update ports                       424        -1.1      -2.8      -4.1      R60
+Color ports                        24         -0.9      -2.7      -4.0      R60
+Spill merge stages and link        9,596      +0.6      +0.6      +0.6      R60
+Register ring                      635        -1.9      -1.0      -0.7      R60
+APB bridge                         39         -6.9      -7.1      -7.6      R60
+Controls                           306        -12.1     -11.8     -11.5     R60
+Others                             5          -1.1      -3.5      -4.9      R60
+Partitions, mean register of each  8          +3.2      -4.4      -8.8      R60
 =================================  =========  ========  ========  ========  =====
 
-The 622 port registers of ``core_clk`` spread over 20.7 ps at SS, and the 94
-of ``apb_clk`` over 5.1 ps. The partitions are balanced to the top's
+The control registers (BIST scheduler, resets, BIST and status column
+registers) have no register group of their own and hang at the ends of the
+groups' local trees. They stand 12.1 ps before the mean at SS and 11.5 ps
+before it at FF, outside the 10 ps that the Suriname-CTR Specification,
+section 12.5, expects of every class, and this miss is listed among the
+pending sign-off items. Every other class lies within 9 ps of the mean at
+each corner.
+
+The 623 port registers of ``core_clk`` spread over 9.8 ps at SS, and the 94
+of ``apb_clk`` over 6.1 ps. The partitions are balanced to the top's
 registers on average over SS and FF: the mean register of each partition
-lies between -4.4 ps (``u_part0``) and +16.4 ps (``u_part2``) from the top's
-mean at SS, and between -13.8 ps (``u_part0``) and -0.2 ps (``u_part5``) at
-FF (R59). Inside a partition the tree adds 206.0 ps at SS, 154.8 ps at TT
-and 126.5 ps at FF from the ``clk`` pin to the mean register, and the macro
-clock pins are reached 4.0 to 29.5 ps earlier than that mean at SS (R59).
-In the views of R59 the Liberty ``clock_tree_path`` of ``core_clk`` in the
-top's SS model runs from 475.8 to 596.3 ps (309.4 to 383.8 at FF), that of
-``pclk`` from 506.6 to 583.4 ps, and that of the partition's ``clk`` from
-173.8 to 230.4 ps, read at zero input transition. No report measures the
+lies between -1.1 ps (``u_part4``) and +9.4 ps (``u_part3``) from the top's
+mean at SS, and between -14.9 ps (``u_part4``) and -1.7 ps (``u_part3``) at
+FF (R60). Inside a partition the tree adds 207.2 ps at SS, 155.7 ps at TT
+and 127.3 ps at FF from the ``clk`` pin to the mean register, and the macro
+clock pins are reached 2.6 to 29.6 ps earlier than that mean at SS (R60).
+In the views of R60 the Liberty ``clock_tree_path`` of ``core_clk`` in the
+top's SS model runs from 490.0 to 599.7 ps (315.3 to 380.8 at FF), that of
+``pclk`` from 525.0 to 606.1 ps, and that of the partition's ``clk`` from
+174.9 to 230.8 ps, read at zero input transition. No report measures the
 insertion of ``scan_clk``, which reaches the registers through the same
 trees behind the multiplexers.
 
@@ -437,8 +448,8 @@ reset.
 
 A run takes 4,051 core cycles from the first edge that sees ``bist_req`` high
 to the edge that raises ``bist_ack``, on the RTL bench (R27) and on both
-routed netlists of release 1.0 (R34). On the routed netlists of R59 the count
-is TBD(R59). While it lasts, updates return color 3 at the normal latency
+routed netlists of release 1.0 (R34). On the routed netlists of R60 the count
+is TBD(R60). While it lasts, updates return color 3 at the normal latency
 and memory accesses end with PSLVERR. The tables, profiles and buckets are
 zero after a run and must be loaded again by the host. Each partition tests at
 most eight macros at a time, which keeps macro power within the functional
@@ -492,14 +503,14 @@ must pass. The runs are listed below with the outcome that each must give.
 On the netlists of release 1.0 every run gave it in 4,051 cycles (R34).
 
 ========================  =============================================  ==================  ========
-Run                       Start state and planted faults                 Outcome             R59
+Run                       Start state and planted faults                 Outcome             R60
 ========================  =============================================  ==================  ========
-``bist-gate``             Unknown, none                                  192 pass            TBD(R59)
-``bist-gate-stuck``       Unknown, stuck bits in 88 macros               88 fail as planted  TBD(R59)
-``bist-gate-transition``  Unknown, transition faults in 6 macros         6 fail as planted   TBD(R59)
-``bist-gate-coupling``    Unknown, coupling faults in 6 macros           6 fail as planted   TBD(R59)
-``bist-gate-decoder``     Unknown, an alias or open address in 6 macros  6 fail as planted   TBD(R59)
-``bist-gate-random``      Random, seeds 1 and 2, none                    192 pass each       TBD(R59)
+``bist-gate``             Unknown, none                                  192 pass            TBD(R60)
+``bist-gate-stuck``       Unknown, stuck bits in 88 macros               88 fail as planted  TBD(R60)
+``bist-gate-transition``  Unknown, transition faults in 6 macros         6 fail as planted   TBD(R60)
+``bist-gate-coupling``    Unknown, coupling faults in 6 macros           6 fail as planted   TBD(R60)
+``bist-gate-decoder``     Unknown, an alias or open address in 6 macros  6 fail as planted   TBD(R60)
+``bist-gate-random``      Random, seeds 1 and 2, none                    192 pass each       TBD(R60)
 ========================  =============================================  ==================  ========
 
 The at-speed timing of the memory test mode is not simulated. It rests on
@@ -523,14 +534,14 @@ must be 0. The chain lengths are given below.
 ==========================  ==========  ===================  =====
 Level                       Chains      Flops per chain      Run
 ==========================  ==========  ===================  =====
-Partition, each of eight    12          681 or 682           R59
-Top, core tree              13          848 or 849           R59
-Top, APB tree               1           92                   R59
-All                         110         76,535 in all        R59
+Partition, each of eight    12          681 or 682           R60
+Top, core tree              13          848 or 849           R60
+Top, APB tree               1           92                   R60
+All                         110         76,535 in all        R60
 ==========================  ==========  ===================  =====
 
 The scan flush simulation shifts a pattern through every chain of the final
-netlists at 10 ns. On the netlists of R59 its result is TBD(R59).
+netlists at 10 ns. On the netlists of R60 its result is TBD(R60).
 In shift mode the scan ports carry 4 ns budgets at ``scan_clk`` (section 8).
 
 
@@ -543,9 +554,10 @@ uncertainty. Every input is taken to be driven by a ``BUFx2_ASAP7_75t_R`` and
 every output loaded with 10 fF. The budgets and the worst margins measured in
 flat timing of both levels, setup at SS and hold at FF, are given below. They
 come from ``make budget-check`` on the final layouts of R58 with parasitics
-by OpenROAD's extractor, which R59 rebuilt unchanged. The whole table, by
-mode and with the partition pins, is in the Suriname-CTR Specification,
-section 14.6.
+by OpenROAD's extractor. Those layouts were built with least arrivals of
+8 ps at the update and ring inputs, and the margins have not been measured
+again on the layouts of R60. The whole table, by mode and with the partition
+pins, is in the Suriname-CTR Specification, section 14.6.
 
 =====================================  ==========  ==================  ==========  ==========  =====
 Ports                                  Clock       Budget              Setup       Hold        Run
@@ -585,9 +597,9 @@ since no scan flop selects its scan input while ``scan_en`` is 0.
 
 Flat timing times the final top with the final netlist and parasitics of
 every partition, each extracted by OpenROAD's extractor, in all three modes
-at SS and FF, in 72 checks. On the layouts of R59 it passes TBD(R59) of
-them, with the least setup slack at SS TBD(R59) and the least hold slack at
-FF TBD(R59).
+at SS and FF, in 72 checks. On the layouts of R60 it passes TBD(R60) of
+them, with the least setup slack at SS TBD(R60) and the least hold slack at
+FF TBD(R60).
 
 9 Power
 -------
@@ -610,22 +622,22 @@ M5, M6                       Top straps outside the partitions. The partitions' 
 M1, M2                       Rails on every row
 ===========================  ===========================================================
 
-On the die of R59 this gives 112 VDD and 107 VSS bumps, each feeding its two
+On the die of R60 this gives 112 VDD and 107 VSS bumps, each feeding its two
 M9 straps at three points, 672 and 642 feed points in all. The static IR drop
 limit of 3 % per rail is shared between the levels, 2.4 % (15.1 mV) to the top
 and 0.6 % (3.8 mV) to the partition. The drops measured by the sign-off runs
-of R59 are given below.
+of R60 are given below.
 
 ==============  ==========  ======================  ======================  =====
 Level           Share       VDD                     VSS                     Run
 ==============  ==========  ======================  ======================  =====
-Top             2.4 %       TBD(R59)                TBD(R59)                R59
-Partition       0.6 %       TBD(R59)                TBD(R59)                R59
+Top             2.4 %       TBD(R60)                TBD(R60)                R60
+Partition       0.6 %       TBD(R60)                TBD(R60)                R60
 ==============  ==========  ======================  ======================  =====
 
-The workload power at TT is TBD(R59) for the whole block, and the
-partition's own sign-off gives TBD(R59), of which TBD(R59) is in the macros
-(R59). Macro power is taken as 1.5 mW per two-port macro and 0.4 mW per
+The workload power at TT is TBD(R60) for the whole block, and the
+partition's own sign-off gives TBD(R60), of which TBD(R60) is in the macros
+(R60). Macro power is taken as 1.5 mW per two-port macro and 0.4 mW per
 64x21 macro, so every power and IR figure is an estimate until real memory
 views replace the placeholders.
 
@@ -637,7 +649,7 @@ views replace the placeholders.
 ~~~~~~~~~~
 
 The notch is outside the block. It spans x from 400.95 to 729.00 um and y from
-218.70 to 364.50 um (R59), and holds the host DMA engine. The abstract leaves
+218.70 to 364.50 um (R60), and holds the host DMA engine. The abstract leaves
 it free on every layer. The spill pins stand on its south edge above C3 and
 C4, and the top's final merge stage and output FIFO stand in the strip under
 them, so the registers that drive the link stand close to its pins.
