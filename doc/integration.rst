@@ -632,14 +632,14 @@ of R60 are given below.
 Level           Share       VDD                     VSS                     Run
 ==============  ==========  ======================  ======================  =====
 Top             2.4 %       TBD(R60)                TBD(R60)                R60
-Partition       0.6 %       TBD(R60)                TBD(R60)                R60
+Partition       0.6 %       0.49 %                  0.48 %                  R60
 ==============  ==========  ======================  ======================  =====
 
-The workload power at TT is TBD(R60) for the whole block, and the
-partition's own sign-off gives TBD(R60), of which TBD(R60) is in the macros
-(R60). Macro power is taken as 1.5 mW per two-port macro and 0.4 mW per
-64x21 macro, so every power and IR figure is an estimate until real memory
-views replace the placeholders.
+The workload power at TT is TBD(R60) for the whole block. The partition's
+own sign-off gives 53.45 mW, of which 30.51 mW is in the macros (R60).
+Macro power is taken as 1.5 mW per two-port macro and 0.4 mW per 64x21
+macro, so every power and IR figure is an estimate until real memory views
+replace the placeholders.
 
 
 10 Notch and Spill Link
