@@ -104,6 +104,12 @@ R56    ctr_top   trial      508d7b0  0 (+21.4)  0          +9.2      0         0
 R57    ctr_part  final      afa9da3  0 (+20.9)  0          +12.7     0         0      35,724       62 %
 R57    ctr_top   final      afa9da3  0 (+38.4)  0          +9.3      0         0      47,774       61 % [1]_
 R58    ctr_top   final      d0cf11d  0 (+31.4)  0          +9.4      0         0      45,952       60 % [1]_
+R59    ctr_part  sign-off   a707152  0 (+24.3)  0          +12.7     0         1      35,724       62 %
+R60    ctr_part  sign-off   a9ca8e8  0 (+14.9)  0          +12.5     0         0      35,682       62 %
+R60    ctr_top   final      1fe3585  0 (+24.7)  0          +9.1      0         0      46,519       60 % [1]_
+R61    ctr_top   final      12203d2  0 (+31.8)  0          +9.2      0         0      45,939       60 % [1]_
+R62    ctr_part  sign-off   6af151e  0 (+14.9)  0          +12.5     0         0      35,682       62 %
+R62    ctr_top   sign-off   6af151e  0 (+34.9)  0          +9.2      0         0      45,939       60 % [1]_
 =====  ========  =========  =======  =========  =========  ========  ========  =====  ===========  ============
 
 .. [1] The top's figure counts the partitions as placed blocks; the share of
