@@ -541,7 +541,9 @@ All                         110         76,535 in all        R62
 ==========================  ==========  ===================  =====
 
 The scan flush simulation shifts a pattern through every chain of the final
-netlists at 10 ns. On the netlists of R62 its result is TBD(R62).
+netlists at 10 ns. On the netlists of R62 it passed: 12 chains of 8,177
+flops in the partition in 794 shift cycles, and 110 chains of 76,535 flops
+through the top and its partitions in 961 shift cycles.
 In shift mode the scan ports carry 4 ns budgets at ``scan_clk`` (section 8).
 
 
@@ -562,23 +564,26 @@ Ports                                  Clock       Budget              Setup    
                                                                        margin      margin
                                                                        (ps)        (ps)
 =====================================  ==========  ==================  ==========  ==========  =====
-``upd*`` (input)                       core_clk    280 ps              TBD(R62)    TBD(R62)    R62
-``spill_tready`` (input)               core_clk    280 ps              TBD(R62)    TBD(R62)    R62
-``color*`` (output)                    core_clk    276 ps              TBD(R62)    TBD(R62)    R62
-``spill_tvalid``, ``spill_tdata``      core_clk    250 ps              TBD(R62)    TBD(R62)    R62
-``apb_*`` inputs                       apb_clk     4 ns                TBD(R62)    TBD(R62)    R62
-``apb_*`` outputs                      apb_clk     4 ns                TBD(R62)    TBD(R62)    R62
-``scan_in``, ``scan_en`` (shift)       scan_clk    4 ns                TBD(R62)    TBD(R62)    R62
-``scan_out`` (shift)                   scan_clk    4 ns                TBD(R62)    TBD(R62)    R62
-``core_rst_n``, ``presetn``,           none        690 ps to the       TBD(R62)    none        R62
+``upd*`` (input)                       core_clk    280 ps              61.6        14.7        R62
+``spill_tready`` (input)               core_clk    280 ps              20.4        12.9        R62
+``color*`` (output)                    core_clk    276 ps              157.6       20.9        R62
+``spill_tvalid``, ``spill_tdata``      core_clk    250 ps              86.9        25.2        R62
+``apb_*`` inputs                       apb_clk     4 ns                4,882.0     21.5        R62
+``apb_*`` outputs                      apb_clk     4 ns                5,118.9     179.8       R62
+``scan_in``, ``scan_en`` (shift)       scan_clk    4 ns                4,905.5     15.1        R62
+``scan_out`` (shift)                   scan_clk    4 ns                4,899.1     58.2        R62
+``core_rst_n``, ``presetn``,           none        690 ps to the       273.3       none        R62
 ``bist_req``                                       synchronizer
-``bist_ack``                           none        690 ps from its     TBD(R62)    none        R62
+``bist_ack``                           none        690 ps from its     242.7       none        R62
                                                    register
-``scan_out`` (func, bist)              none        690 ps              TBD(R62)    none        R62
+``scan_out`` (func, bist)              none        690 ps              214.6       none        R62
 =====================================  ==========  ==================  ==========  ==========  =====
 
-The least margin of the ports and of every class of partition pins, setup
-at SS and hold at FF, is TBD(R62).
+The least margin of the ports is the hold of ``spill_tready`` at FF,
+12.9 ps. Of the partition pins it is the hold of the reset and BIST
+controls at FF, 0.0 ps: the top changes ``bist_start`` 20.0 ps after the
+partition's mean register edge at the earliest, exactly its least arrival
+(R62).
 
 Flat timing places the budgets against a partition register, whose clock
 path spreads further between its early and late arrival than a top
@@ -592,9 +597,9 @@ since no scan flop selects its scan input while ``scan_en`` is 0.
 
 Flat timing times the final top with the final netlist and parasitics of
 every partition, each extracted by OpenROAD's extractor, in all three modes
-at SS and FF, in 72 checks. On the layouts of R62 it passes TBD(R62) of
-them, with the least setup slack at SS TBD(R62) and the least hold slack at
-FF TBD(R62).
+at SS and FF, in 72 checks. On the layouts of R62 it passes all 72, with
+the least setup slack at SS 14.8 ps (inside the partitions) and the least
+hold slack at FF 9.2 ps (the top's own registers in shift mode).
 
 Sign-off times each level alone in every mode at SS, TT and FF, the top
 with the partition's timing views in place of the partitions. The least
@@ -642,7 +647,7 @@ Top             2.4 %       1.60 %                  1.64 %                  R62
 Partition       0.6 %       0.49 %                  0.48 %                  R62
 ==============  ==========  ======================  ======================  =====
 
-The workload power at TT is TBD(R62) for the whole block. The partition's
+The workload power at TT is 465.66 mW for the whole block. The partition's
 own sign-off gives 53.45 mW, of which 30.51 mW is in the macros (R62).
 Macro power is taken as 1.5 mW per two-port macro and 0.4 mW per 64x21
 macro, so every power and IR figure is an estimate until real memory views
