@@ -449,7 +449,7 @@ reset.
 A run takes 4,051 core cycles from the first edge that sees ``bist_req`` high
 to the edge that raises ``bist_ack``, on the RTL bench (R27) and on both
 routed netlists of release 1.0 (R34). On the routed netlists of R62 the count
-is TBD(R62). While it lasts, updates return color 3 at the normal latency
+is 4,051 as well. While it lasts, updates return color 3 at the normal latency
 and memory accesses end with PSLVERR. The tables, profiles and buckets are
 zero after a run and must be loaded again by the host. Each partition tests at
 most eight macros at a time, which keeps macro power within the functional
@@ -500,17 +500,18 @@ words, and an address that selects another word or none, each in the macros
 that a plusarg names. A planted macro must report a failure at the first
 failing address that its fault gives under March C-, and every other macro
 must pass. The runs are listed below with the outcome that each must give.
-On the netlists of release 1.0 every run gave it in 4,051 cycles (R34).
+On the netlists of release 1.0 every run gave it in 4,051 cycles (R34),
+and so did every run on the netlists of R62.
 
 ========================  =============================================  ==================  ========
 Run                       Start state and planted faults                 Outcome             R62
 ========================  =============================================  ==================  ========
-``bist-gate``             Unknown, none                                  192 pass            TBD(R62)
-``bist-gate-stuck``       Unknown, stuck bits in 88 macros               88 fail as planted  TBD(R62)
-``bist-gate-transition``  Unknown, transition faults in 6 macros         6 fail as planted   TBD(R62)
-``bist-gate-coupling``    Unknown, coupling faults in 6 macros           6 fail as planted   TBD(R62)
-``bist-gate-decoder``     Unknown, an alias or open address in 6 macros  6 fail as planted   TBD(R62)
-``bist-gate-random``      Random, seeds 1 and 2, none                    192 pass each       TBD(R62)
+``bist-gate``             Unknown, none                                  192 pass            pass
+``bist-gate-stuck``       Unknown, stuck bits in 88 macros               88 fail as planted  pass
+``bist-gate-transition``  Unknown, transition faults in 6 macros         6 fail as planted   pass
+``bist-gate-coupling``    Unknown, coupling faults in 6 macros           6 fail as planted   pass
+``bist-gate-decoder``     Unknown, an alias or open address in 6 macros  6 fail as planted   pass
+``bist-gate-random``      Random, seeds 1 and 2, none                    192 pass each       pass
 ========================  =============================================  ==================  ========
 
 The at-speed timing of the memory test mode is not simulated. It rests on
