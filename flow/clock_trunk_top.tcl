@@ -16,6 +16,21 @@ proc pin_point {iterm} {
 # Register groups
 # ----------------------------------------------------------------------------
 
+# Registers that launch to or capture from a data port, as a dict of cell
+# names; the clock report counts the same registers
+proc port_register_cells {} {
+    set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
+    set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] \
+        "^([join $clock_ports |])\$"]
+    set cells {}
+    foreach cell [concat \
+            [get_fanout -from [get_ports $data_inputs] -endpoints_only -only_cells] \
+            [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+        dict set cells [get_full_name $cell] 1
+    }
+    return $cells
+}
+
 # A register that launches into a partition's pins joins that partition's
 # groups, and otherwise one that captures from its pins, so that every
 # path across the boundary parts from its partition's clock at the tap. A
@@ -51,15 +66,7 @@ proc register_groups {net partition_pins} {
         }
     }
 
-    set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
-    set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] \
-        "^([join $clock_ports |])\$"]
-    set on_ports {}
-    foreach cell [concat \
-            [get_fanout -from [get_ports $data_inputs] -endpoints_only -only_cells] \
-            [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
-        dict set on_ports [get_full_name $cell] 1
-    }
+    set on_ports [port_register_cells]
 
     global bridge_cells
     set groups [dict map {name point} $points {dict create group {} ports {} bridge {}}]

@@ -64,15 +64,8 @@ set partition_insertion [exec sed -n {s/^insertion_mean_ps //p} \
     $::env(FLOW_VIEWS)/[format $partition_insertion_report $corner]]
 
 # Registers that launch to or capture from a data port
-set clock_port_names [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
-set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] \
-    "^([join $clock_port_names |])\$"]
-set port_cells {}
-foreach cell [concat \
-        [get_fanout -from [get_ports $data_inputs] -endpoints_only -only_cells] \
-        [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
-    dict set port_cells [get_full_name $cell] 1
-}
+source [file join [file dirname [info script]] .. flow clock_trunk_top.tcl]
+set port_cells [port_register_cells]
 
 set path $out_dir/${stage}_clock_$corner.txt
 set figures [open $path w]
