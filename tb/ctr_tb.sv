@@ -2525,6 +2525,26 @@ module ctr_tb;
   // REGION writes with idles every other cycle, one on either parity, first
   // confirm the bridge's figure (the entry is used from the next update on),
   // and the aim is checked afterwards against the refusal edge of the run.
+  // Waits for the acknowledge of a memory test run requested at or after
+  // since, clears the model's memories as the run does, and drops the request
+  task automatic finish_bist_run(longint since);
+    longint ack_cycle;
+    while (bist_ack !== 1'b1 && cycle < since + 60000) begin
+      @(posedge core_clk);
+    end
+    ack_cycle = cycle;
+    if (bist_ack !== 1'b1) begin
+      fail("bist_ack never rose");
+    end
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      model.bist_wipe(pipe, ack_cycle - 40);
+    end
+    drop_bist_req();
+    while (bist_ack !== 1'b0) begin
+      @(posedge core_clk);
+    end
+  endtask
+
   task automatic bist_entry_races();
     localparam int TENANT = 5;
     logic [20:0] entry;
@@ -2539,7 +2559,6 @@ module ctr_tb;
     longint      raise_at;
     longint      mode_low;
     longint      mode_high;
-    longint      ack_cycle;
     int          records;
     bit          slave_error;
 
@@ -2678,20 +2697,7 @@ module ctr_tb;
                        decide_cycle - mode_high, decide_cycle - mode_low));
       end
 
-      while (bist_ack !== 1'b1 && cycle < raise_cycle + 60000) begin
-        @(posedge core_clk);
-      end
-      ack_cycle = cycle;
-      if (bist_ack !== 1'b1) begin
-        fail("bist_ack never rose");
-      end
-      for (int pipe = 0; pipe < PIPES; pipe++) begin
-        model.bist_wipe(pipe, ack_cycle - 40);
-      end
-      drop_bist_req();
-      while (bist_ack !== 1'b0) begin
-        @(posedge core_clk);
-      end
+      finish_bist_run(raise_cycle);
 
       // Refused, or accepted and then either executed or reported dropped
       read_ok(partition_address(0, 'h00), data);
@@ -2730,7 +2736,6 @@ module ctr_tb;
     longint      decide_cycle;
     longint      refusal_cycle;
     longint      raise_at;
-    longint      ack_cycle;
     logic [31:0] data;
     bit          slave_error;
     int          edges;
@@ -2772,20 +2777,7 @@ module ctr_tb;
       fail($sformatf("BUCKET read decided %0d edges before BIST entry: no PSLVERR", offset));
     end
 
-    while (bist_ack !== 1'b1 && cycle < refusal_cycle + 60000) begin
-      @(posedge core_clk);
-    end
-    ack_cycle = cycle;
-    if (bist_ack !== 1'b1) begin
-      fail("bist_ack never rose");
-    end
-    for (int pipe = 0; pipe < PIPES; pipe++) begin
-      model.bist_wipe(pipe, ack_cycle - 40);
-    end
-    drop_bist_req();
-    while (bist_ack !== 1'b0) begin
-      @(posedge core_clk);
-    end
+    finish_bist_run(refusal_cycle);
     expect_read(partition_address(0, 'h00), 32'h0, "STATUS after the withdrawn access");
   endtask
 
