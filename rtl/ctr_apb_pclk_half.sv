@@ -34,9 +34,12 @@ module ctr_apb_pclk_half (
     DONE
   } state_t;
 
-  state_t state;
-  logic   acknowledge_synced;
-  logic   pready_q;
+  state_t      state;
+  logic        acknowledge_synced;
+  logic        pready_q;
+  logic        pslverr_q;
+  logic [31:0] prdata_q;
+  logic        core_lost;
 
   // Kept out of reset so that it still shows an old acknowledge right after
   // an APB reset, and no new request pairs with it.
@@ -52,50 +55,50 @@ module ctr_apb_pclk_half (
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state    <= IDLE;
-      request  <= 1'b0;
-      pready_q <= 1'b0;
-      pslverr  <= 1'b0;
-      prdata   <= '0;
+      state     <= IDLE;
+      request   <= 1'b0;
+      pready_q  <= 1'b0;
+      pslverr_q <= 1'b0;
+      prdata_q  <= '0;
     end
     else begin
       case (state)
         IDLE: begin
           if (psel && penable) begin
             if (!core_ready) begin
-              pready_q <= 1'b1;
-              pslverr  <= 1'b1;
-              prdata   <= '0;
-              state    <= DONE;
+              pready_q  <= 1'b1;
+              pslverr_q <= 1'b1;
+              prdata_q  <= '0;
+              state     <= DONE;
             end
             else if (!acknowledge_synced) begin
-              request  <= 1'b1;
-              state    <= WAIT;
+              request   <= 1'b1;
+              state     <= WAIT;
             end
           end
         end
 
         WAIT: begin
           if (!core_ready) begin
-            request  <= 1'b0;
-            pready_q <= 1'b1;
-            pslverr  <= 1'b1;
-            prdata   <= '0;
-            state    <= DONE;
+            request   <= 1'b0;
+            pready_q  <= 1'b1;
+            pslverr_q <= 1'b1;
+            prdata_q  <= '0;
+            state     <= DONE;
           end
           else if (acknowledge_synced) begin
-            request  <= 1'b0;
-            pready_q <= 1'b1;
-            pslverr  <= response_error;
-            prdata   <= response_data;
-            state    <= DONE;
+            request   <= 1'b0;
+            pready_q  <= 1'b1;
+            pslverr_q <= response_error;
+            prdata_q  <= response_data;
+            state     <= DONE;
           end
         end
 
         default: begin
-          pready_q <= 1'b0;
-          pslverr  <= 1'b0;
-          state    <= IDLE;
+          pready_q  <= 1'b0;
+          pslverr_q <= 1'b0;
+          state     <= IDLE;
         end
       endcase
     end
@@ -112,5 +115,11 @@ module ctr_apb_pclk_half (
 
   // Forced low at once while presetn is asserted
   assign pready = pready_q & rst_n;
+
+  // A core reset in the cycle that presents a registered response turns it
+  // into an error at once, since the master samples it only at the next edge
+  assign core_lost = pready_q & ~core_ready;
+  assign pslverr   = pslverr_q | core_lost;
+  assign prdata    = core_lost ? '0 : prdata_q;
 
 endmodule
