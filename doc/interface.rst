@@ -66,7 +66,8 @@ The partition runs on one clock, ``clk``.
 Port                        Dir    Width  Edge   Description
 ==========================  =====  =====  =====  ========================================================
 ``clk``                     in     1      South  Core clock
-``rst_n``                   in     1      South  Synchronous reset, active low, synchronized by the top
+``rst_n``                   in     1      South  Synchronous reset, active low, synchronized by the top.
+                                                 Low for at least 2 ``clk`` cycles
 ``upd_valid``               in     1      South  Update valid
 ``upd_data``                in     52     South  Update word
 ``color_valid``             out    1      South  Color valid, from register D
@@ -219,14 +220,16 @@ Offset                 Name                 Access  Reset       Content
 0x0024 + 0x10 l        CORRECTED l          RO      0           Single errors corrected in lane l, 32-bit, wraps
 0x0028 + 0x10 l        UNCORRECTABLE l      RO      0           Uncorrectable errors in lane l, 32-bit, wraps
 0x002C + 0x10 l        UNCORR_FIRST l       RW      0           [8:0] first uncorrectable index, [30] overflow, [31] valid.
-                                                                Any write clears [31] and [30]
+                                                                Any write clears [31] and [30] and leaves [8:0]
 0x0100 + 4 m           BIST_RESULT m        RO      0           [31] tested, [30] fail, [6:0] first failing address
 =====================  ===================  ======  ==========  ===========================================================
 
 STATUS[3] is cleared by a core reset or by any write to STATUS_CLEAR. In the
 meter lane UNCORR_FIRST holds a bucket index in [7:0]. BIST_RESULT m covers
 macro m of section 5.4 and reads 0 for an absent macro. The BIST results are
-cleared by a core reset and when a BIST run starts.
+cleared by a core reset and when a BIST run starts. A result is final once [31]
+is set at the end of its macro's session. Before that it reads 0 or a failure
+already found.
 
 5.3 Memory windows
 ~~~~~~~~~~~~~~~~~~
@@ -309,7 +312,9 @@ At the top, ``bist_req`` and ``bist_ack`` form a four-phase handshake. The chip
 test controller raises ``bist_req``. ``bist_ack`` rises when the run has ended,
 every macro has been tested and the memories have been initialized again.
 ``bist_ack`` falls after ``bist_req`` falls. A run always finishes, and
-``bist_ack`` rises only if ``bist_req`` is still high at the end. While a run
+``bist_ack`` rises only if ``bist_req`` is high at the ``core_clk`` edge 5 cycles
+before the one that would raise it. A later fall sees ``bist_ack`` rise and then
+fall. While a run
 lasts, updates return color 3 and memory accesses end with PSLVERR. The
 results stay readable in BIST_RESULT until the next run or core reset.
 
@@ -341,7 +346,7 @@ are given in the specification, section 11.3.
      - Updates are dropped without a color until the top's port registers
        leave reset (specification, section 11.1). Every update taken after
        that is refused (color 3 at the normal latency, REFUSED plus 1) until
-       initialization ends, about 137 cycles later.
+       initialization ends (specification, section 11.4).
      - No effect
    * - Spill stream
      - ``spill_tvalid`` is 0 once the reset reaches the top's registers, and
@@ -349,13 +354,13 @@ are given in the specification, section 11.3.
      - ``spill_tvalid`` stays 0 until a new record is pushed.
      - No effect
    * - APB
-     - Every transfer completes at once with PSLVERR.
+     - Every transfer completes at once with PSLVERR (specification, section
+       8.1).
      - Every transfer ends with PSLVERR until the window of section 5.1 has
        passed, and memory accesses until initialization ends. Status
        registers and BIST results are readable from the end of the window.
-     - ``apb_pready`` is held low. An access in the first ``pclk`` cycle
-       after the release is served normally once the old acknowledge has
-       dropped.
+     - ``apb_pready`` is held low. Transfers after the release are served
+       normally as the specification, section 11.2, gives.
    * - BIST
      - ``bist_req`` is ignored, and ``bist_ack`` is 0 once the reset reaches
        the top's registers.
@@ -373,7 +378,8 @@ its stage I. Updates keep their port order in it. A host memory operation takes
 one place in that order, after every update sampled at the ports before the
 transfer's setup phase and, except for a CLEAR, before every update sampled after
 the transfer completed. Where an update falls between these two points, the order
-is free.
+is free. At the partition the two points are the edge that registers the request
+at ``ring_in`` and the edge that registers its response at ``ring_out``.
 
 .. list-table::
    :header-rows: 1
@@ -441,13 +447,13 @@ is free.
        record, and UNCORRECTABLE and the UNCORR_FIRST overflow bit still
        count it.
    * - UNCORR_FIRST write in the cycle of a new uncorrectable error
-     - The write clears the register first, and the new error is then latched
-       as the first, with [31] set.
+     - The write clears [31] and [30] first, and the new error is then
+       latched as the first, with [31] set.
    * - Event counter read in the cycle of an event
      - Returns the value before or after the event. The order is free.
    * - APB access during core reset
-     - Completes at once with PSLVERR and has no effect, for top and partition
-       registers alike.
+     - Completes at once with PSLVERR (specification, section 8.1) and has no
+       effect, for top and partition registers alike.
    * - Updates during initialization or BIST
      - Refused. Color 3 returns at the normal latency and REFUSED adds 1. The
        update is not counted in any lane and not as out of region.
@@ -464,6 +470,11 @@ is free.
    * - Read-and-clears waiting at BIST entry
      - Dropped, and STATUS[3] is set. Those already issued finish and their
        records leave before BIST starts.
+   * - STATUS_CLEAR write in the cycle in which BIST entry drops
+       read-and-clears
+     - The order is free, and STATUS[3] ends set or clear.
+   * - Uncorrectable record pending at BIST entry
+     - Sent before ``bist_done`` rises, and before ``bist_ack`` at the top.
    * - Drain in progress at BIST entry
      - Stops. The drain busy bit is 0 after the run, and every counter is
        zero.
@@ -473,7 +484,8 @@ is free.
        transfer, and the next transfer waits until the old acknowledge has
        dropped.
    * - Core reset with a transfer outstanding
-     - The transfer completes at once with PSLVERR.
+     - The transfer completes at once with PSLVERR (specification, section
+       8.1).
    * - ``bist_req`` falling during a run
      - The run finishes and ``bist_ack`` stays 0.
    * - Two APB transfers
