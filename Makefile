@@ -97,17 +97,18 @@ finish gds: $(PART_DIR)/final.gds
 # checks then measure what the command leaves out: utilization, channels
 # and chains of the floorplan, the stage figures, clock skew and insertion
 # delay, the SLVT share of both routed levels, their cells by class and
-# hold buffers by endpoint and scene, the scan flush, the four-state reset
-# check, flat timing across the levels and the partition pin budgets
-# measured on it, the bench run at the spill duty bound, which is too long
-# for the bench set, and the memory test of all 192 macros on both routed
-# netlists, clean from an unknown and from two random start states, and
-# with planted stuck bits, transition, coupling and address decoder faults.
+# hold buffers by endpoint and scene, the scan flush, the collar select's
+# paths on the routed partition, the four-state reset check, flat timing
+# across the levels and the partition pin budgets measured on it, the bench
+# run at the spill duty bound, which is too long for the bench set, and the
+# memory test of all 192 macros on both routed netlists, clean from an
+# unknown and from two random start states, and with planted stuck bits,
+# transition, coupling and address decoder faults.
 # The color latency figure is the bench's, which the command's goals check
 # judges. Every check runs, and any failure fails the target.
-OWN_CHECKS := check-floorplan check-stage clock-report vt-share cell-report scan-flush reset-x-check flat-timing \
-              budget-check duty-bound bist-gate bist-gate-stuck bist-gate-transition bist-gate-coupling bist-gate-decoder \
-              bist-gate-random
+OWN_CHECKS := check-floorplan check-stage clock-report vt-share cell-report scan-flush collar-timing \
+              reset-x-check flat-timing budget-check duty-bound bist-gate bist-gate-stuck bist-gate-transition \
+              bist-gate-coupling bist-gate-decoder bist-gate-random
 
 signoff: signoff-levels signoff-own
 
