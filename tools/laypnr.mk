@@ -102,8 +102,14 @@ check-floorplan: $(PART_DIR)/final.def $(TOP_DIR)/place.def
 # Collar select settling over its guard interval
 # ----------------------------------------------------------------------------
 
-collar-timing: $(PART_DIR)/place.odb
-	$(LAYOUT) scripts/collar_timing.tcl
+collar-timing: $(PART_DIR)/final.odb
+	status=0; \
+	for corner in SS FF; do \
+	    FLOW_CORNER=$$corner COLLAR_LAYOUT=$(PART_DIR)/final.odb COLLAR_OUT=$(PART_DIR)/collar \
+	        $(LAYOUT) scripts/collar_timing.tcl > $(PART_DIR)/collar_$$corner.log 2>&1 || status=1; \
+	    grep "^collar:" $(PART_DIR)/collar_$$corner.log || { tail -20 $(PART_DIR)/collar_$$corner.log; status=1; }; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Clock skew and insertion delay of both routed levels, one corner a session
