@@ -183,13 +183,13 @@ model. A test or run that does not exist yet is marked planned.
        and window (6.2, 7.6).
      - Bench run ``spill``: sixteen counters over the threshold fill a lane's
        queue, the sweep waits at the first it cannot spill, and every count
-       stays exact. Bench run ``duty`` (make duty-bound, run R33): the host
-       stalls 110,592 of every 131,072 cycles, every other merge source
-       drains, so that the lane gets one beat in 40 (39.85 measured), a
-       counter updated at 15 in 16 cycles passes threshold behind 505 due
-       counters, and every count is exact. The run first fails at 120,971
-       stall cycles, and at 121,072 the counter wraps and the run fails (make
-       duty-over).
+       stays exact. Bench run ``duty`` (make duty-bound, run R64): the host
+       stalls 110,592 of every 131,072 cycles and posts read-and-clears to
+       the lane within its bound, every other merge source drains, so that
+       the lane gets one beat in 40, a counter updated at 15 in 16 cycles
+       passes threshold behind 505 due counters, and every count is exact.
+       The count is first lost between 117,700 and 117,800 stall cycles
+       (R63), and the run fails at 117,800 (make duty-over).
    * - S2
      - A refill just after a host bucket write used the old bucket's profile
        index.
@@ -296,9 +296,8 @@ model. A test or run that does not exist yet is marked planned.
      - A bench run stalls exactly 110,592 of every 131,072 cycles with one
        counter at the highest rate in a lane held to its 1/40 merge share
        (7.3, 7.6).
-     - ``make duty-bound`` in ``make signoff``; 121,072 stall cycles a window
-       wrap the counter and fail the exact-count check (make duty-over), and
-       120,971 is the first that fails (R33)
+     - ``make duty-bound`` in ``make signoff``; 117,800 stall cycles a window
+       fail the exact-count check (make duty-over), and 117,700 pass (R63)
    * - C6
      - The top's row channel overflowed where it meets the column channels,
        and detailed routing left 170 violations there.

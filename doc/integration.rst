@@ -418,14 +418,14 @@ Reset             Domain           Release                             Minimum l
 ================  ===============  ==================================  ================================
 ``core_rst_n``    ``core_clk``     Updates are taken from the fifth    64 ``core_clk`` cycles (44 ns)
                                    rising edge after the release
-``presetn``       ``pclk``         An access in the first ``pclk``     4 ``pclk`` cycles (40 ns)
-                                   cycle after the release is served
+``presetn``       ``pclk``         Transfers are served as the         4 ``pclk`` cycles (40 ns)
+                                   specification, section 11.2, gives
 ================  ===============  ==================================  ================================
 
 The two resets may overlap in any way and end in either order, each meeting
-its own minimum. After a core reset each partition runs an initialization
-pass of about 137 cycles, in which updates return color 3 and memory
-accesses end with PSLVERR. Colors, ``spill_tvalid`` and ``bist_ack`` can stay
+its own minimum. After a core reset each partition runs the initialization
+pass of the specification, section 11.4, in which updates return color 3 and
+memory accesses end with PSLVERR. Colors, ``spill_tvalid`` and ``bist_ack`` can stay
 high for up to 3 core cycles after ``core_rst_n`` falls.
 
 
@@ -691,15 +691,16 @@ Read-and-clears posted to one counter lane     At most 128 in any such window
 
 An engine that holds ``spill_tready`` high whenever ``spill_tvalid`` is high
 meets both bounds without counting. The bench run ``duty`` (``make
-duty-bound``, run R33) holds the engine to exactly 110,592 stall cycles in every window
-while every spill source drains, so that one counter lane gets only its 1/40
-of the beats. A counter of that lane, updated at the highest rate, passes its
-threshold behind 505 due counters, and every count stays exact. The run posts
-no read-and-clears, so the sweep may use the reserve that the second bound
-keeps for them, and the run first fails at 120,971 stall cycles per window. At
-121,072 the counter wraps and the run fails, as it must (``make duty-over``).
-A stalled link also delays BIST, whose run ends only after the spill queues
-have emptied.
+duty-bound``, run R64) holds the engine to exactly 110,592 stall cycles in
+every window while every spill source drains, so that one counter lane gets
+only its 1/40 of the beats. The host also posts read-and-clears to that
+lane, within the second bound. A counter of the lane, updated at the highest
+rate, passes its threshold behind 505 due counters, and every count stays
+exact. The count is first lost between 117,700 and 117,800 stall cycles a
+window (run R63), and ``make duty-over`` runs at 117,800, where the run must
+fail. The specification's bound keeps that margin, so no run can fail just
+above it. A stalled link also delays BIST, whose run ends only after the
+spill queues have emptied.
 
 
 11 Open Items
