@@ -895,6 +895,11 @@ module ctr_tb;
   task automatic core_reset_begin();
     @(posedge core_clk);
     #(core_period_ns * 0.01 * random.range(5, 95));
+    core_reset_assert();
+  endtask
+
+  // Drops core_rst_n at once
+  task automatic core_reset_assert();
     core_rst_n = 1'b0;
     core_in_reset = 1'b1;
     reset_assert_cycle = cycle;
@@ -2157,6 +2162,7 @@ module ctr_tb;
     check_spill_beats();
 
     bist_with_core_reset();
+    core_reset_inside_reads();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2267,6 +2273,194 @@ module ctr_tb;
       bist_req = 1'b0;
       while (bist_ack !== 1'b0) begin
         @(posedge core_clk);
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset inside a read
+  // --------------------------------------------------------------------------
+  // Read with core_rst_n dropped cut_ns after pclk edge cut_edge of the
+  // transfer (edge 0 starts the setup phase), or after the edge that raises
+  // apb_pready when cut_edge is negative. Returns the response, the edge
+  // after which core_rst_n fell (negative if the transfer completed first),
+  // whether apb_pready was already high then, and the count of pclk edges
+  // from the fall to the edge that completed the transfer.
+  task automatic apb_read_cut(input logic [19:0] address, input int cut_edge, input real cut_ns,
+                              output logic [31:0] read_data, output bit slave_error, output int fall_edge,
+                              output bit fall_in_response, output int edges_after_fall);
+    int edge_count;
+    bit fallen;
+    while (apb_busy) @(posedge pclk);
+    apb_busy = 1'b1;
+    fallen           = 1'b0;
+    fall_edge        = -1;
+    fall_in_response = 1'b0;
+    edges_after_fall = 0;
+    @(posedge pclk);
+    apb_start_cycle = cycle;
+    apb_start_count++;
+    edge_count = 0;
+
+    forever begin
+      // Stimulus and the fall inside this pclk cycle
+      fork
+        begin
+          #(APB_DRIVE_NS);
+          if (edge_count == 0) begin
+            apb_psel    = 1'b1;
+            apb_penable = 1'b0;
+            apb_pwrite  = 1'b0;
+            apb_paddr   = address;
+            apb_pwdata  = '0;
+          end else if (edge_count == 1) begin
+            apb_penable = 1'b1;
+          end
+        end
+        begin
+          #(cut_ns);
+          if (!fallen && (edge_count == cut_edge || (cut_edge < 0 && apb_pready === 1'b1))) begin
+            fall_in_response = apb_pready === 1'b1;
+            fall_edge        = edge_count;
+            fallen           = 1'b1;
+            core_reset_assert();
+          end
+        end
+      join
+
+      @(posedge pclk);
+      edge_count++;
+      if (fallen) begin
+        edges_after_fall++;
+      end
+      if (edge_count == 1) begin
+        apb_enable_cycle = cycle;
+      end
+      if (edge_count == 2) begin
+        apb_access_cycle = cycle;
+      end
+      if (edge_count >= 2 && apb_pready === 1'b1) begin
+        break;
+      end
+      if (edge_count > 3000) begin
+        fail($sformatf("APB access to %05h never completed", address));
+        break;
+      end
+    end
+    read_data     = apb_prdata;
+    slave_error   = apb_pslverr === 1'b1;
+    apb_end_cycle = cycle;
+    apb_transfers++;
+    #(APB_DRIVE_NS);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_busy    = 1'b0;
+  endtask
+
+  // One read of ID or of WDATA_HI of a partition cut by a core reset. The
+  // reset is then held past its minimum and released, and ID must read back
+  // normally once initialization has ended.
+  task automatic read_cut_by_reset(input bit top, input int partition, input int cut_edge, input real cut_ns,
+                                   output bit fall_in_response, output bit fallen);
+    logic [19:0] address;
+    logic [31:0] held;
+    logic [31:0] data;
+    bit          slave_error;
+    int          fall_edge;
+    int          edges;
+    int          edge_limit;
+    string       where;
+
+    // Target with a non-zero value before the reset
+    if (top) begin
+      address = top_address('h00);
+      held    = ID_VALUE;
+    end else begin
+      address = partition_address(partition, 'h0C);
+      held    = {8'hC7, 8'(partition), 16'(random.range(1, 65535))};
+      write_ok(address, held);
+    end
+
+    apb_read_cut(address, cut_edge, cut_ns, data, slave_error, fall_edge, fall_in_response, edges);
+    fallen = fall_edge >= 0;
+    if (!fallen) begin
+      if (slave_error || data !== held) begin
+        fail($sformatf("read of %05h that ended before the core reset: PSLVERR %0d, data %08h, expected %08h",
+                       address, slave_error, data, held));
+      end
+      return;
+    end
+    where = $sformatf("core reset %0d ps after edge %0d of a read of %05h (apb_pready %0d)", int'(cut_ns * 1000.0),
+                      fall_edge, address, fall_in_response);
+    $display("%s: PSLVERR %0d, data %08h, %0d edges after the fall", where, slave_error, data, edges);
+
+    // A fall in the setup phase is seen at the first edge of the access
+    // phase, which the registered response then follows, so it gets one
+    // more edge than a fall in the access phase.
+    edge_limit = (fall_edge == 0) ? 3 : 2;
+    if (!slave_error || data !== 32'h0 || edges > edge_limit) begin
+      fail($sformatf("%s: PSLVERR %0d, data %08h, %0d edges after the fall, expected PSLVERR, data 0 within %0d",
+                     where, slave_error, data, edges, edge_limit));
+    end
+
+    // Release, initialization and a normal access
+    if ($realtime < reset_assert_time + core_period_ns * CORE_RESET_CYCLES + 0.01) begin
+      #(reset_assert_time + core_period_ns * CORE_RESET_CYCLES + 0.01 - $realtime);
+    end
+    @(negedge core_clk);
+    core_reset_end();
+    wait_init(partition);
+    expect_read(top_address('h00), ID_VALUE, "ID after a core reset inside a read");
+    if (!top) begin
+      expect_read(address, 32'h0, "WDATA_HI after a core reset inside a read");
+    end
+  endtask
+
+  // The fall first steps through the cycles of the transfer up to the one in
+  // which apb_pready is high, and is then placed at several points of that
+  // cycle. The partition changes with every partition read.
+  task automatic core_reset_inside_reads();
+    int  partition;
+    bit  fall_in_response;
+    bit  fallen;
+    real cut_ns;
+    partition = 0;
+    for (int target = 0; target < 2; target++) begin
+      bit top;
+      top = target == 0;
+
+      // Each cycle of the transfer
+      for (int cut_edge = 0; cut_edge < 16; cut_edge++) begin
+        if (cut_edge == 0) begin
+          cut_ns = 0.01 * random.range(450, 980);
+        end else begin
+          cut_ns = 0.01 * random.range(5, 995);
+        end
+        read_cut_by_reset(top, partition, cut_edge, cut_ns, fall_in_response, fallen);
+        if (!top) begin
+          partition = (partition + 1) % PIPES;
+        end
+        if (fall_in_response || !fallen) begin
+          break;
+        end
+      end
+
+      // Points inside the cycle that presents the response
+      for (int shot = 0; shot < 6; shot++) begin
+        case (shot)
+          0:       cut_ns = 0.05;
+          1:       cut_ns = 1.0;
+          2:       cut_ns = 9.9;
+          default: cut_ns = 0.01 * random.range(5, 995);
+        endcase
+        read_cut_by_reset(top, partition, -1, cut_ns, fall_in_response, fallen);
+        if (!fallen) begin
+          fail($sformatf("read completed with apb_pready low %0d ps after every edge, so no core reset fell",
+                         int'(cut_ns * 1000.0)));
+        end
+        if (!top) begin
+          partition = (partition + 1) % PIPES;
+        end
       end
     end
   endtask
