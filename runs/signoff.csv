@@ -17,16 +17,16 @@ ctr_part,wire_length_um,327750
 ctr_top,bench_bist_cycles,4051
 ctr_top,bench_color_latency_cycles,12
 ctr_top,bench_throughput_pct,100
-ctr_top,cell_area_um2,7564.69
+ctr_top,cell_area_um2,7578.65
 ctr_top,core_area_um2,263363
 ctr_top,die_area_um2,265720
 ctr_top,excepted_endpoints,616
 ctr_top,exceptions,37
-ctr_top,hold_slack_ns,0.009196
+ctr_top,hold_slack_ns,0.009514
 ctr_top,max_delays_ns,0.69
 ctr_top,period_ns,0.69
-ctr_top,power_mw,465.662
-ctr_top,setup_slack_ns,0.034878
-ctr_top,synth_cells,33930
+ctr_top,power_mw,465.511
+ctr_top,setup_slack_ns,0.037432
+ctr_top,synth_cells,34594
 ctr_top,timed_endpoints,47893
-ctr_top,wire_length_um,633519
+ctr_top,wire_length_um,642195
