@@ -206,9 +206,10 @@ model. A test or run that does not exist yet is marked planned.
      - A guard of 4 cycles with no macro enabled before and after each change,
        asserted in the wrappers, and a timing run without the select's case
        analysis (10.4).
-     - Collar select timing run on the placed partition (the select settles
-       in about 1.0 ns, 1.7 ns inside the four cycles, and misses one cycle
-       by 368 ps), and bench run ``bist`` for the assertion
+     - Collar select timing run on the routed and extracted partition at SS
+       and FF, in ``make signoff`` (R64): setup +1,725.1 ps at SS over four
+       cycles, and misses one cycle by 344.9 ps, hold +33.3 ps at FF over
+       three; and bench run ``bist`` for the assertion
    * - S4
      - Host writes during initialization or BIST were lost but reported as
        successful.
