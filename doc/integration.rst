@@ -14,16 +14,17 @@ Suriname-CTR Interface Specification. This datasheet gives what the chip
 needs to place, connect, clock, power and time the block.
 
 Each figure names the run of the project's run table that made it. The
-outline, pin, view, model and clock insertion figures come from R62, the
-sign-off run of release 1.2 at commit 6af151e, with the partition tree of
-R53 and the top clock tree of R58. R62 rebuilt the top from its clock tree
-stage on, from the same placed top as R60, with ``test_mode`` released in
-shift mode for the top's electrical repair. Its partition layout is
-byte-identical to that of R60. The figures were measured on the final
-layouts of R62, their clock reports and the views that ``make views``
-wrote from them. Figures that only a sign-off run or the project's own
-checks report, the slacks, port budget margins, IR drops, workload power
-and the simulations on the routed netlists, come from the same run.
+outline, pin, view, model and clock insertion figures come from R64,
+``make signoff`` of commit 805c6a6 at both levels, with the partition tree
+of R53 and the top clock tree of R58. R64 built the top again from synthesis with
+the APB change of commit 5037a2b, which answers a registered response with
+PSLVERR once ``core_rst_n`` falls before the master samples it. It built the
+partition again by the same scripts as that of R62, and the partition's
+figures below equal R62's. The figures were measured on the final layouts of
+R64, their clock reports and the views that ``make views`` wrote from them.
+Figures that only a sign-off run or the project's own checks report, the
+slacks, port budget margins, IR drops, workload power and the simulations on
+the routed netlists, come from the same run.
 
 
 1 Block
@@ -39,13 +40,13 @@ The sizes are given below.
 ================================  ====================================  =====
 Item                              Size                                  Run
 ================================  ====================================  =====
-Die bounding box                  729.00 x 364.50 um                    R62
-Notch                             328.05 x 145.80 um, from x 400.95 um  R62
+Die bounding box                  729.00 x 364.50 um                    R64
+Notch                             328.05 x 145.80 um, from x 400.95 um  R64
                                   and y 218.70 um
-Die area inside the L             217,891 um2                           R62
-Core inset from the die edge      1.08 um                               R62
-Partition block                   112.86 x 167.40 um                    R62
-Partition core                    110.70 x 165.24 um                    R62
+Die area inside the L             217,891 um2                           R64
+Core inset from the die edge      1.08 um                               R64
+Partition block                   112.86 x 167.40 um                    R64
+Partition core                    110.70 x 165.24 um                    R64
 ================================  ====================================  =====
 
 The eight partitions stand in five columns, C0 to C4 from west to east, all in
@@ -99,7 +100,7 @@ rules, so wire RC is the same at every corner and only the cell libraries
 change.
 
 The figures in this section were read from the views that ``make views``
-wrote from the layouts of R62. The models were characterized without port
+wrote from the layouts of R64. The models were characterized without port
 drivers, so every arc is read at zero input transition and every output at
 10 fF, as the worst of rise and fall and the late value where a model gives
 two.
@@ -118,8 +119,8 @@ Clock                              ``minimum_period``, ``min_pulse_width`` and
                                    min and max ``clock_tree_path`` per clock
 Electrical                         Pin capacitance, ``max_transition``,
                                    ``max_capacitance``
-Area                               Cell area (``ctr_top`` 95,543 um2,
-                                   ``ctr_part`` 10,997 um2 in R62), not the
+Area                               Cell area (``ctr_top`` 95,557 um2,
+                                   ``ctr_part`` 10,997 um2 in R64), not the
                                    footprint
 Power                              None, neither internal nor leakage
 =================================  ============================================
@@ -132,25 +133,25 @@ given below.
 =====================  ========  ========  ========  =====
 Clock                  SS (ps)   TT (ps)   FF (ps)   Run
 =====================  ========  ========  ========  =====
-``ctr_part`` clk       675.2     488.2     398.0     R62
-``ctr_top`` core_clk   649.9     462.9     364.8     R62
-``ctr_top`` pclk       1,546.8   1,045.3   759.7     R62
+``ctr_part`` clk       675.2     488.2     398.0     R64
+``ctr_top`` core_clk   656.9     463.0     362.7     R64
+``ctr_top`` pclk       1,474.9   1,004.1   740.6     R64
 =====================  ========  ========  ========  =====
 
 The partition's minimum period at SS is set by its worst path between
 registers, 14.8 ps of slack in the session that writes the view. It is the
 increment-and-forward loop of counter lane 1, from the stage A operation
 register through the forwarding select and the byte adder back to
-``a_value[47]`` (R62).
+``a_value[47]`` (R64).
 
 2.3 Latency, derates and uncertainty
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every arc is measured from the clock port and therefore contains the level's
 whole clock insertion (section 4). The values look large for that reason. At
-SS ``core_clk`` to ``color0_valid`` is 689.5 ps, ``bist_ack`` 950.6 ps and
-``pclk`` to ``apb_pready`` 1,359.1 ps, and hold on ``upd0_valid`` is
-417.2 ps (R62). The constraints place each port budget against the mean
+SS ``core_clk`` to ``color0_valid`` is 696.9 ps, ``bist_ack`` 889.9 ps and
+``pclk`` to ``apb_pready`` 1,480.3 ps, and hold on ``upd0_valid`` is
+394.6 ps (R64). The constraints place each port budget against the mean
 clock arrival at the level's registers, and the model carries no such
 reference, so the chip's tree must be balanced against the
 ``clock_tree_path`` values.
@@ -161,7 +162,7 @@ clock-to-output arcs or ``clock_tree_path``. With the derates set to 1.0 the
 partition's ``upd_valid`` setup at SS falls from 2.0 to -16.1 ps and its
 hold from 145.1 to 130.4 ps, and ``minimum_period`` from 675.2 to 640.0 ps,
 while its clock-to-output arcs and ``clock_tree_path`` stay as they are
-(R62). The 20 ps setup uncertainty is built into ``minimum_period`` only. An
+(R64). The 20 ps setup uncertainty is built into ``minimum_period`` only. An
 integrator who applies OCV on top of these models therefore counts it twice
 on input checks and once on output arcs.
 
@@ -172,14 +173,14 @@ on input checks and once on output arcs.
 The model writer drops exceptions given with ``-to`` or ``-through``. In the
 functional constraints these are the 690 ps bounds on ``bist_ack`` and
 ``scan_out`` and their hold false paths, so both carry plain ``core_clk``
-clock-to-output arcs, and ``bist_ack`` at 950.6 ps at SS (R62) is longer
+clock-to-output arcs, and ``bist_ack`` at 889.9 ps at SS (R64) is longer
 than a cycle. The chip must apply these two bounds again. Exceptions given with
 ``-from`` are kept, so ``core_rst_n``, ``presetn`` and ``bist_req`` have setup
 arcs and no hold arcs.
 
 The models describe functional mode only. ``test_mode``, ``scan_en`` and
 ``scan_clk`` are held by case analysis and have no arcs. The scan ports are
-left uneven, as listed below for the top model of R62.
+left uneven, as listed below for the top model of R64.
 
 =========================  ====================================================
 Ports                      Arcs in the top model
@@ -201,17 +202,17 @@ The top's functional and memory test constraints remove those arcs along with
 the scan input checks. A top timed with the partition models in functional
 mode without that removal times void checks. On R24 they showed a false hold
 miss of -430.6 ps at SS from ``scan_in[24]`` into ``u_part0/scan_in[10]``. On
-R62, with the arcs kept and the arrival that the functional constraints now
-give ``scan_in``, the worst of their hold checks passes at +77.8 ps at SS
-and +30.1 ps at FF, the latter from ``scan_in[23]`` into
-``u_part0/scan_in[9]``. Their setup checks miss by up to 612.6 ps at SS,
-from ``scan_in[99]`` into ``u_part7/scan_in[1]``. Flat timing and sign-off
+R64, with the arcs kept and the arrival that the functional constraints now
+give ``scan_in``, the worst of their hold checks passes at +85.8 ps at SS
+and +37.9 ps at FF, the latter from ``scan_in[14]`` into
+``u_part0/scan_in[0]``. Their setup checks miss by up to 587.3 ps at SS,
+from ``scan_in[100]`` into ``u_part7/scan_in[2]``. Flat timing and sign-off
 do not see these checks because they time the scan input pins themselves.
 
 2.5 Abstracts
 ~~~~~~~~~~~~~
 
-In R62 ``ctr_part.lef`` has 473 signal pins, VDD and VSS on M6, and blocks M1
+In R64 ``ctr_part.lef`` has 473 signal pins, VDD and VSS on M6, and blocks M1
 to M6 and the implant layers over the whole block, leaving M7 and above free.
 ``ctr_top.lef`` has 896 signal pins and VDD and VSS on M9. It blocks every
 layer up to M9, the pad layer, the device layers and the implants over the L
@@ -233,7 +234,7 @@ View or figure                     Dependence on the placeholders
 =================================  ============================================
 Boundary arcs of ``ctr_part``      No worst path of any of the 343 outputs or
                                    127 timed inputs passes a macro at SS or
-                                   FF in R62. Neither minimum period of R62
+                                   FF in R64. Neither minimum period of R64
                                    is set by a path through a macro. Macros
                                    enter through their typical pin
                                    capacitances on nets and clock trees, so
@@ -246,7 +247,7 @@ Paths through a macro              Estimates at every corner. The read access
                                    setup slack from a macro output is 384.7 ps
                                    at SS and 398.7 ps at FF, and the worst
                                    hold slack into a macro at FF is 17.1 ps
-                                   (R62, partition timed alone).
+                                   (R64, partition timed alone).
 GDS, LVS netlists                  The three macro cells are empty in both GDS
                                    files. DRC and LVS of the macros are not
                                    possible, and LVS treats them as black
@@ -264,7 +265,7 @@ Netlists, SPEF                     Independent of the macro models
 ~~~~~~~
 
 The top's pins stand on three edges, as listed below with the positions
-measured on the routed top of R62 by ``scripts/pin_figures.tcl``. Positions
+measured on the routed top of R64 by ``scripts/pin_figures.tcl``. Positions
 are those of the pin centres, in um from the die's south-west corner. Pipe
 p's update and color pins sit together under the column of ``u_partp``, the
 two pipes of a column side by side in pipe order.
@@ -272,25 +273,25 @@ two pipes of a column side by side in pipe order.
 =====================================  =============  =====  ==============================  =====
 Ports                                  Edge           Layer  Position (um)                   Run
 =====================================  =============  =====  ==============================  =====
-``upd0_*``, ``color0_*``               South          M5     x 72.7 to 84.0                  R62
-``upd1_*``, ``color1_*``               South          M5     x 84.1 to 99.9                  R62
-``upd2_*``, ``color2_*``               South          M5     x 197.1 to 208.4                R62
-``upd3_*``, ``color3_*``               South          M5     x 208.5 to 215.3                R62
-``upd4_*``, ``color4_*``               South          M5     x 321.4 to 332.8                R62
-``upd5_*``, ``color5_*``               South          M5     x 332.9 to 339.8                R62
-``upd6_*``, ``color6_*``               South          M5     x 445.8 to 464.0                R62
-``upd7_*``, ``color7_*``               South          M5     x 570.3 to 588.4                R62
-``core_clk``, ``core_rst_n``           South          M5     x 389.4 and 389.5, C2 to C3     R62
+``upd0_*``, ``color0_*``               South          M5     x 72.6 to 84.0                  R64
+``upd1_*``, ``color1_*``               South          M5     x 84.1 to 98.8                  R64
+``upd2_*``, ``color2_*``               South          M5     x 197.0 to 208.4                R64
+``upd3_*``, ``color3_*``               South          M5     x 208.5 to 215.3                R64
+``upd4_*``, ``color4_*``               South          M5     x 321.5 to 332.8                R64
+``upd5_*``, ``color5_*``               South          M5     x 332.9 to 339.9                R64
+``upd6_*``, ``color6_*``               South          M5     x 445.8 to 464.0                R64
+``upd7_*``, ``color7_*``               South          M5     x 570.3 to 588.4                R64
+``core_clk``, ``core_rst_n``           South          M5     x 389.4 and 389.5, C2 to C3     R64
                                                              channel
-``spill_tdata``, ``spill_tvalid``,     Notch, south   M5     x 403.8 to 626.7 at y 218.7,    R62
+``spill_tdata``, ``spill_tvalid``,     Notch, south   M5     x 403.8 to 626.7 at y 218.7,    R64
 ``spill_tready``                       edge                  ready and valid at x 514.4
                                                              and 516.2
-``bist_req``                           West           M4     y 36.1                          R62
-``pclk``, ``scan_clk``, ``test_mode``  West           M4     y 21.8 to 22.1                  R62
-APB, ``presetn``, ``bist_ack``         West           M4     y 28.3 to 106.0                 R62
-``scan_en``                            West           M4     y 248.7                         R62
-``scan_in``, ``scan_out``              West           M4     y 2.0 to 362.4                  R62
-VDD, VSS                               Bumps          M9     Section 9                       R62
+``bist_req``                           West           M4     y 22.5                          R64
+``pclk``, ``scan_clk``, ``test_mode``  West           M4     y 22.0 to 22.3                  R64
+APB, ``presetn``, ``bist_ack``         West           M4     y 32.7 to 125.1                 R64
+``scan_en``                            West           M4     y 248.7                         R64
+``scan_in``, ``scan_out``              West           M4     y 2.0 to 362.4                  R64
+VDD, VSS                               Bumps          M9     Section 9                       R64
 =====================================  =============  =====  ==============================  =====
 
 The 130 spill pins stand 1.728 um apart, a whole number of M5 track pairs,
@@ -301,7 +302,7 @@ edges carry no other pin.
 ~~~~~~~~~~~~~
 
 Each partition has its pins on three edges, as listed below with the
-positions measured on the routed partition of R62 by the same script, in um
+positions measured on the routed partition of R64 by the same script, in um
 from the block's south-west corner. The spill and ring pins face the channel
 east of the partition, where the top's first merge stage and the ring's
 channel register stand.
@@ -309,15 +310,15 @@ channel register stand.
 =================================================  ======  =====  =======================  =====
 Pins                                               Edge    Layer  Position (um)            Run
 =================================================  ======  =====  =======================  =====
-``upd_*``, ``color_*``                             South   M5     x 45.9 to 64.0           R62
-``rst_n``, ``clk``                                 South   M5     x 46.3 and 61.3          R62
-``spill_*``                                        East    M6     y 60.6 to 146.3          R62
-``ring_in_*``, ``ring_out_*``                      East    M6     y 29.2 to 91.9           R62
-``bist_mode``, ``bist_start``, ``bist_done``       West    M6     y 44.8 to 48.4           R62
-``scan_in``                                        West    M6     y 2.2 to 165.1           R62
-``scan_out``                                       West    M6     y 115.5 to 116.9         R62
-``test_mode``, ``scan_en``                         West    M6     y 2.1 and 165.3          R62
-VDD, VSS                                           Straps  M6     5.4 um pitch per net     R62
+``upd_*``, ``color_*``                             South   M5     x 45.9 to 63.9           R64
+``rst_n``, ``clk``                                 South   M5     x 46.3 and 61.3          R64
+``spill_*``                                        East    M6     y 60.6 to 146.3          R64
+``ring_in_*``, ``ring_out_*``                      East    M6     y 29.2 to 91.9           R64
+``bist_mode``, ``bist_start``, ``bist_done``       West    M6     y 44.8 to 48.4           R64
+``scan_in``                                        West    M6     y 2.2 to 165.1           R64
+``scan_out``                                       West    M6     y 115.5 to 116.9         R64
+``test_mode``, ``scan_en``                         West    M6     y 2.1 and 165.3          R64
+VDD, VSS                                           Straps  M6     5.4 um pitch per net     R64
 =================================================  ======  =====  =======================  =====
 
 
@@ -349,19 +350,19 @@ tree's mean arrival.
 
 The chip's trees must be balanced against the insertion below, from the clock
 port to the level's registers, with clock times taken midway between early
-and late. The figures come from the clock reports of the final top of R62,
+and late. The figures come from the clock reports of the final top of R64,
 on parasitics by OpenROAD's extractor.
 
 =================================  ========  ========  ========  =====
 Insertion from the port (ps)       SS        TT        FF        Run
 =================================  ========  ========  ========  =====
-``core_clk``, mean of 11,029       523.9     412.2     350.7     R62
+``core_clk``, mean of 11,029       521.4     410.3     349.1     R64
 registers
-``core_clk``, least and greatest   469.8,    367.9,    311.5,    R62
-                                   577.4     455.2     391.8
-``apb_clk``, mean of 96 registers  536.8     415.9     349.3     R62
-``apb_clk``, least and greatest    496.2,    384.0,    322.3,    R62
-                                   574.5     444.8     373.5
+``core_clk``, least and greatest   471.7,    371.9,    314.6,    R64
+                                   575.7     452.8     385.1
+``apb_clk``, mean of 96 registers  526.7     408.2     343.1     R64
+``apb_clk``, least and greatest    486.2,    378.5,    319.1,    R64
+                                   565.0     438.3     368.3
 =================================  ========  ========  ========  =====
 
 The mean arrival of each class of the top's ``core_clk`` registers, from the
@@ -371,38 +372,37 @@ those that launch to or capture from the block's data ports.
 =================================  =========  ========  ========  ========  =====
 Class (ps from the mean)           Registers  SS        TT        FF        Run
 =================================  =========  ========  ========  ========  =====
-Update ports                       424        -2.9      -4.4      -5.6      R62
-Color ports                        24         -2.7      -4.2      -5.4      R62
-Spill merge stages and link        9,596      +0.9      +0.8      +0.8      R62
-Register ring                      635        -3.7      -2.5      -1.9      R62
-APB bridge                         39         +1.9      +0.1      -1.3      R62
-Controls                           306        -15.3     -14.3     -13.5     R62
-Others                             5          -5.5      -6.9      -7.7      R62
-Partitions, mean register of each  8          +6.3      -2.0      -6.8      R62
+Update ports                       424        +0.6      -1.8      -3.6      R64
+Color ports                        24         +0.5      -1.9      -3.7      R64
+Spill merge stages and link        9,596      -0.1      +0.1      +0.3      R64
+Register ring                      635        +1.9      +1.1      +0.7      R64
+APB bridge                         39         +2.2      0.0       -1.5      R64
+Controls                           306        -0.7      -2.9      -4.2      R64
+Others                             5          -2.2      -4.2      -5.6      R64
+Partitions, mean register of each  8          +4.9      -3.0      -7.6      R64
 =================================  =========  ========  ========  ========  =====
 
 The control registers (BIST scheduler, resets, BIST and status column
 registers) have no register group of their own and hang at the ends of the
-groups' local trees. They stand 15.3 ps before the mean at SS and 13.5 ps
-before it at FF, outside the 10 ps that the Suriname-CTR Specification,
-section 12.5, expects of every class, and this miss is listed among the
-pending sign-off items. Every other class lies within 8 ps of the mean at
-each corner.
+groups' local trees. They stand 0.7 ps before the mean at SS and 4.2 ps
+before it at FF, within the 10 ps that the Suriname-CTR Specification,
+section 12.5, expects of every class. Every class lies within 8 ps of the
+mean at each corner.
 
-The 623 port registers of ``core_clk`` spread over 14.9 ps at SS, and the 94
-of ``apb_clk`` over 5.9 ps. The partitions are balanced to the top's
+The 622 port registers of ``core_clk`` spread over 13.4 ps at SS, and the 94
+of ``apb_clk`` over 6.6 ps. The partitions are balanced to the top's
 registers on average over SS and FF: the mean register of each partition
-lies between +0.8 ps (``u_part4``) and +10.5 ps (``u_part2``) from the top's
-mean at SS, and between -13.9 ps (``u_part4``) and +3.8 ps (``u_part1``) at
-FF (R62). Inside a partition the tree adds 207.2 ps at SS, 155.7 ps at TT
-and 127.3 ps at FF from the ``clk`` pin to the mean register, and the macro
-clock pins are reached 2.6 to 29.6 ps earlier than that mean at SS (R62).
-In the views of R62 the Liberty ``clock_tree_path`` of ``core_clk`` in the
-top's SS model runs from 489.7 to 599.9 ps (315.2 to 387.2 at FF), that of
-``pclk`` from 522.3 to 601.8 ps, and that of the partition's ``clk`` from
-174.9 to 230.8 ps, read at zero input transition. No report measures the
-insertion of ``scan_clk``, which reaches the registers through the same
-trees behind the multiplexers.
+lies between -6.8 ps (``u_part1``) and +10.3 ps (``u_part2``) from the top's
+mean at SS, and between -12.8 ps (``u_part4``) and -4.8 ps (``u_part3`` and
+``u_part5``) at FF (R64). Inside a partition the tree adds 207.2 ps at SS,
+155.7 ps at TT and 127.3 ps at FF from the ``clk`` pin to the mean register,
+and the macro clock pins are reached 2.6 to 29.6 ps earlier than that mean
+at SS (R64). In the views of R64 the Liberty ``clock_tree_path`` of
+``core_clk`` in the top's SS model runs from 480.6 to 598.6 ps (314.8 to
+374.4 at FF), that of ``pclk`` from 511.8 to 589.7 ps, and that of the
+partition's ``clk`` from 174.9 to 230.8 ps, read at zero input transition.
+No report measures the insertion of ``scan_clk``, which reaches the
+registers through the same trees behind the multiplexers.
 
 
 5 Resets
@@ -448,8 +448,8 @@ reset.
 
 A run takes 4,051 core cycles from the first edge that sees ``bist_req`` high
 to the edge that raises ``bist_ack``, on the RTL bench (R27) and on both
-routed netlists of release 1.0 (R34). On the routed netlists of R62 the count
-is 4,051 as well. While it lasts, updates return color 3 at the normal latency
+routed netlists of release 1.0 (R34). On the routed netlists of R64 the count
+is TBD(R64). While it lasts, updates return color 3 at the normal latency
 and memory accesses end with PSLVERR. The tables, profiles and buckets are
 zero after a run and must be loaded again by the host. Each partition tests at
 most eight macros at a time, which keeps macro power within the functional
@@ -500,18 +500,17 @@ words, and an address that selects another word or none, each in the macros
 that a plusarg names. A planted macro must report a failure at the first
 failing address that its fault gives under March C-, and every other macro
 must pass. The runs are listed below with the outcome that each must give.
-On the netlists of release 1.0 every run gave it in 4,051 cycles (R34),
-and so did every run on the netlists of R62.
+On the netlists of release 1.0 every run gave it in 4,051 cycles (R34).
 
 ========================  =============================================  ==================  ========
-Run                       Start state and planted faults                 Outcome             R62
+Run                       Start state and planted faults                 Outcome             R64
 ========================  =============================================  ==================  ========
-``bist-gate``             Unknown, none                                  192 pass            pass
-``bist-gate-stuck``       Unknown, stuck bits in 88 macros               88 fail as planted  pass
-``bist-gate-transition``  Unknown, transition faults in 6 macros         6 fail as planted   pass
-``bist-gate-coupling``    Unknown, coupling faults in 6 macros           6 fail as planted   pass
-``bist-gate-decoder``     Unknown, an alias or open address in 6 macros  6 fail as planted   pass
-``bist-gate-random``      Random, seeds 1 and 2, none                    192 pass each       pass
+``bist-gate``             Unknown, none                                  192 pass            TBD(R64)
+``bist-gate-stuck``       Unknown, stuck bits in 88 macros               88 fail as planted  TBD(R64)
+``bist-gate-transition``  Unknown, transition faults in 6 macros         6 fail as planted   TBD(R64)
+``bist-gate-coupling``    Unknown, coupling faults in 6 macros           6 fail as planted   TBD(R64)
+``bist-gate-decoder``     Unknown, an alias or open address in 6 macros  6 fail as planted   TBD(R64)
+``bist-gate-random``      Random, seeds 1 and 2, none                    192 pass each       TBD(R64)
 ========================  =============================================  ==================  ========
 
 The at-speed timing of the memory test mode is not simulated. It rests on
@@ -535,16 +534,14 @@ must be 0. The chain lengths are given below.
 ==========================  ==========  ===================  =====
 Level                       Chains      Flops per chain      Run
 ==========================  ==========  ===================  =====
-Partition, each of eight    12          681 or 682           R62
-Top, core tree              13          848 or 849           R62
-Top, APB tree               1           92                   R62
-All                         110         76,535 in all        R62
+Partition, each of eight    12          681 or 682           R64
+Top, core tree              13          848 or 849           R64
+Top, APB tree               1           92                   R64
+All                         110         76,535 in all        R64
 ==========================  ==========  ===================  =====
 
 The scan flush simulation shifts a pattern through every chain of the final
-netlists at 10 ns. On the netlists of R62 it passed: 12 chains of 8,177
-flops in the partition in 794 shift cycles, and 110 chains of 76,535 flops
-through the top and its partitions in 961 shift cycles.
+netlists at 10 ns. On the netlists of R64 its result is TBD(R64).
 In shift mode the scan ports carry 4 ns budgets at ``scan_clk`` (section 8).
 
 
@@ -556,7 +553,7 @@ mean clock arrival at the block's registers, with 20 ps setup and 8 ps hold
 uncertainty. Every input is taken to be driven by a ``BUFx2_ASAP7_75t_R`` and
 every output loaded with 10 fF. The budgets and the worst margins measured in
 flat timing of both levels, setup at SS and hold at FF, are given below. They
-come from ``make budget-check`` on the final layouts of R62 with parasitics
+come from ``make budget-check`` on the final layouts of R64 with parasitics
 by OpenROAD's extractor. The whole table, by mode and with the partition
 pins, is in the Suriname-CTR Specification, section 14.6.
 
@@ -565,26 +562,23 @@ Ports                                  Clock       Budget              Setup    
                                                                        margin      margin
                                                                        (ps)        (ps)
 =====================================  ==========  ==================  ==========  ==========  =====
-``upd*`` (input)                       core_clk    280 ps              61.6        14.7        R62
-``spill_tready`` (input)               core_clk    280 ps              20.4        12.9        R62
-``color*`` (output)                    core_clk    276 ps              157.6       20.9        R62
-``spill_tvalid``, ``spill_tdata``      core_clk    250 ps              86.9        25.2        R62
-``apb_*`` inputs                       apb_clk     4 ns                4,882.0     21.5        R62
-``apb_*`` outputs                      apb_clk     4 ns                5,118.9     179.8       R62
-``scan_in``, ``scan_en`` (shift)       scan_clk    4 ns                4,905.5     15.1        R62
-``scan_out`` (shift)                   scan_clk    4 ns                4,899.1     58.2        R62
-``core_rst_n``, ``presetn``,           none        690 ps to the       273.3       none        R62
+``upd*`` (input)                       core_clk    280 ps              TBD(R64)    TBD(R64)    R64
+``spill_tready`` (input)               core_clk    280 ps              TBD(R64)    TBD(R64)    R64
+``color*`` (output)                    core_clk    276 ps              TBD(R64)    TBD(R64)    R64
+``spill_tvalid``, ``spill_tdata``      core_clk    250 ps              TBD(R64)    TBD(R64)    R64
+``apb_*`` inputs                       apb_clk     4 ns                TBD(R64)    TBD(R64)    R64
+``apb_*`` outputs                      apb_clk     4 ns                TBD(R64)    TBD(R64)    R64
+``scan_in``, ``scan_en`` (shift)       scan_clk    4 ns                TBD(R64)    TBD(R64)    R64
+``scan_out`` (shift)                   scan_clk    4 ns                TBD(R64)    TBD(R64)    R64
+``core_rst_n``, ``presetn``,           none        690 ps to the       TBD(R64)    none        R64
 ``bist_req``                                       synchronizer
-``bist_ack``                           none        690 ps from its     242.7       none        R62
+``bist_ack``                           none        690 ps from its     TBD(R64)    none        R64
                                                    register
-``scan_out`` (func, bist)              none        690 ps              214.6       none        R62
+``scan_out`` (func, bist)              none        690 ps              TBD(R64)    none        R64
 =====================================  ==========  ==================  ==========  ==========  =====
 
-The least margin of the ports is the hold of ``spill_tready`` at FF,
-12.9 ps. Of the partition pins it is the hold of the reset and BIST
-controls at FF, 0.0 ps: the top changes ``bist_start`` 20.0 ps after the
-partition's mean register edge at the earliest, exactly its least arrival
-(R62).
+The least margin of the ports and of every class of partition pins, setup
+at SS and hold at FF, is TBD(R64).
 
 Flat timing places the budgets against a partition register, whose clock
 path spreads further between its early and late arrival than a top
@@ -598,9 +592,9 @@ since no scan flop selects its scan input while ``scan_en`` is 0.
 
 Flat timing times the final top with the final netlist and parasitics of
 every partition, each extracted by OpenROAD's extractor, in all three modes
-at SS and FF, in 72 checks. On the layouts of R62 it passes all 72, with
-the least setup slack at SS 14.8 ps (inside the partitions) and the least
-hold slack at FF 9.2 ps (the top's own registers in shift mode).
+at SS and FF, in 72 checks. On the layouts of R64 it passes TBD(R64) of
+them, with the least setup slack at SS TBD(R64) and the least hold slack at
+FF TBD(R64).
 
 Sign-off times each level alone in every mode at SS, TT and FF, the top
 with the partition's timing views in place of the partitions. The least
@@ -609,8 +603,8 @@ slacks that it reports are given below.
 ==============  ==============  ==============  =====
 Level           Setup (ps)      Hold (ps)       Run
 ==============  ==============  ==============  =====
-Top             +34.9           +9.2            R62
-Partition       +14.9           +12.5           R62
+Top             TBD(R64)        TBD(R64)        R64
+Partition       TBD(R64)        TBD(R64)        R64
 ==============  ==============  ==============  =====
 
 
@@ -635,21 +629,21 @@ M5, M6                       Top straps outside the partitions. The partitions' 
 M1, M2                       Rails on every row
 ===========================  ===========================================================
 
-On the die of R62 this gives 112 VDD and 107 VSS bumps, each feeding its two
+On the die of R64 this gives 112 VDD and 107 VSS bumps, each feeding its two
 M9 straps at three points, 672 and 642 feed points in all. The static IR drop
 limit of 3 % per rail is shared between the levels, 2.4 % (15.1 mV) to the top
 and 0.6 % (3.8 mV) to the partition. The drops measured by the sign-off runs
-of R62 are given below.
+of R64 are given below.
 
 ==============  ==========  ======================  ======================  =====
 Level           Share       VDD                     VSS                     Run
 ==============  ==========  ======================  ======================  =====
-Top             2.4 %       1.60 %                  1.64 %                  R62
-Partition       0.6 %       0.49 %                  0.48 %                  R62
+Top             2.4 %       TBD(R64)                TBD(R64)                R64
+Partition       0.6 %       TBD(R64)                TBD(R64)                R64
 ==============  ==========  ======================  ======================  =====
 
-The workload power at TT is 465.66 mW for the whole block. The partition's
-own sign-off gives 53.45 mW, of which 30.51 mW is in the macros (R62).
+The workload power at TT is TBD(R64) for the whole block. The partition's
+own sign-off gives TBD(R64), of which TBD(R64) is in the macros (R64).
 Macro power is taken as 1.5 mW per two-port macro and 0.4 mW per 64x21
 macro, so every power and IR figure is an estimate until real memory views
 replace the placeholders.
@@ -662,7 +656,7 @@ replace the placeholders.
 ~~~~~~~~~~
 
 The notch is outside the block. It spans x from 400.95 to 729.00 um and y from
-218.70 to 364.50 um (R62), and holds the host DMA engine. The abstract leaves
+218.70 to 364.50 um (R64), and holds the host DMA engine. The abstract leaves
 it free on every layer. The spill pins stand on its south edge above C3 and
 C4, and the top's final merge stage and output FIFO stand in the strip under
 them, so the registers that drive the link stand close to its pins.
