@@ -603,8 +603,8 @@ slacks that it reports are given below.
 ==============  ==============  ==============  =====
 Level           Setup (ps)      Hold (ps)       Run
 ==============  ==============  ==============  =====
-Top             TBD(R64)        TBD(R64)        R64
-Partition       TBD(R64)        TBD(R64)        R64
+Top             +37.4           +9.5            R64
+Partition       +14.9           +12.5           R64
 ==============  ==============  ==============  =====
 
 
@@ -638,12 +638,12 @@ of R64 are given below.
 ==============  ==========  ======================  ======================  =====
 Level           Share       VDD                     VSS                     Run
 ==============  ==========  ======================  ======================  =====
-Top             2.4 %       TBD(R64)                TBD(R64)                R64
-Partition       0.6 %       TBD(R64)                TBD(R64)                R64
+Top             2.4 %       1.60 %                  1.64 %                  R64
+Partition       0.6 %       0.49 %                  0.48 %                  R64
 ==============  ==========  ======================  ======================  =====
 
-The workload power at TT is TBD(R64) for the whole block. The partition's
-own sign-off gives TBD(R64), of which TBD(R64) is in the macros (R64).
+The workload power at TT is 465.51 mW for the whole block. The partition's
+own sign-off gives 53.45 mW, of which 30.51 mW is in the macros (R64).
 Macro power is taken as 1.5 mW per two-port macro and 0.4 mW per 64x21
 macro, so every power and IR figure is an estimate until real memory views
 replace the placeholders.
