@@ -449,7 +449,7 @@ reset.
 A run takes 4,051 core cycles from the first edge that sees ``bist_req`` high
 to the edge that raises ``bist_ack``, on the RTL bench (R27) and on both
 routed netlists of release 1.0 (R34). On the routed netlists of R64 the count
-is TBD(R64). While it lasts, updates return color 3 at the normal latency
+is 4,051 as well. While it lasts, updates return color 3 at the normal latency
 and memory accesses end with PSLVERR. The tables, profiles and buckets are
 zero after a run and must be loaded again by the host. Each partition tests at
 most eight macros at a time, which keeps macro power within the functional
@@ -500,17 +500,18 @@ words, and an address that selects another word or none, each in the macros
 that a plusarg names. A planted macro must report a failure at the first
 failing address that its fault gives under March C-, and every other macro
 must pass. The runs are listed below with the outcome that each must give.
-On the netlists of release 1.0 every run gave it in 4,051 cycles (R34).
+On the netlists of release 1.0 every run gave it in 4,051 cycles (R34),
+and so did every run on the netlists of R64.
 
 ========================  =============================================  ==================  ========
 Run                       Start state and planted faults                 Outcome             R64
 ========================  =============================================  ==================  ========
-``bist-gate``             Unknown, none                                  192 pass            TBD(R64)
-``bist-gate-stuck``       Unknown, stuck bits in 88 macros               88 fail as planted  TBD(R64)
-``bist-gate-transition``  Unknown, transition faults in 6 macros         6 fail as planted   TBD(R64)
-``bist-gate-coupling``    Unknown, coupling faults in 6 macros           6 fail as planted   TBD(R64)
-``bist-gate-decoder``     Unknown, an alias or open address in 6 macros  6 fail as planted   TBD(R64)
-``bist-gate-random``      Random, seeds 1 and 2, none                    192 pass each       TBD(R64)
+``bist-gate``             Unknown, none                                  192 pass            pass
+``bist-gate-stuck``       Unknown, stuck bits in 88 macros               88 fail as planted  pass
+``bist-gate-transition``  Unknown, transition faults in 6 macros         6 fail as planted   pass
+``bist-gate-coupling``    Unknown, coupling faults in 6 macros           6 fail as planted   pass
+``bist-gate-decoder``     Unknown, an alias or open address in 6 macros  6 fail as planted   pass
+``bist-gate-random``      Random, seeds 1 and 2, none                    192 pass each       pass
 ========================  =============================================  ==================  ========
 
 The at-speed timing of the memory test mode is not simulated. It rests on
@@ -541,7 +542,9 @@ All                         110         76,535 in all        R64
 ==========================  ==========  ===================  =====
 
 The scan flush simulation shifts a pattern through every chain of the final
-netlists at 10 ns. On the netlists of R64 its result is TBD(R64).
+netlists at 10 ns. On the netlists of R64 it passed: 12 chains of 8,177
+flops in the partition in 794 shift cycles, and 110 chains of 76,535 flops
+through the top and its partitions in 961 shift cycles.
 In shift mode the scan ports carry 4 ns budgets at ``scan_clk`` (section 8).
 
 
@@ -562,23 +565,26 @@ Ports                                  Clock       Budget              Setup    
                                                                        margin      margin
                                                                        (ps)        (ps)
 =====================================  ==========  ==================  ==========  ==========  =====
-``upd*`` (input)                       core_clk    280 ps              TBD(R64)    TBD(R64)    R64
-``spill_tready`` (input)               core_clk    280 ps              TBD(R64)    TBD(R64)    R64
-``color*`` (output)                    core_clk    276 ps              TBD(R64)    TBD(R64)    R64
-``spill_tvalid``, ``spill_tdata``      core_clk    250 ps              TBD(R64)    TBD(R64)    R64
-``apb_*`` inputs                       apb_clk     4 ns                TBD(R64)    TBD(R64)    R64
-``apb_*`` outputs                      apb_clk     4 ns                TBD(R64)    TBD(R64)    R64
-``scan_in``, ``scan_en`` (shift)       scan_clk    4 ns                TBD(R64)    TBD(R64)    R64
-``scan_out`` (shift)                   scan_clk    4 ns                TBD(R64)    TBD(R64)    R64
-``core_rst_n``, ``presetn``,           none        690 ps to the       TBD(R64)    none        R64
+``upd*`` (input)                       core_clk    280 ps              58.2        17.1        R64
+``spill_tready`` (input)               core_clk    280 ps              23.8        16.8        R64
+``color*`` (output)                    core_clk    276 ps              153.2       22.7        R64
+``spill_tvalid``, ``spill_tdata``      core_clk    250 ps              90.2        51.3        R64
+``apb_*`` inputs                       apb_clk     4 ns                4,888.2     42.5        R64
+``apb_*`` outputs                      apb_clk     4 ns                4,972.0     247.5       R64
+``scan_in``, ``scan_en`` (shift)       scan_clk    4 ns                4,957.2     15.4        R64
+``scan_out`` (shift)                   scan_clk    4 ns                4,954.1     54.1        R64
+``core_rst_n``, ``presetn``,           none        690 ps to the       243.9       none        R64
 ``bist_req``                                       synchronizer
-``bist_ack``                           none        690 ps from its     TBD(R64)    none        R64
+``bist_ack``                           none        690 ps from its     303.6       none        R64
                                                    register
-``scan_out`` (func, bist)              none        690 ps              TBD(R64)    none        R64
+``scan_out`` (func, bist)              none        690 ps              185.6       none        R64
 =====================================  ==========  ==================  ==========  ==========  =====
 
-The least margin of the ports and of every class of partition pins, setup
-at SS and hold at FF, is TBD(R64).
+The least margin of the ports is the hold of ``scan_in`` in shift mode at
+FF, 15.4 ps. Of the partition pins it is the hold of the scan inputs in
+shift mode at FF, 8.6 ps: the top changes ``u_part0/scan_in[1]`` 16.4 ps
+before the partition's mean register edge at the earliest, against its
+least arrival of 25.0 ps before that edge (R64).
 
 Flat timing places the budgets against a partition register, whose clock
 path spreads further between its early and late arrival than a top
@@ -592,9 +598,9 @@ since no scan flop selects its scan input while ``scan_en`` is 0.
 
 Flat timing times the final top with the final netlist and parasitics of
 every partition, each extracted by OpenROAD's extractor, in all three modes
-at SS and FF, in 72 checks. On the layouts of R64 it passes TBD(R64) of
-them, with the least setup slack at SS TBD(R64) and the least hold slack at
-FF TBD(R64).
+at SS and FF, in 72 checks. On the layouts of R64 it passes all 72, with
+the least setup slack at SS 14.8 ps (inside the partitions) and the least
+hold slack at FF 9.5 ps (the top's own registers in shift mode).
 
 Sign-off times each level alone in every mode at SS, TT and FF, the top
 with the partition's timing views in place of the partitions. The least
