@@ -209,6 +209,16 @@ and +37.9 ps at FF, the latter from ``scan_in[14]`` into
 from ``scan_in[100]`` into ``u_part7/scan_in[2]``. Flat timing and sign-off
 do not see these checks because they time the scan input pins themselves.
 
+The functional and memory test constraints hold the partition's collar
+select by case analysis, so neither mode times its paths. They are timed in
+a run of their own, ``make collar-timing``, one of the own checks of
+``make signoff``, on the routed and extracted partition in functional mode
+without that case analysis, with a multicycle of 4 cycles for setup and 3
+for hold (Suriname-CTR Specification, section 10.4). On R64 the select
+reaches 1,687 endpoints, 1,663 of them on macro pins, with a worst setup
+slack of 1,725.1 ps at SS and 2,208.8 ps at FF and a worst hold slack of
+81.1 ps at SS and 33.3 ps at FF.
+
 2.5 Abstracts
 ~~~~~~~~~~~~~
 
