@@ -111,6 +111,8 @@ R61    ctr_top   final      12203d2  0 (+31.8)  0          +9.2      0         0
 R62    ctr_part  sign-off   6af151e  0 (+14.9)  0          +12.5     0         0      35,682       62 %
 R62    ctr_top   sign-off   6af151e  0 (+34.9)  0          +9.2      0         0      45,939       60 % [1]_
 R63    ctr_top   bench      5037a2b  n/a        n/a        n/a       n/a       n/a    n/a          n/a
+R64    ctr_part  sign-off   805c6a6  0 (+14.9)  0          +12.5     0         0      35,682       62 %
+R64    ctr_top   sign-off   805c6a6  0 (+37.4)  0          +9.5      0         0      46,663       60 % [1]_
 =====  ========  =========  =======  =========  =========  ========  ========  =====  ===========  ============
 
 .. [1] The top's figure counts the partitions as placed blocks; the share of
