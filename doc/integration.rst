@@ -16,11 +16,11 @@ needs to place, connect, clock, power and time the block.
 Each figure names the run of the project's run table that made it. The
 outline, pin, view, model and clock insertion figures come from R64,
 ``make signoff`` of commit 805c6a6 at both levels, with the partition tree
-of R53 and the top clock tree of R58. R64 built the top again from synthesis with
-the APB change of commit 5037a2b, which answers a registered response with
-PSLVERR once ``core_rst_n`` falls before the master samples it. It built the
-partition again by the same scripts as that of R62, and the partition's
-figures below equal R62's. The figures were measured on the final layouts of
+of R53 and the top clock tree of R58. The top was built again from
+synthesis with the APB change of commit 5037a2b, which answers a registered
+response with PSLVERR once ``core_rst_n`` falls before the master samples
+it. The partition was built again by the same scripts as that of R62, and
+its figures below equal R62's. The figures were measured on the final layouts of
 R64, their clock reports and the views that ``make views`` wrote from them.
 Figures that only a sign-off run or the project's own checks report, the
 slacks, port budget margins, IR drops, workload power and the simulations on
