@@ -61,7 +61,7 @@ Layouts and sign-off
 --------------------
 
 ``make`` built both levels in a fresh folder with 8 threads: the partition
-at 5037a2b, from the same scripts and RTL as R62, and the top at 3eb6e66,
+at 0427b8e, from the same scripts and RTL as R62, and the top at f9ce826,
 from synthesis. The partition's figures all equal those of R62, its routed
 picture is byte-identical, and its recorded sign-off figures are unchanged.
 The top's flow ended at +33.1 ps setup and +9.5 ps hold with 46,663 cells.
