@@ -99,3 +99,13 @@ row was dropped. The flow reads the top's worst setup path 4.3 ps below
 sign-off, against 3.1 ps in R62, and that row stays. The bench's mutants
 leave the same survivors at both levels (19 and 96 at the top, 90 and 99
 at the partition).
+
+R65 release run
+---------------
+
+R65 was ``make release`` of bfc1106, which adds R64's recorded figures and
+the pending list without the closed clock class, on the same layouts. Both
+levels passed the release bars, the recorded figures included::
+
+    SIGNOFF PASS ctr_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ctr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults

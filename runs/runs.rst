@@ -113,6 +113,8 @@ R62    ctr_top   sign-off   6af151e  0 (+34.9)  0          +9.2      0         0
 R63    ctr_top   bench      5037a2b  n/a        n/a        n/a       n/a       n/a    n/a          n/a
 R64    ctr_part  sign-off   805c6a6  0 (+14.9)  0          +12.5     0         0      35,682       62 %
 R64    ctr_top   sign-off   805c6a6  0 (+37.4)  0          +9.5      0         0      46,663       60 % [1]_
+R65    ctr_part  release    bfc1106  0 (+14.9)  0          +12.5     0         0      35,682       62 %
+R65    ctr_top   release    bfc1106  0 (+37.4)  0          +9.5      0         0      46,663       60 % [1]_
 =====  ========  =========  =======  =========  =========  ========  ========  =====  ===========  ============
 
 .. [1] The top's figure counts the partitions as placed blocks; the share of
